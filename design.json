@@ -1,0 +1,47 @@
+{
+  "top": "iag_top",
+  "files": [
+    "rtl/iag_pkg.sv",
+    "rtl/iag_sync.sv",
+    "rtl/iag_clock_gate.sv",
+    "rtl/iag_clock_mux.sv",
+    "rtl/iag_sram_64x64_2p.sv",
+    "rtl/iag_sram_256x64.sv",
+    "rtl/iag_sram_256x32.sv",
+    "rtl/iag_clk_rst.sv",
+    "rtl/iag_sampler.sv",
+    "rtl/iag_scanner.sv",
+    "rtl/iag_status_bank.sv",
+    "rtl/iag_dispatch.sv",
+    "rtl/iag_cfg_link.sv",
+    "rtl/iag_router.sv",
+    "rtl/iag_defer_queue.sv",
+    "rtl/iag_msg_fifo.sv",
+    "rtl/iag_axi_wr.sv",
+    "rtl/iag_aon_if.sv",
+    "rtl/iag_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 1.17647, "target_ns": 1.17647},
+    {"port": "clk_aon",  "period_ns": 52.0833, "target_ns": 52.0833},
+    {"port": "scan_clk", "period_ns": null,    "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "rst_aon_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "iag_tb",
+    "files": ["tb/iag_tb.sv"],
+    "inc": ["tb"],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/iag_ref_model.sv",
+  "macros": ["fakeregfile_64x64", "fakeram_256x64", "fakeram7_256x32"],
+  "platform": "asap7",
+  "flow": {"config": "flow/setup.tcl", "sdc": ["constraints/iag_func.sdc"]},
+  "goal": {"figure": "bench_axi_msgs_per_kcycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
