@@ -1,0 +1,262 @@
+.. ===========================================================================
+.. integration.rst    Voussoir-IAG integration notes for the SoC
+.. ===========================================================================
+
+##############################
+Voussoir-IAG Integration Notes
+##############################
+
+================
+1 Block
+================
+
+Voussoir-IAG is a flat hard block with the top module ``iag_top``. It takes
+2,048 asynchronous interrupt lines on its west, south and east edges and sends
+one AXI4 write for each event on its north edge, to the doorbell address of
+one of N_TARGET targets (16 in this build). The ports, registers and packets
+are specified in the Voussoir-IAG Interface, and the function in the
+Voussoir-IAG Specification. These notes give what the SoC must provide around
+the block.
+
+=================================
+2 Clocks and the forwarded clock
+=================================
+
+Table 1 gives the clock ports.
+
+=============  ======================  ==========  ==================================
+Clock          Pin                     Frequency   Note
+=============  ======================  ==========  ==================================
+clk_core       North edge, middle      850 MHz     From the SoC PLL. Insertion 350 ps
+                                                   to clk_core sinks and 420 ps to
+                                                   divided sinks.
+clk_aon        East edge, south end    19.2 MHz    Asynchronous to every other clock
+scan_clk       North edge              100 MHz     Shift mode only
+clk_div2_out   North edge, between     425 MHz     Output. clk_core divided by 2.
+               link and AXI pins
+=============  ======================  ==========  ==================================
+
+The clk_core insertion figures are measured at the SS corner from the clk_core
+pin and match the neighbouring blocks at the SoC top. The block divides
+clk_core by 2 and by 4 inside, and every divided edge is a clk_core rising
+edge.
+
+clk_div2 leaves the block on clk_div2_out. The SoC defines it as a generated
+clock on that pin, divided by 2 from clk_core, and times the AXI and link
+partners against it. The port budgets of Section 4 count from its edge at the
+pin. The partners take clk_div2_out as their port clock, or a clock that the
+SoC derives from it, because the block sets the phase of clk_div2 anew at
+every rst_core_n. clk_div2_out is low while rst_core_n is asserted and in
+shift mode. Its first rising edge after a reset comes on the third clk_core
+rising edge after rst_core_n rises.
+
+=========
+3 Resets
+=========
+
+Both resets are active low, assert asynchronously and may release at any time.
+The block synchronizes each of them, and its reset ports need no timing
+relation to any clock. Table 2 gives the minimum lengths.
+
+==========  ==========================================  ======================
+Reset       Minimum length                              Also resets
+==========  ==========================================  ======================
+rst_core_n  16 clk_core cycles, with clk_core running   AXI and link partners
+rst_aon_n   4 clk_aon cycles, with clk_aon running      Nothing outside
+==========  ==========================================  ======================
+
+rst_core_n is the ARESETn of the AXI port and of the configuration link, so
+the SoC routes the same reset to the interconnect port and to the link
+partner. Writes outstanding at the reset are abandoned, and a link packet cut
+by it is dropped. Because clk_div2_out stops during the reset and restarts on
+the third clk_core edge after the release, a partner clocked by clk_div2_out
+sees ARESETn rise at least two clk_core cycles before its next clock edge.
+Such a partner gets no clock edge while rst_core_n is asserted, so it resets
+asynchronously on ARESETn. After the release, cfg_ready stays low for the
+reset sweep of 256 core cycles.
+
+rst_aon_n resets only the wake interface. It may be asserted alone. The
+aon_wake_req outputs fall at once, and each request whose router still has
+parked lines is raised again after aon_wake_ack is seen low. A rst_core_n
+alone leaves the wake interface running, and it completes each open handshake
+on its own. The Voussoir-IAG Interface, section 2, gives the port behaviour in
+full.
+
+=======================
+4 Port timing budgets
+=======================
+
+Table 3 gives the port budgets in the func mode, with the delays that the
+block's constraints set. Output delay is the clk_div2 period (2,352.94 ps)
+less the valid time. Hold is checked with 0 ps external delay both ways. Every
+port is constrained with a BUFx2_ASAP7_75t_R driver and a 5 fF load.
+
+==================  =============  =================  ==========  =============  ===========
+Interface           Reference      Outputs valid      Inputs by   Output delay   Input delay
+==================  =============  =================  ==========  =============  ===========
+AXI write port      clk_div2_out   1,180 ps           940 ps      1,172.9 ps     940 ps
+Configuration link  clk_div2_out   1,060 ps           1,180 ps    1,292.9 ps     1,180 ps
+Wake port           clk_aon        40%, 20,833 ps     40%         20,833 ps      20,833 ps
+Scan, shift mode    scan_clk       40%, 4,000 ps      40%         4,000 ps       4,000 ps
+==================  =============  =================  ==========  =============  ===========
+
+Table 4 gives what the budgets leave inside the block, after the setup
+uncertainty of clk_div2 (70.6 ps).
+
+==============  ============================================================
+Path            Budget inside the block
+==============  ============================================================
+AXI inputs      2,352.94 - 940 - 70.6 = 1,342 ps from the pin to the first
+                register
+AXI outputs     1,180 - 70.6 = 1,109 ps from the clk_div2_out edge at its
+                pin to the data at the pin
+Link inputs     2,352.94 - 1,180 - 70.6 = 1,102 ps from the pin to the first
+                register
+Link outputs    1,060 - 70.6 = 989 ps from the clk_div2_out edge at its pin
+                to the data at the pin
+==============  ============================================================
+
+The irq_line inputs are asynchronous and have no budget at the SoC. Inside the
+block, the path from each line pin to its first synchronizer stage is bounded
+by set_max_delay. The reset ports are bounded in the same way.
+
+=================================
+5 Interconnect obligations
+=================================
+
+The block relies on the interconnect to tell it when a message did not reach
+its target. Table 5 gives the obligations.
+
+====  ==================================================================
+Rule  Interconnect obligation
+====  ==================================================================
+1     Answer a write to a collapsed target, or to one that is
+      collapsing, with SLVERR or DECERR. Never stall the write and never
+      drop its response, because a stall blocks the messages of every
+      target.
+2     Return B only from the target, as awcache 0000 (device
+      non-bufferable) requires. An early OKAY would hide a collapse and
+      lose the event.
+3     Accept AW and W independently, with up to 16 writes outstanding on
+      16 IDs, and return B responses of different IDs in any order.
+4     Return each B within 16 clk_div2 cycles of the cycle in which its
+      write is presented, 15 after an AW handshake taken at once, to keep
+      the port at one message a clk_div2 cycle. A slower response lowers
+      the rate but loses nothing.
+5     Return no B for an ID that is not outstanding, and none after
+      rst_core_n for a write taken before it.
+====  ==================================================================
+
+A doorbell address that decodes to no target is answered with DECERR. The line
+is then parked again and sent once more after every wake handshake, so
+software must write a valid doorbell for each target that it uses.
+
+=======================================
+6 Power controller obligations
+=======================================
+
+The power controller runs one four-phase handshake for each target on
+aon_wake_req[r] and aon_wake_ack[r], and reports the collapse of target r on
+aon_tgt_off[r]. Table 6 gives its obligations. The handshake is specified in
+the Voussoir-IAG Interface, section 7.
+
+====  ==================================================================
+Rule  Power controller obligation
+====  ==================================================================
+1     Answer every aon_wake_req[r] with aon_wake_ack[r], also for a
+      target that is already on.
+2     Lower aon_tgt_off[r] no later than it raises aon_wake_ack[r], and
+      keep it low while aon_wake_ack[r] is high.
+3     Lower aon_wake_ack[r] only after aon_wake_req[r] has fallen.
+4     Raise aon_tgt_off[r] before the target stops taking writes, so
+      that new lines are parked rather than answered with errors.
+5     Drive aon_wake_ack and aon_tgt_off from clk_aon registers, within
+      40% of the clk_aon period.
+====  ==================================================================
+
+The block treats its grant as target on while it sends the parked lines, and
+withdraws aon_wake_req[r] when it is done. The target may collapse again after
+aon_wake_ack[r] has fallen. A message already on its way then gets an error
+response and its line is parked again.
+
+===========
+7 Lines
+===========
+
+Lines 0 to 767 (groups 0 to 2) enter on the west edge from the north-west
+corner, lines 768 to 1535 (groups 3 to 5) on the south edge from west to east,
+and lines 1536 to 2047 (groups 6 and 7) on the east edge northwards, above the
+wake pins. Each line is synchronized beside its pin.
+
+Priority is the line number, and line 0 is the highest, so the most urgent
+sources are wired to the lowest lines. A line must hold each level for longer
+than one clk_div4 period (4.71 ns) to be seen for certain. Every glitch that
+is sampled counts as a change. Unused lines are tied to a constant and left
+disabled.
+
+===============
+8 Scan hookup
+===============
+
+The block has 16 scan chains from scan_in[15:0] to scan_out[15:0], stitched by
+location. The estimate is about 1,144 flops a chain, and the scan stitching of
+the first placement sets the lengths. The test controller drives the pins as
+follows:
+
+* scan_mode is 1 for the whole test and 0 in functional operation. It passes
+  scan_clk to every internal clock, holds the dividers and clk_div2_out, and
+  passes rst_core_n and rst_aon_n straight to the logic.
+* scan_en is 1 to shift. It also opens every clock gate.
+* scan_clk runs at up to 100 MHz. The scan ports are timed with 40% of its
+  period each way.
+* rst_core_n and rst_aon_n are held high during the shift.
+
+The reset synchronizers and the two divider registers are the only registers
+outside the chains.
+
+=================
+9 Power supply
+=================
+
+The block's supply pins are on its M8 and M9 mesh. The static IR drop inside
+the block is at most 3% on each rail, with each SRAM macro at its stated power
+(1.4 mW for 256x64, 0.9 mW for 64x64, 0.8 mW for 256x32, 18.2 mW in all). The
+drop of the SoC grid to the block's pins adds to this and is budgeted by the
+SoC. SLVT cells are at most 25% of the block's cells. The block's power is set
+by the power analysis of the routed design with the activity of the workload
+run.
+
+=================
+10 Software
+=================
+
+After a reset, software waits for cfg_ready before it relies on the link. It
+writes the doorbell of each target it uses, then the configuration words of
+its lines. Every line is disabled after reset and every group is enabled. A
+level line already at its active level when it is enabled sends one message.
+Software that moves a line to another target while a write of the line may
+still be answered with an error writes the line's word once more after the
+move, because a line parked again for its old target otherwise stays parked
+until its next configuration write.
+
+=================
+11 Hand-off views
+=================
+
+The Makefile builds the hand-off views from the routed database. Table 7 gives
+them. Timing in every view rests on the SRAM macros' typical-only timing model
+with a 10% derate, and its figures are estimates.
+
+==========  ================================================================
+View        Contents
+==========  ================================================================
+GDS         Routed layout of the block. The SRAM macros are the kit's
+            abstracts and carry no layout of their own.
+LEF         Outline, pins with their edges and layers, routing obstructions,
+            supply pins on M8 and M9
+Liberty     Timing model of the ports at the sign-off corners, with
+            clk_div2_out as a generated clock
+Netlist     Routed Verilog netlist, with the scan chains stitched
+SPEF        Parasitics extracted from the routed layout
+SDC         Constraints of the func and shift modes
+==========  ================================================================

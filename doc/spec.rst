@@ -1,0 +1,866 @@
+.. ===========================================================================
+.. spec.rst    Voussoir-IAG specification
+.. ===========================================================================
+
+##########################
+Voussoir-IAG Specification
+##########################
+
+================
+1 Design
+================
+
+Voussoir-IAG is an interrupt aggregator for a mobile application SoC. It takes
+2,048 asynchronous wired interrupt lines and turns each qualifying event into
+one 64-bit AXI4 write, called a message, to the doorbell address of one of
+N_TARGET targets. The block is built flat in ASAP7 at 850 MHz as one sign-off
+level named ``iag`` with the top module ``iag_top``. N_TARGET is the number of
+routers. It is 16 as planned and may be set between 12 and 24 after the first
+synthesis, at the same rates. Software configures the block through in-band
+packets on a 64-bit valid/ready link.
+
+Table 1 gives the main figures.
+
+=============================  ============================================
+Item                           Value
+=============================  ============================================
+Lines                          2,048 in 8 groups of 256
+Targets (routers)              N_TARGET = 16 (12 to 24 allowed)
+Message port                   AXI4 write, 64-bit data, 48-bit address
+Configuration port             64-bit valid/ready link on clk_div2
+Wake port                      One four-phase pair a target, on clk_aon
+Core clock                     850 MHz, with 2:1 and 4:1 divided clocks
+Memories                       16 SRAM macros (Section 5)
+Standard cells (estimate)      50,000, set by the first synthesis
+=============================  ============================================
+
+Lines enter on the west, south and east edges and messages leave on the north
+edge. Each line is synchronized where it enters. Change vectors run to the
+scanner at the centre, the status banks record each change, the dispatch
+stages read each line's configuration and hand each event to the router of its
+target, and the routers feed the message FIFO beside the AXI pins.
+
+================
+2 Function
+================
+
+2.1 Units
+---------
+
+Table 2 lists the units. Each unit is one module in one file. SRAMs, clock
+gates, clock muxes and synchronizers stand behind the wrappers
+``iag_sram_64x64_2p``, ``iag_sram_256x64``, ``iag_sram_256x32``,
+``iag_clock_gate``, ``iag_clock_mux`` and ``iag_sync``.
+
+=================  ==========  ========  ==================================
+Module             Clock       Count     Function
+=================  ==========  ========  ==================================
+iag_sampler        clk_div4    8         Synchronizes 256 lines, change
+                                         vector
+iag_scanner        clk_core    1         Accumulates changes, picks one
+                                         word in each bank a cycle
+iag_status_bank    clk_core    4         One-cycle read-modify-write of
+                                         one status word
+iag_dispatch       clk_core    8         Dispatch bitmap, configuration
+                                         bank of one group
+iag_router         clk_core    N_TARGET  Four-entry table, message build,
+                                         parking, wake
+iag_defer_queue    clk_core    1         Deferred regions of all routers
+iag_msg_fifo       clk_core,   1         64-entry message FIFO
+                   clk_div2
+iag_axi_wr         clk_div2    1         AXI4 write channels, 16 IDs
+iag_cfg_link       clk_div2    1         Packet decode, register writes
+iag_aon_if         clk_aon     1         Four-phase wake handshakes
+iag_clk_rst        all         1         Dividers, clock muxes, reset
+                                         synchronizers, phase enables
+=================  ==========  ========  ==================================
+
+2.2 Line numbering and priority
+-------------------------------
+
+A line number has 11 bits. Table 3 gives the fields that select the unit
+handling a line.
+
+=====================  ================  ==================================
+Field                  Bits              Use
+=====================  ================  ==================================
+Group                  line[10:8]        Sampler, dispatch stage,
+                                         configuration bank
+Status word            line[10:3]        8 lines a word, line j at bits
+                                         [8j+7:8j]
+Status bank            line[4:3]         Bank = word mod 4
+Index within bank      line[10:5]        Address in the bank
+=====================  ================  ==================================
+
+Priority is the line number, and line 0 is the highest. The integrator wires
+the most urgent sources to the lowest lines. Every pick in the block follows
+line order: the dispatch stage takes its lowest dispatchable line, a router
+grants the lowest requesting lines and sends its lowest ready line, and the
+FIFO takes the router with the lowest rank. Lines therefore leave in line
+order, except for the pipeline delay and for lines parked for a collapsed
+target. A configurable priority is not provided, because it would need 6,144
+priority registers and a maximum tree in each group, about 20,000 cells.
+
+2.3 Sampling and scanning
+-------------------------
+
+Each sampler passes its 256 lines through a two-stage synchronizer on clk_div4
+and compares the synchronized level with the level of the previous sample. The
+result is a 256-bit change vector with one bit a line. A line that holds a
+level for longer than one clk_div4 period (4,705.88 ps) is sampled at least
+once, and shorter pulses can be missed. The group-enable register
+(Voussoir-IAG Interface, section 5.2) gates the change vector of each group
+and stops the clock of its synchronizers and level registers. While a group is
+disabled its lines are not sampled. When it is enabled again, a line whose
+level differs from its level when sampling stopped is seen as one change.
+
+The scanner captures the change vectors in the core cycle that ends on a
+clk_div4 rising edge (ph_div4). It keeps a two-bit change count v for each
+line, which counts 0, 1, 2, 3 and then alternates between 2 and 3. The low bit
+therefore keeps the parity of the number of changes. A word is dirty when any
+of its 8 lines has v not 0. In each bank the scanner picks one dirty word a
+cycle, round-robin from the word after its last pick, and sends the 8 counts
+to the status bank. Picks start on the cycle after a capture. A capture in the
+same cycle as a pick of the same word is merged, and no change is lost. The
+scanner makes no pick until the reset sweep has ended, and its counts keep
+accumulating until then.
+
+2.4 Recording and dispatch
+--------------------------
+
+Each status bank holds one 64x64 two-port macro and performs one operation a
+cycle as a read-modify-write of one status word. The operations are given in
+Section 3. A one-deep bypass gives each operation the result of the operation
+of the cycle before, and operations on one word may run back to back. The
+scanner and the 8 dispatch stages request each bank. The scanner wins for at
+most 68 cycles in a row while a dispatch stage waits, and after that the
+scanner and the stages alternate. The stages are served round-robin among
+themselves.
+
+A RECORD that takes a line's pending bit from 0 to 1 sets the line's bit in
+the dispatch bitmap of its group. Each dispatch stage picks the lowest set bit
+that is not in flight, clears it, reads the line's configuration word and
+registers it. A disabled line is then classified with no router. For an
+enabled line the stage asks the router of the line's target for an entry. With
+a grant the stage issues a CLASSIFY, which carries the router's park flag.
+Without one the stage sets the dispatch bit again. The same line is then
+retried, which keeps line order.
+
+All status operations of a group pass through one in-order queue of depth 4,
+and all operations on one line go to the same bank. The operations on one line
+are therefore applied in the order they were issued.
+
+2.5 Messages
+------------
+
+Each router has a table of four entries. In each cycle it grants the requests
+of the lowest line numbers, at most as many as it has free entries, and
+reserves an entry for each grant with its line and event_id. The CLASSIFY
+result fills the entry. EVENT makes it ready with its count, NOEVENT frees it
+and PARKED sends the line to the deferred region (Section 2.6).
+
+A router presents its lowest-line ready entry to the FIFO with a rank. The
+rank is the lower of that line and the lowest line the router refused a grant
+in the last cycles. The FIFO pops the message of the router with the lowest
+rank and stores the doorbell address of the target, the target, the line and
+the message data. A router with a refused high-priority line therefore wins
+over routers holding only lower-priority lines, and its entries drain so that
+the refused line can be granted.
+
+The AXI unit reads the FIFO on clk_div2 and drives AW and W of each message in
+the same cycle. It keeps up to 16 writes outstanding, one for each ID, and
+keeps the line and target of each ID until the B response. The message format
+is given in the Voussoir-IAG Interface, section 6.
+
+2.6 Collapsed targets
+---------------------
+
+A router parks the lines of its target while the target is power-collapsed
+(aon_tgt_off, synchronized to clk_core), while its deferred region is not
+empty, while its overflow flag is set, and while it drains. A parked line
+keeps its pending bit and count and gets its active bit set. Its number is
+pushed to the router's region of the deferred queue, two line numbers a queue
+word. When the region is full, the router sets its overflow flag and the line
+stays parked in place, with no queue entry.
+
+While its region is not empty or its overflow flag is set, the router posts a
+wake request, and the wake interface runs the four-phase handshake on the wake
+port. On the grant the router drains its region in order. For each line it
+reserves an entry and sends a RECHECK, which reads the configuration word
+again and decides under the current level and count. Then, if the overflow
+flag was set, it clears the flag and sweeps the status banks: it reads the
+active bits of all 256 status words and rechecks each line whose active bit is
+set. A recheck ignores the lines of other targets. The router then withdraws
+its post and the wake interface completes the handshake. An edge event is sent
+after the wake. A level line is sent only if its level still equals its
+polarity. A level that dropped while parked sends nothing.
+
+A message can reach the interconnect after its target has collapsed. The
+interconnect then answers with SLVERR or DECERR (Voussoir-IAG Integration
+Notes, section 5). The AXI unit passes the line and target of the ID to the
+router, which reserves an entry, issues a PARK and queues the line as parked.
+The line is rechecked and sent again after the next wake handshake.
+
+2.7 Configuration
+-----------------
+
+The link takes packets on clk_div2 (Voussoir-IAG Interface, section 3). A line
+write goes to the dispatch stage of the line's group, which writes its
+configuration bank, turns every CLASSIFY of that line that is not yet applied
+into a RELEASE of its router entry, issues a CFG and sets the line's dispatch
+bit. The line is then classified against its new word. A doorbell write goes
+to the router of its target and a group-enable write to the samplers.
+
+A configuration bank serves at most one access a cycle, in this order: a link
+write, a read for a router's recheck, park or sweep, and the stage's own
+dispatch read. A drain is therefore never held up by its own group.
+
+After reset each status bank writes 0 to its 64 words and each dispatch stage
+writes 0 to its 256 configuration words. This reset sweep takes 256 core
+cycles. Until it ends, cfg_ready stays low and the scanner makes no pick.
+After the sweep all lines are disabled, all status words are 0 and the stored
+levels are 0.
+
+==================
+3 Line-state rules
+==================
+
+3.1 Status and definitions
+--------------------------
+
+Each line has 8 bits in its status word. Table 4 gives them.
+
+======  =======  ========================================================
+Bits    Name     Meaning
+======  =======  ========================================================
+[7]     P        Pending: changes are recorded and not yet classified
+[6]     A        Active: the line is parked for its target
+[5]     L        Level last recorded
+[4:0]   C        Count of recorded changes, saturating at 31
+======  =======  ========================================================
+
+The configuration word is given in the Voussoir-IAG Interface, section 4. The
+rules below use these terms:
+
+* A line is disabled when its enable bit is 0 or its target is N_TARGET or
+  above. A disabled line is classified without a router grant.
+* A line is at its active level when L equals its polarity.
+* A line is armed when P = 0, A = 0 and C = 1. A line whose event was sent at
+  its active level is left armed, so that its return to the inactive level is
+  recorded without a dispatch and a message costs one configuration read.
+* v is the scanner's change count of the line (Section 2.3).
+* The event rule is met in edge mode when C is 2 or more, or C is 1 and the
+  line is at its active level. In level mode it is met when the line is at its
+  active level.
+
+3.2 RECORD
+----------
+
+The scanner issues a RECORD for one status word with the counts v of its 8
+lines. For each line with v not 0, L is inverted when v is odd, and the rest
+of the status changes as Table 5 gives. The first row that applies is used. A
+dispatch bit is set only when P goes from 0 to 1.
+
+=======================  ===================  ========  =============
+State before             C after              P after   Dispatch bit
+=======================  ===================  ========  =============
+A = 1                    C + v, saturating    1         not set
+Armed, v = 1             0                    0         not set
+Armed, v = 2 or 3        v - 1                1         set
+Otherwise                C + v, saturating    1         set if P was 0
+=======================  ===================  ========  =============
+
+3.3 CLASSIFY
+------------
+
+A dispatch stage issues a CLASSIFY after a router grant, or with no router for
+a disabled line. It carries the line's enable, target check, mode, polarity
+and the router's park flag. Table 6 gives the outcome. The first row that
+applies is used.
+
+=========================  ==========  ====================================
+Condition                  Result      Status after
+=========================  ==========  ====================================
+P = 0 or A = 1             NOEVENT     Unchanged
+Disabled                   NOEVENT     P = 0, C = 0
+Event rule, park flag 1    PARKED      A = 1, P and C kept
+Event rule                 EVENT       P = 0, C = 1 at the active level,
+                                       else C = 0
+No event                   NOEVENT     P = 0, C = 0
+=========================  ==========  ====================================
+
+An EVENT carries the count C from before the operation.
+
+3.4 RECHECK
+-----------
+
+A router issues a RECHECK for a parked line after its target woke, through the
+line's dispatch stage, which reads the configuration word. Table 7 gives the
+outcome. The first row that applies is used.
+
+=============================  ==========  ================================
+Condition                      Result      Status after
+=============================  ==========  ================================
+A = 0, or target not router    NOEVENT     Unchanged
+Disabled                       NOEVENT     A = 0, P = 0, C = 0
+Event rule                     EVENT       A = 0, P = 0, C = 1 at the
+                                           active level, else C = 0
+No event                       NOEVENT     A = 0, P = 0, C = 0
+=============================  ==========  ================================
+
+3.5 CFG, PARK, SWEEP and RELEASE
+--------------------------------
+
+Table 8 gives the remaining operations.
+
+========  ===================  ============================================
+Op        Issued by            Effect
+========  ===================  ============================================
+CFG       Configuration write  A = 0, P = 1, C kept if P or A was 1, else
+                               C = 0. The stage sets the dispatch bit.
+PARK      B error re-park      A = 1, P = 1, C + 2 saturating. Result
+                               PARKED, and the router queues the line.
+SWEEP     Router sweep         Read only. Returns the 8 A bits of a word.
+RELEASE   Configuration write  Status unchanged. NOEVENT frees the entry
+                               of a cancelled CLASSIFY.
+========  ===================  ============================================
+
+CFG keeps the count of a pending or parked line. An edge recorded before the
+write therefore still makes its event under the new word. A level line that is
+already at its active level when it is enabled is sent, because CFG sets P.
+PARK adds 2 to the count so that the recheck of an edge line finds an event.
+
+3.6 Worked cases
+----------------
+
+Table 9 gives cases that the testbench checks, for an edge line of polarity 1
+that starts idle (P = 0, A = 0, L = 0, C = 0).
+
+==============================================  ===========================
+Sequence of changes                             Messages
+==============================================  ===========================
+Rise, recorded and classified                   1, count 1, line armed
+Rise and fall merged before the RECORD (v = 2)  1, count 2
+Rise, fall, rise merged (v = 3)                 1, count 3, line armed
+Armed line falls (v = 1)                        0, line idle
+Armed line falls and rises (v = 2)              1, count 1
+Armed line falls, rises, falls (v = 3)          1, count 2
+Change while the CLASSIFY waits                 1, the change in its count
+==============================================  ===========================
+
+=====================
+4 Budgets
+=====================
+
+4.1 Latency
+-----------
+
+The latency from a line edge at the pin to axi_awvalid is at most 32 core
+cycles without contention. Table 10 allots it to the pipeline steps, with the
+edge arriving just after a clk_div4 sampling edge. A first synchronizer stage
+that resolves late gives the same count, because the edge is then taken at the
+next sample. The latency run measures the total.
+
+===  ==================================================  ======  =====
+No.  Step                                                Cycles  Total
+===  ==================================================  ======  =====
+1    Wait for the sampling edge, first stage             4       4
+2    Second stage, change vector valid                   4       8
+3    Capture into the scanner on ph_div4                 4       12
+4    Word pick                                           1       13
+5    RECORD read-modify-write                            1       14
+6    Dispatch bit set                                    1       15
+7    Bitmap pick, configuration read                     1       16
+8    Configuration word registered, router request       1       17
+9    Grant registered by the router                      1       18
+10   CLASSIFY queued                                     1       19
+11   CLASSIFY issued to its bank and written             2       21
+12   Result bus, router entry ready                      1       22
+13   Rank registered, FIFO pick and write                2       24
+14   Write pointer seen at a clk_div2 edge, FIFO read    2       26
+15   AW and W registered, axi_awvalid high               2       28
+===  ==================================================  ======  =====
+
+The budget leaves 4 cycles against the limit of 32. The measured figure is set
+by the latency run.
+
+4.2 Absorption
+--------------
+
+An edge on all 2,048 lines at once must be recorded within 80 core cycles,
+counted from the pins. The edge dirties all 256 status words, 64 in each bank,
+and each bank records one word a cycle. Table 11 gives the count.
+
+============================================  ========================
+Step                                          Core cycle
+============================================  ========================
+Edge at the pins                              0
+Change vectors valid, worst sampling phase    8
+Captured by the scanner                       12
+First pick in each bank                       13
+64th pick in each bank                        76
+Last RECORD written                           77
+Limit                                         80
+============================================  ========================
+
+The margin is 3 cycles, so the scanner must start on the cycle after its
+capture. The scanner priority of 68 cycles covers a full pass of 64 and one
+capture that falls within it. Round-robin picks within a bank keep a full pass
+at 64 cycles when a few words are dirtied again at each capture. An RTL
+assertion checks that no dirty word waits longer than 66 core cycles while its
+bank accepts records. Changes that merge while a word waits keep their events
+through the change count, and the ports cannot show a late word. The budget is
+therefore measured by the unit bench absorb.
+
+4.3 Port rate
+-------------
+
+The AXI port sustains one message per clk_div2 cycle. Table 12 gives the load
+that this rate puts on each resource.
+
+===============================  =====================  ===================
+Resource                         Load at the port rate  Capacity
+===============================  =====================  ===================
+AXI AW and W                     1 a clk_div2 cycle     1 a clk_div2 cycle
+Message FIFO write               0.5 a core cycle       1 a core cycle
+Status banks (CLASSIFY)          0.5 a core cycle       4 a core cycle
+Configuration bank, one group    0.5 a core cycle       1 a core cycle
+AXI IDs                          16 in flight           16
+===============================  =====================  ===================
+
+Each message costs one configuration read and one CLASSIFY, so traffic from a
+single group uses half of its configuration bank, and link writes fit in the
+rest. A line left armed at its active level needs no second read for its
+return. With 16 IDs and one write a clk_div2 cycle, an ID is reused 16 cycles
+after it was issued, so the rate holds when each B response arrives within 16
+clk_div2 cycles (37.6 ns) of the cycle in which its write was presented. The
+workload run measures the rate.
+
+4.4 Status read-modify-write
+----------------------------
+
+The status read-modify-write is fixed at one core cycle. The macros have a
+typical-only timing view, and their read and setup times carry a 10% derate.
+Table 13 gives the budget at the slow corner.
+
+==========================================  ==========
+Item                                        ps
+==========================================  ==========
+clk_core period                             1,176.47
+Setup uncertainty                           -35.30
+Macro read, 218 ps + 10%                    -239.80
+Macro write setup, 50 ps + 10%              -55.00
+Left for bypass select, merge and wiring    846.37
+==========================================  ==========
+
+The bypass compares the word address with that of the previous cycle from
+registers, in parallel with the read. The merge of the 8 lines and the write
+data and mask wiring use the remaining 846 ps, less the on-chip variation
+derate at sign-off. The slack is set by the first synthesis and confirmed by
+sign-off timing.
+
+=============
+5 Memories
+=============
+
+The block uses 16 of the kit's abstract macros. Table 14 lists them.
+
+===================  =================  =====  ==========  ====================
+Use                  Macro              Count  Size (um)   Clocks
+===================  =================  =====  ==========  ====================
+Status banks         fakeregfile_64x64  4      8.36 x 28   clk_core, both ports
+Message FIFO         fakeregfile_64x64  2      8.36 x 28   Write clk_core, read
+                                                           clk_div2
+Configuration banks  fakeram_256x64     8      16.72 x 42  clk_core
+Deferred queue       fakeram7_256x32    2      8.36 x 42   clk_core
+===================  =================  =====  ==========  ====================
+
+Status bank b holds the words with word mod 4 = b, 8 lines a word.
+Configuration bank g holds group g, one line a word. The FIFO holds the
+address, target and line in one macro and the message data in the other. The
+macros have a typical-only timing view (read 218 ps, setup 50 ps), so their
+timing carries a 10% derate and the figures that rest on them are estimates.
+
+Simulation models written for the project replace the kit's. A read samples
+the address on the rising edge and drives the word after that edge, holding it
+until the next read. A write sampled on the same edge writes the array at that
+edge. A read and a write of the same word on one edge return the old word.
+Contents power up unknown.
+
+The deferred queue gives each router a region of 2^floor(log2(1024/N_TARGET))
+lines, two lines a 32-bit word. Table 15 gives the sizes over the allowed
+range of N_TARGET.
+
+========  ==============  ============  ============  ============
+N_TARGET  1024/N_TARGET   Region lines  Region words  Words used
+========  ==============  ============  ============  ============
+12        85.3            64            32            384 of 512
+16        64              64            32            512 of 512
+24        42.7            32            16            384 of 512
+========  ==============  ============  ============  ============
+
+A region is sized so that all regions fit the 512 words of the two macros.
+Lines beyond a full region are parked in place and found by the sweep.
+
+=======================
+6 Clocks and resets
+=======================
+
+6.1 Clocks
+----------
+
+Table 16 gives the clocks. The setup uncertainty is 3% of each period, and the
+hold uncertainty is 8 ps on all clocks.
+
+========  ========================  =========  ===========  ===============
+Clock     Source                    Frequency  Period (ps)  Setup unc. (ps)
+========  ========================  =========  ===========  ===============
+clk_core  Port, SoC PLL             850 MHz    1,176.47     35.3
+clk_div2  clk_core divided by 2     425 MHz    2,352.94     70.6
+clk_div4  clk_core divided by 4     212.5 MHz  4,705.88     141.2
+clk_aon   Port, asynchronous        19.2 MHz   52,083.3     1,562.5
+scan_clk  Port, shift only          100 MHz    10,000       300
+========  ========================  =========  ===========  ===============
+
+Both dividers are registers on clk_core at the clock root, outside the scan
+chains. div2_q toggles on each core edge and div4_q toggles on the edges where
+div2_q was 0. Each clk_div4 rising edge is therefore a clk_div2 rising edge,
+and both are clk_core rising edges. Each divided clock is defined on the
+output of its clock mux, a kit cell inside ``iag_clock_mux``. The phase
+counter on clk_core follows {div4_q, div2_q} and gives two registered enables.
+ph_div2 is 1 in the core cycles that end on a clk_div2 rising edge, and
+ph_div4 in those that end on a clk_div4 rising edge.
+
+clk_core, clk_div2 and clk_div4 are timed as synchronous clocks, with no false
+path or clock group among them. Table 17 gives the crossings.
+
+=========================  ===================================================
+Crossing                   Rule
+=========================  ===================================================
+Sampler to scanner         Multicycle setup 4, hold 3, captured on ph_div4
+clk_div2 to clk_core       Held for whole clk_div2 cycles, taken on ph_div2
+clk_core to clk_div2       Ordinary single-cycle paths
+clk_aon to the rest        Two-stage synchronizers, bounded by set_max_delay
+=========================  ===================================================
+
+Each multicycle path has an RTL assertion on its enable. The FIFO pointers
+cross between clk_core and clk_div2 directly, without Gray code.
+
+6.2 Resets
+----------
+
+rst_core_n resets the clk_core, clk_div2 and clk_div4 domains, and rst_aon_n
+resets the clk_aon domain. Each asserts at once through a two-stage reset
+synchronizer, and the logic behind it resets synchronously, because the ASAP7
+scan flops have no asynchronous reset. The port qualifiers cfg_ready,
+axi_awvalid, axi_wvalid, axi_bready and aon_wake_req are gated by the
+synchronizer output of their domain, so they fall as soon as the reset asserts
+and no port accepts a transfer while the logic behind it is in reset.
+rst_core_n is also the ARESETn of the AXI port and of the configuration link.
+
+The dividers are held at 0 while the core synchronizer holds. clk_div2,
+clk_div4 and clk_div2_out therefore stop low during rst_core_n. Table 18 gives
+the release, counted in clk_core rising edges after rst_core_n rises.
+
+=====  ===========================================================
+Edge   Event
+=====  ===========================================================
+2      Core synchronizer releases, the clk_core domain runs
+3      First clk_div2 and clk_div4 rising edges
+5      clk_div2 synchronizer releases after two clk_div2 edges
+7      clk_div4 synchronizer releases after two clk_div4 edges
+258    Reset sweep ends after 256 cycles, and cfg_ready rises at
+       a clk_div2 edge after it
+=====  ===========================================================
+
+The divided domains see two of their own edges with reset asserted before they
+run. The figures hold with clk_core running through the release.
+
+Table 19 gives the minimum reset lengths and what they cover.
+
+==========  ========================  ========================================
+Reset       Minimum length            Covers
+==========  ========================  ========================================
+rst_core_n  16 clk_core cycles, with  One clk_core edge clears the core
+            clk_core running          domain. The divided domains are cleared
+                                      after the release (Table 18). The
+                                      length gives the AXI and link partners,
+                                      which take rst_core_n as ARESETn, 8
+                                      clk_div2 periods of reset.
+rst_aon_n   4 clk_aon cycles, with    One clk_aon edge clears the wake
+            clk_aon running           state machines and their synchronizers.
+                                      The length lets the power controller
+                                      see aon_wake_req low through a
+                                      synchronizer before the release.
+==========  ========================  ========================================
+
+6.3 Reset of one domain alone
+-----------------------------
+
+A rst_core_n alone clears all line status, configuration words, doorbell
+registers, router tables, deferred regions, FIFO entries and outstanding-write
+records, and sets the group-enable register to ff. Events not yet sent are
+lost, and the AXI and link partners are reset with the block. The wake
+interface keeps running on clk_aon. It sees each router's post fall, lowers
+aon_wake_req and completes the handshake with the power controller on its own.
+The aon_tgt_off synchronizers on clk_core restart from 0 and show the power
+controller's level within two core cycles.
+
+A rst_aon_n alone clears the wake state machines. aon_wake_req falls at once.
+The core side keeps its parked lines and keeps posting. After the release each
+state machine whose router still posts waits until aon_wake_ack is low, raises
+aon_wake_req again and completes the handshake. No parked line is lost. A
+grant that falls in the middle of a drain does not lose a line, because a line
+sent to a target that is off is answered with an error and parked again.
+
+Resets of both domains may overlap in any order.
+
+==========
+7 Modes
+==========
+
+The block has two modes. Table 20 gives them.
+
+=====  =========  =======  ========================  =========  ============
+Mode   scan_mode  scan_en  Clocks in the SDC         Dividers   clk_div2_out
+=====  =========  =======  ========================  =========  ============
+func   0          0        clk_core, clk_div2,       Running    clk_div2
+                           clk_div4, clk_aon
+shift  1          1        scan_clk                  Held       Low
+=====  =========  =======  ========================  =========  ============
+
+In shift mode all clock muxes pass scan_clk, the reset synchronizer outputs
+follow the raw reset ports, and the clock gates are held open by scan_en.
+scan_mode is static in either mode.
+
+============================
+8 Floorplan and clocking
+============================
+
+8.1 Area
+--------
+
+Table 21 gives the first area estimate, which sets the outline. The measured
+figures are set by the first synthesis and the first placement.
+
+=======================================  =========  ========  ============  ========================
+Item                                     Registers  Cells     Area (um2)    Measured
+=======================================  =========  ========  ============  ========================
+Samplers                                 6,144      9,000     2,900         First synthesis
+Scanner                                  4,096      8,500     2,200         First synthesis
+Status banks, dispatch                   2,500      8,500     1,600         First synthesis
+Routers (16)                             4,000      15,000    2,000         First synthesis
+FIFO, AXI, link, wake, clocks            1,600      4,500     800           First synthesis
+Tree, hold and repair buffers                       4,500     300           First routed design
+Standard cells, estimate                 18,300     50,000    9,800         First synthesis
+Macros                                              16        7,725         LEF, exact
+=======================================  =========  ========  ============  ========================
+
+Table 22 derives the macro area from the macro sizes in their LEF views.
+
+=================  =====  ============  ============  ============
+Macro              Count  Size (um)     Each (um2)    Total (um2)
+=================  =====  ============  ============  ============
+fakeram_256x64     8      16.72 x 42    702.24        5,617.92
+fakeregfile_64x64  6      8.36 x 28     234.08        1,404.48
+fakeram7_256x32    2      8.36 x 42     351.12        702.24
+Total              16                                 7,724.64
+=================  =====  ============  ============  ============
+
+8.2 Outline
+-----------
+
+The core is a rectangle 1.2 times as wide as it is high, at a starting
+utilization of 46%, because sampling is bound by wiring rather than by cells.
+Table 23 derives the size from the estimate. The floorplan computes the same
+figures from the synthesized area, and the final size is set by the first
+synthesis.
+
+==================================  ============  ==========================
+Quantity                            Value         Derivation
+==================================  ============  ==========================
+Cell and macro area                 17,525 um2    9,800 + 7,725
+Core area at 46%                    38,100 um2    17,525 / 0.46
+Core width                          213.8 um      sqrt(38,100 x 1.2)
+Core height                         178.2 um      width / 1.2
+Macro share of the core             20.3%         7,725 / 38,100
+Cell density outside the macros     32.3%         9,800 / 30,375
+Root to far sampler corner          285 um        213.8 / 2 + 178.2
+==================================  ============  ==========================
+
+8.3 Placement
+-------------
+
+The floorplan follows the data flow. The samplers form bands along the west,
+south and east edges, and each group's synchronizers sit beside its pins. The
+scanner, status banks and dispatch bitmaps sit at the centre, where the change
+vectors from the three edges meet over rows that no macro blocks. All other
+macros lie in the northern half. The eight configuration banks form two rows
+of four on either side of the north-south centre line, with their pins facing
+the dispatch and router logic between them. The routers, FIFO macros and
+deferred-queue macros lie along the north edge beside the AXI pins. The clock
+root, dividers and clock muxes sit under the clk_core pin.
+
+Table 24 gives the pins by edge. N_TARGET is 16.
+
+=====  ====================================================  =====  ===========  ==========
+Edge   Ports                                                 Pins   Per um       Layers
+=====  ====================================================  =====  ===========  ==========
+West   irq_line groups 0 to 2, from the north-west corner    768    4.31         M4, M6
+South  irq_line groups 3 to 5, west to east                  768    3.59         M5, M7
+East   Wake ports (48), clk_aon, rst_aon_n at the south      562    3.15         M4, M6
+       end, then irq_line groups 6 and 7 northwards
+North  AXI (166), link (66), clk_div2_out, clk_core,         270    1.26         M5, M7
+       rst_core_n, scan ports (35)
+=====  ====================================================  =====  ===========  ==========
+
+On the west edge, 384 pins on each of M4 and M6 come to one pin every 0.464
+um, which is 9.7 M4 tracks or 7.3 M6 tracks. On the south edge the spacing is
+0.557 um, 11.6 M5 tracks or 8.7 M7 tracks. Signals route on M1 to M7.
+
+8.4 Clock trees
+---------------
+
+The clock trees are measured at the SS corner from the clk_core port. Table 25
+gives the targets, which match the neighbouring blocks at the SoC top.
+
+=================================  ==============  ==========  =============================
+Sinks                              Insertion (ps)  Skew (ps)   Measured
+=================================  ==============  ==========  =============================
+clk_core                           350             80          Clock-tree script, first tree
+clk_div2                           420             80          Clock-tree script, first tree
+clk_div4                           420             80          Clock-tree script, first tree
+Crossing flops                                     80          Clock-tree script, first tree
+=================================  ==============  ==========  =============================
+
+The mean insertions of clk_core and the divided clocks differ by 70 ps, which
+leaves 10 ps of the 80 ps crossing skew for spread. Crossing flops are
+therefore placed where the late end of the clk_core window overlaps the early
+end of the divided window.
+
+The divided trees begin with a divider register and a clock mux after the
+root, and reach the sampler bands at the far corners, about 285 um away. With
+LVT clock cells they come to about 470 ps (estimate), against 420 ps. The
+dividers, clock muxes, trunk buffers and group clock gates of the divided
+trees are therefore SLVT, and the clk_core tree is padded to 350 ps. These are
+a few hundred cells, far below the SLVT limit of 25% of all cells (12,500 of
+the 50,000 estimate). The SLVT share is set by the first routed design.
+
+===================
+9 Power and IR drop
+===================
+
+Table 26 gives the macro powers that the IR-drop analysis uses.
+
+=================  =====  ============  ==========  =============
+Macro              Count  Each (mW)     Total (mW)  At 0.7 V (mA)
+=================  =====  ============  ==========  =============
+fakeram_256x64     8      1.4           11.2        16.0
+fakeregfile_64x64  6      0.9           5.4         7.7
+fakeram7_256x32    2      0.8           1.6         2.3
+Total              16                   18.2        26.0
+=================  =====  ============  ==========  =============
+
+The static IR drop is at most 3% on each rail, which is 21 mV at the nominal
+0.7 V and 18.9 mV at the slow corner's 0.63 V. The standard-cell power is set
+by the power analysis of the first routed design, with the activity of the
+workload run. The measured drop is set by the sign-off IR analysis of that
+design.
+
+The power grid has rails on M1 and M2, straps on M5 and M6 that also cross the
+macros' M4 supply pins, and a mesh on M8 and M9 that carries the block's
+supply pins. The 3% is the block's share. The drop of the SoC grid to the
+block's supply pins adds to it.
+
+================
+10 Test and scan
+================
+
+All registers are scan flops except the eight reset synchronizer flops and the
+two divider registers. The scan flops form 16 chains, stitched by location
+after placement, from scan_in[15:0] to scan_out[15:0]. A chain passes through
+the stages of a synchronizer in order and never ends on a first stage. Clock
+gates are ICGx1 cells with SE on scan_en, one for each sampler group and each
+router, and wherever synthesis infers them.
+
+Table 27 gives the chain estimate. The measured lengths are set by the scan
+stitching of the first placement.
+
+================================  =============  =========================
+Quantity                          Estimate       Derivation
+================================  =============  =========================
+Scan flops                        18,290         18,300 less 10
+Flops a chain                     1,144          18,290 / 16
+Shift time a load at 100 MHz      11.4 us        1,144 x 10 ns
+================================  =============  =========================
+
+The scan ports are timed in shift mode with 40% of the scan_clk period each
+way. The scan shift simulation passes a pattern through each chain.
+
+=====================
+11 Verification plan
+=====================
+
+The self-checking top-level testbench is written from this specification by an
+engineer other than the RTL's author. It drives lines, the link, the AXI
+responses and the power controller, and checks each message against its
+reference model. Each event must give one message with its line, event_id,
+count and doorbell address, and no message may be sent without an event. Table
+28 gives the planned runs.
+
+=========================  ==================================================
+Run                        Checks
+=========================  ==================================================
+bench run workload         Sustained traffic from all groups. Measures the
+                           rate (one message a clk_div2 cycle) and gives
+                           the activity for power.
+bench run latency          Single edges without contention at each sampling
+                           phase. Measures pin to axi_awvalid (32 at most).
+bench run burst            All-lines edge and pulse bursts, and three
+                           changes of one line while its word waits. One
+                           message for each line.
+bench run priority         Lines of one target in several groups against a
+                           stalled port, ascending line order, a lower line
+                           refused a grant overtakes held higher lines.
+bench run config           Enable, mask and unmask of an asserted level
+                           line, polarity change, rewrite of a pending or
+                           parked line, writes racing a CLASSIFY, targets
+                           of N_TARGET and above.
+bench run reset            Each reset alone in mid-traffic, both together,
+                           at the minimum length, from a random state, in
+                           each cycle of a transfer between clocks, and an
+                           access in the first cycle after each reset.
+bench run collapse         Targets collapsing with messages in the FIFO
+                           and SLVERR answers, regions that overflow, a
+                           level line dropping while parked.
+bench run chatter          Lines toggling at each sample in all banks
+                           while other lines send at the port rate, and a
+                           glitch between dispatch and classify.
+bench run single_group     Traffic from one group only at the port rate.
+unit bench absorb          Samplers, scanner and status banks. An edge on
+                           all lines, timed from the pins to the last
+                           status write (80 at most, 77 budgeted).
+=========================  ==================================================
+
+Beside the runs, the RTL assertions cover the scanner wait of 66 cycles, the
+phase counter against the dividers and the enable of each multicycle path. A
+four-state simulation checks that no control output is unknown after reset.
+The scan shift simulation covers all chains. Sign-off runs the testbench on
+the RTL and on the netlists, with coverage and mutants, and checks
+equivalence, clock-domain crossings, timing in both modes at the slow and fast
+corners, the port budgets, the physical checks and the static IR drop. Each
+counterexample of the protocol models becomes a test.
+
+No run has been made at this issue. The measured figures in this specification
+are pending the runs named beside them.
+
+==================
+12 Protocol model
+==================
+
+The line-state protocol between the scanner, status banks, dispatch stages,
+routers, FIFO, AXI unit and wake interface is model-checked with small Murphi
+models, at the smallest size at which requests collide, and ``make model``
+runs them. Their results, the decisions they fixed and what each model leaves
+out are recorded in the Voussoir-IAG Protocol Model. Each counterexample
+becomes a test of the testbench.
