@@ -1,0 +1,32 @@
+// ============================================================================
+// iag_sram_64x64_2p.sv    Two-port 64x64 register file with bit mask
+// ============================================================================
+
+module iag_sram_64x64_2p (
+  // read port
+  input  logic        rd_clk,
+  input  logic        rd_en,
+  input  logic [5:0]  rd_addr,
+  output logic [63:0] rd_data,
+
+  // write port
+  input  logic        wr_clk,
+  input  logic        wr_en,
+  input  logic [5:0]  wr_addr,
+  input  logic [63:0] wr_data,
+  input  logic [63:0] wr_mask
+);
+
+  fakeregfile_64x64 u_macro (
+    .rclk      (rd_clk),
+    .ren_in    (rd_en),
+    .raddr_in  (rd_addr),
+    .rdata_out (rd_data),
+    .wclk      (wr_clk),
+    .wen_in    (wr_en),
+    .waddr_in  (wr_addr),
+    .wdata_in  (wr_data),
+    .wmask_in  (wr_mask)
+  );
+
+endmodule
