@@ -31,11 +31,31 @@
   "more_resets": [{"port": "rst_aon_n", "active": "low", "sync": false}],
   "bench": {
     "top": "iag_tb",
-    "files": ["tb/iag_tb.sv"],
+    "files": [
+      "tb/iag_ref_model.sv",
+      "tb/iag_axi_slave.sv",
+      "tb/iag_cfg_driver.sv",
+      "tb/iag_pmc_model.sv",
+      "tb/iag_line_driver.sv",
+      "tb/iag_tb.sv"
+    ],
     "inc": ["tb"],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=latency +seed=2",
+      "+test=burst +seed=3",
+      "+test=order +seed=4",
+      "+test=config +seed=5",
+      "+test=reset_core +seed=6",
+      "+test=reset_aon +seed=7",
+      "+test=collapse +seed=8",
+      "+test=chatter +seed=9",
+      "+test=one_group +seed=10",
+      "+test=random +seed=11",
+      "+test=random +seed=12"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/iag_ref_model.sv",

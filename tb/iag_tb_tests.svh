@@ -1,0 +1,1223 @@
+// ============================================================================
+// iag_tb_tests.svh    Test sequences of the top-level testbench
+// ============================================================================
+
+  // ==========================================================================
+  // Time and stimulus helpers
+  // ==========================================================================
+
+  int div2_cycles = 0;
+
+  always @(posedge clk_div2_out)
+    div2_cycles++;
+
+  task automatic cycles(int n);
+    repeat (n) @(posedge clk_core);
+  endtask
+
+  // A delay off the clock grid, so lines change at arbitrary phases
+  task automatic jitter_ns(real base, real spread);
+    #(base + spread * real'($urandom_range(1000)) / 1000.0);
+  endtask
+
+  function automatic logic [47:0] db_addr(int target);
+    return 48'h5a00_0000_0000 + 48'(target) * 48'h0001_0010_0040 + 48'((seed & 255) << 3);
+  endfunction
+
+  function automatic logic [63:0] word_for(int target, bit enable, bit level_mode, bit polarity);
+    return encode_cfg($urandom, target, enable, level_mode, polarity, 21'($urandom));
+  endfunction
+
+  function automatic line_cfg_t cfg_now(int line);
+    return m.cfg_of(line);
+  endfunction
+
+  // ==========================================================================
+  // Configuration link packets
+  // ==========================================================================
+
+  task automatic send_lines(int first, logic [63:0] words[$]);
+    int done;
+    done = 0;
+    while (done < words.size()) begin
+      int count;
+      count = words.size() - done;
+      if (count > 256)
+        count = 256;
+      u_cfg.push({4'h1, 36'd0, 8'(count - 1), 5'd0, 11'((first + done) % N_LINE)});
+      for (int i = 0; i < count; i++)
+        u_cfg.push(words[done + i]);
+      done += count;
+    end
+  endtask
+
+  task automatic send_line(int line, logic [63:0] word);
+    logic [63:0] words[$];
+    words.push_back(word);
+    send_lines(line, words);
+  endtask
+
+  task automatic send_doorbell(int target, logic [47:0] addr);
+    u_cfg.push({4'h2, 7'd0, 5'(target), addr});
+  endtask
+
+  task automatic send_groups(logic [7:0] mask);
+    u_cfg.push({4'h3, 52'd0, mask});
+  endtask
+
+  // Waits until the link has taken every queued word
+  task automatic link_idle();
+    realtime start;
+    start = $realtime;
+    while (!u_cfg.idle()) begin
+      @(posedge clk_div2_out);
+      if ($realtime - start > 40000.0) begin
+        fail("configuration link took no word for 40 us");
+        return;
+      end
+    end
+    repeat (4) @(posedge clk_div2_out);
+  endtask
+
+  task automatic wait_cfg_ready();
+    realtime start;
+    start = $realtime;
+    while (s_cfg_ready !== 1'b1) begin
+      @(posedge clk_div2_out);
+      if ($realtime - start > 5000.0) begin
+        fail("cfg_ready stayed low for 5 us after reset");
+        return;
+      end
+    end
+  endtask
+
+  task automatic all_doorbells();
+    for (int t = 0; t < NT; t++)
+      send_doorbell(t, db_addr(t));
+  endtask
+
+  // Lines first..first+count-1: target by line unless given, edge mode
+  // unless one in level_every is level mode
+  task automatic program_range(int first, int count, int target, int level_every, bit polarity);
+    logic [63:0] words[$];
+    for (int i = 0; i < count; i++) begin
+      int  line;
+      int  tgt;
+      bit  level;
+      line  = (first + i) % N_LINE;
+      tgt   = (target < 0) ? (line % NT) : target;
+      level = (level_every > 0) && ((line % level_every) == level_every - 1);
+      words.push_back(word_for(tgt, 1'b1, level, polarity));
+      u_lines.long_pulse[line] = level;
+    end
+    send_lines(first, words);
+  endtask
+
+  // ==========================================================================
+  // Phases and expectations
+  // ==========================================================================
+
+  realtime phase_at;
+  string   phase_name;
+
+  task automatic phase(string name);
+    phase_name = name;
+    phase_at   = $realtime;
+    m.clear_counts();
+    $display("PHASE %t ns: %s", $realtime, name);
+  endtask
+
+  // Waits until every expected event is sent and answered, and the port has
+  // been quiet for quiet_cycles, then checks that nothing was lost.
+  task automatic drain(real max_us, int quiet_cycles = 400);
+    realtime start;
+    int      quiet;
+    start = $realtime;
+    quiet = 0;
+    while (quiet < quiet_cycles) begin
+      cycles(8);
+      if (m.open_must() == 0 && m.outstanding() == 0 && s_awvalid !== 1'b1 &&
+          u_axi.busy() == 0 && u_lines.high_lines.size() == 0)
+        quiet += 8;
+      else
+        quiet = 0;
+      if ($realtime - start > max_us * 1000.0) begin
+        fail($sformatf("%s: not drained after %0.1f us (%0d events open, %0d writes out)",
+                       phase_name, max_us, m.open_must(), m.outstanding()));
+        break;
+      end
+    end
+    m.check_drained(phase_name);
+    m.forget_optional();
+  endtask
+
+  task automatic expect_count(int line, int count, string what);
+    if (m.delivered[line] != count)
+      fail($sformatf("%s: line %0d sent %0d messages, expected %0d", what, line,
+                     m.delivered[line], count));
+  endtask
+
+  task automatic expect_each(int lines[$], int count, string what);
+    int bad;
+    bad = 0;
+    foreach (lines[i]) begin
+      if (m.delivered[lines[i]] != count) begin
+        bad++;
+        if (bad <= 6)
+          fail($sformatf("%s: line %0d sent %0d messages, expected %0d", what, lines[i],
+                         m.delivered[lines[i]], count));
+      end
+    end
+    if (bad > 6)
+      fail($sformatf("%s: %0d lines sent a wrong number of messages", what, bad));
+    if (bad == 0)
+      note_check($sformatf("%s: %0d lines, %0d message(s) each", what, lines.size(), count));
+  endtask
+
+  function automatic int sent_position(int line);
+    foreach (m.sent_log[i])
+      if (m.sent_log[i].line == line)
+        return i;
+    return -1;
+  endfunction
+
+  function automatic int sent_target(int line);
+    foreach (m.sent_log[i])
+      if (m.sent_log[i].line == line)
+        return m.sent_log[i].target;
+    return -1;
+  endfunction
+
+  function automatic realtime sent_time(int line);
+    foreach (m.sent_log[i])
+      if (m.sent_log[i].line == line)
+        return m.sent_log[i].at;
+    return -1.0;
+  endfunction
+
+  // Lines held together leave in line order. A lower line may still follow
+  // a higher one by the pipeline's own delay, taken as the 32-cycle budget.
+  task automatic expect_line_order(int lines[$], string what);
+    realtime worst;
+    int      worst_low;
+    int      worst_high;
+    int      bad;
+    worst = 0.0;
+    bad   = 0;
+    foreach (lines[i]) begin
+      if (sent_time(lines[i]) < 0.0) begin
+        fail($sformatf("%s: line %0d never left", what, lines[i]));
+        bad++;
+        continue;
+      end
+      foreach (lines[j]) begin
+        if (lines[j] > lines[i] && sent_time(lines[j]) >= 0.0 &&
+            sent_time(lines[i]) - sent_time(lines[j]) > worst) begin
+          worst      = sent_time(lines[i]) - sent_time(lines[j]);
+          worst_low  = lines[i];
+          worst_high = lines[j];
+        end
+      end
+    end
+    if (worst > 32.0 * core_ns)
+      fail($sformatf("%s: line %0d left %0.1f core cycles after higher line %0d", what,
+                     worst_low, worst / core_ns, worst_high));
+    else if (bad == 0)
+      note_check($sformatf("%s: %0d lines in line order, worst inversion %0.1f core cycles",
+                           what, lines.size(), worst / core_ns));
+  endtask
+
+  task automatic pulse_lines(int lines[$], real width_ns);
+    foreach (lines[i])
+      u_lines.set(lines[i], 1'b1);
+    jitter_ns(width_ns, 2.0);
+    foreach (lines[i])
+      u_lines.set(lines[i], 1'b0);
+  endtask
+
+  task automatic set_lines(int lines[$], bit value);
+    foreach (lines[i])
+      u_lines.set(lines[i], value);
+  endtask
+
+  // Rate of accepted messages per 1,000 clk_div2 cycles over a window
+  task automatic measure_rate(real window_ns, output int rate, output int msgs);
+    int msgs_start;
+    int div2_start;
+    msgs_start = msgs_accepted;
+    div2_start = div2_cycles;
+    #(window_ns);
+    msgs = msgs_accepted - msgs_start;
+    rate = (msgs * 1000) / (div2_cycles - div2_start);
+    $display("WINDOW %0.0f ns: %0d messages in %0d clk_div2 cycles, %0d events waiting at its end",
+             window_ns, msgs, div2_cycles - div2_start, m.open_must());
+  endtask
+
+  // ==========================================================================
+  // Start of every test
+  // ==========================================================================
+
+  task automatic bring_up();
+    wait_cfg_ready();
+    all_doorbells();
+    link_idle();
+  endtask
+
+  // ==========================================================================
+  // workload: sustained traffic with an always-ready port
+  // ==========================================================================
+
+  task automatic test_workload();
+    int rate;
+    int msgs;
+
+    phase("workload: every line, edge and level, always-ready port");
+    bring_up();
+    program_range(0, N_LINE, -1, 8, 1'b1);
+    link_idle();
+    u_axi.set_b(2, 6, 0);
+
+    for (int l = 0; l < N_LINE; l++)
+      u_lines.pool.push_back(l);
+    u_lines.pulses_per_ns = 0.75;
+    u_lines.traffic_on    = 1'b1;
+    #(1500.0);
+    measure_rate(4000.0, rate, msgs);
+    u_lines.traffic_stop();
+    drain(30.0);
+
+    $display("FIGURE axi_msgs_per_kcycle %0d", rate);
+    note_check($sformatf("workload: %0d messages in the window, %0d per 1000 clk_div2 cycles, %0d in all",
+                         msgs, rate, m.checked_msgs));
+  endtask
+
+  // ==========================================================================
+  // latency: one edge at a time, every sampling phase
+  // ==========================================================================
+
+  task automatic test_latency();
+    int lines[$];
+    int worst;
+    int trials;
+
+    phase("latency: one line edge at a time");
+    bring_up();
+
+    // edge and level lines of every group and bank, both polarities
+    for (int k = 0; k < 48; k++) begin
+      int line;
+      line = (k % 8) * 256 + (k % 4) * 8 + (k / 8) * 37 % 200 + 1;
+      lines.push_back(line);
+    end
+    foreach (lines[k]) begin
+      bit polarity;
+      polarity = (k % 3) != 2;
+      if (!polarity)
+        u_lines.set(lines[k], 1'b1);
+    end
+    foreach (lines[k])
+      send_line(lines[k], word_for((k * 5) % NT, 1'b1, (k % 4) == 3, (k % 3) != 2));
+    link_idle();
+    #(500.0);
+    drain(5.0, 100);
+
+    worst  = 0;
+    trials = 0;
+    foreach (lines[k]) begin
+      line_cfg_t cfg;
+      int        count;
+      real       offset;
+      cfg    = cfg_now(lines[k]);
+      offset = real'(k % 24) * 4.0 * core_ns / 24.0 + real'($urandom_range(40)) / 1000.0;
+
+      @(posedge clk_div2_out);
+      #(offset);
+      u_lines.set(lines[k], cfg.polarity);
+      count = 0;
+      while (count < 200) begin
+        @(posedge clk_core);
+        count++;
+        @(negedge clk_core);
+        if (axi_awvalid === 1'b1)
+          break;
+      end
+      $display("LATENCY line %0d %s phase %0d/24: %0d core cycles", lines[k],
+               cfg.level_mode ? "level" : "edge", k % 24, count);
+      if (count > worst)
+        worst = count;
+      trials++;
+      drain(3.0, 40);
+      expect_count(lines[k], 1, "latency");
+
+      // back to the inactive level, which sends nothing
+      jitter_ns(20.0, 5.0);
+      u_lines.set(lines[k], !cfg.polarity);
+      drain(3.0, 60);
+    end
+
+    $display("FIGURE edge_to_awvalid_cycles %0d", worst);
+    if (worst > 32)
+      fail($sformatf("edge to axi_awvalid took %0d clk_core cycles, more than 32", worst));
+    else
+      note_check($sformatf("latency: %0d edges over 24 sampling phases, worst %0d core cycles to awvalid",
+                           trials, worst));
+  endtask
+
+  // ==========================================================================
+  // burst: every line pulses at once, then three changes while words wait
+  // ==========================================================================
+
+  task automatic test_burst();
+    int all[$];
+    int probes[$];
+    int others[$];
+    logic [N_LINE-1:0] mask;
+
+    phase("burst: all 2048 lines rise together and fall 20 to 24 ns later");
+    bring_up();
+    program_range(0, N_LINE, -1, 0, 1'b1);
+    link_idle();
+    u_axi.set_b(1, 8, 0);
+    for (int l = 0; l < N_LINE; l++)
+      all.push_back(l);
+
+    jitter_ns(50.0, 5.0);
+    u_lines.set_all({N_LINE{1'b1}});
+    #(20.0);
+    for (int part = 0; part < 4; part++) begin
+      for (int l = part; l < N_LINE; l += 4)
+        u_lines.set(l, 1'b0);
+      jitter_ns(1.2, 0.2);
+    end
+    drain(30.0);
+    expect_each(all, 1, "all-lines pulse burst");
+
+    // Probe lines are left armed at their active level; then, while all
+    // other lines pulse, each probe falls, rises and falls again.
+    phase("burst: three changes of one line while its word waits");
+    for (int k = 0; k < 64; k++)
+      probes.push_back(k * 32 + (k % 8));
+    mask = '0;
+    foreach (probes[i])
+      mask[probes[i]] = 1'b1;
+    for (int l = 0; l < N_LINE; l++)
+      if (!mask[l])
+        others.push_back(l);
+    set_lines(probes, 1'b1);
+    drain(10.0);
+    expect_each(probes, 1, "probe lines raised");
+
+    phase("burst: fall, rise, fall on 64 probes under a full burst");
+    set_lines(others, 1'b1);
+    set_lines(probes, 1'b0);
+    jitter_ns(11.0, 1.0);
+    set_lines(probes, 1'b1);
+    jitter_ns(10.0, 1.0);
+    set_lines(others, 1'b0);
+    jitter_ns(1.0, 0.5);
+    set_lines(probes, 1'b0);
+    drain(30.0);
+    expect_each(probes, 1, "three changes while the word waits");
+    expect_each(others, 1, "burst lines around the probes");
+  endtask
+
+  // ==========================================================================
+  // order: stalled port, line order, refused ranks, glitches, retargets
+  // ==========================================================================
+
+  int fillers[$];
+
+  task automatic fill_fifo();
+    pulse_lines(fillers, 15.0);
+    #(1500.0);
+  endtask
+
+  task automatic test_order();
+    int several[$];
+    int low_batch[$];
+    int high_batch[$];
+    int held[$];
+    int pos_late;
+    logic [63:0] new_word;
+
+    bring_up();
+    u_axi.set_b(1, 6, 0);
+
+    // filler lines of target 4 in group 7
+    for (int l = 1800; l < 1900; l++)
+      fillers.push_back(l);
+    program_range(1800, 100, 4, 0, 1'b1);
+
+    // one target from every group
+    phase("order: target 5 from eight groups against a stalled port");
+    for (int g = 0; g < 8; g++)
+      for (int i = 0; i < 20; i++)
+        several.push_back(g * 256 + 100 + i * 6);
+    foreach (several[i])
+      send_line(several[i], word_for(5, 1'b1, 1'b0, 1'b1));
+    link_idle();
+    u_axi.hold(1'b1, 1'b1, 1'b0);
+    pulse_lines(several, 15.0);
+    #(3000.0);
+    u_axi.hold(1'b0, 1'b0, 1'b0);
+    drain(20.0);
+    expect_each(several, 1, "one target from several groups, stalled port");
+
+    // priority by line number, a late low line, and refused ranks
+    phase("order: line order and a late higher-priority line");
+    for (int l = 300; l < 340; l++)
+      low_batch.push_back(l);
+    for (int l = 600; l < 616; l++)
+      high_batch.push_back(l);
+    program_range(300, 40, 3, 0, 1'b1);
+    program_range(600, 16, 2, 0, 1'b1);
+    send_line(5, word_for(2, 1'b1, 1'b0, 1'b1));
+    link_idle();
+    u_axi.hold(1'b1, 1'b1, 1'b0);
+    fill_fifo();
+    pulse_lines(low_batch, 15.0);
+    pulse_lines(high_batch, 15.0);
+    #(1000.0);
+    u_lines.set(5, 1'b1);
+    #(1000.0);
+    u_axi.hold(1'b0, 1'b0, 1'b0);
+    drain(20.0);
+    u_lines.set(5, 1'b0);
+    expect_each(low_batch, 1, "target 3 batch");
+    expect_each(high_batch, 1, "target 2 batch");
+    expect_count(5, 1, "late line 5");
+    expect_line_order(low_batch, "target 3 batch");
+    expect_line_order(high_batch, "target 2 batch");
+    pos_late = sent_position(5);
+    if (pos_late < 0 || pos_late > sent_position(310))
+      fail($sformatf("line 5, refused by a full router, left at %0d after line 310 at %0d",
+                     pos_late, sent_position(310)));
+    else
+      note_check("refused higher line ranks its router: line 5 left before line 310");
+    held = high_batch;
+    held.push_front(5);
+    expect_line_order(held, "late line 5 against the held lines");
+    held.delete();
+    drain(5.0);
+
+    // a glitch while the classify waits, and a retarget of a pending line
+    phase("order: glitch between dispatch and classify, retarget while pending");
+    for (int l = 1000; l < 1004; l++)
+      held.push_back(l);
+    program_range(1000, 4, 11, 0, 1'b1);
+    send_line(1004, word_for(11, 1'b1, 1'b0, 1'b1));
+    send_line(1005, word_for(11, 1'b1, 1'b1, 1'b1));
+    send_line(1006, word_for(11, 1'b1, 1'b0, 1'b1));
+    link_idle();
+    u_axi.hold(1'b1, 1'b1, 1'b0);
+    fill_fifo();
+    pulse_lines(held, 15.0);
+    #(500.0);
+
+    u_lines.set(1004, 1'b1);
+    u_lines.set(1005, 1'b1);
+    u_lines.set(1006, 1'b1);
+    #(300.0);
+    u_lines.set(1004, 1'b0);
+    u_lines.set(1005, 1'b0);
+    jitter_ns(12.0, 1.0);
+    u_lines.set(1004, 1'b1);
+    u_lines.set(1005, 1'b1);
+    #(200.0);
+    new_word = word_for(12, 1'b1, 1'b0, 1'b1);
+    send_line(1006, new_word);
+    link_idle();
+    #(500.0);
+    u_axi.hold(1'b0, 1'b0, 1'b0);
+    drain(20.0);
+    expect_count(1004, 1, "edge glitch while its classify waits");
+    expect_count(1005, 1, "level glitch while its classify waits");
+    expect_count(1006, 1, "retargeted pending edge line");
+    if (sent_target(1006) != 12)
+      fail($sformatf("pending edge line 1006 retargeted to 12 was sent to target %0d", sent_target(1006)));
+    else
+      note_check("glitch gave one message; retargeted pending line went to its new target");
+    expect_each(held, 1, "lines holding router 11");
+    expect_each(fillers, 1, "filler lines");
+
+    // lines left high fall and send nothing
+    set_lines('{1004, 1005, 1006}, 1'b0);
+    drain(5.0);
+  endtask
+
+  // ==========================================================================
+  // config: enables, masks, polarity, quick rewrites, bad targets, groups
+  // ==========================================================================
+
+  task automatic test_config();
+    logic [63:0] word;
+    int bad_lines[$];
+    int good_lines[$];
+    int quick[$];
+    int group5[$];
+    int wrapped[$];
+
+    bring_up();
+    u_axi.set_b(1, 6, 0);
+
+    // an asserted level line, enabled later
+    phase("config: enable, mask and unmask an asserted level line");
+    u_lines.set(40, 1'b1);
+    send_line(40, word_for(1, 1'b0, 1'b1, 1'b1));
+    link_idle();
+    #(400.0);
+    expect_count(40, 0, "asserted level line while disabled");
+    send_line(40, word_for(1, 1'b1, 1'b1, 1'b1));
+    drain(5.0);
+    expect_count(40, 1, "asserted level line enabled");
+    send_line(40, word_for(1, 1'b0, 1'b1, 1'b1));
+    link_idle();
+    #(400.0);
+    expect_count(40, 1, "asserted level line masked");
+    send_line(40, word_for(1, 1'b1, 1'b1, 1'b1));
+    drain(5.0);
+    expect_count(40, 2, "asserted level line unmasked");
+    note_check("asserted level line: one message on enable, none masked, one on unmask");
+
+    // polarity changes of a high line
+    phase("config: polarity change of a high level line");
+    send_line(41, word_for(2, 1'b1, 1'b1, 1'b1));
+    link_idle();
+    u_lines.set(41, 1'b1);
+    drain(5.0);
+    expect_count(41, 1, "level line asserted");
+    send_line(41, word_for(2, 1'b1, 1'b1, 1'b0));
+    link_idle();
+    #(400.0);
+    expect_count(41, 1, "high line switched to active low");
+    u_lines.set(41, 1'b0);
+    drain(5.0);
+    expect_count(41, 2, "active-low line falls");
+    u_lines.set(42, 1'b1);
+    send_line(42, word_for(3, 1'b1, 1'b1, 1'b0));
+    link_idle();
+    #(400.0);
+    expect_count(42, 0, "high line enabled active low");
+    send_line(42, word_for(3, 1'b1, 1'b1, 1'b1));
+    drain(5.0);
+    expect_count(42, 1, "high line switched to active high");
+    note_check("polarity changes of a high level line send exactly when it becomes active");
+
+    // an edge line enabled while high waits for its next edge
+    phase("config: edge line enabled while high");
+    u_lines.set(43, 1'b1);
+    #(100.0);
+    send_line(43, word_for(4, 1'b1, 1'b0, 1'b1));
+    link_idle();
+    #(400.0);
+    expect_count(43, 0, "edge line enabled while high");
+    u_lines.set(43, 1'b0);
+    jitter_ns(30.0, 5.0);
+    u_lines.set(43, 1'b1);
+    drain(5.0);
+    expect_count(43, 1, "edge line next rising edge");
+
+    // two quick writes: disable, then enable, of an asserted level line
+    phase("config: disable then enable at once, asserted level lines");
+    for (int l = 44; l < 52; l++)
+      quick.push_back(l);
+    foreach (quick[i])
+      send_line(quick[i], word_for(i % NT, 1'b1, 1'b1, 1'b1));
+    link_idle();
+    set_lines(quick, 1'b1);
+    drain(5.0);
+    expect_each(quick, 1, "asserted level lines");
+    phase("config: quick disable and enable");
+    send_line(44, word_for(0, 1'b0, 1'b1, 1'b1));
+    send_line(44, word_for(0, 1'b1, 1'b1, 1'b1));
+    send_line(45, word_for(1, 1'b0, 1'b1, 1'b1));
+    u_cfg.push({4'h0, 60'd0});
+    send_line(45, word_for(1, 1'b1, 1'b1, 1'b1));
+    begin
+      logic [63:0] words[$];
+      words = '{word_for(2, 1'b0, 1'b1, 1'b1), word_for(3, 1'b0, 1'b1, 1'b1),
+                word_for(4, 1'b0, 1'b1, 1'b1), word_for(5, 1'b0, 1'b1, 1'b1),
+                word_for(6, 1'b0, 1'b1, 1'b1), word_for(7, 1'b0, 1'b1, 1'b1)};
+      send_lines(46, words);
+      words = '{word_for(2, 1'b1, 1'b1, 1'b1), word_for(3, 1'b1, 1'b1, 1'b1),
+                word_for(4, 1'b1, 1'b1, 1'b1), word_for(5, 1'b1, 1'b1, 1'b1),
+                word_for(6, 1'b1, 1'b1, 1'b1), word_for(7, 1'b1, 1'b1, 1'b1)};
+      send_lines(46, words);
+    end
+    drain(5.0);
+    expect_each(quick, 1, "disable then enable of an asserted level line");
+    set_lines(quick, 1'b0);
+    u_lines.set(40, 1'b0);
+    u_lines.set(42, 1'b0);
+    u_lines.set(43, 1'b0);
+    drain(5.0);
+
+    // targets at or above N_TARGET are disabled lines
+    phase("config: targets at or above N_TARGET");
+    for (int i = 0; i < 8; i++) begin
+      bad_lines.push_back(800 + i);
+      good_lines.push_back(808 + i);
+      send_line(800 + i, word_for(NT + i * (32 - NT) / 8, 1'b1, i % 2, 1'b1));
+      send_line(808 + i, word_for(i, 1'b1, 1'b0, 1'b1));
+    end
+    send_doorbell(NT + 4 < 32 ? NT + 4 : 31, 48'hdead_0000_beef);
+    link_idle();
+    for (int round = 0; round < 3; round++) begin
+      set_lines(bad_lines, 1'b1);
+      set_lines(good_lines, 1'b1);
+      jitter_ns(150.0, 10.0);
+      set_lines(bad_lines, 1'b0);
+      set_lines(good_lines, 1'b0);
+      jitter_ns(300.0, 10.0);
+    end
+    drain(5.0);
+    expect_each(bad_lines, 0, "lines with target >= N_TARGET");
+    expect_each(good_lines, 3, "lines of the same group beside them");
+    send_line(20, word_for(4, 1'b1, 1'b0, 1'b1));
+    link_idle();
+    u_lines.set(20, 1'b1);
+    drain(5.0);
+    expect_count(20, 1, "target 4 after a doorbell write to a target beyond N_TARGET");
+    u_lines.set(20, 1'b0);
+
+    // group enables
+    phase("config: group enable mask");
+    for (int l = 1280; l < 1288; l++)
+      group5.push_back(l);
+    program_range(1280, 8, -1, 0, 1'b1);
+    send_line(1540, word_for(6, 1'b1, 1'b0, 1'b1));
+    send_groups(8'hdf);
+    link_idle();
+    #(200.0);
+    pulse_lines(group5, 20.0);
+    #(300.0);
+    send_groups(8'hbf);
+    link_idle();
+    #(200.0);
+    u_lines.set(1540, 1'b1);
+    #(300.0);
+    send_groups(8'hff);
+    drain(5.0);
+    expect_each(group5, 0, "pulses while group 5 was disabled");
+    expect_count(1540, 1, "line raised while group 6 was disabled");
+    u_lines.set(1540, 1'b0);
+    drain(3.0);
+
+    // a line packet that wraps from 2047 to 0, after unknown operations
+    phase("config: packet wrapping from line 2047 to 0, unknown operations");
+    wrapped = '{2046, 2047, 0, 1};
+    u_cfg.push({4'h7, 60'h123});
+    u_cfg.push({4'hf, 60'hfff_ffff});
+    program_range(2046, 4, -1, 0, 1'b1);
+    send_doorbell(3, db_addr(3) ^ 48'h0000_0100_0000);
+    link_idle();
+    pulse_lines(wrapped, 20.0);
+    u_lines.set(19, 1'b0);
+    send_line(19, word_for(3, 1'b1, 1'b0, 1'b1));
+    link_idle();
+    u_lines.set(19, 1'b1);
+    drain(5.0);
+    expect_each(wrapped, 1, "lines written across the wrap");
+    expect_count(19, 1, "target 3 after its doorbell changed");
+    u_lines.set(19, 1'b0);
+    drain(3.0);
+  endtask
+
+  // ==========================================================================
+  // reset_core: rst_core_n alone, mid-traffic and in every transfer cycle
+  // ==========================================================================
+
+  task automatic traffic_lines(int first, int count);
+    u_lines.pool.delete();
+    for (int l = first; l < first + count; l++)
+      u_lines.pool.push_back(l);
+  endtask
+
+  task automatic recover_after_core_reset(int first, int count, string what);
+    wait_cfg_ready();
+    all_doorbells();
+    program_range(first, count, -1, 4, 1'b1);
+    link_idle();
+    u_lines.traffic_on = 1'b1;
+    #(1200.0);
+    u_lines.traffic_stop();
+    drain(20.0);
+    if (m.sent_log.size() == 0)
+      fail($sformatf("%s: no message after the reset", what));
+    else
+      note_check($sformatf("%s: %0d messages checked after the reset", what, m.sent_log.size()));
+  endtask
+
+  task automatic test_reset_core();
+    bring_up();
+    u_axi.set_stalls(20, 20);
+    u_axi.set_b(1, 12, 0);
+    program_range(0, 512, -1, 4, 1'b1);
+    link_idle();
+    traffic_lines(0, 512);
+    u_lines.pulses_per_ns = 0.3;
+
+    // alone, in mid-traffic, bus partners reset with it
+    phase("reset_core: rst_core_n alone in mid-traffic");
+    u_lines.traffic_on = 1'b1;
+    jitter_ns(2000.0, 50.0);
+    program_range(0, 128, -1, 4, 1'b1);
+    jitter_ns(30.0, 20.0);
+    core_reset_on();
+    #(40.0 * core_ns + 0.3);
+    fork
+      begin
+        core_reset_off();
+      end
+      begin
+        // an access in the first cycle after the reset: a packet and an edge
+        #0.05;
+        send_doorbell(0, db_addr(0));
+        u_lines.set(600, !u_lines.get(600));
+      end
+    join
+    u_lines.traffic_stop();
+    m.clear_counts();
+    recover_after_core_reset(0, 512, "rst_core_n alone mid-traffic");
+
+    // minimum length, asserted in every core cycle of the clk_div4 period
+    for (int k = 0; k < 8; k++) begin
+      // the reset lands in the middle of a long link packet and of traffic
+      phase($sformatf("reset_core: 16-cycle reset, %0d half cycles after a clk_div2 edge", k));
+      traffic_lines(0, 64);
+      u_lines.traffic_on = 1'b1;
+      program_range(0, 256, -1, 4, 1'b1);
+      jitter_ns(300.0, 100.0);
+      if (k % 2 == 1)
+        @(posedge clk_div2_out);
+      @(posedge clk_div2_out);
+      #(real'(k) * core_ns / 2.0 + 0.15);
+      core_reset(16);
+      u_lines.traffic_stop();
+      m.clear_counts();
+      recover_after_core_reset(0, 64, $sformatf("16-cycle core reset at phase %0d", k));
+    end
+
+    // the core side leaves while a wake handshake is open
+    phase("reset_core: rst_core_n while a wake handshake is open");
+    u_pmc.hold_wake[6] = 1'b1;
+    u_pmc.collapse(6);
+    wait (aon_tgt_off[6] === 1'b1);
+    #(200.0);
+    send_line(6, word_for(6, 1'b1, 1'b0, 1'b1));
+    link_idle();
+    u_lines.set(6, 1'b1);
+    #(400.0);
+    u_lines.set(6, 1'b0);
+    wait (s_wake_req[6] === 1'b1);
+    jitter_ns(100.0, 20.0);
+    core_reset(20);
+    u_pmc.hold_wake[6] = 1'b0;
+    #(1000.0);
+    if (aon_wake_req[6] !== 1'b0 || aon_wake_ack[6] !== 1'b0)
+      fail("wake handshake did not finish after rst_core_n alone");
+    else
+      note_check("open wake handshake completed on its own after rst_core_n alone");
+    m.clear_counts();
+    recover_after_core_reset(0, 64, "after a core reset with an open handshake");
+  endtask
+
+  // ==========================================================================
+  // reset_aon: rst_aon_n alone in each phase of the handshake, both resets
+  // ==========================================================================
+
+  task automatic park_on(int target, int lines[$]);
+    u_pmc.hold_wake[target] = 1'b1;
+    u_pmc.collapse(target);
+    wait (aon_tgt_off[target] === 1'b1);
+    #(200.0);
+    foreach (lines[i])
+      send_line(lines[i], word_for(target, 1'b1, 1'b0, 1'b1));
+    link_idle();
+    pulse_lines(lines, 20.0);
+    wait (s_wake_req[target] === 1'b1);
+  endtask
+
+  task automatic test_reset_aon();
+    int parked[$];
+
+    bring_up();
+    u_axi.set_b(1, 6, 0);
+    for (int i = 0; i < 6; i++)
+      parked.push_back(i * 300 + 7);
+
+    phase("reset_aon: rst_aon_n while the request waits for its acknowledge");
+    park_on(6, parked);
+    jitter_ns(300.0, 50.0);
+    aon_reset(4);
+    // an access in the first cycle after the reset
+    u_pmc.hold_wake[6] = 1'b0;
+    u_pmc.collapse(9);
+    drain(20.0);
+    expect_each(parked, 1, "parked lines after rst_aon_n before the acknowledge");
+
+    phase("reset_aon: rst_aon_n while acknowledged and draining");
+    u_pmc.collapse(9);
+    park_on(6, parked);
+    u_pmc.hold_wake[6] = 1'b0;
+    wait (aon_wake_ack[6] === 1'b1);
+    jitter_ns(40.0, 20.0);
+    aon_reset(4);
+    drain(20.0);
+    expect_each(parked, 1, "parked lines after rst_aon_n during the drain");
+
+    phase("reset_aon: rst_aon_n while the acknowledge falls late");
+    u_pmc.ack_min = 6;
+    u_pmc.ack_max = 8;
+    park_on(6, parked);
+    u_pmc.hold_wake[6] = 1'b0;
+    wait (aon_wake_ack[6] === 1'b1);
+    wait (s_wake_req[6] === 1'b0);
+    jitter_ns(60.0, 20.0);
+    aon_reset(7);
+    u_pmc.ack_min = 1;
+    u_pmc.ack_max = 3;
+    drain(20.0);
+    expect_each(parked, 1, "parked lines after rst_aon_n with the acknowledge high");
+
+    // both resets together at their minimum lengths, in mid-traffic
+    phase("reset_aon: both resets together at minimum length");
+    program_range(1024, 256, -1, 4, 1'b1);
+    link_idle();
+    traffic_lines(1024, 256);
+    u_lines.pulses_per_ns = 0.3;
+    u_lines.traffic_on    = 1'b1;
+    u_pmc.collapse(3);
+    jitter_ns(1500.0, 100.0);
+    fork
+      core_reset(16);
+      aon_reset(4);
+    join
+    u_lines.traffic_stop();
+    m.clear_counts();
+    recover_after_core_reset(1024, 256, "both resets at minimum length");
+
+    // rst_aon_n alone in mid-traffic with targets sleeping after each wake
+    phase("reset_aon: rst_aon_n alone in mid-traffic");
+    for (int t = 0; t < NT; t += 3)
+      u_pmc.sleep_after[t] = 1'b1;
+    u_lines.traffic_on = 1'b1;
+    jitter_ns(2500.0, 100.0);
+    aon_reset(5);
+    jitter_ns(1500.0, 100.0);
+    u_lines.traffic_stop();
+    for (int t = 0; t < NT; t++)
+      u_pmc.sleep_after[t] = 1'b0;
+    drain(30.0);
+    note_check($sformatf("rst_aon_n alone in mid-traffic: %0d messages checked", m.checked_msgs));
+  endtask
+
+  // ==========================================================================
+  // collapse: errors from a collapsed target, region overflow, parked levels
+  // ==========================================================================
+
+  task automatic test_collapse();
+    int flight_lines[$];
+    int region_lines[$];
+    int busy_lines[$];
+    int errors_before;
+    realtime pulsed_at;
+    realtime worst;
+
+    bring_up();
+    u_axi.set_b(1, 6, 0);
+
+    // R6: messages in the FIFO when the target collapses
+    phase("collapse: target collapses with messages in flight");
+    for (int i = 0; i < 12; i++)
+      flight_lines.push_back(i * 64 + 3);
+    foreach (flight_lines[i])
+      send_line(flight_lines[i], word_for(6, 1'b1, 1'b0, 1'b1));
+    link_idle();
+    u_axi.hold(1'b1, 1'b1, 1'b0);
+    pulse_lines(flight_lines, 15.0);
+    #(600.0);
+    u_pmc.hold_wake[6] = 1'b1;
+    u_pmc.collapse(6);
+    wait (aon_tgt_off[6] === 1'b1);
+    #(100.0);
+    errors_before = u_axi.errors_sent;
+    u_axi.hold(1'b0, 1'b0, 1'b0);
+    #(1500.0);
+    u_pmc.hold_wake[6] = 1'b0;
+    drain(20.0);
+    expect_each(flight_lines, 1, "events whose first write met a collapsed target");
+    if (u_axi.errors_sent - errors_before == 0)
+      fail("no write met the collapsed target, so the error path was not exercised");
+    else
+      note_check($sformatf("%0d writes answered SLVERR and sent again after the wake",
+                           u_axi.errors_sent - errors_before));
+
+    // R7: more parked lines than the region holds, other targets busy
+    phase("collapse: region overflow with other targets busy in the group");
+    for (int i = 0; i < 100; i++)
+      region_lines.push_back(i * 2);
+    for (int i = 0; i < 50; i++)
+      busy_lines.push_back(i * 2 + 1);
+    u_pmc.hold_wake[7] = 1'b1;
+    u_pmc.collapse(7);
+    wait (aon_tgt_off[7] === 1'b1);
+    #(200.0);
+    program_range(0, 200, 7, 0, 1'b1);
+    foreach (busy_lines[i])
+      send_line(busy_lines[i], word_for(8 + i % 4, 1'b1, 1'b0, 1'b1));
+    link_idle();
+    pulsed_at = $realtime;
+    set_lines(region_lines, 1'b1);
+    set_lines(busy_lines, 1'b1);
+    jitter_ns(20.0, 2.0);
+    set_lines(region_lines, 1'b0);
+    set_lines(busy_lines, 1'b0);
+    #(2000.0);
+    expect_each(busy_lines, 1, "other targets of the group while target 7 is parked");
+    worst = 0.0;
+    foreach (busy_lines[i])
+      if (m.first_msg_at[busy_lines[i]] - pulsed_at > worst)
+        worst = m.first_msg_at[busy_lines[i]] - pulsed_at;
+    if (worst > 400.0 * core_ns)
+      fail($sformatf("busy targets beside a parked one took %0.1f ns for 50 messages", worst));
+    else
+      note_check($sformatf("50 messages of busy targets done %0.0f core cycles after their edges",
+                           worst / core_ns));
+    foreach (region_lines[i])
+      if (m.delivered[region_lines[i]] != 0)
+        fail($sformatf("line %0d of collapsed target 7 sent before the wake", region_lines[i]));
+    u_pmc.hold_wake[7] = 1'b0;
+    drain(30.0);
+    expect_each(region_lines, 1, "100 lines parked for a region of 64");
+
+    // R8 and parked level lines
+    phase("collapse: level line that drops while parked");
+    u_pmc.hold_wake[9] = 1'b1;
+    u_pmc.collapse(9);
+    wait (aon_tgt_off[9] === 1'b1);
+    #(200.0);
+    send_line(1100, word_for(9, 1'b1, 1'b1, 1'b1));
+    send_line(1101, word_for(9, 1'b1, 1'b1, 1'b1));
+    send_line(1102, word_for(9, 1'b1, 1'b0, 1'b1));
+    send_line(1103, word_for(9, 1'b1, 1'b0, 1'b1));
+    link_idle();
+    u_lines.set(1100, 1'b1);
+    u_lines.set(1101, 1'b1);
+    u_lines.set(1102, 1'b1);
+    u_lines.set(1103, 1'b1);
+    jitter_ns(30.0, 5.0);
+    u_lines.set(1102, 1'b0);
+    #(400.0);
+    u_lines.set(1101, 1'b0);
+    #(600.0);
+    u_pmc.hold_wake[9] = 1'b0;
+    drain(20.0);
+    expect_count(1100, 1, "level line held while parked");
+    expect_count(1101, 0, "level line dropped while parked");
+    expect_count(1102, 1, "edge pulse while parked");
+    expect_count(1103, 1, "edge line held while parked");
+    note_check("parked level line that dropped sent nothing; held and edge lines sent once");
+    u_lines.set(1100, 1'b0);
+    u_lines.set(1103, 1'b0);
+    drain(5.0);
+    expect_count(1103, 1, "falling edge after a recheck adds nothing");
+  endtask
+
+  // ==========================================================================
+  // chatter: lines toggling every sample on every bank
+  // ==========================================================================
+
+  task automatic test_chatter();
+    int probes[$];
+    int rate;
+    int msgs;
+    realtime worst;
+
+    bring_up();
+    u_axi.set_b(1, 6, 0);
+
+    // four chattering lines in words of bank 0
+    phase("chatter: four lines of bank 0 toggle every sample");
+    program_range(0, N_LINE, -1, 0, 1'b1);
+    for (int k = 0; k < 4; k++) begin
+      u_lines.chatter_lines.push_back(k * 32);
+      if (k >= 2)
+        send_line(k * 32, word_for(k, 1'b0, 1'b0, 1'b1));
+    end
+    link_idle();
+    for (int k = 0; k < 32; k++)
+      probes.push_back(k * 64 + 1 + (k % 3) * 32 + (k % 5));
+    u_lines.chatter_on = 1'b1;
+    #(500.0);
+    worst = 0.0;
+    foreach (probes[i]) begin
+      realtime edge_at;
+      edge_at = $realtime;
+      u_lines.set(probes[i], 1'b1);
+      while (m.first_msg_at[probes[i]] < 0.0 && $realtime - edge_at < 2000.0)
+        @(posedge clk_core);
+      if (m.first_msg_at[probes[i]] >= 0.0 && m.first_msg_at[probes[i]] - edge_at > worst)
+        worst = m.first_msg_at[probes[i]] - edge_at;
+      jitter_ns(60.0, 30.0);
+    end
+    if (worst > 150.0 * core_ns || worst == 0.0)
+      fail($sformatf("lines of bank 0 beside chattering lines took %0.1f core cycles", worst / core_ns));
+    else
+      note_check($sformatf("bank 0 beside four chattering lines: worst %0.0f core cycles to the message",
+                           worst / core_ns));
+    expect_each(probes, 1, "lines of bank 0 beside chattering lines");
+    set_lines(probes, 1'b0);
+
+    // sixteen chattering lines, four in each bank, under full traffic
+    phase("chatter: chattering lines on every bank at the port rate");
+    for (int k = 0; k < 12; k++)
+      u_lines.chatter_lines.push_back(1024 + (k % 4) * 8 + (k / 4) * 32 * 3);
+    traffic_lines(0, N_LINE);
+    foreach (u_lines.chatter_lines[i])
+      u_lines.pool = u_lines.pool.find(x) with (x != u_lines.chatter_lines[i]);
+    u_lines.pulses_per_ns = 0.75;
+    u_lines.traffic_on    = 1'b1;
+    #(1500.0);
+    measure_rate(3000.0, rate, msgs);
+    u_lines.traffic_stop();
+    u_lines.chatter_on = 1'b0;
+    foreach (u_lines.chatter_lines[i])
+      u_lines.set(u_lines.chatter_lines[i], 1'b0);
+    drain(30.0);
+    $display("FIGURE chatter_msgs_per_kcycle %0d", rate);
+    if (rate < 1000)
+      fail($sformatf("port rate with chattering lines on every bank: %0d per 1000 clk_div2 cycles", rate));
+    else
+      note_check($sformatf("chattering lines on every bank: %0d messages per 1000 clk_div2 cycles", rate));
+  endtask
+
+  // ==========================================================================
+  // one_group: a single group at the port rate
+  // ==========================================================================
+
+  task automatic test_one_group();
+    int rate;
+    int msgs;
+
+    phase("one_group: group 2 alone at the port rate");
+    bring_up();
+    u_axi.set_b(2, 6, 0);
+    program_range(512, 256, -1, 4, 1'b1);
+    link_idle();
+    traffic_lines(512, 256);
+    u_lines.pulses_per_ns = 0.9;
+    u_lines.rest_ns       = 150.0;
+    u_lines.traffic_on    = 1'b1;
+    #(1500.0);
+    measure_rate(4000.0, rate, msgs);
+    u_lines.traffic_stop();
+    drain(30.0);
+    $display("FIGURE one_group_msgs_per_kcycle %0d", rate);
+    if (rate < 1000)
+      fail($sformatf("one group reached %0d messages per 1000 clk_div2 cycles, not the port rate", rate));
+    else
+      note_check($sformatf("one group alone: %0d messages per 1000 clk_div2 cycles", rate));
+  endtask
+
+  // ==========================================================================
+  // random: mixed traffic with stalls, errors, collapses and rewrites
+  // ==========================================================================
+
+  task automatic test_random();
+    logic [63:0] words[$];
+
+    phase("random: mixed modes, stalls, B errors, collapses and rewrites");
+    bring_up();
+    for (int l = 0; l < N_LINE; l++) begin
+      int  target;
+      bit  enable;
+      bit  level;
+      bit  polarity;
+      target   = $urandom_range(NT + 2);
+      enable   = $urandom_range(15) != 0;
+      level    = $urandom_range(3) == 0;
+      polarity = $urandom_range(7) != 0;
+      if (!polarity)
+        u_lines.set(l, 1'b1);
+      words.push_back(word_for(target, enable, level, polarity));
+      u_lines.long_pulse[l] = level;
+    end
+    send_lines(0, words);
+    link_idle();
+    #(300.0);
+
+    u_axi.set_stalls(25, 25);
+    u_axi.set_b(1, 20, 3);
+    u_cfg.gap_pct = 20;
+    traffic_lines(0, N_LINE);
+    for (int l = 0; l < N_LINE; l++)
+      if (cfg_now(l).polarity == 1'b0)
+        u_lines.pool = u_lines.pool.find(x) with (x != l);
+    u_lines.pulses_per_ns = 0.25;
+    u_lines.traffic_on    = 1'b1;
+    u_lines.chatter_lines = '{77, 1234};
+    u_lines.chatter_on    = 1'b1;
+    for (int t = 0; t < NT; t += 4)
+      u_pmc.sleep_after[t] = 1'b1;
+
+    for (int step = 0; step < 12; step++) begin
+      jitter_ns(500.0, 200.0);
+      u_pmc.collapse($urandom_range(NT - 1));
+      // rewrite a few lines that are resting
+      for (int i = 0; i < 4; i++) begin
+        int l;
+        l = u_lines.pool[$urandom_range(u_lines.pool.size() - 1)];
+        if (!u_lines.in_pulse[l] && !u_lines.get(l) && m.tokens[l].size() == 0 &&
+            $realtime - m.changed_at[l] > 1000.0)
+          send_line(l, word_for($urandom_range(NT - 1), 1'b1, u_lines.long_pulse[l], 1'b1));
+      end
+    end
+
+    u_lines.traffic_stop();
+    u_lines.chatter_on = 1'b0;
+    #(50.0);
+    u_lines.set(77, cfg_now(77).polarity ? 1'b0 : 1'b1);
+    u_lines.set(1234, cfg_now(1234).polarity ? 1'b0 : 1'b1);
+    for (int t = 0; t < NT; t++)
+      u_pmc.sleep_after[t] = 1'b0;
+    u_axi.set_b(1, 6, 0);
+    drain(60.0);
+    note_check($sformatf("random: %0d messages checked, %0d B errors injected",
+                         m.checked_msgs, u_axi.errors_sent));
+  endtask
+
+  // ==========================================================================
+  // Run selection and end of run
+  // ==========================================================================
+
+  task automatic run_test();
+    case (test_name)
+      "workload":   test_workload();
+      "latency":    test_latency();
+      "burst":      test_burst();
+      "order":      test_order();
+      "config":     test_config();
+      "reset_core": test_reset_core();
+      "reset_aon":  test_reset_aon();
+      "collapse":   test_collapse();
+      "chatter":    test_chatter();
+      "one_group":  test_one_group();
+      "random":     test_random();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  task automatic finish_run();
+    $display("SUMMARY test %s: %0d messages checked, %0d B responses, %0d link words, %0d checks noted",
+             test_name, m.checked_msgs, b_seen, cfg_words, checks_done);
+    if (checks_done == 0)
+      fail("no check was made");
+    if (total_errors() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", total_errors());
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
