@@ -5,7 +5,7 @@
 package iag_pkg;
 
   // ---------------------------------------------------------------- sizes
-  localparam int TARGETS     = 16;
+  localparam int TARGETS     = 12;
   localparam int N_LINE      = 2048;
   localparam int N_GROUP     = 8;
   localparam int GROUP_LINES = 256;

@@ -71,7 +71,10 @@ module iag_sampler
   // Change vector
   // ==========================================================================
 
-  // Read by the scanner four core cycles later (multicycle 4/3)
-  assign chg = (line_sync ^ level_q) & {GROUP_LINES{group_en_q}};
+  // Read by the scanner four core cycles later (multicycle 4/3). The reset
+  // term holds it at 0 from the moment rst_core_n asserts, because this
+  // domain's own flops only clear once the divided clock runs again, after
+  // the scanner has already left reset.
+  assign chg = (line_sync ^ level_q) & {GROUP_LINES{group_en_q & rst_n}};
 
 endmodule
