@@ -524,7 +524,7 @@
     u_lines.set(1004, 1'b1);
     u_lines.set(1005, 1'b1);
     #(200.0);
-    new_word = word_for(12, 1'b1, 1'b0, 1'b1);
+    new_word = word_for(NT - 2, 1'b1, 1'b0, 1'b1);
     send_line(1006, new_word);
     link_idle();
     #(500.0);
@@ -533,8 +533,8 @@
     expect_count(1004, 1, "edge glitch while its classify waits");
     expect_count(1005, 1, "level glitch while its classify waits");
     expect_count(1006, 1, "retargeted pending edge line");
-    if (sent_target(1006) != 12)
-      fail($sformatf("pending edge line 1006 retargeted to 12 was sent to target %0d", sent_target(1006)));
+    if (sent_target(1006) != NT - 2)
+      fail($sformatf("pending edge line 1006 retargeted to %0d was sent to target %0d", NT - 2, sent_target(1006)));
     else
       note_check("glitch gave one message; retargeted pending line went to its new target");
     expect_each(held, 1, "lines holding router 11");
