@@ -1,0 +1,295 @@
+.. ============================================================================
+.. protocol_model.rst    Model checking of the line-state protocol
+.. ============================================================================
+
+1 Protocol models
+=================
+
+The line-state protocol is checked with two Murphi models before its RTL is
+trusted. The models are explicit-state, so they run at the smallest size at
+which requests collide. Both are generated into C by Rumur, compiled and run
+with ``make -C model model``. Each run has a limit of 300 s, and a run that
+reaches it fails.
+
+1.1 Message model
+-----------------
+
+``model/iag_messages.m`` holds every message between the units that carry a
+line: the scanner's RECORD, the dispatch stage (pick, router request and
+grant, CLASSIFY, retry on refusal, cancellation of an in-flight classify by a
+configuration write, CFG), the routers (candidate entry, park flag, deferred
+region with overflow and in-place parking, drain with RECHECK, sweep), the
+message FIFO, the AXI write with its B response and re-park, the wake
+interface with its four-phase handshake and ``rst_aon_n``, and the power
+controller (``aon_tgt_off``, ``aon_wake_ack``). Each step of a unit is one
+atomic rule, so every interleaving of the units is explored. A result or
+response that the receiving state does not wait for stops the run with an
+error.
+
+The sizes of the two runs are listed below.
+
+========================== ========== ========== ======================
+Item                       Run a      Run b      Design
+========================== ========== ========== ======================
+Lines (one status word)    2          2          2,048
+Groups                     1          1          8
+Targets                    2          2          16
+Router candidate entries   1          1          4
+Deferred region            1 line     1 line     64 lines
+Status queue depth         2          2          4
+Message FIFO               1          1          64
+AXI writes outstanding     1          1          16
+Count saturation           3          3          31
+Configuration writes       1          1          any
+Line toggles               2          2          any
+Target power-downs         1          2          any
+``rst_aon_n`` pulses       1          0          any
+========================== ========== ========== ======================
+
+Polarity is active high on both lines. Line 0 starts on target 0 in edge
+mode and line 1 in level mode on either target, and a configuration write
+may give a line any target, mode or enable. A powered-down target answers
+every write with SLVERR, and a powered target answers OKAY.
+
+The properties are listed below.
+
+================================= ============================================
+Property                          Check
+================================= ============================================
+Ownership, in flight              A line is at most once between its pick
+                                  and the end of its CLASSIFY.
+Ownership, pending                A line with P = 1 and A = 0 is held by the
+                                  dispatch stage (bit, pipeline or queue).
+Ownership, parked                 A line with A = 1 is held by the router of
+                                  its configured target: in the region,
+                                  parked in place under the overflow flag, or
+                                  in a recheck, park or sweep under way.
+Data, word                        An EVENT from CLASSIFY carries the word
+                                  that the configuration bank holds. An
+                                  EVENT from RECHECK carries the word of the
+                                  last CFG applied to the status word.
+Data, target and event_id         The router entry's event_id and router
+                                  equal those of the word the op carried.
+Data, disabled and level lines    A disabled line gives no EVENT. A level
+                                  line gives an EVENT only with L at the
+                                  active level.
+Data, one message per event       No second EVENT without new activity
+                                  (RECORD, CFG or PARK) since the last one.
+Order                             Built into the rules, not checked apart:
+                                  requests to one router are answered in one
+                                  step, lowest line first, and the pick
+                                  takes the lowest set bit not in flight.
+Unexpected messages               Every result, release and sweep answer
+                                  finds its entry or drain state waiting.
+Deadlock                          No state without a successor except the
+                                  empty block.
+Liveness (run a)                  From every state the empty block can be
+                                  reached: nothing pending, parked, queued
+                                  or outstanding.
+================================= ============================================
+
+1.2 Status pipeline model
+-------------------------
+
+``model/iag_status_pipe.m`` follows one status bank cycle by cycle. An op is
+accepted and its word read in one cycle and modified and written in the
+next. The macro returns the old word when a read and a write of one word
+share an edge, so the op after a write of the same word takes the one-deep
+bypass. The scanner's accumulators merge a capture with a pick of the same
+word in the same cycle. The bank arbitrates as the contract states: the
+scanner wins for at most a limit of cycles in a row while a channel waits,
+then the scanner and the channels alternate, and channels go round robin.
+
+The model has two status words of one line each and two channels. Channel 0
+sends CLASSIFY for set dispatch bits, and channel 1 sends read-only SWEEP ops
+at random. The design captures every fourth cycle into 64 words, so the
+scanner can be busy without a break. Two words captured every second cycle
+keep it as busy. The limits are scaled with the word count as shown below.
+
+======================== ================== ===========================
+Limit                    Design             Model
+======================== ================== ===========================
+Scanner priority limit   68 = 64 + 4        NWORD + 4 = 6
+Dirty word wait          66 = 64 + 2        NWORD + 2 = 4
+Channel request wait     (not stated)       limit + 2 = 8
+Capture period           4 cycles           2 cycles
+======================== ================== ===========================
+
+The checks are these. No change is lost, which means the stored level equals
+the sampler's level whenever the word has nothing captured and no RECORD in
+its modify cycle. A dispatch bit is set only while no dispatch of the line is
+outstanding, and P equals that outstanding dispatch once the word has left
+the pipeline. A channel request is accepted within 8 cycles, and a dirty word
+is picked within 4. The channel bound of 8 is the tightest that holds (7
+fails) and the dirty-word bound of 4 is the tightest too (3 fails). Neither
+is claimed for the full size.
+
+1.3 Results
+-----------
+
+The results below were produced by ``make -C model model`` (Rumur 2025.02.02,
+``cc -O2 -mcx16``, 4 threads). No run found an error with the rules of
+section 1.4 in place.
+
+================ ============ ============ ============= ========
+Run              States       Rules fired  Time          Result
+================ ============ ============ ============= ========
+messages_a       5,306,086    25,325,368   183 s         pass
+messages_b       24,003,346   123,827,375  161 s         pass
+status_pipe      179,526      1,100,952    1 s           pass
+================ ============ ============ ============= ========
+
+In run a, 29 s go to the state search and the rest to the liveness pass.
+
+1.4 Rules decided by the models
+-------------------------------
+
+The first runs found four faults in the rules as first written. Each fault
+below gives its counterexample and the rule that the models and the RTL now
+follow.
+
+**D1, re-park of a retargeted line** (trace CEX_REPARK_RETARGET). A message
+of line x to target 0 leaves, x is written to target 1, and the write to
+target 0 ends in SLVERR. PARK set A = 1 without looking at the configuration
+and router 0 queued x. Its RECHECK then ignored x because the target no longer
+matched, so x stayed parked with nobody to recheck it and its events were
+lost. Rule: RC_PARK reads the configuration word as RC_RECHECK does, and
+OP_PARK carries ``disabled`` and ``target_match``. The PARK op then works as
+follows.
+
+* Disabled: no change, result NOEVENT. The failed message is dropped.
+* Target does not match: C' = sat31(C + 2), and if P = 0 then P' = 1 and the
+  dispatch bit is set. A is kept. Result NOEVENT, so the router frees the
+  entry and queues nothing. The line is sent again to its new target.
+* Target matches: A' = 1, P' = 1, C' = sat31(C + 2), result PARKED, as first
+  written.
+
+**D2, park read before a configuration write** (trace CEX_STALE_PARK). With
+D1 in place, a PARK of x whose configuration read precedes a link write to x
+but which is queued after the write's CFG still carried the old
+``target_match``, and it parked x at the old router. Rule: a link write to
+line x replaces ``disabled`` and ``target_match`` of a PARK of x that has
+been read but not yet queued with those of the written word.
+
+**D3, recheck read before a configuration write** (trace CEX_STALE_RECHECK).
+Router 0 drains x and the stage reads x's word for the RECHECK. A link write
+then moves x to target 1 and queues CFG. The RECHECK waits for room in the
+status queue, and meanwhile a fresh dispatch parks x at target 1 (A = 1).
+The RECHECK then finds A = 1 with the old ``target_match`` set, and it sends
+an EVENT to router 0 with the old event_id while x is also parked at router
+1. The rule that such a recheck follows CFG as a no-op assumes that nothing
+sets A in between, which holds only while the recheck is queued within a
+cycle or two. Nothing bounds that delay while the queue is full. Rule: a link
+write to line x turns a RECHECK of x that has been read but not yet queued
+into RELEASE, which frees the router entry. A RECHECK already queued is ahead
+of CFG and keeps the old word, as first written.
+
+**D4, dispatch bit set twice** (trace CEX_DOUBLE_DISPATCH). A link write sets
+the dispatch bit of x while P is still 0 because its CFG is queued. After a
+pick, a RECORD of x sees P = 0 and sets the bit again. The second CLASSIFY
+finds P = 0 or A = 1 and returns NOEVENT, so no message is doubled, but two
+classifies of x could be in flight at once. Rule: a line counts as in flight
+from its pick until its CLASSIFY leaves the status queue, and the pick skips
+lines in flight. The second bit is allowed and costs one grant and one
+NOEVENT.
+
+The models also fix two points on which the rules were silent.
+
+* A parked line can be named in the regions of two routers after a
+  retarget (the old entry is stale). Ownership of a parked line is therefore
+  its A bit together with the router of its configured target, and the old
+  router's RECHECK ignores the line. The model checks that form.
+* A drain is in progress from the wake grant until the region is empty, the
+  overflow flag is clear, the SWEEP result has returned and every line of
+  its A bits has been rechecked. Only then is ``wake_post`` withdrawn.
+
+The power controller is assumed to clear ``aon_tgt_off`` no later than it
+raises ``aon_wake_ack`` and to raise ``aon_tgt_off`` only while the
+acknowledge is low. The model does not check the controller.
+
+1.5 Seed checks
+---------------
+
+Every check was seen to fail on a broken rule. ``make -C model model-seed``
+builds each model with one rule broken through its ``SEED`` constant and
+fails unless every seeded run stops on an error. The message seeds run at the
+size of run b without the liveness pass. The seeds and the check that caught
+each one are listed below.
+
+===== =============== =================================================== =====================================
+Seed  Model           Broken rule                                         Caught by
+===== =============== =================================================== =====================================
+1     messages        Link write does not release an in-flight CLASSIFY   data, word (classify)
+2     messages        PARK ignores the present configuration (before D1)  ownership, parked
+3     messages        Recheck read before a write is queued after it      data, word (recheck)
+                      (before D3)
+4     messages        Drain ends while a SWEEP result is outstanding      ownership, parked
+5     messages        Park read before a write keeps the old word         ownership, parked
+                      (before D2)
+1     status_pipe     No bypass between back-to-back ops on one word      no change lost
+2     status_pipe     RECORD sets the dispatch bit while P is already 1   second dispatch bit
+3     status_pipe     Scanner keeps priority past the limit               channel request starved
+4     status_pipe     Pick in a capture cycle drops that capture          no change lost
+===== =============== =================================================== =====================================
+
+The liveness property and the deadlock check were seen to fail once each by
+hand. Seed 2 at the size of run a, with the parked-ownership invariant
+removed, stops on a deadlock (the parked line can never leave), and with the
+deadlock check off it fails the liveness property after 283 s. Removing the
+rule that lets the empty block idle makes the first quiescent state a
+deadlock.
+
+1.6 Testbench cases
+-------------------
+
+Every counterexample is a case the testbench must cover. The cases are named
+so that a test can refer to them.
+
+======================= ========================================================
+Case                    Sequence
+======================= ========================================================
+CEX_REPARK_RETARGET     Event of x to target 0, write x to target 1, target 0
+                        answers SLVERR. Expect x once at target 1 after its
+                        wake, nothing more at target 0.
+CEX_STALE_PARK          As above, with the link write between the PARK's
+                        configuration read and its entry into the status queue
+                        (status queue held full).
+CEX_STALE_RECHECK       x parked at target 0, target 0 wakes and reads x for
+                        RECHECK, status queue held full, write x to target 1
+                        with target 1 off. Expect no message at target 0 and x
+                        once at target 1 after its wake.
+CEX_DOUBLE_DISPATCH     Link write to an idle x, then an edge on x before its
+                        CFG is applied. Expect one message and one NOEVENT.
+STALE_REGION_ENTRY      x parked at target 0, write x to target 1 (off), x
+                        parked at target 1, both targets wake. Expect x once,
+                        at target 1.
+SWEEP_IN_DRAIN          Region full and overflow set, wake, a line parked in
+                        place. Expect the sweep to recheck it before
+                        ``wake_post`` falls.
+======================= ========================================================
+
+1.7 Limits of the models
+------------------------
+
+The models leave out the following.
+
+* More than one group and more than one status word in the message model.
+  Ops of one line keep their order through one queue, which the model has,
+  but grants to requests from several stages in one cycle are seen only for
+  lines of one stage.
+* The rank rule of the message FIFO. Any ready router may go first, which
+  covers every rank outcome but does not check the order between routers.
+  With one candidate entry per router, the order within a router reduces to
+  the pick and grant rules.
+* Timing. Every unit step takes any time, so fixed latencies (grant one
+  cycle after the request, results one cycle after the RMW) are not relied
+  on, and the models do not find faults that only a fixed latency avoids.
+* The configuration link's packets, doorbell writes, group enables and the
+  reset sweep. Core reset is not modelled.
+* Counts beyond 3 and the message payload other than target and event_id.
+* A second configuration write in one run, so a line moved to another
+  target and back is not covered, nor are two B errors in one run.
+* More than one line a word and the write mask in the pipeline model, and
+  more than two channels. The bounds of section 1.2 hold at its size only.
+* The liveness property in run b, whose 24 million states are too many for
+  the liveness pass within the time limit.
