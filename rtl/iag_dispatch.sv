@@ -81,7 +81,18 @@ module iag_dispatch
     end
   end
 
-  assign sweep_done = sweep_done_q;
+  // The link samples sweep_done on clk_div2, so the flag rises only on a
+  // core edge that is not a clk_div2 edge (see the link handshake below).
+  logic sweep_out_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      sweep_out_q <= 1'b0;
+    else if (!ph_div2)
+      sweep_out_q <= sweep_done_q;
+  end
+
+  assign sweep_done = sweep_out_q;
 
   // ==========================================================================
   // Slot admission
@@ -99,14 +110,28 @@ module iag_dispatch
   logic       room;
   logic       room_spare;
   logic       lw_take;
+  logic       lw_ready_q;
   logic       slot_free;
 
   assign slots_used = queue_count_q + {2'b0, s1_valid_q} + {2'b0, s2_valid_q} + {2'b0, s3_valid_q};
   assign room       = (slots_used < 3'(QUEUE_DEPTH));
   assign room_spare = (slots_used < 3'(QUEUE_DEPTH - 1));
 
-  assign lw_take  = sweep_done_q && lw_valid && ph_div2 && room;
-  assign lw_ready = lw_take;
+  // lw_ready is sampled by clk_div2 flops. In a netlist the divided clock
+  // rises after the core flops have switched on the same edge, so lw_ready
+  // comes from a flop that loads only on the middle core edge and holds
+  // through the clk_div2 edge. It is decided one cycle ahead: with a link
+  // word held, the cycle before ph_div2 admits a slot only with a spare
+  // credit, so room now means room in the ph_div2 cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      lw_ready_q <= 1'b0;
+    else if (!ph_div2)
+      lw_ready_q <= sweep_done_q && lw_valid && room;
+  end
+
+  assign lw_take  = lw_ready_q && lw_valid && ph_div2;
+  assign lw_ready = lw_ready_q;
 
   // A held link word keeps one credit free for its ph_div2 cycle.
   assign slot_free = sweep_done_q && (lw_valid ? (!ph_div2 && room_spare) : room);
@@ -237,7 +262,7 @@ module iag_dispatch
   logic [63:0] cfg_wr_data;
   logic [63:0] cfg_rd_data;
 
-  assign cfg_en      = !sweep_done_q || lw_take || (hold_take && hold_op_q == RC_RECHECK) || pick_take;
+  assign cfg_en      = !sweep_done_q || lw_take || (hold_take && hold_op_q != RC_SWEEP) || pick_take;
   assign cfg_we      = !sweep_done_q || lw_take;
   assign cfg_wr_data = sweep_done_q ? lw_data : '0;
 
@@ -409,12 +434,14 @@ module iag_dispatch
   logic        enq_valid;
   status_req_t enq_req;
   logic        retry;
+  logic        park_moved;
 
   assign s3_cancel = s3_cancel_q || lw_hit_s3;
 
   always_comb begin
     enq_valid          = 1'b0;
     retry              = 1'b0;
+    park_moved         = 1'b0;
     enq_req            = '0;
     enq_req.op         = OP_CLASSIFY;
     enq_req.line       = {3'(GROUP), s3_line_q};
@@ -451,9 +478,11 @@ module iag_dispatch
           enq_req.has_router   = 1'b1;
         end
         SLOT_PARK: begin
-          enq_valid          = 1'b1;
-          enq_req.op         = OP_PARK;
-          enq_req.has_router = 1'b1;
+          enq_valid            = 1'b1;
+          enq_req.op           = OP_PARK;
+          enq_req.target_match = s3_match_q;
+          enq_req.has_router   = 1'b1;
+          park_moved           = !s3_disabled_q && !s3_match_q;
         end
         SLOT_SWEEP: begin
           enq_valid          = 1'b1;
@@ -489,7 +518,7 @@ module iag_dispatch
     set_all = set_bank;
     if (lw_take)
       set_all[lw_line[7:4]][lw_line[3:0]] = 1'b1;
-    if (retry)
+    if (retry || park_moved)
       set_all[s3_line_q[7:4]][s3_line_q[3:0]] = 1'b1;
 
     clear = '0;
@@ -565,6 +594,8 @@ module iag_dispatch
       bit_cause[lw_line[7:4]][lw_line[3:0]] = 1'b1;
     if (s3_valid_q && s3_kind_q == SLOT_DISPATCH && s3_asked_q && !gnt && !s3_cancel)
       bit_cause[s3_line_q[7:4]][s3_line_q[3:0]] = 1'b1;
+    if (s3_valid_q && s3_kind_q == SLOT_PARK && !s3_disabled_q && !s3_match_q)
+      bit_cause[s3_line_q[7:4]][s3_line_q[3:0]] = 1'b1;
     for (int k = 0; k < 16; k++)
       bit_rise[k] = ~bitmap_q[k] & ((bitmap_q[k] & ~clear[k]) | set_all[k]);
   end
@@ -588,6 +619,15 @@ module iag_dispatch
     rq_valid |-> (rq_target < TGT_W'(N_TARGET)));
 
   a_link_take_on_phase : assert property (@(posedge clk) disable iff (!rst_n)
-    lw_ready |-> (lw_valid && ph_div2));
+    lw_take |-> (lw_valid && ph_div2 && room));
+
+  // lw_ready and sweep_done hold across every clk_div2 edge
+  a_link_ready_steady : assert property (@(posedge clk) disable iff (!rst_n)
+    ph_div2 |=> $stable(lw_ready_q) && $stable(sweep_out_q));
+
+  // a park of a line whose target moved sends the line on to the new one
+  a_park_moved_sets_bit : assert property (@(posedge clk) disable iff (!rst_n)
+    (enq_valid && enq_req.op == OP_PARK && !enq_req.disabled && !enq_req.target_match)
+    |=> bitmap_q[$past(s3_line_q[7:4])][$past(s3_line_q[3:0])]);
 
 endmodule

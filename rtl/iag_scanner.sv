@@ -72,9 +72,9 @@ module iag_scanner
   // ==========================================================================
 
   // Per bank: a registered one-hot grant picked round-robin among the dirty
-  // words, an AND-OR read-out of the granted word into a two-entry queue (the
-  // word's accumulators clear on the same edge), and the queue head as the
-  // record. Word index i of bank b is global word 4i+b.
+  // words, and an AND-OR read-out of the granted word as the record. The
+  // word's accumulators clear on the edge that hands it to the bank. Word
+  // index i of bank b is global word 4i+b.
   for (genvar b = 0; b < N_BANK; b++) begin : g_bank
 
     logic [BANK_WORD-1:0] dirty;
@@ -87,8 +87,7 @@ module iag_scanner
     logic [BANK_WORD-1:0] grant_q;
     logic                 grant_valid_q;
     logic [BANK_WORD-1:0] above_q;
-    logic                 full_q;
-    logic                 move;
+    logic                 pop;
     logic                 pick_en;
     logic [BANK_WORD-1:0] request;
     logic [BANK_WORD-1:0] request_hi;
@@ -100,10 +99,10 @@ module iag_scanner
     logic [BANK_WORD-1:0] grant_next;
     logic [BANK_WORD-1:0] above_next;
 
-    assign move    = grant_valid_q & ~full_q;
-    assign pick_en = sweep_done & (~grant_valid_q | move);
+    assign pop     = grant_valid_q & rec_ready[b];
+    assign pick_en = sweep_done & (~grant_valid_q | pop);
 
-    // The granted word is still dirty until it moves, so leave it out
+    // The granted word is still dirty until it leaves, so leave it out
     assign request    = dirty & ~grant_q;
     assign request_hi = request & above_q;
     assign prefix_all = prefix_or(request);
@@ -131,68 +130,34 @@ module iag_scanner
     end
 
     for (genvar i = 0; i < BANK_WORD; i++) begin : g_take
-      assign take[N_BANK*i + b] = move & grant_q[i];
+      assign take[N_BANK*i + b] = pop & grant_q[i];
     end
 
-    // ------------------------------------------------------------------ read-out
-    logic [15:0] move_v;
-    logic [5:0]  move_index;
+    // ------------------------------------------------------------------ record
+    // The bank reads the word's live accumulators, so changes captured while
+    // the grant waits travel with it.
+    logic [15:0] grant_v;
+    logic [5:0]  grant_index;
 
     always_comb begin
-      move_v     = '0;
-      move_index = '0;
+      grant_v     = '0;
+      grant_index = '0;
       for (int i = 0; i < BANK_WORD; i++) begin
-        move_v     = move_v | (acc_q[N_BANK*i + b] & {16{grant_q[i]}});
-        move_index = move_index | (grant_q[i] ? 6'(i) : 6'd0);
+        grant_v     = grant_v | (acc_q[N_BANK*i + b] & {16{grant_q[i]}});
+        grant_index = grant_index | (grant_q[i] ? 6'(i) : 6'd0);
       end
     end
 
-    // ------------------------------------------------------------------ queue
-    // Entries are datapath, written before they are read
-    logic [1:0][15:0] queue_v_q;
-    logic [1:0][5:0]  queue_index_q;
-    logic             wr_ptr_q;
-    logic             rd_ptr_q;
-    logic [1:0]       count_q;
-    logic             pop;
-
-    assign pop = rec_valid[b] & rec_ready[b];
-
-    always_ff @(posedge clk) begin
-      if (move) begin
-        queue_v_q[wr_ptr_q]     <= move_v;
-        queue_index_q[wr_ptr_q] <= move_index;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        wr_ptr_q <= 1'b0;
-        rd_ptr_q <= 1'b0;
-        count_q  <= 2'd0;
-        full_q   <= 1'b0;
-      end else begin
-        if (move) begin
-          wr_ptr_q <= ~wr_ptr_q;
-        end
-        if (pop) begin
-          rd_ptr_q <= ~rd_ptr_q;
-        end
-        count_q <= count_q + {1'b0, move} - {1'b0, pop};
-        full_q  <= (count_q + {1'b0, move} - {1'b0, pop}) == 2'd2;
-      end
-    end
-
-    assign rec_valid[b] = count_q != 2'd0;
-    assign rec_index[b] = queue_index_q[rd_ptr_q];
-    assign rec_v[b]     = queue_v_q[rd_ptr_q];
+    assign rec_valid[b] = grant_valid_q;
+    assign rec_index[b] = grant_index;
+    assign rec_v[b]     = grant_v;
 
     // ------------------------------------------------------------------ checks
     assert property (@(posedge clk) disable iff (!rst_n) $onehot0(grant_q));
 
     assert property (@(posedge clk) disable iff (!rst_n) !(grant_valid_q && !(|(grant_q & dirty))));
 
-    assert property (@(posedge clk) disable iff (!rst_n) !(sweep_done == 1'b0 && move));
+    assert property (@(posedge clk) disable iff (!rst_n) !(sweep_done == 1'b0 && pop));
 
     // Waiting time of every dirty word while the bank takes a record each
     // cycle. The counters load nothing, so synthesis drops them.

@@ -33,7 +33,9 @@ module iag_status_bank
   output logic                      sweep_done
 );
 
-  localparam int RUN_LIMIT = 68;
+  localparam int RUN_LIMIT     = 68;
+  localparam int CHANNEL_TURNS = 3;
+  localparam int EARLY_CYCLES  = 2;
 
   // status byte of one line
   typedef struct packed {
@@ -84,12 +86,15 @@ module iag_status_bank
   status_req_t        pick_req;
 
   logic [6:0]         run_q;
+  logic [1:0]         burst_q;
+  logic               burst_early;
   logic               alternate_q;
-  logic               channel_turn_q;
+  logic [1:0]         channel_turns_q;
   logic [2:0]         pointer_q;
 
   assign any_channel = |st_valid;
-  assign scan_first  = !alternate_q || !channel_turn_q;
+  assign burst_early = (burst_q < 2'(EARLY_CYCLES));
+  assign scan_first  = alternate_q ? (channel_turns_q == 2'd0) : !burst_early;
 
   assign grant_scan    = sweep_done_q && rec_valid && (!any_channel || scan_first);
   assign grant_channel = sweep_done_q && any_channel && !grant_scan;
@@ -119,31 +124,45 @@ module iag_status_bank
   assign rec_ready = grant_scan;
   assign st_ready  = grant_channel ? channel_pick : '0;
 
-  // The scanner keeps priority for RUN_LIMIT wins in a row while a channel
-  // waits, then the two alternate until no channel waits.
+  // A waiting channel goes first in the first EARLY_CYCLES cycles of a
+  // scanner burst. The short bursts that follow every capture hit all banks
+  // at once and would otherwise block the head of a busy group's queue in
+  // half of all cycles. A long pass (an edge on every line) is delayed by at
+  // most those cycles.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !rec_valid)
+      burst_q <= '0;
+    else if (burst_early)
+      burst_q <= burst_q + 2'd1;
+  end
+
+  // Then the scanner keeps priority for RUN_LIMIT wins over a waiting
+  // channel. After that it takes one cycle in four until its burst ends, so
+  // chattering lines, whose records all end in a classify, leave the
+  // channels room for messages.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      run_q          <= '0;
-      alternate_q    <= 1'b0;
-      channel_turn_q <= 1'b0;
-      pointer_q      <= '0;
+      run_q           <= '0;
+      alternate_q     <= 1'b0;
+      channel_turns_q <= '0;
+      pointer_q       <= '0;
     end else begin
-      if (!any_channel) begin
+      if (!rec_valid) begin
         run_q       <= '0;
         alternate_q <= 1'b0;
-      end else if (grant_scan) begin
+      end else if (grant_scan && any_channel) begin
         if (alternate_q) begin
-          channel_turn_q <= 1'b1;
+          channel_turns_q <= 2'(CHANNEL_TURNS);
         end else if (run_q == 7'(RUN_LIMIT - 1)) begin
-          run_q          <= '0;
-          alternate_q    <= 1'b1;
-          channel_turn_q <= 1'b1;
+          run_q           <= '0;
+          alternate_q     <= 1'b1;
+          channel_turns_q <= 2'(CHANNEL_TURNS);
         end else begin
           run_q <= run_q + 7'd1;
         end
       end else if (grant_channel) begin
-        run_q          <= '0;
-        channel_turn_q <= 1'b0;
+        if (channel_turns_q != 2'd0)
+          channel_turns_q <= channel_turns_q - 2'd1;
       end
 
       if (grant_channel)
@@ -152,37 +171,13 @@ module iag_status_bank
   end
 
   // ==========================================================================
-  // Issue stage
-  // ==========================================================================
-
-  // Payload registers of the issue and update stages are datapath, written
-  // with their valid bit and read only under it.
-  logic        issue_valid_q;
-  logic        issue_record_q;
-  logic [5:0]  issue_index_q;
-  logic [15:0] issue_v_q;
-  status_req_t issue_req_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      issue_valid_q <= 1'b0;
-    else
-      issue_valid_q <= grant_scan || grant_channel;
-  end
-
-  always_ff @(posedge clk) begin
-    if (grant_scan || grant_channel) begin
-      issue_record_q <= grant_scan;
-      issue_index_q  <= grant_scan ? rec_index : pick_req.line[10:5];
-      issue_v_q      <= rec_v;
-      issue_req_q    <= pick_req;
-    end
-  end
-
-  // ==========================================================================
   // Memory
   // ==========================================================================
 
+  // The grant drives the read port directly, so an op is read on the edge
+  // that grants it and updated in the cycle after.
+  logic        grant;
+  logic [5:0]  rd_addr;
   logic [63:0] rd_data;
   logic        wr_en;
   logic [5:0]  wr_addr;
@@ -200,6 +195,9 @@ module iag_status_bank
   logic        bypass_q;
   logic [63:0] bypass_word_q;
 
+  assign grant   = grant_scan || grant_channel;
+  assign rd_addr = grant_scan ? rec_index : pick_req.line[10:5];
+
   assign wr_en   = !sweep_done_q || update_write;
   assign wr_addr = sweep_done_q ? update_index_q : sweep_index_q;
   assign wr_data = sweep_done_q ? new_word : '0;
@@ -207,8 +205,8 @@ module iag_status_bank
 
   iag_sram_64x64_2p u_ram (
     .rd_clk  (clk),
-    .rd_en   (issue_valid_q),
-    .rd_addr (issue_index_q),
+    .rd_en   (grant),
+    .rd_addr (rd_addr),
     .rd_data (rd_data),
     .wr_clk  (clk),
     .wr_en   (wr_en),
@@ -222,23 +220,25 @@ module iag_status_bank
   // ==========================================================================
 
   // A read on the edge that writes the same word returns the old word, so
-  // the update one ahead is forwarded. The compare is done a cycle early.
+  // the update one ahead is forwarded.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       update_valid_q <= 1'b0;
       bypass_q       <= 1'b0;
     end else begin
-      update_valid_q <= issue_valid_q;
-      bypass_q       <= issue_valid_q && update_valid_q && (issue_index_q == update_index_q);
+      update_valid_q <= grant;
+      bypass_q       <= grant && update_valid_q && (rd_addr == update_index_q);
     end
   end
 
+  // Payload registers are datapath, written with their valid bit and read
+  // only under it.
   always_ff @(posedge clk) begin
-    if (issue_valid_q) begin
-      update_record_q <= issue_record_q;
-      update_index_q  <= issue_index_q;
-      update_v_q      <= issue_v_q;
-      update_req_q    <= issue_req_q;
+    if (grant) begin
+      update_record_q <= grant_scan;
+      update_index_q  <= rd_addr;
+      update_v_q      <= rec_v;
+      update_req_q    <= pick_req;
     end
   end
 
@@ -349,11 +349,21 @@ module iag_status_bank
         nxt.count   = (cur.pending || cur.active) ? cur.count : 5'd0;
       end
       OP_PARK: begin
-        op_writes   = 1'b1;
-        nxt.active  = 1'b1;
-        nxt.pending = 1'b1;
-        nxt.count   = sat_add(cur.count, 2'd2);
-        kind        = RES_PARKED;
+        op_writes = 1'b1;
+        if (update_req_q.disabled) begin
+          nxt.active  = 1'b0;
+          nxt.pending = 1'b0;
+          nxt.count   = 5'd0;
+        end else if (update_req_q.target_match) begin
+          nxt.active  = 1'b1;
+          nxt.pending = 1'b1;
+          nxt.count   = sat_add(cur.count, 2'd2);
+          kind        = RES_PARKED;
+        end else begin
+          nxt.active  = 1'b0;
+          nxt.pending = 1'b1;
+          nxt.count   = sat_add(cur.count, 2'd2);
+        end
       end
       OP_SWEEP: begin
         kind = RES_SWEEP;
@@ -443,6 +453,16 @@ module iag_status_bank
 
   assign classify_idle = (update_req_q.op == OP_CLASSIFY) && !cur.pending;
 
+  // independent count of channel wins since the scanner last won over one
+  logic [1:0] share_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || (grant_scan && any_channel))
+      share_q <= '0;
+    else if (grant_channel && share_q != 2'd3)
+      share_q <= share_q + 2'd1;
+  end
+
   // independent count of scanner wins in a row over a waiting channel
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -464,6 +484,25 @@ module iag_status_bank
 
   a_channel_one_hot : assert property (@(posedge clk) disable iff (!rst_n)
     ((st_ready & (st_ready - 1'b1)) == '0) && !(rec_ready && |st_ready));
+
+  // park: dropped when disabled, parked for its own target, sent on otherwise
+  a_park_disabled : assert property (@(posedge clk) disable iff (!rst_n)
+    (update_valid_q && !update_record_q && update_req_q.op == OP_PARK && update_req_q.disabled)
+    |-> (kind == RES_NOEVENT && !nxt.active && !nxt.pending && nxt.count == 5'd0));
+
+  a_park_own_target : assert property (@(posedge clk) disable iff (!rst_n)
+    (update_valid_q && !update_record_q && update_req_q.op == OP_PARK && !update_req_q.disabled
+     && update_req_q.target_match)
+    |-> (kind == RES_PARKED && nxt.active && nxt.pending && nxt.count == sat_add(cur.count, 2'd2)));
+
+  a_park_moved : assert property (@(posedge clk) disable iff (!rst_n)
+    (update_valid_q && !update_record_q && update_req_q.op == OP_PARK && !update_req_q.disabled
+     && !update_req_q.target_match)
+    |-> (kind == RES_NOEVENT && !nxt.active && nxt.pending && nxt.count == sat_add(cur.count, 2'd2)));
+
+  // after the run, the scanner takes one cycle in four while channels wait
+  a_scan_share : assert property (@(posedge clk) disable iff (!rst_n)
+    (alternate_q && any_channel && grant_scan) |-> (share_q >= 2'(CHANNEL_TURNS)));
 
   a_no_grant_in_sweep : assert property (@(posedge clk) disable iff (!rst_n)
     !sweep_done_q |-> !(rec_ready || |st_ready));
