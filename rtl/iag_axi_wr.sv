@@ -77,8 +77,10 @@ module iag_axi_wr
   // Issue: AW and W of one message load together
   // ==========================================================================
 
-  // An ID freed by a response this cycle can go out again at once, so the
-  // port keeps its full rate with a response 15 cycles after the AW handshake.
+  // An ID freed by an OKAY response this cycle can go out again at once, so
+  // the port keeps its full rate with a response 15 cycles after the AW
+  // handshake. An errored ID is freed at the edge that hands its line back,
+  // which keeps the router's ready out of the load path.
   logic              aw_open;
   logic              w_open;
   logic              id_open;
@@ -94,8 +96,6 @@ module iag_axi_wr
     id_release = '0;
     if (axi_bvalid && axi_bready && !axi_bresp[1])
       id_release[axi_bid] = 1'b1;
-    if (rp_valid_q && rp_ready)
-      id_release[rp_id_q] = 1'b1;
   end
 
   assign busy_now = busy_q & ~id_release;
@@ -164,6 +164,8 @@ module iag_axi_wr
         w_valid_q <= 1'b0;
 
       busy_q <= busy_now;
+      if (rp_done)
+        busy_q[rp_id_q] <= 1'b0;
       if (load)
         busy_q[alloc_id] <= 1'b1;
 

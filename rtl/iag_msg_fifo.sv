@@ -41,23 +41,23 @@ module iag_msg_fifo
   localparam int N_PADDED = N_QUAD * QUAD;
 
   // ==========================================================================
-  // Write side: two-cycle pick of the lowest rank
+  // Write side: lowest rank in two steps
   // ==========================================================================
 
-  // The pick alternates: in the quad phase each group of four routers
-  // chooses its lowest rank, in the pop phase the lowest group winner is
-  // popped. Ranks are router registers, so the pop phase sees ranks that
-  // already reflect the previous pop.
-  logic                                 pop_phase_q;
+  // Each group of four routers registers its lowest rank every cycle, and
+  // the next cycle pops the lowest group winner. The group registers loaded
+  // in a pop cycle still hold the popped router's old rank, so the cycle
+  // after a pop pops nothing. That still gives one pop per clk_div2 cycle.
   logic [N_QUAD-1:0]                    quad_valid_q;
   logic [N_QUAD-1:0][LINE_W-1:0]        quad_rank_q;
-  logic [N_QUAD-1:0][TGT_W-1:0]         quad_index_q;
+  logic [N_QUAD-1:0][QUAD-1:0]          quad_win_q;
+  logic                                 pop_gap_q;
 
   logic [N_PADDED-1:0]                  cand_valid;
   logic [N_PADDED-1:0][LINE_W-1:0]      cand_rank;
   logic [N_QUAD-1:0]                    quad_valid_d;
   logic [N_QUAD-1:0][LINE_W-1:0]        quad_rank_d;
-  logic [N_QUAD-1:0][TGT_W-1:0]         quad_index_d;
+  logic [N_QUAD-1:0][QUAD-1:0]          quad_win_d;
 
   always_comb begin
     cand_valid = '0;
@@ -88,23 +88,19 @@ module iag_msg_fifo
 
   always_comb begin
     for (int q = 0; q < N_QUAD; q++) begin
-      logic [QUAD-1:0] win;
-      win = lowest_rank4(cand_valid[q*QUAD +: QUAD], cand_rank[q*QUAD +: QUAD]);
-      quad_valid_d[q] = |cand_valid[q*QUAD +: QUAD];
+      quad_win_d[q]   = lowest_rank4(cand_valid[q*QUAD +: QUAD], cand_rank[q*QUAD +: QUAD]);
+      quad_valid_d[q] = (cand_valid[q*QUAD +: QUAD] != '0);
       quad_rank_d[q]  = '0;
-      quad_index_d[q] = '0;
       for (int i = 0; i < QUAD; i++) begin
-        if (win[i]) begin
-          quad_rank_d[q]  = cand_rank[q*QUAD + i];
-          quad_index_d[q] = TGT_W'(q*QUAD + i);
-        end
+        if (quad_win_d[q][i])
+          quad_rank_d[q] = quad_rank_d[q] | cand_rank[q*QUAD + i];
       end
     end
   end
 
   // final pick among the group winners
   logic [N_QUAD-1:0]   final_win;
-  logic [TGT_W-1:0]    pick_index;
+  logic [N_PADDED-1:0] pick_padded;
   logic [N_TARGET-1:0] pick;
 
   always_comb begin
@@ -118,32 +114,28 @@ module iag_msg_fifo
           final_win[i] = 1'b0;
       end
     end
-    pick_index = '0;
-    for (int i = 0; i < N_QUAD; i++) begin
-      if (final_win[i])
-        pick_index = quad_index_q[i];
-    end
-    for (int r = 0; r < N_TARGET; r++)
-      pick[r] = (final_win != '0) && (pick_index == TGT_W'(r));
+    for (int i = 0; i < N_QUAD; i++)
+      pick_padded[i*QUAD +: QUAD] = final_win[i] ? quad_win_q[i] : '0;
+    pick = pick_padded[N_TARGET-1:0];
   end
 
   // ==========================================================================
-  // Write side: pop, write stage, pointer
+  // Write side: pop straight into the memories
   // ==========================================================================
 
   logic [PTR_W-1:0]  wr_ptr_q;
+  logic [PTR_W-1:0]  wr_ptr_d;
+  logic [PTR_W-1:0]  wr_seen_q;
   logic [PTR_W-1:0]  rd_ptr_q;
   logic              full;
   logic              pop_fire;
   logic [63:0]       pick_attr;
   logic [63:0]       pick_data;
-  logic              stage_valid_q;
-  logic [63:0]       stage_attr_q;
-  logic [63:0]       stage_data_q;
 
   assign full     = (PTR_W'(wr_ptr_q - rd_ptr_q) == PTR_W'(DEPTH));
-  assign pop_fire = pop_phase_q && !full && ((pick & msg_valid) != '0);
+  assign pop_fire = !pop_gap_q && !full && ((pick & msg_valid) != '0);
   assign msg_pop  = pop_fire ? pick : '0;
+  assign wr_ptr_d = wr_ptr_q + PTR_W'(pop_fire);
 
   always_comb begin
     pick_attr = '0;
@@ -156,31 +148,40 @@ module iag_msg_fifo
     end
   end
 
+  // ==========================================================================
+  // Pointer towards the read side
+  // ==========================================================================
+
+  // The read side samples wr_seen_q, which is loaded only at clk_core edges
+  // that are not clk_div2 edges. In a netlist simulation clk_div2 rises a
+  // delta after the clk_core flops have switched, so a pointer that changed
+  // on a shared edge would be seen one edge early there. The clk_div2 phase
+  // comes from a toggle on the read clock: its clk_core copy differs from it
+  // in exactly the cycles that end between clk_div2 edges.
+  logic rd_toggle_q;
+  logic wr_toggle_q;
+  logic mid_div2;
+
+  assign mid_div2 = (rd_toggle_q != wr_toggle_q);
+
   always_ff @(posedge wr_clk) begin
     if (!wr_rst_n) begin
-      pop_phase_q   <= 1'b0;
-      quad_valid_q  <= '0;
-      quad_rank_q   <= '0;
-      quad_index_q  <= '0;
-      stage_valid_q <= 1'b0;
-      wr_ptr_q      <= '0;
+      quad_valid_q <= '0;
+      quad_rank_q  <= '0;
+      quad_win_q   <= '0;
+      pop_gap_q    <= 1'b0;
+      wr_ptr_q     <= '0;
+      wr_seen_q    <= '0;
+      wr_toggle_q  <= 1'b0;
     end else begin
-      pop_phase_q   <= !pop_phase_q;
-      if (!pop_phase_q) begin
-        quad_valid_q <= quad_valid_d;
-        quad_rank_q  <= quad_rank_d;
-        quad_index_q <= quad_index_d;
-      end
-      stage_valid_q <= pop_fire;
-      wr_ptr_q      <= wr_ptr_q + PTR_W'(stage_valid_q);
-    end
-  end
-
-  // pure datapath, written with stage_valid_q
-  always_ff @(posedge wr_clk) begin
-    if (pop_fire) begin
-      stage_attr_q <= pick_attr;
-      stage_data_q <= pick_data;
+      quad_valid_q <= quad_valid_d;
+      quad_rank_q  <= quad_rank_d;
+      quad_win_q   <= quad_win_d;
+      pop_gap_q    <= pop_fire;
+      wr_ptr_q     <= wr_ptr_d;
+      wr_toggle_q  <= rd_toggle_q;
+      if (mid_div2)
+        wr_seen_q <= wr_ptr_d;
     end
   end
 
@@ -196,15 +197,17 @@ module iag_msg_fifo
   logic [63:0] attr_word;
 
   assign take  = head_valid_q && ff_ready;
-  assign issue = (wr_ptr_q != rd_ptr_q) && (!head_valid_q || take);
+  assign issue = (wr_seen_q != rd_ptr_q) && (!head_valid_q || take);
 
   always_ff @(posedge rd_clk) begin
     if (!rd_rst_n) begin
       head_valid_q <= 1'b0;
       rd_ptr_q     <= '0;
+      rd_toggle_q  <= 1'b0;
     end else begin
       head_valid_q <= issue || (head_valid_q && !ff_ready);
       rd_ptr_q     <= rd_ptr_q + PTR_W'(issue);
+      rd_toggle_q  <= !rd_toggle_q;
     end
   end
 
@@ -218,9 +221,9 @@ module iag_msg_fifo
     .rd_addr (rd_ptr_q[5:0]),
     .rd_data (attr_word),
     .wr_clk  (wr_clk),
-    .wr_en   (stage_valid_q),
+    .wr_en   (pop_fire),
     .wr_addr (wr_ptr_q[5:0]),
-    .wr_data (stage_attr_q),
+    .wr_data (pick_attr),
     .wr_mask ('1)
   );
 
@@ -230,9 +233,9 @@ module iag_msg_fifo
     .rd_addr (rd_ptr_q[5:0]),
     .rd_data (ff_data),
     .wr_clk  (wr_clk),
-    .wr_en   (stage_valid_q),
+    .wr_en   (pop_fire),
     .wr_addr (wr_ptr_q[5:0]),
-    .wr_data (stage_data_q),
+    .wr_data (pick_data),
     .wr_mask ('1)
   );
 
@@ -246,6 +249,12 @@ module iag_msg_fifo
   // ==========================================================================
 
   a_no_overrun : assert property (@(posedge wr_clk) disable iff (!wr_rst_n)
-    stage_valid_q |-> (PTR_W'(wr_ptr_q - rd_ptr_q) < PTR_W'(DEPTH)));
+    pop_fire |-> (PTR_W'(wr_ptr_q - rd_ptr_q) < PTR_W'(DEPTH)));
+
+  a_one_pop : assert property (@(posedge wr_clk) disable iff (!wr_rst_n)
+    $onehot0(msg_pop));
+
+  a_read_behind : assert property (@(posedge rd_clk) disable iff (!rd_rst_n)
+    PTR_W'(wr_seen_q - rd_ptr_q) <= PTR_W'(DEPTH));
 
 endmodule

@@ -95,15 +95,11 @@ module iag_router
     W_IDLE  = 3'd0,
     W_POST  = 3'd1,
     W_DRAIN = 3'd2,
-    W_SWEEP = 3'd3,
-    W_DONE  = 3'd4
+    W_ISSUE = 3'd3,
+    W_WAIT  = 3'd4,
+    W_BITS  = 3'd5,
+    W_DONE  = 3'd6
   } wake_state_e;
-
-  typedef enum logic [1:0] {
-    SW_ISSUE = 2'd0,
-    SW_WAIT  = 2'd1,
-    SW_BITS  = 2'd2
-  } sweep_state_e;
 
   // ==========================================================================
   // Registers
@@ -134,6 +130,11 @@ module iag_router
   logic [3:0]                              refused_timer_q;
   logic [ADDR_W-1:0]                       doorbell_q;
 
+  // re-park holding register
+  logic                                    rp_ready_q;
+  logic                                    rp_hold_valid_q;
+  logic [LINE_W-1:0]                       rp_hold_line_q;
+
   // request to the dispatch stages
   logic                                    rc_valid_q;
   recheck_op_e                             rc_op_q;
@@ -147,18 +148,16 @@ module iag_router
   logic [WORD_W:0]                         ram_words_q;
   logic [LINE_W-1:0]                       tail_half_q;
   logic                                    tail_half_valid_q;
+  logic [LINE_W-1:0]                       tail_second_q;
   logic [1:0][LINE_W-1:0]                  head_line_q;
   logic [1:0]                              head_count_q;
   logic                                    dq_wr_valid_q;
-  logic [WORD_W-1:0]                       dq_wr_word_q;
-  logic [31:0]                             dq_wr_data_q;
   logic                                    dq_rd_valid_q;
   logic                                    rd_wait_q;
   logic                                    overflow_q;
 
-  // wake and sweep
+  // wake, drain and sweep
   wake_state_e                             wake_q;
-  sweep_state_e                            sweep_q;
   logic [7:0]                              sweep_word_q;
   logic [7:0]                              abits_q;
 
@@ -178,32 +177,29 @@ module iag_router
   // ==========================================================================
 
   logic [N_ENTRY-1:0] free_q;
+  logic [N_ENTRY-1:0] wait_q;
   logic [N_ENTRY-1:0] ready_q;
   logic [N_ENTRY-1:0] push_q;
   logic               park_pending;
   logic               region_busy;
+  logic               sweeping;
 
   always_comb begin
     for (int e = 0; e < N_ENTRY; e++) begin
       free_q[e]  = (ent_state_q[e] == E_FREE);
+      wait_q[e]  = (ent_state_q[e] == E_WAIT);
       ready_q[e] = (ent_state_q[e] == E_READY);
       push_q[e]  = (ent_state_q[e] == E_PUSH);
     end
   end
 
   // A parked classify still in flight keeps later lines behind it
-  always_comb begin
-    park_pending = |push_q;
-    for (int e = 0; e < N_ENTRY; e++) begin
-      if (ent_state_q[e] == E_WAIT && ent_parked_q[e])
-        park_pending = 1'b1;
-    end
-  end
-
-  assign region_busy = (used_q != '0) || (head_count_q != 2'd0);
+  assign park_pending = (push_q != '0) || ((wait_q & ent_parked_q) != '0);
+  assign region_busy  = (used_q != '0) || (head_count_q != 2'd0);
+  assign sweeping     = (wake_q == W_ISSUE) || (wake_q == W_WAIT) || (wake_q == W_BITS);
 
   // ==========================================================================
-  // Status results and recheck answers
+  // Status results
   // ==========================================================================
 
   logic    [N_BANK-1:0]        res_hit;
@@ -235,22 +231,6 @@ module iag_router
     end
   end
 
-  logic [N_ENTRY-1:0]       rr_hit;
-  logic [N_ENTRY-1:0][31:0] rr_id;
-
-  always_comb begin
-    rr_hit = '0;
-    rr_id  = '0;
-    for (int g = 0; g < N_GROUP; g++) begin
-      for (int e = 0; e < N_ENTRY; e++) begin
-        if (rr_valid[g] && rr_router[g] == OWN && rr_entry[g] == e[1:0]) begin
-          rr_hit[e] = 1'b1;
-          rr_id[e]  = rr_event_id[g];
-        end
-      end
-    end
-  end
-
   // ==========================================================================
   // Pusher: parked results into the region
   // ==========================================================================
@@ -271,7 +251,7 @@ module iag_router
 
   always_comb begin
     for (int e = 0; e < N_ENTRY; e++) begin
-      push_enter[e] = (ent_state_q[e] == E_WAIT) && ent_res_hit[e] && (ent_res_kind[e] == RES_PARKED);
+      push_enter[e] = wait_q[e] && ent_res_hit[e] && (ent_res_kind[e] == RES_PARKED);
       push_oldest[e] = push_q[e];
       for (int f = 0; f < N_ENTRY; f++) begin
         if (f != e && push_q[f] && push_ahead_q[f][e])
@@ -281,7 +261,7 @@ module iag_router
   end
 
   always_comb begin
-    push_any   = |push_q;
+    push_any   = (push_q != '0);
     push_entry = '0;
     for (int e = N_ENTRY - 1; e >= 0; e--) begin
       if (push_oldest[e])
@@ -289,8 +269,10 @@ module iag_router
     end
   end
 
+  // The half word of the tail stays in tail_half_q until its queue write is
+  // accepted, so the pusher waits while a write is pending.
   assign push_line  = ent_line_q[push_entry];
-  assign push_fire  = push_any && !(tail_half_valid_q && dq_wr_valid_q);
+  assign push_fire  = push_any && !dq_wr_valid_q;
   assign push_write = push_fire && tail_half_valid_q;
   assign push_alloc = push_fire && !tail_half_valid_q && (used_q != (WORD_W+1)'(REGION_WORDS));
   assign push_drop  = push_fire && !tail_half_valid_q && (used_q == (WORD_W+1)'(REGION_WORDS));
@@ -302,6 +284,7 @@ module iag_router
   logic               rc_open;
   logic               any_free;
   logic [1:0]         take_entry;
+  logic               rp_accept;
   logic               rp_take;
   logic               sweep_issue;
   logic               sweep_recheck;
@@ -313,8 +296,8 @@ module iag_router
   logic [N_ENTRY-1:0] own_take;
   logic [LINE_W-1:0]  own_line;
 
-  assign rc_open    = !rc_valid_q;
-  assign any_free   = |free_q;
+  assign rc_open  = !rc_valid_q;
+  assign any_free = (free_q != '0);
 
   always_comb begin
     take_entry = '0;
@@ -332,9 +315,13 @@ module iag_router
     end
   end
 
-  assign rp_take       = rp_valid && ph_div2 && rc_open && any_free;
-  assign sweep_issue   = (wake_q == W_SWEEP) && wake_grant && (sweep_q == SW_ISSUE) && rc_open && !rp_take;
-  assign sweep_recheck = (wake_q == W_SWEEP) && wake_grant && (sweep_q == SW_BITS) && (abits_q != '0)
+  // A re-park enters the holding register at a clk_div2 edge and leaves it
+  // from there, so the request path starts at a flip-flop of this clock.
+  assign rp_accept     = rp_valid && rp_ready_q && ph_div2;
+  assign rp_take       = rp_hold_valid_q && rc_open && any_free;
+
+  assign sweep_issue   = (wake_q == W_ISSUE) && wake_grant && rc_open && !rp_take;
+  assign sweep_recheck = (wake_q == W_BITS) && wake_grant && (abits_q != '0)
                          && rc_open && any_free && !rp_take;
   assign drain_head    = (wake_q == W_DRAIN) && wake_grant && (head_count_q != 2'd0)
                          && rc_open && any_free && !rp_take;
@@ -344,7 +331,6 @@ module iag_router
   assign drain_read    = (wake_q == W_DRAIN) && wake_grant && (head_count_q == 2'd0) && (ram_words_q != '0)
                          && !dq_rd_valid_q && !rd_wait_q;
 
-  assign rp_ready      = rp_take;
   assign own_take_any  = rp_take || sweep_recheck || drain_head || drain_tail;
 
   always_comb begin
@@ -356,7 +342,7 @@ module iag_router
   always_comb begin
     own_line = tail_half_q;
     if (rp_take)
-      own_line = rp_line;
+      own_line = rp_hold_line_q;
     else if (sweep_recheck)
       own_line = {sweep_word_q, sweep_bit};
     else if (drain_head)
@@ -370,6 +356,8 @@ module iag_router
   // Stage g only asks for lines of group g, so a lower stage index is a lower
   // line number and the sort reduces to a priority count.
   logic [N_GROUP-1:0]         req;
+  logic [N_GROUP-1:0]         rr_own;
+  logic [N_GROUP-1:0]         req_open;
   logic [N_ENTRY-1:0]         grant_free;
   logic [2:0]                 free_count;
   logic [N_ENTRY-1:0][1:0]    slot;
@@ -380,9 +368,14 @@ module iag_router
   logic [LINE_W-1:0]          refuse_line;
   logic                       park_now;
 
+  // A stage that answers a recheck of this router in the same cycle is
+  // refused, because the two share one event_id path into the table.
   always_comb begin
-    for (int g = 0; g < N_GROUP; g++)
-      req[g] = rq_valid[g] && (rq_target[g] == OWN);
+    for (int g = 0; g < N_GROUP; g++) begin
+      req[g]      = rq_valid[g] && (rq_target[g] == OWN);
+      rr_own[g]   = rr_valid[g] && (rr_router[g] == OWN);
+      req_open[g] = req[g] && !rr_own[g];
+    end
   end
 
   assign grant_free = free_q & ~own_take;
@@ -403,9 +396,9 @@ module iag_router
     grant       = '0;
     grant_entry = '0;
     for (int g = 0; g < N_GROUP; g++) begin
-      grant[g]       = req[g] && (ahead < {1'b0, free_count});
+      grant[g]       = req_open[g] && (ahead < {1'b0, free_count});
       grant_entry[g] = slot[ahead[1:0]];
-      ahead          = ahead + {3'b000, req[g]};
+      ahead          = ahead + {3'b000, req_open[g]};
     end
   end
 
@@ -421,7 +414,54 @@ module iag_router
   end
 
   assign park_now = tgt_off || region_busy || overflow_q || park_pending
-                    || (wake_q == W_DRAIN) || (wake_q == W_SWEEP);
+                    || (wake_q == W_DRAIN) || sweeping;
+
+  // ==========================================================================
+  // Table loads
+  // ==========================================================================
+
+  // One event_id source per stage: the grant request or the recheck answer.
+  logic [N_GROUP-1:0][31:0]         stage_id;
+  logic [N_ENTRY-1:0][N_GROUP-1:0]  grant_to;
+  logic [N_ENTRY-1:0][N_GROUP-1:0]  id_take;
+  logic [N_ENTRY-1:0]               granted;
+  logic [N_ENTRY-1:0]               id_load;
+  logic [N_ENTRY-1:0][31:0]         id_in;
+  logic [N_ENTRY-1:0][7:0]          grant_line;
+
+  always_comb begin
+    for (int g = 0; g < N_GROUP; g++)
+      stage_id[g] = rr_own[g] ? rr_event_id[g] : rq_event_id[g];
+  end
+
+  always_comb begin
+    for (int e = 0; e < N_ENTRY; e++) begin
+      granted[e]    = 1'b0;
+      id_in[e]      = '0;
+      grant_line[e] = '0;
+      for (int g = 0; g < N_GROUP; g++) begin
+        grant_to[e][g] = grant[g] && (grant_entry[g] == e[1:0]);
+        id_take[e][g]  = grant_to[e][g] || (rr_own[g] && (rr_entry[g] == e[1:0]) && wait_q[e]);
+        if (grant_to[e][g])
+          grant_line[e] = grant_line[e] | rq_line[g][7:0];
+        if (id_take[e][g])
+          id_in[e] = id_in[e] | stage_id[g];
+      end
+      granted[e] = (grant_to[e] != '0);
+      id_load[e] = (id_take[e] != '0);
+    end
+  end
+
+  // the group number is the top of the line, so only the low byte is muxed
+  function automatic logic [2:0] group_of(input logic [N_GROUP-1:0] onehot);
+    logic [2:0] index;
+    index = '0;
+    for (int g = 0; g < N_GROUP; g++) begin
+      if (onehot[g])
+        index = index | g[2:0];
+    end
+    return index;
+  endfunction
 
   // ==========================================================================
   // Table next state
@@ -443,19 +483,16 @@ module iag_router
   always_comb begin
     ent_state_d    = ent_state_q;
     ent_line_d     = ent_line_q;
-    ent_event_id_d = ent_event_id_q;
     ent_count_d    = ent_count_q;
     ent_parked_d   = ent_parked_q;
     for (int e = 0; e < N_ENTRY; e++) begin
+      ent_event_id_d[e] = id_load[e] ? id_in[e] : ent_event_id_q[e];
       unique case (ent_state_q[e])
         E_FREE: begin
-          for (int g = 0; g < N_GROUP; g++) begin
-            if (grant[g] && grant_entry[g] == e[1:0]) begin
-              ent_state_d[e]    = E_WAIT;
-              ent_line_d[e]     = rq_line[g];
-              ent_event_id_d[e] = rq_event_id[g];
-              ent_parked_d[e]   = park_now;
-            end
+          if (granted[e]) begin
+            ent_state_d[e]  = E_WAIT;
+            ent_line_d[e]   = {group_of(grant_to[e]), grant_line[e]};
+            ent_parked_d[e] = park_now;
           end
           if (own_take[e]) begin
             ent_state_d[e]  = E_WAIT;
@@ -464,8 +501,6 @@ module iag_router
           end
         end
         E_WAIT: begin
-          if (rr_hit[e])
-            ent_event_id_d[e] = rr_id[e];
           if (ent_res_hit[e]) begin
             unique case (ent_res_kind[e])
               RES_EVENT: begin
@@ -505,23 +540,22 @@ module iag_router
 
   assign refused_live = (refused_timer_q != 4'd0);
 
+  // one comparator a pair, ties to the lower entry
   always_comb begin
+    line_order = '0;
     for (int e = 0; e < N_ENTRY; e++) begin
       refused_lower[e] = refused_live && (refused_line_q < ent_line_q[e]);
-      for (int f = 0; f < N_ENTRY; f++) begin
-        if (e < f)
-          line_order[e][f] = (ent_line_q[e] <= ent_line_q[f]);
-        else
-          line_order[e][f] = (ent_line_q[e] < ent_line_q[f]);
+      line_order[e][e] = 1'b1;
+      for (int f = e + 1; f < N_ENTRY; f++) begin
+        line_order[e][f] = (ent_line_q[e] <= ent_line_q[f]);
+        line_order[f][e] = !line_order[e][f];
       end
     end
   end
 
   always_comb begin
-    for (int e = 0; e < N_ENTRY; e++) begin
-      ready_keep[e] = ready_q[e]
-                      || (ent_state_q[e] == E_WAIT && ent_res_hit[e] && ent_res_kind[e] == RES_EVENT);
-    end
+    for (int e = 0; e < N_ENTRY; e++)
+      ready_keep[e] = ready_q[e] || (wait_q[e] && ent_res_hit[e] && ent_res_kind[e] == RES_EVENT);
     ready_pop = ready_keep;
     if (msg_valid_q)
       ready_pop[msg_entry_q] = 1'b0;
@@ -553,8 +587,8 @@ module iag_router
 
   assign win_keep        = lowest_ready(ready_keep, line_order);
   assign win_pop         = lowest_ready(ready_pop, line_order);
-  assign next_valid_keep = |ready_keep;
-  assign next_valid_pop  = |ready_pop;
+  assign next_valid_keep = (ready_keep != '0);
+  assign next_valid_pop  = (ready_pop != '0);
 
   always_comb begin
     next_entry_keep = '0;
@@ -580,7 +614,7 @@ module iag_router
   logic                     sweep_last;
   logic                     drain_empty;
 
-  assign sweep_last  = (sweep_q == SW_BITS) && (abits_q == '0) && (sweep_word_q == 8'hff);
+  assign sweep_last  = (wake_q == W_BITS) && (abits_q == '0) && (sweep_word_q == 8'hff);
   assign drain_empty = !region_busy && !park_pending;
 
   // ==========================================================================
@@ -589,23 +623,17 @@ module iag_router
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
-      ent_state_q       <= {N_ENTRY{E_FREE}};
-      ent_line_q        <= '0;
-      ent_event_id_q    <= '0;
-      ent_count_q       <= '0;
-      ent_parked_q      <= '0;
-      gnt_q             <= '0;
-      gnt_entry_q       <= '0;
-      gnt_park_q        <= 1'b0;
-      msg_valid_q       <= 1'b0;
-      msg_entry_q       <= '0;
-      msg_rank_q        <= '0;
-      refuse_any_q      <= 1'b0;
-      refuse_line_q     <= '0;
-      refused_line_q    <= '0;
-      refused_timer_q   <= '0;
-      doorbell_q        <= '0;
-      push_ahead_q      <= '0;
+      ent_state_q     <= {N_ENTRY{E_FREE}};
+      gnt_q           <= '0;
+      gnt_entry_q     <= '0;
+      gnt_park_q      <= 1'b0;
+      msg_valid_q     <= 1'b0;
+      msg_entry_q     <= '0;
+      msg_rank_q      <= '0;
+      refuse_any_q    <= 1'b0;
+      refused_timer_q <= '0;
+      doorbell_q      <= '0;
+      push_ahead_q    <= '0;
     end else begin
       for (int e = 0; e < N_ENTRY; e++) begin
         for (int f = 0; f < N_ENTRY; f++) begin
@@ -618,14 +646,10 @@ module iag_router
         end
       end
 
-      ent_state_q       <= ent_state_d;
-      ent_line_q        <= ent_line_d;
-      ent_event_id_q    <= ent_event_id_d;
-      ent_count_q       <= ent_count_d;
-      ent_parked_q      <= ent_parked_d;
-      gnt_q             <= grant;
-      gnt_entry_q       <= grant_entry;
-      gnt_park_q        <= park_now;
+      ent_state_q <= ent_state_d;
+      gnt_q       <= grant;
+      gnt_entry_q <= grant_entry;
+      gnt_park_q  <= park_now;
 
       if (msg_pop) begin
         msg_valid_q <= next_valid_pop;
@@ -637,64 +661,97 @@ module iag_router
         msg_rank_q  <= next_rank_keep;
       end
 
-      // the refusal is registered first to keep the grant path short
-      refuse_any_q  <= refuse_any;
-      refuse_line_q <= refuse_line;
-      if (refuse_any_q) begin
+      refuse_any_q <= refuse_any;
+      if (refuse_any_q)
         refused_timer_q <= 4'(REFUSE_HOLD);
-        if (!refused_live || refuse_line_q < refused_line_q)
-          refused_line_q <= refuse_line_q;
-      end else if (refused_live) begin
+      else if (refused_live)
         refused_timer_q <= refused_timer_q - 4'd1;
-      end
 
       if (db_valid && ph_div2)
         doorbell_q <= db_addr;
     end
   end
 
-  // request register to the dispatch stages
+  // Pure datapath, read only under the entry state, refuse_any_q or
+  // refused_live. The refusal is registered first to keep the grant path
+  // short.
+  always_ff @(posedge gclk) begin
+    ent_line_q     <= ent_line_d;
+    ent_event_id_q <= ent_event_id_d;
+    ent_count_q    <= ent_count_d;
+    ent_parked_q   <= ent_parked_d;
+    refuse_line_q  <= refuse_line;
+    if (refuse_any_q && (!refused_live || refuse_line_q < refused_line_q))
+      refused_line_q <= refuse_line_q;
+  end
+
+  // Re-park handshake. rp_ready_q changes only at clk_core edges that are
+  // not clk_div2 edges, so the AXI unit samples a settled value even in a
+  // netlist simulation, where clk_div2 rises after this clock's flops.
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
+      rp_ready_q      <= 1'b0;
+      rp_hold_valid_q <= 1'b0;
+    end else begin
+      if (!ph_div2)
+        rp_ready_q <= rp_valid && (!rp_hold_valid_q || rp_take);
+
+      if (rp_accept)
+        rp_hold_valid_q <= 1'b1;
+      else if (rp_take)
+        rp_hold_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rp_accept)
+      rp_hold_line_q <= rp_line;
+  end
+
+  // request register to the dispatch stages
+  logic rc_load;
+
+  assign rc_load = rc_open && (rp_take || sweep_issue || sweep_recheck || drain_head || drain_tail);
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n)
       rc_valid_q <= 1'b0;
-      rc_op_q    <= RC_RECHECK;
-      rc_line_q  <= '0;
-      rc_entry_q <= '0;
-    end else if (rc_valid_q) begin
-      if (rc_ready)
-        rc_valid_q <= 1'b0;
-    end else if (rp_take) begin
+    else if (rc_load)
       rc_valid_q <= 1'b1;
-      rc_op_q    <= RC_PARK;
-      rc_line_q  <= rp_line;
-      rc_entry_q <= take_entry;
-    end else if (sweep_issue) begin
-      rc_valid_q <= 1'b1;
-      rc_op_q    <= RC_SWEEP;
-      rc_line_q  <= {sweep_word_q, 3'b000};
-      rc_entry_q <= '0;
-    end else if (sweep_recheck || drain_head || drain_tail) begin
-      rc_valid_q <= 1'b1;
-      rc_op_q    <= RC_RECHECK;
+    else if (rc_ready)
+      rc_valid_q <= 1'b0;
+  end
+
+  // pure datapath, read only under rc_valid_q
+  always_ff @(posedge gclk) begin
+    if (rc_load) begin
       rc_line_q  <= own_line;
       rc_entry_q <= take_entry;
+      if (rp_take)
+        rc_op_q <= RC_PARK;
+      else if (sweep_issue)
+        rc_op_q <= RC_SWEEP;
+      else
+        rc_op_q <= RC_RECHECK;
+      if (sweep_issue && !rp_take)
+        rc_line_q <= {sweep_word_q, 3'b000};
     end
   end
 
   // region pointers and pairing registers
+  logic dq_wr_done;
+
+  assign dq_wr_done = dq_wr_valid_q && dq_wr_ready;
+
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       tail_word_q       <= '0;
       head_word_q       <= '0;
       used_q            <= '0;
       ram_words_q       <= '0;
-      tail_half_q       <= '0;
       tail_half_valid_q <= 1'b0;
-      head_line_q       <= '0;
       head_count_q      <= '0;
       dq_wr_valid_q     <= 1'b0;
-      dq_wr_word_q      <= '0;
-      dq_wr_data_q      <= '0;
       dq_rd_valid_q     <= 1'b0;
       rd_wait_q         <= 1'b0;
       overflow_q        <= 1'b0;
@@ -704,23 +761,19 @@ module iag_router
                        - (WORD_W+1)'(drain_tail)
                        - (WORD_W+1)'(dq_rd_rvalid);
 
-      ram_words_q <= ram_words_q + (WORD_W+1)'(dq_wr_valid_q && dq_wr_ready)
+      ram_words_q <= ram_words_q + (WORD_W+1)'(dq_wr_done)
                                  - (WORD_W+1)'(dq_rd_valid_q && dq_rd_ready);
 
-      if (push_alloc) begin
-        tail_half_q       <= push_line;
+      if (push_alloc)
         tail_half_valid_q <= 1'b1;
-      end else if (push_write || drain_tail) begin
+      else if (push_write || drain_tail)
         tail_half_valid_q <= 1'b0;
-      end
 
       if (push_write) begin
         dq_wr_valid_q <= 1'b1;
-        dq_wr_word_q  <= tail_word_q;
-        dq_wr_data_q  <= {{(16-LINE_W){1'b0}}, push_line, {(16-LINE_W){1'b0}}, tail_half_q};
-        tail_word_q   <= tail_word_q + WORD_W'(1);
-      end else if (dq_wr_ready) begin
+      end else if (dq_wr_done) begin
         dq_wr_valid_q <= 1'b0;
+        tail_word_q   <= tail_word_q + WORD_W'(1);
       end
 
       if (drain_read) begin
@@ -732,13 +785,10 @@ module iag_router
       end
 
       if (dq_rd_rvalid) begin
-        rd_wait_q      <= 1'b0;
-        head_line_q[0] <= dq_rd_data[LINE_W-1:0];
-        head_line_q[1] <= dq_rd_data[16+LINE_W-1:16];
-        head_count_q   <= 2'd2;
+        rd_wait_q    <= 1'b0;
+        head_count_q <= 2'd2;
       end else if (drain_head) begin
-        head_line_q[0] <= head_line_q[1];
-        head_count_q   <= head_count_q - 2'd1;
+        head_count_q <= head_count_q - 2'd1;
       end
 
       if (push_drop)
@@ -748,13 +798,25 @@ module iag_router
     end
   end
 
+  // pure datapath, read only under tail_half_valid_q, dq_wr_valid_q and
+  // head_count_q
+  always_ff @(posedge gclk) begin
+    if (push_alloc)
+      tail_half_q <= push_line;
+    if (push_write)
+      tail_second_q <= push_line;
+    if (dq_rd_rvalid) begin
+      head_line_q[0] <= dq_rd_data[LINE_W-1:0];
+      head_line_q[1] <= dq_rd_data[16+LINE_W-1:16];
+    end else if (drain_head) begin
+      head_line_q[0] <= head_line_q[1];
+    end
+  end
+
   // wake handshake, drain and sweep
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
-      wake_q       <= W_IDLE;
-      sweep_q      <= SW_ISSUE;
-      sweep_word_q <= '0;
-      abits_q      <= '0;
+      wake_q <= W_IDLE;
     end else begin
       unique case (wake_q)
         W_IDLE: begin
@@ -766,19 +828,22 @@ module iag_router
             wake_q <= W_DRAIN;
         end
         W_DRAIN: begin
-          if (drain_empty) begin
-            if (overflow_q) begin
-              wake_q       <= W_SWEEP;
-              sweep_q      <= SW_ISSUE;
-              sweep_word_q <= '0;
-            end else begin
-              wake_q <= W_DONE;
-            end
-          end
+          if (drain_empty)
+            wake_q <= overflow_q ? W_ISSUE : W_DONE;
         end
-        W_SWEEP: begin
+        W_ISSUE: begin
+          if (sweep_issue)
+            wake_q <= W_WAIT;
+        end
+        W_WAIT: begin
+          if (sweep_hit)
+            wake_q <= W_BITS;
+        end
+        W_BITS: begin
           if (sweep_last)
             wake_q <= W_DRAIN;
+          else if (abits_q == '0)
+            wake_q <= W_ISSUE;
         end
         W_DONE: begin
           if (!wake_grant)
@@ -786,33 +851,20 @@ module iag_router
         end
         default: wake_q <= W_IDLE;
       endcase
-
-      if (wake_q == W_SWEEP) begin
-        unique case (sweep_q)
-          SW_ISSUE: begin
-            if (sweep_issue)
-              sweep_q <= SW_WAIT;
-          end
-          SW_WAIT: begin
-            if (sweep_hit) begin
-              sweep_q <= SW_BITS;
-              abits_q <= sweep_abits;
-            end
-          end
-          SW_BITS: begin
-            if (abits_q == '0) begin
-              if (sweep_word_q != 8'hff) begin
-                sweep_q      <= SW_ISSUE;
-                sweep_word_q <= sweep_word_q + 8'd1;
-              end
-            end else if (sweep_recheck) begin
-              abits_q[sweep_bit] <= 1'b0;
-            end
-          end
-          default: sweep_q <= SW_ISSUE;
-        endcase
-      end
     end
+  end
+
+  // sweep position and A bits, set before each use
+  always_ff @(posedge gclk) begin
+    if (wake_q == W_DRAIN)
+      sweep_word_q <= '0;
+    else if (wake_q == W_BITS && abits_q == '0)
+      sweep_word_q <= sweep_word_q + 8'd1;
+
+    if (wake_q == W_WAIT)
+      abits_q <= sweep_abits;
+    else if (sweep_recheck)
+      abits_q[sweep_bit] <= 1'b0;
   end
 
   // ==========================================================================
@@ -821,6 +873,7 @@ module iag_router
 
   assign clock_enable = !rst_n
                         || (req != '0)
+                        || (rr_own != '0)
                         || (gnt_q != '0)
                         || (free_q != '1)
                         || msg_valid_q
@@ -828,8 +881,11 @@ module iag_router
                         || refuse_any_q
                         || (db_valid && ph_div2)
                         || rp_valid
+                        || rp_ready_q
+                        || rp_hold_valid_q
                         || rc_valid_q
                         || region_busy
+                        || tail_half_valid_q
                         || dq_wr_valid_q
                         || dq_rd_valid_q
                         || rd_wait_q
@@ -858,12 +914,14 @@ module iag_router
   assign msg_addr     = doorbell_q;
 
   assign dq_wr_valid  = dq_wr_valid_q;
-  assign dq_wr_addr   = DQ_ADDR_W'(dq_wr_word_q);
-  assign dq_wr_data   = dq_wr_data_q;
+  assign dq_wr_addr   = DQ_ADDR_W'(tail_word_q);
+  assign dq_wr_data   = {{(16-LINE_W){1'b0}}, tail_second_q, {(16-LINE_W){1'b0}}, tail_half_q};
   assign dq_rd_valid  = dq_rd_valid_q;
   assign dq_rd_addr   = DQ_ADDR_W'(head_word_q);
 
-  assign wake_post    = (wake_q == W_POST) || (wake_q == W_DRAIN) || (wake_q == W_SWEEP);
+  assign wake_post    = (wake_q == W_POST) || (wake_q == W_DRAIN) || sweeping;
+
+  assign rp_ready     = rp_ready_q;
 
   // ==========================================================================
   // Assertions
@@ -891,5 +949,8 @@ module iag_router
 
   a_region_count : assert property (@(posedge clk) disable iff (!rst_n)
     used_q <= (WORD_W+1)'(REGION_WORDS));
+
+  a_hold_free : assert property (@(posedge clk) disable iff (!rst_n)
+    rp_accept |-> !rp_hold_valid_q);
 
 endmodule
