@@ -48,6 +48,7 @@ module iag_line_driver #(
   bit       in_pulse   [LINES];
   int       high_lines [$];
   int       pulses_sent = 0;
+  int       line_pulses [LINES];
 
   initial begin
     for (int l = 0; l < LINES; l++) begin
@@ -55,6 +56,7 @@ module iag_line_driver #(
       in_pulse[l]   = 1'b0;
       rest_until[l] = 0.0;
       fall_at[l]    = 0.0;
+      line_pulses[l] = 0;
     end
   end
 
@@ -103,6 +105,7 @@ module iag_line_driver #(
                                                      : uniform(width_min_ns, width_max_ns));
             high_lines.push_back(l);
             pulses_sent++;
+            line_pulses[l]++;
             credit -= 1.0;
           end
         end

@@ -26,6 +26,7 @@ module iag_pmc_model #(
   bit          hold_wake  [N];
   bit          sleep_after[N];
   bit          collapse_req[N];
+  bit          restore_req[N];
   pmc_state_e  state      [N];
   int          countdown  [N];
   int          wakes      [N];
@@ -37,6 +38,7 @@ module iag_pmc_model #(
       hold_wake[t]    = 1'b0;
       sleep_after[t]  = 1'b0;
       collapse_req[t] = 1'b0;
+      restore_req[t]  = 1'b0;
       state[t]        = IDLE;
       countdown[t]    = 0;
       wakes[t]        = 0;
@@ -46,6 +48,11 @@ module iag_pmc_model #(
   // A target is collapsed only between handshakes
   task automatic collapse(int target);
     collapse_req[target] = 1'b1;
+  endtask
+
+  // Power returns without a handshake, also only between handshakes
+  task automatic restore(int target);
+    restore_req[target] = 1'b1;
   endtask
 
   function automatic bit quiet(int target);
@@ -67,6 +74,9 @@ module iag_pmc_model #(
           end else if (collapse_req[t]) begin
             next_off[t]     = 1'b1;
             collapse_req[t] = 1'b0;
+          end else if (restore_req[t]) begin
+            next_off[t]    = 1'b0;
+            restore_req[t] = 1'b0;
           end
         end
         WAKING: begin

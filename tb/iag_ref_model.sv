@@ -176,7 +176,6 @@ package iag_ref_pkg;
     realtime  at;
     bit       must;
     bit       level_mode;
-    bit       void_;
     bit       parked;
     bit       dropped;
     bit       from_link;
@@ -206,6 +205,7 @@ package iag_ref_pkg;
     int           line;
     int           target;
     logic [31:0]  event_id;
+    logic [4:0]   count;
     realtime      at;
   } sent_t;
 
@@ -217,6 +217,7 @@ package iag_ref_pkg;
     int             max_errors;
     int             checked_msgs;
     int             serial;
+    int             trace_line = -1;
 
     // configuration as written by the link
     logic [63:0]    cfg_word   [N_LINE];
@@ -240,15 +241,19 @@ package iag_ref_pkg;
     flight_t        flight     [16];
     int             delivered  [N_LINE];
     int             refused    [N_LINE];
+    int             ok_target  [N_LINE];
     sent_t          sent_log   [$];
     realtime        last_token_at [N_LINE];
     realtime        first_msg_at  [N_LINE];
+    realtime        retired_drop  [N_LINE];
     realtime        worst_wait;
 
     // Lower bounds from a pin edge, or a link word, to its message at the
     // port. Tokens older than these may have been merged into a message.
     real            edge_min_cycles = 12.0;
     real            cfg_min_cycles  = 8.0;
+    // upper bound from a pin edge to its RECORD at the status bank
+    real            record_lag_cycles = 80.0;
     // a parked level line must drop this long before the wake acknowledge
     realtime        park_margin_ns  = 150.0;
     // a target counts as collapsed for new events after this long
@@ -276,6 +281,11 @@ package iag_ref_pkg;
       errors++;
       if (errors <= max_errors)
         $display("BENCH FAIL %t ns: %s", $realtime, msg);
+    endfunction
+
+    function void note(int line, string msg);
+      if (line == trace_line)
+        $display("MODEL %t line %0d: %s", $realtime, line, msg);
     endfunction
 
     // Fields are set one by one: an assignment pattern may round a realtime
@@ -306,6 +316,7 @@ package iag_ref_pkg;
         state[l]         = '0;
         tokens[l].delete();
         last_token_at[l] = -1.0;
+        retired_drop[l]  = -1.0;
       end
       for (int t = 0; t < 32; t++) begin
         db_hist[t].delete();
@@ -328,6 +339,7 @@ package iag_ref_pkg;
       for (int l = 0; l < N_LINE; l++) begin
         delivered[l]    = 0;
         refused[l]      = 0;
+        ok_target[l]    = -1;
         first_msg_at[l] = -1.0;
       end
       sent_log.delete();
@@ -349,7 +361,6 @@ package iag_ref_pkg;
       tok.at         = now;
       tok.must       = must;
       tok.level_mode = level_mode;
-      tok.void_      = 1'b0;
       tok.parked     = parked;
       tok.dropped    = 1'b0;
       tok.drop_at    = 0.0;
@@ -357,6 +368,17 @@ package iag_ref_pkg;
       tok.serial     = serial++;
       tokens[line].push_back(tok);
       last_token_at[line] = now;
+      if (line == trace_line) begin
+        string text;
+        text = level_mode ? "level" : "edge";
+        if (parked)
+          text = {text, " parked"};
+        if (from_link)
+          text = {text, " from the link"};
+        if (!must)
+          text = {text, " optional"};
+        note(line, $sformatf("token %0d %s", tok.serial, text));
+      end
     endfunction
 
     // Classify at once, as a pipeline of no length would
@@ -381,6 +403,8 @@ package iag_ref_pkg;
       seen[line]       = !seen[line];
       changed_at[line] = now;
       state[line]      = op_record(state[line], 2'd1, dispatch);
+      note(line, $sformatf("level %b, P %b A %b C %0d", seen[line], state[line].pending,
+                           state[line].active, state[line].count));
 
       // a level line that leaves its level may no longer be sent
       if (seen[line] != cfg.polarity) begin
@@ -413,6 +437,9 @@ package iag_ref_pkg;
       new_cfg = decode_cfg(word, n_target);
       cfg_word[line] = word;
       push_cfg(line, now, word);
+      note(line, $sformatf("configuration event_id %h target %0d%s %s, polarity %b",
+                           new_cfg.event_id, new_cfg.target, new_cfg.disabled ? " disabled" : "",
+                           new_cfg.level_mode ? "level" : "edge", new_cfg.polarity));
 
       // open tokens of a line that changes its rule may go either way
       if (new_cfg.disabled || new_cfg.level_mode != old_cfg.level_mode ||
@@ -423,6 +450,15 @@ package iag_ref_pkg;
 
       state[line] = op_cfg(state[line]);
       eager_classify(line, now, 1'b1);
+
+      // A pin change shortly before the write can be recorded after its CFG
+      // and then make an event under the new word. It is allowed, not
+      // required, when the change made no event of its own.
+      if (!new_cfg.disabled && now - changed_at[line] < record_lag_cycles * core_ns &&
+          last_token_at[line] < now - record_lag_cycles * core_ns) begin
+        note(line, "change shortly before the write may be recorded after it");
+        add_token(line, now, new_cfg.level_mode, 1'b0, 1'b0, 1'b1);
+      end
     endfunction
 
     function void doorbell_write(int target, logic [47:0] addr, realtime now);
@@ -461,6 +497,8 @@ package iag_ref_pkg;
         if (state[l].active) begin
           cfg = cfg_of(l);
           state[l] = op_recheck(state[l], cfg, target, result, count);
+          if (int'(cfg.target) == target)
+            note(l, $sformatf("recheck at the wake of target %0d: %s", target, result.name()));
           if (int'(cfg.target) == target && result == R_EVENT) begin
             for (int i = 0; i < tokens[l].size(); i++) begin
               if (tokens[l][i].parked) begin
@@ -469,11 +507,18 @@ package iag_ref_pkg;
               end
             end
           end
+          // A parked level line that dropped well before the wake is
+          // rechecked to NOEVENT, so its token is retired here. A message
+          // for it later finds no token and fails as one without an event.
           if (int'(cfg.target) == target && result == R_NOEVENT) begin
-            for (int i = 0; i < tokens[l].size(); i++) begin
+            for (int i = tokens[l].size() - 1; i >= 0; i--) begin
               if (tokens[l][i].parked && tokens[l][i].level_mode && tokens[l][i].dropped &&
-                  now - tokens[l][i].drop_at >= park_margin_ns)
-                tokens[l][i].void_ = 1'b1;
+                  now - tokens[l][i].drop_at >= park_margin_ns) begin
+                note(l, $sformatf("token %0d retired: dropped at %t ns while parked",
+                                  tokens[l][i].serial, tokens[l][i].drop_at));
+                retired_drop[l] = tokens[l][i].drop_at;
+                tokens[l].delete(i);
+              end
             end
           end
         end
@@ -553,8 +598,12 @@ package iag_ref_pkg;
         end
       end
       if (pick < 0) begin
-        fail($sformatf("message for line %0d (event_id %h, addr %h) without an event to send",
-                       line, event_id, addr));
+        if (retired_drop[line] >= 0.0)
+          fail($sformatf("level line %0d sent after it dropped while parked (dropped at %t ns)",
+                         line, retired_drop[line]));
+        else
+          fail($sformatf("message for line %0d (event_id %h, addr %h) without an event to send",
+                         line, event_id, addr));
         flight[id].busy       = 1'b1;
         flight[id].line       = line;
         flight[id].target     = -1;
@@ -563,10 +612,10 @@ package iag_ref_pkg;
         return;
       end
       tok = tokens[line][pick];
-      if (tok.void_)
-        fail($sformatf("level line %0d sent after it dropped while parked (dropped at %t ns)",
-                       line, tok.drop_at));
+      note(line, $sformatf("message event_id %h count %0d takes token %0d of %t ns",
+                           event_id, count, tok.serial, tok.at));
       tokens[line].delete(pick);
+      retired_drop[line] = -1.0;
 
       if (!version_ok(line, tok.at, now, event_id, addr, target))
         fail($sformatf("message for line %0d has event_id %h, addr %h: no enabled configuration or doorbell gives these",
@@ -593,6 +642,7 @@ package iag_ref_pkg;
       sent.line     = line;
       sent.target   = target;
       sent.event_id = event_id;
+      sent.count    = count;
       sent.at       = now;
       sent_log.push_back(sent);
     endfunction
@@ -609,8 +659,10 @@ package iag_ref_pkg;
       line = flight[id].line;
       if (resp == 2'b00) begin
         delivered[line]++;
+        ok_target[line] = flight[id].target;
       end else if (flight[id].target >= 0) begin
         refused[line]++;
+        note(line, $sformatf("write refused, token %0d parked again", flight[id].token.serial));
         tok        = flight[id].token;
         tok.parked = 1'b1;
         if (tok.level_mode && seen[line] != cfg_of(line).polarity)

@@ -317,6 +317,7 @@ module iag_tb;
   logic [63:0]   w_seen  [$];
   realtime       w_at    [$];
   int            msgs_accepted = 0;
+  int            line_msgs [N_LINE];
   int            b_seen        = 0;
   realtime       last_aw_at    = 0.0;
   logic          aw_wait       = 1'b0;
@@ -371,6 +372,7 @@ module iag_tb;
         if (at < aw.at)
           at = aw.at;
         msgs_accepted++;
+        line_msgs[data[10:0]]++;
         if (trace)
           $display("MSG %t id %0d addr %h line %0d event_id %h count %0d", at, aw.id, aw.addr,
                    data[10:0], data[63:32], data[20:16]);
@@ -552,8 +554,11 @@ module iag_tb;
     aon_phase_ns = real'($urandom_range(50000)) / 1000.0;
     for (int t = 0; t < 32; t++)
       doorbell[t] = 48'hffff_ffff_ffff;
+    for (int l = 0; l < N_LINE; l++)
+      line_msgs[l] = 0;
 
     m = new(NT, core_ns);
+    m.trace_line = trace_line;
     $display("RUN test %s seed %0d clk_core %0.5f ns targets %0d", test_name, seed, core_ns, NT);
 
     // Both resets from the start state, at their minimum lengths. They fall

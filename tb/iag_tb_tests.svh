@@ -593,15 +593,72 @@
     u_lines.set(41, 1'b0);
     drain(5.0);
     expect_count(41, 2, "active-low line falls");
+    // The line is high for longer than the record takes before it is enabled
+    // active low, so the write finds it inactive.
     u_lines.set(42, 1'b1);
+    #(200.0);
     send_line(42, word_for(3, 1'b1, 1'b1, 1'b0));
     link_idle();
-    #(400.0);
+    drain(5.0);
     expect_count(42, 0, "high line enabled active low");
     send_line(42, word_for(3, 1'b1, 1'b1, 1'b1));
     drain(5.0);
     expect_count(42, 1, "high line switched to active high");
     note_check("polarity changes of a high level line send exactly when it becomes active");
+
+    // A level line raised together with the write that enables it. Its
+    // RECORD and the CFG reach the bank in either order, and both orders
+    // send exactly one message with the new word. The count field tells the
+    // order: 1 when the RECORD came after the CFG, 0 when it came before.
+    phase("config: level line raised as its enabling word is written");
+    begin
+      int          race[$];
+      logic [63:0] race_word[int];
+      int          after_cfg;
+      int          before_cfg;
+      int          wrong;
+      for (int k = 0; k < 12; k++)
+        race.push_back(52 + k);
+      after_cfg  = 0;
+      before_cfg = 0;
+      wrong      = 0;
+      foreach (race[k]) begin
+        race_word[race[k]] = word_for(k % NT, 1'b1, 1'b1, 1'b1);
+        @(posedge clk_div2_out);
+        #(real'(k % 4) * core_ns / 2.0 + 0.1);
+        u_lines.set(race[k], 1'b1);
+        #(real'(k) * 1.5 * core_ns);
+        send_line(race[k], race_word[race[k]]);
+        link_idle();
+        drain(5.0, 100);
+        expect_count(race[k], 1, "level line raised as it is enabled");
+        foreach (m.sent_log[i]) begin
+          if (m.sent_log[i].line != race[k])
+            continue;
+          if (m.sent_log[i].event_id != race_word[race[k]][31:0] ||
+              m.sent_log[i].target != k % NT) begin
+            wrong++;
+            fail($sformatf("line %0d raised as it was enabled: sent event_id %h to target %0d, written %h to %0d",
+                           race[k], m.sent_log[i].event_id, m.sent_log[i].target,
+                           race_word[race[k]][31:0], k % NT));
+          end
+          if (m.sent_log[i].count == 5'd0)
+            before_cfg++;
+          else
+            after_cfg++;
+        end
+        m.clear_counts();
+      end
+      $display("RACE record before CFG %0d times, after CFG %0d times", before_cfg, after_cfg);
+      if (before_cfg == 0 || after_cfg == 0)
+        fail($sformatf("level line raised as it is enabled: only one order seen (%0d before, %0d after the CFG)",
+                       before_cfg, after_cfg));
+      else if (wrong == 0)
+        note_check($sformatf("level line raised as it is enabled: one message with the new word in both orders (%0d, %0d)",
+                             before_cfg, after_cfg));
+      set_lines(race, 1'b0);
+      drain(5.0);
+    end
 
     // an edge line enabled while high waits for its next edge
     phase("config: edge line enabled while high");
@@ -651,6 +708,32 @@
     u_lines.set(42, 1'b0);
     u_lines.set(43, 1'b0);
     drain(5.0);
+
+    // CEX_DOUBLE_DISPATCH: a rewrite of an idle edge line sets its dispatch
+    // bit, and a rising edge is recorded around its CFG. Exactly one
+    // message follows, with the old or the new word.
+    phase("config: CEX_DOUBLE_DISPATCH, edge recorded around the CFG of a rewrite");
+    begin
+      int twice[$];
+      for (int k = 0; k < 12; k++)
+        twice.push_back(64 + k);
+      foreach (twice[k])
+        send_line(twice[k], word_for(k % NT, 1'b1, 1'b0, 1'b1));
+      link_idle();
+      #(200.0);
+      foreach (twice[k]) begin
+        @(posedge clk_div2_out);
+        #(real'(k % 4) * core_ns / 2.0 + 0.1);
+        send_line(twice[k], word_for(k % NT, 1'b1, 1'b0, 1'b1));
+        #(real'(k) * 1.5 * core_ns);
+        u_lines.set(twice[k], 1'b1);
+        link_idle();
+        drain(5.0, 100);
+      end
+      set_lines(twice, 1'b0);
+      drain(5.0);
+      expect_each(twice, 1, "CEX_DOUBLE_DISPATCH");
+    end
 
     // targets at or above N_TARGET are disabled lines
     phase("config: targets at or above N_TARGET");
@@ -921,6 +1004,7 @@
     int region_lines[$];
     int busy_lines[$];
     int errors_before;
+    int wakes_before;
     realtime pulsed_at;
     realtime worst;
 
@@ -987,9 +1071,17 @@
     foreach (region_lines[i])
       if (m.delivered[region_lines[i]] != 0)
         fail($sformatf("line %0d of collapsed target 7 sent before the wake", region_lines[i]));
+    // SWEEP_IN_DRAIN: the 36 lines parked in place are swept and rechecked
+    // before the wake request falls, so one handshake sends them all.
+    wakes_before       = u_pmc.wakes[7];
     u_pmc.hold_wake[7] = 1'b0;
     drain(30.0);
     expect_each(region_lines, 1, "100 lines parked for a region of 64");
+    if (u_pmc.wakes[7] - wakes_before != 1)
+      fail($sformatf("SWEEP_IN_DRAIN: overflowed region of target 7 took %0d wake handshakes, not one",
+                     u_pmc.wakes[7] - wakes_before));
+    else
+      note_check("SWEEP_IN_DRAIN: lines parked in place were rechecked within the one wake handshake");
 
     // R8 and parked level lines
     phase("collapse: level line that drops while parked");
@@ -1022,16 +1114,245 @@
     u_lines.set(1103, 1'b0);
     drain(5.0);
     expect_count(1103, 1, "falling edge after a recheck adds nothing");
+
+    protocol_cases();
+  endtask
+
+  // ==========================================================================
+  // Protocol model cases: parking across a configuration write
+  // ==========================================================================
+
+  // Checks that each line was delivered exactly once, at target want when it
+  // is not negative, and that every refused write was sent again.
+  task automatic expect_once_at(int lines[$], int want, string what);
+    int bad;
+    bad = 0;
+    foreach (lines[i]) begin
+      int l;
+      l = lines[i];
+      if (m.delivered[l] != 1 || (want >= 0 && m.ok_target[l] != want)) begin
+        bad++;
+        if (bad <= 6)
+          fail($sformatf("%s: line %0d delivered %0d times, last at target %0d (expected once at %0d)",
+                         what, l, m.delivered[l], m.ok_target[l], want));
+      end
+    end
+    if (bad == 0)
+      note_check($sformatf("%s: %0d lines delivered once%s", what, lines.size(),
+                           want >= 0 ? $sformatf(" at target %0d", want) : ""));
+  endtask
+
+  task automatic power_down(int target);
+    realtime start;
+    start = $realtime;
+    u_pmc.hold_wake[target] = 1'b1;
+    u_pmc.collapse(target);
+    while (aon_tgt_off[target] !== 1'b1) begin
+      @(posedge clk_aon);
+      if ($realtime - start > 5000.0) begin
+        fail($sformatf("target %0d did not power down within 5 us", target));
+        return;
+      end
+    end
+    #(100.0);
+  endtask
+
+  // Both targets of the cases start powered and idle
+  task automatic power_up(int target);
+    realtime start;
+    start = $realtime;
+    u_pmc.hold_wake[target] = 1'b0;
+    u_pmc.restore(target);
+    while (aon_tgt_off[target] !== 1'b0 || !u_pmc.quiet(target)) begin
+      @(posedge clk_aon);
+      if ($realtime - start > 5000.0) begin
+        fail($sformatf("target %0d did not power up within 5 us", target));
+        return;
+      end
+    end
+    #(100.0);
+  endtask
+
+  task automatic move_lines(int lines[$], int target);
+    foreach (lines[i])
+      send_line(lines[i], word_for(target, 1'b1, 1'b0, 1'b1));
+  endtask
+
+  task automatic protocol_cases();
+    int moved[$];
+    int busy[$];
+    int refused;
+    int at_old;
+
+    for (int l = 1400; l < 1464; l++)
+      busy.push_back(l);
+    program_range(1400, 64, 4, 0, 1'b1);
+    link_idle();
+
+    // a write to target 2 waits at the port, the line moves to target 3,
+    // and target 2 collapses so that the write is refused
+    phase("collapse: CEX_REPARK_RETARGET, refused write of a line moved to an off target");
+    moved = '{1500, 1501, 1502, 1503};
+    power_up(2);
+    power_up(3);
+    move_lines(moved, 2);
+    link_idle();
+    power_down(3);
+    u_axi.hold(1'b1, 1'b1, 1'b0);
+    pulse_lines(moved, 15.0);
+    #(400.0);
+    move_lines(moved, 3);
+    link_idle();
+    power_down(2);
+    u_axi.hold(1'b0, 1'b0, 1'b0);
+    #(1000.0);
+    refused = 0;
+    foreach (moved[i])
+      refused += m.refused[moved[i]];
+    u_pmc.hold_wake[2] = 1'b0;
+    u_pmc.hold_wake[3] = 1'b0;
+    drain(20.0);
+    if (refused != moved.size())
+      fail($sformatf("CEX_REPARK_RETARGET: %0d of %0d writes to the collapsed old target refused",
+                     refused, moved.size()));
+    expect_once_at(moved, 3, "CEX_REPARK_RETARGET");
+
+    // the same, with the move written while the PARK ops are under way and
+    // the group's status queue busy with other lines
+    for (int round = 0; round < 3; round++) begin
+      phase($sformatf("collapse: CEX_STALE_PARK, move written %0d cycles after the refusals", round * 6));
+      moved.delete();
+      for (int i = 0; i < 8; i++)
+        moved.push_back(1504 + i);
+      power_up(2);
+      power_up(3);
+      move_lines(moved, 2);
+      link_idle();
+      power_down(3);
+      u_axi.hold(1'b1, 1'b1, 1'b0);
+      pulse_lines(moved, 15.0);
+      #(400.0);
+      power_down(2);
+      u_axi.hold(1'b0, 1'b0, 1'b1);
+      #(200.0);
+      pulse_lines(busy, 12.0);
+      @(posedge clk_div2_out);
+      u_axi.hold(1'b0, 1'b0, 1'b0);
+      cycles(round * 6);
+      move_lines(moved, 3);
+      link_idle();
+      #(1000.0);
+      u_pmc.hold_wake[2] = 1'b0;
+      u_pmc.hold_wake[3] = 1'b0;
+      drain(20.0);
+      expect_once_at(moved, 3, "CEX_STALE_PARK");
+      expect_each(busy, 1, "lines keeping the status queue busy");
+    end
+
+    // Lines parked at target 2 are moved to target 3 (off) just as target 2
+    // wakes and reads them for the recheck. The acknowledge crosses two
+    // clk_aon synchronizers before the drain starts, so the moves are
+    // spread over the cycles in which the drain reads them.
+    for (int round = 0; round < 4; round++) begin
+      realtime ack_at;
+      phase($sformatf("collapse: CEX_STALE_RECHECK, round %0d", round));
+      moved.delete();
+      for (int i = 0; i < 8; i++)
+        moved.push_back(1520 + i);
+      power_up(2);
+      power_up(3);
+      move_lines(moved, 2);
+      link_idle();
+      power_down(2);
+      power_down(3);
+      pulse_lines(moved, 15.0);
+      #(300.0);
+      u_pmc.hold_wake[2] = 1'b0;
+      wait (aon_wake_ack[2] === 1'b1);
+      ack_at = $realtime;
+      cycles(100 + round * 12);
+      pulse_lines(busy, 12.0);
+      $display("STALE_RECHECK round %0d: move queued %0.0f core cycles after the acknowledge", round,
+               ($realtime - ack_at) / core_ns);
+      move_lines(moved, 3);
+      link_idle();
+      #(1000.0);
+      u_pmc.hold_wake[3] = 1'b0;
+      drain(20.0);
+      at_old = 0;
+      foreach (moved[i])
+        at_old += (m.ok_target[moved[i]] == 2);
+      $display("STALE_RECHECK round %0d: %0d of %0d lines sent at the old target before the move", round,
+               at_old, moved.size());
+      expect_once_at(moved, -1, "CEX_STALE_RECHECK");
+      expect_each(busy, 1, "lines keeping the status queue busy");
+    end
+
+    // a line parked at target 2 and then at target 3 sits in both regions
+    phase("collapse: STALE_REGION_ENTRY, line parked at two targets in turn");
+    moved = '{1530, 1531, 1532, 1533};
+    power_up(2);
+    power_up(3);
+    move_lines(moved, 2);
+    link_idle();
+    power_down(2);
+    power_down(3);
+    pulse_lines(moved, 15.0);
+    #(300.0);
+    move_lines(moved, 3);
+    link_idle();
+    #(300.0);
+    u_pmc.hold_wake[2] = 1'b0;
+    #(1000.0);
+    foreach (moved[i])
+      if (m.delivered[moved[i]] != 0)
+        fail($sformatf("STALE_REGION_ENTRY: line %0d sent at the wake of its old target", moved[i]));
+    u_pmc.hold_wake[3] = 1'b0;
+    drain(20.0);
+    expect_once_at(moved, 3, "STALE_REGION_ENTRY");
   endtask
 
   // ==========================================================================
   // chatter: lines toggling every sample on every bank
   // ==========================================================================
 
+  // Rate of the lines that do not chatter, per 1,000 clk_div2 cycles
+  task automatic other_rate(real window_ns, bit chattering[N_LINE], output int rate,
+                            output int msgs, output int chatter_msgs, output int port_rate,
+                            output int waiting);
+    int start_msgs [N_LINE];
+    int div2_start;
+    for (int l = 0; l < N_LINE; l++)
+      start_msgs[l] = line_msgs[l];
+    div2_start = div2_cycles;
+    #(window_ns);
+    msgs         = 0;
+    chatter_msgs = 0;
+    for (int l = 0; l < N_LINE; l++) begin
+      if (chattering[l])
+        chatter_msgs += line_msgs[l] - start_msgs[l];
+      else
+        msgs += line_msgs[l] - start_msgs[l];
+    end
+    rate      = (msgs * 1000) / (div2_cycles - div2_start);
+    port_rate = ((msgs + chatter_msgs) * 1000) / (div2_cycles - div2_start);
+    waiting   = m.open_must();
+    $display("WINDOW %0.0f ns: %0d messages of other lines and %0d of chattering lines in %0d clk_div2 cycles, %0d events waiting at its end",
+             window_ns, msgs, chatter_msgs, div2_cycles - div2_start, waiting);
+  endtask
+
   task automatic test_chatter();
     int probes[$];
     int rate;
     int msgs;
+    int chatter_msgs;
+    int port_rate;
+    int waiting;
+    int pulses_before [N_LINE];
+    int silent;
+    int extra;
+    int pulsed;
+    bit chattering [N_LINE];
     realtime worst;
 
     bring_up();
@@ -1071,25 +1392,69 @@
 
     // sixteen chattering lines, four in each bank, under full traffic
     phase("chatter: chattering lines on every bank at the port rate");
-    for (int k = 0; k < 12; k++)
-      u_lines.chatter_lines.push_back(1024 + (k % 4) * 8 + (k / 4) * 32 * 3);
+    for (int b = 1; b < 4; b++)
+      for (int i = 0; i < 4; i++)
+        u_lines.chatter_lines.push_back(1024 + b * 8 + i * 32 * 3);
+    foreach (u_lines.chatter_lines[i])
+      chattering[u_lines.chatter_lines[i]] = 1'b1;
     traffic_lines(0, N_LINE);
     foreach (u_lines.chatter_lines[i])
       u_lines.pool = u_lines.pool.find(x) with (x != u_lines.chatter_lines[i]);
+    for (int l = 0; l < N_LINE; l++)
+      pulses_before[l] = u_lines.line_pulses[l];
     u_lines.pulses_per_ns = 0.75;
     u_lines.traffic_on    = 1'b1;
     #(1500.0);
-    measure_rate(3000.0, rate, msgs);
+    other_rate(3000.0, chattering, rate, msgs, chatter_msgs, port_rate, waiting);
     u_lines.traffic_stop();
     u_lines.chatter_on = 1'b0;
     foreach (u_lines.chatter_lines[i])
       u_lines.set(u_lines.chatter_lines[i], 1'b0);
     drain(30.0);
+
+    // The chattering lines are enabled, so their events share the port by
+    // line number. The port must still be the limit: every slot of the
+    // window is used while events wait.
     $display("FIGURE chatter_msgs_per_kcycle %0d", rate);
-    if (rate < 1000)
-      fail($sformatf("port rate with chattering lines on every bank: %0d per 1000 clk_div2 cycles", rate));
+    $display("RATE chatter_msgs_per_kcycle counts the other lines only: %0d of theirs, %0d of the chattering lines, port %0d per 1000 clk_div2 cycles",
+             msgs, chatter_msgs, port_rate);
+    if (waiting == 0)
+      fail("chattering lines on every bank: no event waited at the end of the window, so the port was not the limit being measured");
+    else if (port_rate < 1000)
+      fail($sformatf("chattering lines on every bank: port at %0d messages per 1000 clk_div2 cycles with %0d events waiting",
+                     port_rate, waiting));
     else
-      note_check($sformatf("chattering lines on every bank: %0d messages per 1000 clk_div2 cycles", rate));
+      note_check($sformatf("chattering lines on every bank: port at %0d per 1000 clk_div2 cycles, other lines %0d of them",
+                           port_rate, rate));
+
+    // every pulse of the other lines was sent; pulses that met while a word
+    // waited may share one message, never more than one each
+    silent = 0;
+    extra  = 0;
+    pulsed = 0;
+    for (int l = 0; l < N_LINE; l++) begin
+      int pulses;
+      if (chattering[l])
+        continue;
+      pulses = u_lines.line_pulses[l] - pulses_before[l];
+      if (pulses == 0)
+        continue;
+      pulsed++;
+      if (m.delivered[l] == 0) begin
+        silent++;
+        if (silent <= 6)
+          fail($sformatf("line %0d pulsed %0d times beside chattering lines and sent nothing", l, pulses));
+      end else if (m.delivered[l] > pulses) begin
+        extra++;
+        if (extra <= 6)
+          fail($sformatf("line %0d pulsed %0d times beside chattering lines and sent %0d messages", l, pulses,
+                         m.delivered[l]));
+      end
+    end
+    if (pulsed == 0)
+      fail("no other line pulsed beside the chattering lines");
+    else if (silent == 0 && extra == 0)
+      note_check($sformatf("%0d other lines beside chattering lines: every pulse delivered, none twice", pulsed));
   endtask
 
   // ==========================================================================
