@@ -217,6 +217,8 @@ module iag_dispatch
   logic [15:0]       summary_q;
   logic [15:0]       chunk_pick;
   logic [15:0]       chunk;
+  logic [15:0]       chunk_open;
+  logic [15:0]       flight_mask;
   logic [15:0]       bit_pick;
   logic [3:0]        chunk_index;
   logic [3:0]        bit_index;
@@ -238,7 +240,25 @@ module iag_dispatch
     end
   end
 
-  assign bit_pick     = chunk & (~chunk + 1'b1);
+  // A picked line stays in flight until its classify, or the release that
+  // replaced it, leaves the status queue. The pick skips such lines in its
+  // chunk, and their bits stay set. A chunk that holds only lines in flight
+  // is not passed over: its lines leave flight within the queue's drain.
+  localparam int TRACKERS = 3 + QUEUE_DEPTH;
+
+  logic [TRACKERS-1:0]      track_valid;
+  logic [TRACKERS-1:0][7:0] track_line;
+
+  always_comb begin
+    flight_mask = '0;
+    for (int t = 0; t < TRACKERS; t++) begin
+      if (track_valid[t] && chunk_pick[track_line[t][7:4]])
+        flight_mask[track_line[t][3:0]] = 1'b1;
+    end
+  end
+
+  assign chunk_open   = chunk & ~flight_mask;
+  assign bit_pick     = chunk_open & (~chunk_open + 1'b1);
   assign chunk_single = ((chunk & (chunk - 1'b1)) == 16'h0);
 
   always_comb begin
@@ -250,7 +270,7 @@ module iag_dispatch
   end
 
   assign pick_line = {chunk_index, bit_index};
-  assign pick_take = slot_free && !hold_valid_q && (|summary_q);
+  assign pick_take = slot_free && !hold_valid_q && (chunk_open != 16'h0);
 
   // ==========================================================================
   // Configuration bank
@@ -295,7 +315,6 @@ module iag_dispatch
   logic [7:0]       s1_line_q;
   logic [TGT_W-1:0] s1_router_q;
   logic [1:0]       s1_entry_q;
-  logic             s1_cancel_q;
 
   // stage 2: configuration fields registered, router request out
   slot_e            s2_kind_q;
@@ -329,9 +348,13 @@ module iag_dispatch
   logic             s0_valid;
   logic [TGT_W-1:0] cfg_target;
   logic             cfg_disabled;
-  logic             lw_hit_s1;
-  logic             lw_hit_s2;
-  logic             lw_hit_s3;
+  logic [TGT_W-1:0] lw_target;
+  logic             lw_disabled;
+  logic             lw_same_s1;
+  logic             lw_same_s2;
+  logic             lw_same_s3;
+  logic             park_fresh_s1;
+  logic             park_fresh_s2;
 
   always_comb begin
     s0_valid = lw_take || hold_take || pick_take;
@@ -349,11 +372,18 @@ module iag_dispatch
 
   assign cfg_target   = cfg_rd_data[CFG_TARGET_LO +: TGT_W];
   assign cfg_disabled = !cfg_rd_data[CFG_ENABLE] || (cfg_target >= TGT_W'(N_TARGET));
+  assign lw_target    = lw_data[CFG_TARGET_LO +: TGT_W];
+  assign lw_disabled  = !lw_data[CFG_ENABLE] || (lw_target >= TGT_W'(N_TARGET));
 
-  // A link write cancels every classify of its line still in the pipeline.
-  assign lw_hit_s1 = lw_take && s1_valid_q && s1_kind_q == SLOT_DISPATCH && s1_line_q == lw_line;
-  assign lw_hit_s2 = lw_take && s2_valid_q && s2_kind_q == SLOT_DISPATCH && s2_line_q == lw_line;
-  assign lw_hit_s3 = lw_take && s3_valid_q && s3_kind_q == SLOT_DISPATCH && s3_line_q == lw_line;
+  // A link write reaches every slot of its line that has read the bank but
+  // is not yet queued. A classify or recheck turns into a release, and a
+  // park takes the written word's disabled and target match.
+  assign lw_same_s1 = lw_take && s1_valid_q && s1_line_q == lw_line;
+  assign lw_same_s2 = lw_take && s2_valid_q && s2_line_q == lw_line;
+  assign lw_same_s3 = lw_take && s3_valid_q && s3_line_q == lw_line;
+
+  assign park_fresh_s1 = lw_same_s1 && s1_kind_q == SLOT_PARK;
+  assign park_fresh_s2 = lw_same_s2 && s2_kind_q == SLOT_PARK;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -367,9 +397,8 @@ module iag_dispatch
       s1_valid_q <= s0_valid;
       s2_valid_q <= s1_valid_q;
       s3_valid_q <= s2_valid_q;
-      rq_valid_q <= s1_valid_q && s1_kind_q == SLOT_DISPATCH && !cfg_disabled
-                    && !(s1_cancel_q || lw_hit_s1);
-      rr_valid_q <= s1_valid_q && s1_kind_q == SLOT_RECHECK;
+      rq_valid_q <= s1_valid_q && s1_kind_q == SLOT_DISPATCH && !cfg_disabled && !lw_same_s1;
+      rr_valid_q <= s1_valid_q && s1_kind_q == SLOT_RECHECK && !lw_same_s1;
       s3_asked_q <= rq_valid_q;
     end
   end
@@ -381,7 +410,6 @@ module iag_dispatch
       s1_line_q   <= lw_take ? lw_line : (hold_take ? hold_line_q : pick_line);
       s1_router_q <= hold_router_q;
       s1_entry_q  <= hold_entry_q;
-      s1_cancel_q <= 1'b0;
     end
   end
 
@@ -391,13 +419,13 @@ module iag_dispatch
       s2_line_q     <= s1_line_q;
       s2_router_q   <= s1_router_q;
       s2_entry_q    <= s1_entry_q;
-      s2_cancel_q   <= s1_cancel_q || lw_hit_s1;
+      s2_cancel_q   <= lw_same_s1;
       s2_event_id_q <= cfg_rd_data[31:0];
       s2_target_q   <= cfg_target;
-      s2_disabled_q <= cfg_disabled;
       s2_level_q    <= cfg_rd_data[CFG_LEVEL];
       s2_polarity_q <= cfg_rd_data[CFG_POLARITY];
-      s2_match_q    <= (cfg_target == s1_router_q);
+      s2_disabled_q <= park_fresh_s1 ? lw_disabled : cfg_disabled;
+      s2_match_q    <= (park_fresh_s1 ? lw_target : cfg_target) == s1_router_q;
     end
   end
 
@@ -407,12 +435,12 @@ module iag_dispatch
       s3_line_q     <= s2_line_q;
       s3_router_q   <= s2_router_q;
       s3_entry_q    <= s2_entry_q;
-      s3_cancel_q   <= s2_cancel_q || lw_hit_s2;
+      s3_cancel_q   <= s2_cancel_q || lw_same_s2;
       s3_target_q   <= s2_target_q;
-      s3_disabled_q <= s2_disabled_q;
       s3_level_q    <= s2_level_q;
       s3_polarity_q <= s2_polarity_q;
-      s3_match_q    <= s2_match_q;
+      s3_disabled_q <= park_fresh_s2 ? lw_disabled : s2_disabled_q;
+      s3_match_q    <= park_fresh_s2 ? (lw_target == s2_router_q) : s2_match_q;
     end
   end
 
@@ -431,12 +459,18 @@ module iag_dispatch
   // ==========================================================================
 
   logic        s3_cancel;
+  logic        s3_park_disabled;
+  logic        s3_park_match;
+  logic        s3_dispatch;
   logic        enq_valid;
   status_req_t enq_req;
   logic        retry;
   logic        park_moved;
 
-  assign s3_cancel = s3_cancel_q || lw_hit_s3;
+  assign s3_cancel        = s3_cancel_q || lw_same_s3;
+  assign s3_park_disabled = lw_same_s3 ? lw_disabled : s3_disabled_q;
+  assign s3_park_match    = lw_same_s3 ? (lw_target == s3_router_q) : s3_match_q;
+  assign s3_dispatch      = s3_valid_q && s3_kind_q == SLOT_DISPATCH;
 
   always_comb begin
     enq_valid          = 1'b0;
@@ -473,16 +507,17 @@ module iag_dispatch
         end
         SLOT_RECHECK: begin
           enq_valid            = 1'b1;
-          enq_req.op           = OP_RECHECK;
+          enq_req.op           = s3_cancel ? OP_RELEASE : OP_RECHECK;
           enq_req.target_match = s3_match_q;
           enq_req.has_router   = 1'b1;
         end
         SLOT_PARK: begin
           enq_valid            = 1'b1;
           enq_req.op           = OP_PARK;
-          enq_req.target_match = s3_match_q;
+          enq_req.disabled     = s3_park_disabled;
+          enq_req.target_match = s3_park_match;
           enq_req.has_router   = 1'b1;
-          park_moved           = !s3_disabled_q && !s3_match_q;
+          park_moved           = !s3_park_disabled && !s3_park_match;
         end
         SLOT_SWEEP: begin
           enq_valid          = 1'b1;
@@ -499,35 +534,40 @@ module iag_dispatch
   // Bitmap update
   // ==========================================================================
 
-  logic [15:0][15:0] set_bank;
-  logic [15:0][15:0] set_all;
-  logic [15:0][15:0] clear;
-  logic [15:0]       summary_next;
+  // Bank b only sets lines with line[4:3] = b, so a set names its chunk by
+  // set_word[4:2] and b[1], and its half chunk by b[0].
+  logic [N_BANK-1:0]      bank_take;
+  logic [N_BANK-1:0][7:0] bank_mask;
+  logic                   s3_set;
+  logic [15:0][15:0]      set_all;
+  logic [15:0]            set_chunk;
+  logic [15:0]            summary_next;
 
   always_comb begin
-    set_bank = '0;
     for (int b = 0; b < N_BANK; b++) begin
-      if (set_valid[b] && set_word[b][7:5] == 3'(GROUP)) begin
-        for (int j = 0; j < 8; j++) begin
-          if (set_mask[b][j])
-            set_bank[set_word[b][4:1]][{set_word[b][0], 3'(j)}] = 1'b1;
-        end
-      end
+      bank_take[b] = set_valid[b] && set_word[b][7:5] == 3'(GROUP);
+      bank_mask[b] = bank_take[b] ? set_mask[b] : 8'h00;
     end
+  end
 
-    set_all = set_bank;
-    if (lw_take)
-      set_all[lw_line[7:4]][lw_line[3:0]] = 1'b1;
-    if (retry || park_moved)
-      set_all[s3_line_q[7:4]][s3_line_q[3:0]] = 1'b1;
+  assign s3_set = retry || park_moved;
 
-    clear = '0;
-    for (int k = 0; k < 16; k++)
-      clear[k] = (pick_take && chunk_pick[k]) ? bit_pick : 16'h0;
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      for (int i = 0; i < 16; i++) begin
+        set_all[k][i] = ((set_word[{k[0], i[3]}][4:2] == 3'(k >> 1)) && bank_mask[{k[0], i[3]}][i % 8])
+                        || (lw_take && lw_line == 8'(16 * k + i))
+                        || (s3_set && s3_line_q == 8'(16 * k + i));
+      end
+      set_chunk[k] = ((set_word[{k[0], 1'b0}][4:2] == 3'(k >> 1)) && (bank_mask[{k[0], 1'b0}] != 8'h00))
+                     || ((set_word[{k[0], 1'b1}][4:2] == 3'(k >> 1)) && (bank_mask[{k[0], 1'b1}] != 8'h00))
+                     || (lw_take && lw_line[7:4] == 4'(k))
+                     || (s3_set && s3_line_q[7:4] == 4'(k));
+    end
 
     // summary_q mirrors the bitmap, so only the picked chunk can empty
     for (int k = 0; k < 16; k++)
-      summary_next[k] = (|set_all[k]) || (summary_q[k] && !(pick_take && chunk_pick[k] && chunk_single));
+      summary_next[k] = set_chunk[k] || (summary_q[k] && !(pick_take && chunk_pick[k] && chunk_single));
   end
 
   always_ff @(posedge clk) begin
@@ -536,7 +576,7 @@ module iag_dispatch
       summary_q <= '0;
     end else begin
       for (int k = 0; k < 16; k++)
-        bitmap_q[k] <= (bitmap_q[k] & ~clear[k]) | set_all[k];
+        bitmap_q[k] <= (bitmap_q[k] & ~((pick_take && chunk_pick[k]) ? bit_pick : 16'h0)) | set_all[k];
       summary_q <= summary_next;
     end
   end
@@ -547,6 +587,7 @@ module iag_dispatch
 
   status_req_t [QUEUE_DEPTH-1:0] queue_q;
   status_req_t [QUEUE_DEPTH-1:0] queue_kept;
+  logic        [QUEUE_DEPTH-1:0] queue_flight_q;
   logic                          deq;
   logic [2:0]                    enq_slot;
 
@@ -566,18 +607,37 @@ module iag_dispatch
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_q       <= '0;
-      queue_count_q <= '0;
+      queue_q        <= '0;
+      queue_flight_q <= '0;
+      queue_count_q  <= '0;
     end else begin
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        if (enq_valid && enq_slot == 3'(i))
-          queue_q[i] <= enq_req;
-        else if (deq && i < QUEUE_DEPTH - 1)
-          queue_q[i] <= queue_kept[i+1];
-        else
-          queue_q[i] <= queue_kept[i];
+        if (enq_valid && enq_slot == 3'(i)) begin
+          queue_q[i]        <= enq_req;
+          queue_flight_q[i] <= s3_dispatch;
+        end else if (deq && i < QUEUE_DEPTH - 1) begin
+          queue_q[i]        <= queue_kept[i+1];
+          queue_flight_q[i] <= queue_flight_q[i+1];
+        end else begin
+          queue_q[i]        <= queue_kept[i];
+          queue_flight_q[i] <= queue_flight_q[i] && !deq;
+        end
       end
       queue_count_q <= queue_count_q + {2'b0, enq_valid} - {2'b0, deq};
+    end
+  end
+
+  // lines in flight: dispatch slots in the pipeline and their queued ops
+  always_comb begin
+    track_valid[0] = s1_valid_q && s1_kind_q == SLOT_DISPATCH;
+    track_valid[1] = s2_valid_q && s2_kind_q == SLOT_DISPATCH;
+    track_valid[2] = s3_dispatch;
+    track_line[0]  = s1_line_q;
+    track_line[1]  = s2_line_q;
+    track_line[2]  = s3_line_q;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      track_valid[3+i] = queue_flight_q[i];
+      track_line[3+i]  = queue_q[i].line[7:0];
     end
   end
 
@@ -589,15 +649,23 @@ module iag_dispatch
   logic [15:0][15:0] bit_cause;
 
   always_comb begin
-    bit_cause = set_bank;
+    bit_cause = '0;
+    for (int b = 0; b < N_BANK; b++) begin
+      if (set_valid[b] && set_word[b][7:5] == 3'(GROUP)) begin
+        for (int j = 0; j < 8; j++) begin
+          if (set_mask[b][j])
+            bit_cause[set_word[b][4:1]][{set_word[b][0], 3'(j)}] = 1'b1;
+        end
+      end
+    end
     if (lw_take)
       bit_cause[lw_line[7:4]][lw_line[3:0]] = 1'b1;
-    if (s3_valid_q && s3_kind_q == SLOT_DISPATCH && s3_asked_q && !gnt && !s3_cancel)
+    if (s3_dispatch && s3_asked_q && !gnt && !s3_cancel)
       bit_cause[s3_line_q[7:4]][s3_line_q[3:0]] = 1'b1;
-    if (s3_valid_q && s3_kind_q == SLOT_PARK && !s3_disabled_q && !s3_match_q)
+    if (s3_valid_q && s3_kind_q == SLOT_PARK && !enq_req.disabled && !enq_req.target_match)
       bit_cause[s3_line_q[7:4]][s3_line_q[3:0]] = 1'b1;
     for (int k = 0; k < 16; k++)
-      bit_rise[k] = ~bitmap_q[k] & ((bitmap_q[k] & ~clear[k]) | set_all[k]);
+      bit_rise[k] = ~bitmap_q[k] & ((bitmap_q[k] & ~((pick_take && chunk_pick[k]) ? bit_pick : 16'h0)) | set_all[k]);
   end
 
   a_bit_set_cause : assert property (@(posedge clk) disable iff (!rst_n)
@@ -608,6 +676,12 @@ module iag_dispatch
                   |bitmap_q[11], |bitmap_q[10], |bitmap_q[9],  |bitmap_q[8],
                   |bitmap_q[7],  |bitmap_q[6],  |bitmap_q[5],  |bitmap_q[4],
                   |bitmap_q[3],  |bitmap_q[2],  |bitmap_q[1],  |bitmap_q[0]});
+
+  // each bank sets only its own words
+  for (genvar b = 0; b < N_BANK; b++) begin : g_bank_word
+    a_set_own_bank : assert property (@(posedge clk) disable iff (!rst_n)
+      set_valid[b] |-> (set_word[b][1:0] == 2'(b)));
+  end
 
   a_queue_no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
     !(enq_valid && !deq && queue_count_q == 3'(QUEUE_DEPTH)));
@@ -629,5 +703,64 @@ module iag_dispatch
   a_park_moved_sets_bit : assert property (@(posedge clk) disable iff (!rst_n)
     (enq_valid && enq_req.op == OP_PARK && !enq_req.disabled && !enq_req.target_match)
     |=> bitmap_q[$past(s3_line_q[7:4])][$past(s3_line_q[3:0])]);
+
+  // Link writes of the last two cycles and this one: a slot in stage 3 read
+  // the bank two cycles ago, so these are the writes it missed.
+  logic [1:0]        write_seen_q;
+  logic [1:0][7:0]   write_line_q;
+  logic [1:0][63:0]  write_data_q;
+  logic              missed_write;
+  logic [63:0]       missed_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_seen_q <= '0;
+    end else begin
+      write_seen_q <= {write_seen_q[0], lw_take};
+      write_line_q <= {write_line_q[0], lw_line};
+      write_data_q <= {write_data_q[0], lw_data};
+    end
+  end
+
+  always_comb begin
+    missed_write = 1'b0;
+    missed_data  = '0;
+    for (int d = 1; d >= 0; d--) begin
+      if (write_seen_q[d] && write_line_q[d] == s3_line_q) begin
+        missed_write = 1'b1;
+        missed_data  = write_data_q[d];
+      end
+    end
+    if (lw_take && lw_line == s3_line_q) begin
+      missed_write = 1'b1;
+      missed_data  = lw_data;
+    end
+  end
+
+  // D2: a park read before a link write of its line takes the written word
+  a_park_takes_write : assert property (@(posedge clk) disable iff (!rst_n)
+    (enq_valid && enq_req.op == OP_PARK && missed_write)
+    |-> (enq_req.disabled == (!missed_data[CFG_ENABLE]
+                              || missed_data[CFG_TARGET_LO +: TGT_W] >= TGT_W'(N_TARGET))
+         && enq_req.target_match == (missed_data[CFG_TARGET_LO +: TGT_W] == s3_router_q)));
+
+  // D3: a recheck read before a link write of its line is released, and
+  // sends no answer when the write came before the answer
+  a_recheck_released : assert property (@(posedge clk) disable iff (!rst_n)
+    (enq_valid && s3_kind_q == SLOT_RECHECK && missed_write) |-> (enq_req.op == OP_RELEASE));
+
+  a_recheck_no_answer : assert property (@(posedge clk) disable iff (!rst_n)
+    rr_valid |-> !(write_seen_q[0] && write_line_q[0] == s2_line_q));
+
+  // D4: the pick never takes a line in flight
+  logic [TRACKERS-1:0] pick_in_flight;
+
+  always_comb begin
+    for (int t = 0; t < TRACKERS; t++)
+      pick_in_flight[t] = track_valid[t] && track_line[t] == pick_line;
+  end
+
+  a_pick_not_in_flight : assert property (@(posedge clk) disable iff (!rst_n)
+    pick_take |-> (pick_in_flight == '0));
 
 endmodule

@@ -33,9 +33,10 @@ module iag_status_bank
   output logic                      sweep_done
 );
 
-  localparam int RUN_LIMIT     = 68;
-  localparam int CHANNEL_TURNS = 3;
-  localparam int EARLY_CYCLES  = 2;
+  localparam int RUN_LIMIT    = 68;
+  localparam int SHARE_PERIOD = 4;
+  localparam int EARLY_CYCLES = 2;
+  localparam int BLOCK_CYCLES = RUN_LIMIT * SHARE_PERIOD;
 
   // status byte of one line
   typedef struct packed {
@@ -79,25 +80,28 @@ module iag_status_bank
   logic               scan_first;
   logic               grant_scan;
   logic               grant_channel;
+  logic               contest_win;
   logic [N_GROUP-1:0] above_pointer;
   logic [N_GROUP-1:0] masked_valid;
   logic [N_GROUP-1:0] channel_pick;
   logic [2:0]         pick_index;
   status_req_t        pick_req;
 
-  logic [6:0]         run_q;
   logic [1:0]         burst_q;
   logic               burst_early;
-  logic               alternate_q;
-  logic [1:0]         channel_turns_q;
+  logic [6:0]         credit_q;
+  logic [6:0]         run_q;
+  logic [1:0]         tick_q;
+  logic               refill;
   logic [2:0]         pointer_q;
 
   assign any_channel = |st_valid;
   assign burst_early = (burst_q < 2'(EARLY_CYCLES));
-  assign scan_first  = alternate_q ? (channel_turns_q == 2'd0) : !burst_early;
+  assign scan_first  = !burst_early && (credit_q != 7'd0) && (run_q != 7'(RUN_LIMIT));
 
   assign grant_scan    = sweep_done_q && rec_valid && (!any_channel || scan_first);
   assign grant_channel = sweep_done_q && any_channel && !grant_scan;
+  assign contest_win   = grant_scan && any_channel;
 
   // round robin, first valid channel at or above the pointer
   always_comb begin
@@ -136,34 +140,28 @@ module iag_status_bank
       burst_q <= burst_q + 2'd1;
   end
 
-  // Then the scanner keeps priority for RUN_LIMIT wins over a waiting
-  // channel. After that it takes one cycle in four until its burst ends, so
-  // chattering lines, whose records all end in a classify, leave the
-  // channels room for messages.
+  // Each scanner win over a waiting channel spends one credit, and one
+  // credit comes back every SHARE_PERIOD cycles up to RUN_LIMIT. A full
+  // credit covers a pass over all 64 words. Once it is spent the scanner
+  // takes one cycle in four while channels wait, however often its bursts
+  // end and restart, so chattering lines leave the channels room for
+  // messages. A run of wins over a waiting channel also ends at RUN_LIMIT.
+  assign refill = (tick_q == 2'(SHARE_PERIOD - 1)) && (credit_q != 7'(RUN_LIMIT));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      run_q           <= '0;
-      alternate_q     <= 1'b0;
-      channel_turns_q <= '0;
-      pointer_q       <= '0;
+      credit_q  <= 7'(RUN_LIMIT);
+      run_q     <= '0;
+      tick_q    <= '0;
+      pointer_q <= '0;
     end else begin
-      if (!rec_valid) begin
-        run_q       <= '0;
-        alternate_q <= 1'b0;
-      end else if (grant_scan && any_channel) begin
-        if (alternate_q) begin
-          channel_turns_q <= 2'(CHANNEL_TURNS);
-        end else if (run_q == 7'(RUN_LIMIT - 1)) begin
-          run_q           <= '0;
-          alternate_q     <= 1'b1;
-          channel_turns_q <= 2'(CHANNEL_TURNS);
-        end else begin
-          run_q <= run_q + 7'd1;
-        end
-      end else if (grant_channel) begin
-        if (channel_turns_q != 2'd0)
-          channel_turns_q <= channel_turns_q - 2'd1;
-      end
+      tick_q   <= tick_q + 2'd1;
+      credit_q <= credit_q + {6'd0, refill} - {6'd0, contest_win};
+
+      if (contest_win)
+        run_q <= run_q + 7'd1;
+      else
+        run_q <= '0;
 
       if (grant_channel)
         pointer_q <= pick_index + 3'd1;
@@ -453,15 +451,22 @@ module iag_status_bank
 
   assign classify_idle = (update_req_q.op == OP_CLASSIFY) && !cur.pending;
 
-  // independent count of channel wins since the scanner last won over one
-  logic [1:0] share_q;
+  // independent count of scanner wins over a waiting channel in blocks
+  logic [8:0] block_cycle_q;
+  logic [8:0] block_wins_q;
+  logic [8:0] block_wins;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || (grant_scan && any_channel))
-      share_q <= '0;
-    else if (grant_channel && share_q != 2'd3)
-      share_q <= share_q + 2'd1;
+    if (!rst_n || block_cycle_q == 9'(BLOCK_CYCLES - 1)) begin
+      block_cycle_q <= '0;
+      block_wins_q  <= '0;
+    end else begin
+      block_cycle_q <= block_cycle_q + 9'd1;
+      block_wins_q  <= block_wins;
+    end
   end
+
+  assign block_wins = block_wins_q + {8'd0, rec_ready && any_channel};
 
   // independent count of scanner wins in a row over a waiting channel
   always_ff @(posedge clk) begin
@@ -500,9 +505,9 @@ module iag_status_bank
      && !update_req_q.target_match)
     |-> (kind == RES_NOEVENT && !nxt.active && nxt.pending && nxt.count == sat_add(cur.count, 2'd2)));
 
-  // after the run, the scanner takes one cycle in four while channels wait
+  // a block holds at most one full credit and its refills
   a_scan_share : assert property (@(posedge clk) disable iff (!rst_n)
-    (alternate_q && any_channel && grant_scan) |-> (share_q >= 2'(CHANNEL_TURNS)));
+    block_wins <= 9'(2 * RUN_LIMIT));
 
   a_no_grant_in_sweep : assert property (@(posedge clk) disable iff (!rst_n)
     !sweep_done_q |-> !(rec_ready || |st_ready));
