@@ -61,7 +61,7 @@
   "model": "tb/iag_ref_model.sv",
   "macros": ["fakeregfile_64x64", "fakeram_256x64", "fakeram7_256x32"],
   "platform": "asap7",
-  "flow": {"config": "flow/setup.tcl", "sdc": ["constraints/iag_func.sdc"]},
+  "flow": {"config": "flow/iag/setup.tcl", "sdc": ["constraints/iag_func.sdc"]},
   "goal": {"figure": "bench_axi_msgs_per_kcycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

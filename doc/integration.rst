@@ -13,7 +13,7 @@ Voussoir-IAG Integration Notes
 Voussoir-IAG is a flat hard block with the top module ``iag_top``. It takes
 2,048 asynchronous interrupt lines on its west, south and east edges and sends
 one AXI4 write for each event on its north edge, to the doorbell address of
-one of N_TARGET targets (16 in this build). The ports, registers and packets
+one of N_TARGET targets (12 in this build). The ports, registers and packets
 are specified in the Voussoir-IAG Interface, and the function in the
 Voussoir-IAG Specification. These notes give what the SoC must provide around
 the block.
@@ -139,10 +139,9 @@ Rule  Interconnect obligation
       lose the event.
 3     Accept AW and W independently, with up to 16 writes outstanding on
       16 IDs, and return B responses of different IDs in any order.
-4     Return each B within 16 clk_div2 cycles of the cycle in which its
-      write is presented, 15 after an AW handshake taken at once, to keep
-      the port at one message a clk_div2 cycle. A slower response lowers
-      the rate but loses nothing.
+4     Return each B within 15 clk_div2 cycles of its AW handshake, to
+      keep the port at one message a clk_div2 cycle. A slower response
+      lowers the rate but loses nothing.
 5     Return no B for an ID that is not outstanding, and none after
       rst_core_n for a write taken before it.
 ====  ==================================================================
@@ -199,9 +198,9 @@ disabled.
 ===============
 
 The block has 16 scan chains from scan_in[15:0] to scan_out[15:0], stitched by
-location. The estimate is about 1,144 flops a chain, and the scan stitching of
-the first placement sets the lengths. The test controller drives the pins as
-follows:
+location. The flip-flop count of the first synthesis gives about 1,360 flops a
+chain, and the scan stitching of the first placement sets the lengths. The test
+controller drives the pins as follows:
 
 * scan_mode is 1 for the whole test and 0 in functional operation. It passes
   scan_clk to every internal clock, holds the dividers and clk_div2_out, and
@@ -234,10 +233,9 @@ After a reset, software waits for cfg_ready before it relies on the link. It
 writes the doorbell of each target it uses, then the configuration words of
 its lines. Every line is disabled after reset and every group is enabled. A
 level line already at its active level when it is enabled sends one message.
-Software that moves a line to another target while a write of the line may
-still be answered with an error writes the line's word once more after the
-move, because a line parked again for its old target otherwise stays parked
-until its next configuration write.
+A line may be moved to another target at any time. If a write of the line to
+its old target is then answered with an error, the line is classified again
+for its new target, and a line disabled meanwhile sends nothing more.
 
 =================
 11 Hand-off views

@@ -11,7 +11,7 @@ for messages, a configuration link, one wake pair for each target, and the
 clock, reset and test ports. Software sees the block only through the
 configuration link, which writes the configuration words, the doorbell
 registers and the group-enable register, and through the messages. No register
-can be read back. N_TARGET is 16 unless stated otherwise.
+can be read back. N_TARGET, the number of targets, is 12 in this build.
 
 =========
 1 Ports
@@ -114,15 +114,15 @@ cfg_data      in   64     clk_div2    n/a     Packet word (section 3)
 1.5 Wake port
 -------------
 
-Table 5 gives the wake port. Bit r of each bus belongs to target r. Its reset
-is rst_aon_n.
+Table 5 gives the wake port. Bit r of each bus belongs to target r, so with
+N_TARGET = 12 each bus is [11:0]. Its reset is rst_aon_n.
 
 ============  ===  ========  ========  ======  ==================================
 Port          Dir  Width     Clock     Reset   Function
 ============  ===  ========  ========  ======  ==================================
-aon_wake_req  out  N_TARGET  clk_aon   0       Wake request (section 7)
-aon_wake_ack  in   N_TARGET  clk_aon   n/a     Wake acknowledge
-aon_tgt_off   in   N_TARGET  clk_aon   n/a     1 while the target is collapsed.
+aon_wake_req  out  12        clk_aon   0       Wake request (section 7)
+aon_wake_ack  in   12        clk_aon   n/a     Wake acknowledge
+aon_tgt_off   in   12        clk_aon   n/a     1 while the target is collapsed.
                                                Read on clk_core through
                                                synchronizers.
 ============  ===  ========  ========  ======  ==================================
@@ -354,11 +354,10 @@ axi_wready high, the port sends one message every clk_div2 cycle.
 
 An ID is in use from the cycle its write is presented until its OKAY or EXOKAY
 response, or after an error until its line has been handed back to the router.
-An ID freed in a cycle can be presented again in that cycle. At most 16 writes
-are outstanding, one for each ID, and with 16 outstanding no write is
-presented. The port keeps its full rate when each B handshake comes within 16
-clk_div2 cycles of the cycle in which its write was presented, which is 15
-cycles after an AW handshake taken at once.
+An ID freed by an OKAY or EXOKAY handshake can be presented again in the next
+cycle. At most 16 writes are outstanding, one for each ID, and with 16
+outstanding no write is presented. The port therefore keeps its full rate when
+each B response comes back within 15 clk_div2 cycles of its AW handshake.
 
 6.4 Responses
 -------------
@@ -371,17 +370,22 @@ bresp     Name      Outcome
 ========  ========  ==================================================
 00        OKAY      ID freed. The message is delivered.
 01        EXOKAY    Treated as OKAY. Not expected for these writes.
-10        SLVERR    The line is parked again for the target of the
-                    write, and a wake is requested for it. The ID is
+10        SLVERR    The line is handed back to the router of the
+                    write's target, which reads its configuration. A
+                    line still configured for that target is parked
+                    again and a wake is requested for it. A line
+                    moved to another target is dispatched to that
+                    target, and a disabled line is dropped. The ID is
                     freed when the line has been handed back.
 11        DECERR    As SLVERR
 ========  ========  ==================================================
 
 A line parked again after an error is rechecked after the wake handshake and
-sent again if it has an event. The new message carries the event_id and
-doorbell address current at that time, and its count includes 2 added by the
-re-park, so an edge line is always sent again. A level line is sent again only
-if it is still at its active level. A B response with an ID that is not
+sent again if it has an event. A line moved to another target since its
+message was built is dispatched to the new target at once. In both cases the
+new message carries the event_id and doorbell address current at that time,
+and its count includes 2 added by the re-park, so an edge line is always sent
+again. A level line is sent again only if it is still at its active level. A B response with an ID that is not
 outstanding is a protocol error of the partner, and its outcome is not
 specified.
 
@@ -422,63 +426,77 @@ error (section 6.4).
 =============
 
 Table 15 gives the outcome wherever requests meet on one line, address or
-resource.
+resource. Rows 2, 3, 4 and 7 are the rules D3, D2, D1 and D4 decided by the
+protocol model (Voussoir-IAG Specification, section 12.4).
 
 ===  ==============================  ============================================
 No.  Case                            Outcome
 ===  ==============================  ============================================
 1    Configuration write to a line   The write wins over every CLASSIFY of the
      against its dispatch, classify  line not yet applied. That CLASSIFY becomes
-     or message build                a RELEASE, then CFG is applied, and the line
-                                     is dispatched again with the new word. A
-                                     CLASSIFY already applied, or a message
-                                     already in a router entry or the FIFO, keeps
-                                     the old event_id and target.
-2    Configuration write to a line   A recheck that read the old word keeps it.
-     against its recheck             Its status operation either comes before
-                                     CFG, and the line is then classified again
-                                     under the new word, or after it, and does
-                                     nothing because CFG cleared A.
-3    Two configuration writes to     Applied in transfer order. The last word
+     or message build                a RELEASE, or is dropped when it holds no
+                                     router entry. CFG is then applied, and the
+                                     line is dispatched again with the new word.
+                                     A CLASSIFY already applied, or a message
+                                     already in a router entry or the FIFO,
+                                     keeps the old event_id and target.
+2    Configuration write to a line   A recheck that has read the old word and is
+     against its recheck             not yet queued becomes a RELEASE, which
+                                     frees its router entry. A recheck already
+                                     queued is applied before CFG under the old
+                                     word, and the line is then dispatched again
+                                     under the new word.
+3    Configuration write to a line   A park that has read the old word and is
+     against its re-park             not yet queued takes the new word's enable
+                                     and target. A park already queued is
+                                     applied before CFG.
+4    B error for a line moved or     A moved line is made pending and dispatched
+     disabled since its message      to its new target. For a disabled line the
+     was built                       failed message is dropped.
+5    Two configuration writes to     Applied in transfer order. The last word
      one line                        stays.
-4    Status operations of one line   Applied in issue order, through one queue
+6    Status operations of one line   Applied in issue order, through one queue
                                      for each group and one bank for each line.
-5    RECORD, CLASSIFY and RECHECK    One operation for each bank and cycle. The
-     on one status word in one       scanner wins for at most 68 cycles in a row
-     cycle                           while a dispatch stage waits, then the
-                                     scanner and the stages alternate. Stages are
-                                     served round-robin.
-6    The same operations back to     Each operation sees the result of the one
+7    Dispatch bit set again while    The bit stays set, and the pick passes over
+     the line is in flight           the line until its CLASSIFY has left the
+                                     status queue. While the lowest chunk of 16
+                                     lines with a set bit holds only lines in
+                                     flight, the stage makes no pick.
+8    RECORD, CLASSIFY and RECHECK    One operation for each bank and cycle. A
+     on one status word in one       waiting dispatch stage goes first in the
+     cycle                           first two cycles of a scanner burst. After
+                                     that the scanner goes first while it holds
+                                     credit, for at most 68 cycles in a row. The
+                                     credit of 68 loses one for each such win
+                                     and gains one every four core cycles, so
+                                     under steady contention the scanner gets
+                                     one cycle in four. Stages are served
+                                     round-robin.
+9    The same operations back to     Each operation sees the result of the one
      back                            before it through the bypass.
-7    Capture and pick of one status  Merged. Changes not in the pick stay for the
+10   Capture and pick of one status  Merged. Changes not in the pick stay for the
      word in one cycle               next pick.
-8    Link write against reads at     The link write first, then a read for a
+11   Link write against reads at     The link write first, then a read for a
      one configuration bank          recheck, park or sweep, then the dispatch
                                      read. A read waiting behind a write of the
                                      same line gets the new word.
-9    Router grants when several      The lowest line numbers are granted, up to
+12   Router grants when several      The lowest line numbers are granted, up to
      groups ask in one cycle         the free entries. Refused stages retry the
                                      same line, and the lowest refused line
                                      becomes the router's rank.
-10   Several routers ready at the    The lowest rank is taken first. Between
+13   Several routers ready at the    The lowest rank is taken first. Between
      FIFO                            equal ranks the order is free.
-11   FIFO full                       Routers keep their ready entries and refuse
+14   FIFO full                       Routers keep their ready entries and refuse
                                      grants when their tables are full. Dispatch
                                      stages retry and lines keep their dispatch
                                      bits. No event is lost, and held messages
                                      enter the FIFO by router rank.
-12   B error                         The line is parked again and sent after the
-                                     next wake handshake of the write's target
-                                     (section 6.4).
-13   Doorbell write against a        Messages entering the FIFO in or before the
+15   B error                         A line still configured for the write's
+                                     target is parked again and sent after that
+                                     target's next wake handshake (section 6.4).
+16   Doorbell write against a        Messages entering the FIFO in or before the
      message of that target          core cycle of the write use the old address.
-14   aon_tgt_off against             The grant counts as on while the router
+17   aon_tgt_off against             The grant counts as on while the router
      aon_wake_ack                    drains. aon_tgt_off must be low from the
                                      rise of aon_wake_ack to its fall.
 ===  ==============================  ============================================
-
-A re-park after an error is rechecked by the router of the write's target.
-When the line's configuration names another target at that recheck, the
-recheck does nothing and the line stays parked until its next configuration
-write. Software that moves a line to another target while a write of the line
-may still fail therefore writes the line's word once more after the move.

@@ -2,38 +2,38 @@
 .. protocol_model.rst    Model checking of the line-state protocol
 .. ============================================================================
 
-1 Protocol models
-=================
+==================
+12 Protocol model
+==================
 
-The line-state protocol is checked with two Murphi models before its RTL is
-trusted. The models are explicit-state, so they run at the smallest size at
-which requests collide. Both are generated into C by Rumur, compiled and run
-with ``make -C model model``. Each run has a limit of 300 s, and a run that
-reaches it fails.
+The line-state protocol is checked with two explicit-state models before its
+RTL is trusted. Explicit-state search limits them to the smallest size at
+which requests collide. Both are compiled into a model checker and run with
+``make -C model model``. Each run has a limit of 300 s, and a run that reaches
+it fails.
 
-1.1 Message model
------------------
+12.1 Message model
+------------------
 
-``model/iag_messages.m`` holds every message between the units that carry a
-line: the scanner's RECORD, the dispatch stage (pick, router request and
-grant, CLASSIFY, retry on refusal, cancellation of an in-flight classify by a
+The message model holds every message between the units that carry a line:
+the scanner's RECORD, the dispatch stage (pick, router request and grant,
+CLASSIFY, retry on refusal, cancellation of an in-flight classify by a
 configuration write, CFG), the routers (candidate entry, park flag, deferred
 region with overflow and in-place parking, drain with RECHECK, sweep), the
 message FIFO, the AXI write with its B response and re-park, the wake
-interface with its four-phase handshake and ``rst_aon_n``, and the power
-controller (``aon_tgt_off``, ``aon_wake_ack``). Each step of a unit is one
-atomic rule, so every interleaving of the units is explored. A result or
-response that the receiving state does not wait for stops the run with an
-error.
+interface with its four-phase handshake and rst_aon_n, and the power
+controller (aon_tgt_off, aon_wake_ack). Each step of a unit is one atomic
+rule, so every interleaving of the units is explored. A result or response
+that the receiving state does not wait for stops the run with an error.
 
-The sizes of the two runs are listed below.
+Table 34 gives the sizes of the two runs against the design.
 
 ========================== ========== ========== ======================
 Item                       Run a      Run b      Design
 ========================== ========== ========== ======================
 Lines (one status word)    2          2          2,048
 Groups                     1          1          8
-Targets                    2          2          16
+Targets                    2          2          12
 Router candidate entries   1          1          4
 Deferred region            1 line     1 line     64 lines
 Status queue depth         2          2          4
@@ -43,7 +43,7 @@ Count saturation           3          3          31
 Configuration writes       1          1          any
 Line toggles               2          2          any
 Target power-downs         1          2          any
-``rst_aon_n`` pulses       1          0          any
+rst_aon_n pulses           1          0          any
 ========================== ========== ========== ======================
 
 Polarity is active high on both lines. Line 0 starts on target 0 in edge
@@ -51,7 +51,7 @@ mode and line 1 in level mode on either target, and a configuration write
 may give a line any target, mode or enable. A powered-down target answers
 every write with SLVERR, and a powered target answers OKAY.
 
-The properties are listed below.
+Table 35 gives the properties.
 
 ================================= ============================================
 Property                          Check
@@ -61,7 +61,7 @@ Ownership, in flight              A line is at most once between its pick
 Ownership, pending                A line with P = 1 and A = 0 is held by the
                                   dispatch stage (bit, pipeline or queue).
 Ownership, parked                 A line with A = 1 is held by the router of
-                                  its configured target: in the region,
+                                  its configured target, in the region,
                                   parked in place under the overflow flag, or
                                   in a recheck, park or sweep under way.
 Data, word                        An EVENT from CLASSIFY carries the word
@@ -75,41 +75,43 @@ Data, disabled and level lines    A disabled line gives no EVENT. A level
                                   active level.
 Data, one message per event       No second EVENT without new activity
                                   (RECORD, CFG or PARK) since the last one.
-Order                             Built into the rules, not checked apart:
-                                  requests to one router are answered in one
-                                  step, lowest line first, and the pick
-                                  takes the lowest set bit not in flight.
+Order                             Built into the rules and not checked
+                                  apart. Requests to one router are answered
+                                  in one step, lowest line first, and the
+                                  pick takes the lowest set bit not in
+                                  flight.
 Unexpected messages               Every result, release and sweep answer
                                   finds its entry or drain state waiting.
 Deadlock                          No state without a successor except the
                                   empty block.
 Liveness (run a)                  From every state the empty block can be
-                                  reached: nothing pending, parked, queued
-                                  or outstanding.
+                                  reached, with nothing pending, parked,
+                                  queued or outstanding.
 ================================= ============================================
 
-1.2 Status pipeline model
--------------------------
+12.2 Status pipeline model
+--------------------------
 
-``model/iag_status_pipe.m`` follows one status bank cycle by cycle. An op is
+The status pipeline model follows one status bank cycle by cycle. An op is
 accepted and its word read in one cycle and modified and written in the
 next. The macro returns the old word when a read and a write of one word
 share an edge, so the op after a write of the same word takes the one-deep
 bypass. The scanner's accumulators merge a capture with a pick of the same
-word in the same cycle. The bank arbitrates as the contract states: the
-scanner wins for at most a limit of cycles in a row while a channel waits,
-then the scanner and the channels alternate, and channels go round robin.
+word in the same cycle. The model's bank lets the scanner win for at most a
+limit of cycles in a row while a channel waits, then alternates the scanner
+and the channels, and serves the channels round robin. The credit counter
+and the early cycles of the built bank (Section 2.4) are not modelled.
 
 The model has two status words of one line each and two channels. Channel 0
 sends CLASSIFY for set dispatch bits, and channel 1 sends read-only SWEEP ops
 at random. The design captures every fourth cycle into 64 words, so the
 scanner can be busy without a break. Two words captured every second cycle
-keep it as busy. The limits are scaled with the word count as shown below.
+keep it as busy. Table 36 gives the limits, scaled with the word count.
 
 ======================== ================== ===========================
 Limit                    Design             Model
 ======================== ================== ===========================
-Scanner priority limit   68 = 64 + 4        NWORD + 4 = 6
+Scanner run limit        68 = 64 + 4        NWORD + 4 = 6
 Dirty word wait          66 = 64 + 2        NWORD + 2 = 4
 Channel request wait     (not stated)       limit + 2 = 8
 Capture period           4 cycles           2 cycles
@@ -124,12 +126,11 @@ is picked within 4. The channel bound of 8 is the tightest that holds (7
 fails) and the dirty-word bound of 4 is the tightest too (3 fails). Neither
 is claimed for the full size.
 
-1.3 Results
------------
+12.3 Results
+------------
 
-The results below were produced by ``make -C model model`` (Rumur 2025.02.02,
-``cc -O2 -mcx16``, 4 threads). No run found an error with the rules of
-section 1.4 in place.
+Table 37 gives the results of ``make -C model model`` with 4 threads. No run
+found an error with the rules of Section 12.4 in place.
 
 ================ ============ ============ ============= ========
 Run              States       Rules fired  Time          Result
@@ -141,80 +142,84 @@ status_pipe      179,526      1,100,952    1 s           pass
 
 In run a, 29 s go to the state search and the rest to the liveness pass.
 
-1.4 Rules decided by the models
--------------------------------
+12.4 Rules decided by the models
+--------------------------------
 
 The first runs found four faults in the rules as first written. Each fault
-below gives its counterexample and the rule that the models and the RTL now
-follow.
+is given below with its counterexample and its rule. The rules as built are
+part of Section 3, and the Voussoir-IAG Design Review lists them as D1 to D4.
 
 **D1, re-park of a retargeted line** (trace CEX_REPARK_RETARGET). A message
 of line x to target 0 leaves, x is written to target 1, and the write to
 target 0 ends in SLVERR. PARK set A = 1 without looking at the configuration
-and router 0 queued x. Its RECHECK then ignored x because the target no longer
-matched, so x stayed parked with nobody to recheck it and its events were
-lost. Rule: RC_PARK reads the configuration word as RC_RECHECK does, and
-OP_PARK carries ``disabled`` and ``target_match``. The PARK op then works as
-follows.
-
-* Disabled: no change, result NOEVENT. The failed message is dropped.
-* Target does not match: C' = sat31(C + 2), and if P = 0 then P' = 1 and the
-  dispatch bit is set. A is kept. Result NOEVENT, so the router frees the
-  entry and queues nothing. The line is sent again to its new target.
-* Target matches: A' = 1, P' = 1, C' = sat31(C + 2), result PARKED, as first
-  written.
+and router 0 queued x. Its RECHECK then ignored x because the target no
+longer matched, so x stayed parked with nobody to recheck it and its events
+were lost. The fix is that RC_PARK reads the configuration word as
+RC_RECHECK does, and OP_PARK carries disabled and target_match. A disabled
+line drops the failed message. A line whose target no longer matches is
+made pending with 2 added to its count and goes back to dispatch for its new
+target, with result NOEVENT so that the router frees its entry and queues
+nothing. A line whose target matches is parked as first written (Table 9).
 
 **D2, park read before a configuration write** (trace CEX_STALE_PARK). With
 D1 in place, a PARK of x whose configuration read precedes a link write to x
 but which is queued after the write's CFG still carried the old
-``target_match``, and it parked x at the old router. Rule: a link write to
-line x replaces ``disabled`` and ``target_match`` of a PARK of x that has
-been read but not yet queued with those of the written word.
+target_match, and it parked x at the old router. The fix is that a link
+write to line x gives a PARK of x that has been read but not yet queued the
+disabled and target_match of the written word.
 
-**D3, recheck read before a configuration write** (trace CEX_STALE_RECHECK).
-Router 0 drains x and the stage reads x's word for the RECHECK. A link write
-then moves x to target 1 and queues CFG. The RECHECK waits for room in the
-status queue, and meanwhile a fresh dispatch parks x at target 1 (A = 1).
-The RECHECK then finds A = 1 with the old ``target_match`` set, and it sends
-an EVENT to router 0 with the old event_id while x is also parked at router
-1. The rule that such a recheck follows CFG as a no-op assumes that nothing
-sets A in between, which holds only while the recheck is queued within a
-cycle or two. Nothing bounds that delay while the queue is full. Rule: a link
-write to line x turns a RECHECK of x that has been read but not yet queued
-into RELEASE, which frees the router entry. A RECHECK already queued is ahead
-of CFG and keeps the old word, as first written.
+**D3, recheck read before a configuration write** (trace
+CEX_STALE_RECHECK). Router 0 drains x and the stage reads x's word for the
+RECHECK. A link write then moves x to target 1 and queues CFG. The RECHECK
+waits for room in the status queue, and meanwhile a fresh dispatch parks x
+at target 1 (A = 1). The RECHECK then finds A = 1 with the old target_match
+set, and it sends an EVENT to router 0 with the old event_id while x is also
+parked at router 1. The rule that such a recheck follows CFG as a no-op
+assumes that nothing sets A in between, which holds only while the recheck
+is queued within a cycle or two. Nothing bounds that delay while the queue
+is full. The fix is that a link write to line x turns a RECHECK of x that
+has been read but not yet queued into RELEASE, which frees the router entry.
+A RECHECK already queued is ahead of CFG and keeps the old word.
 
-**D4, dispatch bit set twice** (trace CEX_DOUBLE_DISPATCH). A link write sets
-the dispatch bit of x while P is still 0 because its CFG is queued. After a
-pick, a RECORD of x sees P = 0 and sets the bit again. The second CLASSIFY
-finds P = 0 or A = 1 and returns NOEVENT, so no message is doubled, but two
-classifies of x could be in flight at once. Rule: a line counts as in flight
-from its pick until its CLASSIFY leaves the status queue, and the pick skips
-lines in flight. The second bit is allowed and costs one grant and one
-NOEVENT.
+**D4, dispatch bit set twice** (trace CEX_DOUBLE_DISPATCH). A link write
+sets the dispatch bit of x while P is still 0 because its CFG is queued.
+After a pick, a RECORD of x sees P = 0 and sets the bit again. The second
+CLASSIFY finds P = 0 or A = 1 and returns NOEVENT, so no message is doubled,
+but two classifies of x could be in flight at once. The fix is that a line
+counts as in flight from its pick until its CLASSIFY leaves the status
+queue, and the pick never takes a line in flight. The second bit is allowed
+and costs one grant and one NOEVENT.
 
 The models also fix two points on which the rules were silent.
 
 * A parked line can be named in the regions of two routers after a
-  retarget (the old entry is stale). Ownership of a parked line is therefore
-  its A bit together with the router of its configured target, and the old
-  router's RECHECK ignores the line. The model checks that form.
+  retarget, and the old entry is then stale. Ownership of a parked line is
+  therefore its A bit together with the router of its configured target, and
+  the old router's RECHECK ignores the line. The model checks that form.
 * A drain is in progress from the wake grant until the region is empty, the
   overflow flag is clear, the SWEEP result has returned and every line of
-  its A bits has been rechecked. Only then is ``wake_post`` withdrawn.
+  its A bits has been rechecked. Only then is wake_post withdrawn.
 
-The power controller is assumed to clear ``aon_tgt_off`` no later than it
-raises ``aon_wake_ack`` and to raise ``aon_tgt_off`` only while the
-acknowledge is low. The model does not check the controller.
+The power controller is assumed to clear aon_tgt_off no later than it raises
+aon_wake_ack and to raise aon_tgt_off only while the acknowledge is low. The
+model does not check the controller.
 
-1.5 Seed checks
----------------
+The RTL differs from the model's PARK in two details that the model does not
+distinguish. A disabled PARK clears A, P and C, where the model leaves the
+status unchanged, and a moved PARK clears A and sets the dispatch bit in
+every case, where the model keeps A and sets the bit only when P was 0. In
+both cases the line sends no message for the failed write, and a moved line
+reaches its new target through dispatch. The collapse and config runs cover
+each case (Section 12.6).
+
+12.5 Seed checks
+----------------
 
 Every check was seen to fail on a broken rule. ``make -C model model-seed``
-builds each model with one rule broken through its ``SEED`` constant and
-fails unless every seeded run stops on an error. The message seeds run at the
-size of run b without the liveness pass. The seeds and the check that caught
-each one are listed below.
+builds each model with one rule broken through its SEED constant and fails
+unless every seeded run stops on an error. The message seeds run at the size
+of run b without the liveness pass. Table 38 gives the seeds and the check
+that caught each one.
 
 ===== =============== =================================================== =====================================
 Seed  Model           Broken rule                                         Caught by
@@ -239,37 +244,40 @@ deadlock check off it fails the liveness property after 283 s. Removing the
 rule that lets the empty block idle makes the first quiescent state a
 deadlock.
 
-1.6 Testbench cases
--------------------
+In the RTL each of the rules D1 to D4 has an assertion, and each assertion
+was seen to fire on a copy of its unit with the rule removed.
 
-Every counterexample is a case the testbench must cover. The cases are named
-so that a test can refer to them.
+12.6 Testbench cases
+--------------------
 
-======================= ========================================================
-Case                    Sequence
-======================= ========================================================
-CEX_REPARK_RETARGET     Event of x to target 0, write x to target 1, target 0
-                        answers SLVERR. Expect x once at target 1 after its
-                        wake, nothing more at target 0.
-CEX_STALE_PARK          As above, with the link write between the PARK's
-                        configuration read and its entry into the status queue
-                        (status queue held full).
-CEX_STALE_RECHECK       x parked at target 0, target 0 wakes and reads x for
-                        RECHECK, status queue held full, write x to target 1
-                        with target 1 off. Expect no message at target 0 and x
-                        once at target 1 after its wake.
-CEX_DOUBLE_DISPATCH     Link write to an idle x, then an edge on x before its
-                        CFG is applied. Expect one message and one NOEVENT.
-STALE_REGION_ENTRY      x parked at target 0, write x to target 1 (off), x
-                        parked at target 1, both targets wake. Expect x once,
-                        at target 1.
-SWEEP_IN_DRAIN          Region full and overflow set, wake, a line parked in
-                        place. Expect the sweep to recheck it before
-                        ``wake_post`` falls.
-======================= ========================================================
+Every counterexample is a case of the testbench. Table 39 gives the cases and
+the run that holds each.
 
-1.7 Limits of the models
-------------------------
+======================= ================================================== ==========
+Case                    Sequence                                           Run
+======================= ================================================== ==========
+CEX_REPARK_RETARGET     Event of x to target 0, write x to target 1,       collapse
+                        target 0 answers SLVERR. Expect x once at target
+                        1 after its wake, nothing more at target 0.
+CEX_STALE_PARK          As above, with the link write between the PARK's   collapse
+                        configuration read and its entry into the status
+                        queue (status queue held busy).
+CEX_STALE_RECHECK       x parked at target 0, target 0 wakes and reads x   collapse
+                        for RECHECK, status queue held busy, write x to
+                        target 1 with target 1 off. Expect no message at
+                        target 0 and x once at target 1 after its wake.
+CEX_DOUBLE_DISPATCH     Link write to an idle x, then an edge on x around  config
+                        its CFG. Expect one message.
+STALE_REGION_ENTRY      x parked at target 0, write x to target 1 (off),   collapse
+                        x parked at target 1, both targets wake. Expect x
+                        once, at target 1.
+SWEEP_IN_DRAIN          Region full and overflow set, wake, lines parked   collapse
+                        in place. Expect the sweep to recheck them before
+                        wake_post falls.
+======================= ================================================== ==========
+
+12.7 Limits of the models
+-------------------------
 
 The models leave out the following.
 
@@ -290,6 +298,9 @@ The models leave out the following.
 * A second configuration write in one run, so a line moved to another
   target and back is not covered, nor are two B errors in one run.
 * More than one line a word and the write mask in the pipeline model, and
-  more than two channels. The bounds of section 1.2 hold at its size only.
+  more than two channels. The bounds of Section 12.2 hold at its size only.
+* The bank's credit counter and early cycles, and the dispatch pick's wait on
+  a chunk that holds only lines in flight. The testbench covers them (runs
+  chatter, one_group and burst, and the unit bench absorb).
 * The liveness property in run b, whose 24 million states are too many for
   the liveness pass within the time limit.

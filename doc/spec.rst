@@ -14,10 +14,13 @@ Voussoir-IAG is an interrupt aggregator for a mobile application SoC. It takes
 2,048 asynchronous wired interrupt lines and turns each qualifying event into
 one 64-bit AXI4 write, called a message, to the doorbell address of one of
 N_TARGET targets. The block is built flat in ASAP7 at 850 MHz as one sign-off
-level named ``iag`` with the top module ``iag_top``. N_TARGET is the number of
-routers. It is 16 as planned and may be set between 12 and 24 after the first
-synthesis, at the same rates. Software configures the block through in-band
-packets on a 64-bit valid/ready link.
+level named ``iag`` with the top module ``iag_top``. Software configures the
+block through in-band packets on a 64-bit valid/ready link.
+
+N_TARGET is the number of routers, set by the package constant TARGETS. It may
+lie between 12 and 24 at the same rates. The block is built with 12, because
+the first synthesis gave more than 50,000 cells at every allowed count and 12
+comes nearest to the plan (Section 8.1).
 
 Table 1 gives the main figures.
 
@@ -25,13 +28,14 @@ Table 1 gives the main figures.
 Item                           Value
 =============================  ============================================
 Lines                          2,048 in 8 groups of 256
-Targets (routers)              N_TARGET = 16 (12 to 24 allowed)
+Targets (routers)              N_TARGET = 12 (12 to 24 allowed)
 Message port                   AXI4 write, 64-bit data, 48-bit address
 Configuration port             64-bit valid/ready link on clk_div2
 Wake port                      One four-phase pair a target, on clk_aon
 Core clock                     850 MHz, with 2:1 and 4:1 divided clocks
 Memories                       16 SRAM macros (Section 5)
-Standard cells (estimate)      50,000, set by the first synthesis
+Standard cells                 117,285 at 12 routers, first synthesis
+                               (run r01), against 50,000 planned
 =============================  ============================================
 
 Lines enter on the west, south and east edges and messages leave on the north
@@ -131,24 +135,51 @@ accumulating until then.
 Each status bank holds one 64x64 two-port macro and performs one operation a
 cycle as a read-modify-write of one status word. The operations are given in
 Section 3. A one-deep bypass gives each operation the result of the operation
-of the cycle before, and operations on one word may run back to back. The
-scanner and the 8 dispatch stages request each bank. The scanner wins for at
-most 68 cycles in a row while a dispatch stage waits, and after that the
-scanner and the stages alternate. The stages are served round-robin among
-themselves.
+of the cycle before, and operations on one word may run back to back.
+
+The scanner and the 8 dispatch stages request each bank, and one request is
+granted a cycle. A scanner burst is a run of cycles in which the scanner
+requests the bank without a break. The scanner holds a credit of up to 68. It
+spends one for each cycle it wins over a waiting stage and earns one every
+four core cycles, up to 68. Table 4 gives the grant. The first row that
+applies is used.
+
+===========================================  ================================
+Condition                                    Granted
+===========================================  ================================
+No stage waits                               Scanner, when it requests
+First two cycles of a scanner burst          Waiting stage
+Scanner holds credit, and has won fewer      Scanner, one credit spent
+than 68 cycles in a row over a waiting
+stage
+Otherwise                                    Waiting stage
+===========================================  ================================
+
+With its credit full the scanner can record a whole bank of 64 words ahead of
+the stages. Once the credit is spent, the scanner wins over a waiting stage
+only after it has earned a credit, so under steady contention it gets one
+cycle in four. The end of a burst restores nothing, so lines that chatter
+cannot take more than a quarter of a bank while stages wait. The credit is
+full again after 272 cycles without a scanner win over a waiting stage. The
+stages are served round-robin among themselves.
 
 A RECORD that takes a line's pending bit from 0 to 1 sets the line's bit in
-the dispatch bitmap of its group. Each dispatch stage picks the lowest set bit
-that is not in flight, clears it, reads the line's configuration word and
-registers it. A disabled line is then classified with no router. For an
-enabled line the stage asks the router of the line's target for an entry. With
-a grant the stage issues a CLASSIFY, which carries the router's park flag.
-Without one the stage sets the dispatch bit again. The same line is then
-retried, which keeps line order.
+the dispatch bitmap of its group. The bitmap holds 16 chunks of 16 lines, with
+a summary bit for each chunk. The dispatch stage takes the lowest chunk with a
+set bit, picks the lowest set bit of that chunk whose line is not in flight,
+clears it, reads the line's configuration word and registers it. A disabled
+line is then classified with no router. For an enabled line the stage asks
+the router of the line's target for an entry. With a grant the stage issues a
+CLASSIFY, which carries the router's park flag. Without one the stage sets
+the dispatch bit again. The same line is then retried, which keeps line
+order. The rules for lines in flight are given in Section 3.7.
 
 All status operations of a group pass through one in-order queue of depth 4,
 and all operations on one line go to the same bank. The operations on one line
-are therefore applied in the order they were issued.
+are therefore applied in the order they were issued. Every access to the
+configuration bank becomes a slot that reaches the queue three cycles later,
+and a slot is admitted only while the queue has room for every slot in
+flight, so the queue never overflows.
 
 2.5 Messages
 ------------
@@ -180,8 +211,9 @@ A router parks the lines of its target while the target is power-collapsed
 empty, while its overflow flag is set, and while it drains. A parked line
 keeps its pending bit and count and gets its active bit set. Its number is
 pushed to the router's region of the deferred queue, two line numbers a queue
-word. When the region is full, the router sets its overflow flag and the line
-stays parked in place, with no queue entry.
+word. Each region holds 64 lines at 12 routers (Section 5). When the region
+is full, the router sets its overflow flag and the line stays parked in
+place, with no queue entry.
 
 While its region is not empty or its overflow flag is set, the router posts a
 wake request, and the wake interface runs the four-phase handshake on the wake
@@ -198,18 +230,25 @@ polarity. A level that dropped while parked sends nothing.
 A message can reach the interconnect after its target has collapsed. The
 interconnect then answers with SLVERR or DECERR (Voussoir-IAG Integration
 Notes, section 5). The AXI unit passes the line and target of the ID to the
-router, which reserves an entry, issues a PARK and queues the line as parked.
-The line is rechecked and sent again after the next wake handshake.
+router, which reserves an entry and sends a PARK through the line's dispatch
+stage. The stage reads the configuration word, as for a recheck. A line still
+configured for that target is parked and queued, and it is rechecked and
+sent again after the next wake handshake. A line moved to another target
+since its message was built goes back to dispatch and is sent to its new
+target. A line disabled meanwhile is dropped (Table 9).
 
 2.7 Configuration
 -----------------
 
 The link takes packets on clk_div2 (Voussoir-IAG Interface, section 3). A line
 write goes to the dispatch stage of the line's group, which writes its
-configuration bank, turns every CLASSIFY of that line that is not yet applied
-into a RELEASE of its router entry, issues a CFG and sets the line's dispatch
-bit. The line is then classified against its new word. A doorbell write goes
-to the router of its target and a group-enable write to the samplers.
+configuration bank and sets the line's dispatch bit. Every operation of the
+line that has not yet used the old word is brought up to date: a CLASSIFY
+becomes a RELEASE of its router entry, a RECHECK not yet queued becomes a
+RELEASE, and a PARK not yet queued takes the new word's enable and target
+(Table 11). Three cycles after the write the stage queues a CFG. The line is
+then classified against its new word. A doorbell write goes to the router of
+its target and a group-enable write to the samplers.
 
 A configuration bank serves at most one access a cycle, in this order: a link
 write, a read for a router's recheck, park or sweep, and the stage's own
@@ -228,7 +267,7 @@ levels are 0.
 3.1 Status and definitions
 --------------------------
 
-Each line has 8 bits in its status word. Table 4 gives them.
+Each line has 8 bits in its status word. Table 5 gives them.
 
 ======  =======  ========================================================
 Bits    Name     Meaning
@@ -258,7 +297,7 @@ rules below use these terms:
 
 The scanner issues a RECORD for one status word with the counts v of its 8
 lines. For each line with v not 0, L is inverted when v is odd, and the rest
-of the status changes as Table 5 gives. The first row that applies is used. A
+of the status changes as Table 6 gives. The first row that applies is used. A
 dispatch bit is set only when P goes from 0 to 1.
 
 =======================  ===================  ========  =============
@@ -275,7 +314,7 @@ Otherwise                C + v, saturating    1         set if P was 0
 
 A dispatch stage issues a CLASSIFY after a router grant, or with no router for
 a disabled line. It carries the line's enable, target check, mode, polarity
-and the router's park flag. Table 6 gives the outcome. The first row that
+and the router's park flag. Table 7 gives the outcome. The first row that
 applies is used.
 
 =========================  ==========  ====================================
@@ -295,8 +334,9 @@ An EVENT carries the count C from before the operation.
 -----------
 
 A router issues a RECHECK for a parked line after its target woke, through the
-line's dispatch stage, which reads the configuration word. Table 7 gives the
-outcome. The first row that applies is used.
+line's dispatch stage, which reads the configuration word. The RECHECK
+carries the word's enable, mode and polarity, and whether its target is the
+router's own. Table 8 gives the outcome. The first row that applies is used.
 
 =============================  ==========  ================================
 Condition                      Result      Status after
@@ -308,32 +348,93 @@ Event rule                     EVENT       A = 0, P = 0, C = 1 at the
 No event                       NOEVENT     A = 0, P = 0, C = 0
 =============================  ==========  ================================
 
-3.5 CFG, PARK, SWEEP and RELEASE
---------------------------------
+3.5 PARK
+--------
 
-Table 8 gives the remaining operations.
+A router issues a PARK for the line of a write that ended in SLVERR or DECERR,
+through the line's dispatch stage. The stage reads the configuration word as
+for a RECHECK, so the PARK carries whether the line is disabled and whether
+its target is still the router's own (D1 in Section 12.4). Table 9 gives the
+outcome. The first row that applies is used.
+
+=========================  ==========  ========================  ===========
+Condition                  Result      Status after              Dispatch
+                                                                 bit
+=========================  ==========  ========================  ===========
+Disabled                   NOEVENT     A = 0, P = 0, C = 0       not set
+Target not router (moved)  NOEVENT     A = 0, P = 1, C + 2       set
+                                       saturating
+Target is router           PARKED      A = 1, P = 1, C + 2       not set
+                                       saturating
+=========================  ==========  ========================  ===========
+
+On PARKED the router queues the line in its deferred region, and on NOEVENT
+it frees the entry. The stage sets the dispatch bit of a moved line when it
+queues the PARK, so the line is dispatched to its new target. PARK adds 2 to
+the count so that an edge line finds an event at its next recheck or
+classify. A disabled line drops the failed message.
+
+3.6 CFG, SWEEP and RELEASE
+--------------------------
+
+Table 10 gives the remaining operations.
 
 ========  ===================  ============================================
 Op        Issued by            Effect
 ========  ===================  ============================================
 CFG       Configuration write  A = 0, P = 1, C kept if P or A was 1, else
                                C = 0. The stage sets the dispatch bit.
-PARK      B error re-park      A = 1, P = 1, C + 2 saturating. Result
-                               PARKED, and the router queues the line.
 SWEEP     Router sweep         Read only. Returns the 8 A bits of a word.
-RELEASE   Configuration write  Status unchanged. NOEVENT frees the entry
-                               of a cancelled CLASSIFY.
+RELEASE   Configuration write  Status unchanged. NOEVENT frees the router
+                               entry of a cancelled CLASSIFY or RECHECK.
 ========  ===================  ============================================
 
 CFG keeps the count of a pending or parked line. An edge recorded before the
 write therefore still makes its event under the new word. A level line that is
 already at its active level when it is enabled is sent, because CFG sets P.
-PARK adds 2 to the count so that the recheck of an edge line finds an event.
 
-3.6 Worked cases
+3.7 Dispatch stage rules
+------------------------
+
+A line is in flight from its dispatch pick until its CLASSIFY, or the RELEASE
+that replaced it, leaves the status queue, or until its slot ends without an
+operation. A link write meets the operations of its line that have read the
+configuration bank and are not yet applied. Table 11 gives the rules of the
+dispatch stage for these cases, with the protocol model's rule (Section 12.4)
+where one applies.
+
+=================================  ============================================
+Case                               Rule
+=================================  ============================================
+Dispatch bit set for a line in     The bit stays set. The pick passes over the
+flight (D4)                        line until it leaves flight.
+Lowest chunk with a set bit holds  No pick until one of them leaves flight.
+only lines in flight (D4)          Higher chunks wait.
+Refused grant                      The dispatch bit is set again and the same
+                                   line is retried.
+Link write, CLASSIFY of the line   Becomes a RELEASE, which frees the router
+queued or granted                  entry.
+Link write, dispatch slot of the   Dropped, with no retry. The write's own
+line not granted or disabled       dispatch bit replaces it.
+Link write, RECHECK of the line    Becomes a RELEASE, which frees the router
+read and not yet queued (D3)       entry. A RECHECK met in its first cycle
+                                   sends no event_id to the router.
+Link write, PARK of the line read  Takes the written word's disabled and
+and not yet queued (D2)            target match.
+Link write, RECHECK or PARK        Kept. It is ahead of the CFG and is applied
+already queued                     under the old word.
+Link write, the line itself        CFG queued three cycles after the write,
+                                   dispatch bit set.
+PARK of a moved line (D1)          Dispatch bit set when the PARK is queued.
+=================================  ============================================
+
+Each rule marked D1 to D4 has an RTL assertion in the dispatch stage or the
+status bank.
+
+3.8 Worked cases
 ----------------
 
-Table 9 gives cases that the testbench checks, for an edge line of polarity 1
+Table 12 gives cases that the testbench checks, for an edge line of polarity 1
 that starts idle (P = 0, A = 0, L = 0, C = 0).
 
 ==============================================  ===========================
@@ -356,10 +457,10 @@ Change while the CLASSIFY waits                 1, the change in its count
 -----------
 
 The latency from a line edge at the pin to axi_awvalid is at most 32 core
-cycles without contention. Table 10 allots it to the pipeline steps, with the
+cycles without contention. Table 13 allots it to the pipeline steps, with the
 edge arriving just after a clk_div4 sampling edge. A first synchronizer stage
 that resolves late gives the same count, because the edge is then taken at the
-next sample. The latency run measures the total.
+next sample.
 
 ===  ==================================================  ======  =====
 No.  Step                                                Cycles  Total
@@ -381,15 +482,16 @@ No.  Step                                                Cycles  Total
 15   AW and W registered, axi_awvalid high               2       28
 ===  ==================================================  ======  =====
 
-The budget leaves 4 cycles against the limit of 32. The measured figure is set
-by the latency run.
+The budget leaves 4 cycles against the limit of 32. The latency run measures
+28 core cycles at worst, over 48 single edges of edge and level lines in every
+group and bank at 24 sampling phases.
 
 4.2 Absorption
 --------------
 
 An edge on all 2,048 lines at once must be recorded within 80 core cycles,
 counted from the pins. The edge dirties all 256 status words, 64 in each bank,
-and each bank records one word a cycle. Table 11 gives the count.
+and each bank records one word a cycle. Table 14 gives the count.
 
 ============================================  ========================
 Step                                          Core cycle
@@ -399,23 +501,33 @@ Change vectors valid, worst sampling phase    8
 Captured by the scanner                       12
 First pick in each bank                       13
 64th pick in each bank                        76
-Last RECORD written                           77
+Last RECORD written, budget                   77
+Last RECORD written, measured                 78
 Limit                                         80
 ============================================  ========================
 
-The margin is 3 cycles, so the scanner must start on the cycle after its
-capture. The scanner priority of 68 cycles covers a full pass of 64 and one
-capture that falls within it. Round-robin picks within a bank keep a full pass
-at 64 cycles when a few words are dirtied again at each capture. An RTL
-assertion checks that no dirty word waits longer than 66 core cycles while its
-bank accepts records. Changes that merge while a word waits keep their events
-through the change count, and the ports cannot show a late word. The budget is
-therefore measured by the unit bench absorb.
+The unit bench absorb measures 78 core cycles at worst, over eight trials at
+different sampling phases with rising and falling edges. It drives the
+samplers, scanner and status banks with the dispatch stages idle.
+
+The guarantee holds when the scanner's credit is full, which is the case
+after 272 cycles without a scanner win over a waiting stage (Section 2.4).
+Stages that wait when the pass begins take its first two cycles, which the
+limit still covers (78 + 2 = 80). A scanner that has spent its credit, for
+example on chattering lines under full traffic, gets one cycle in four while
+stages wait, and an edge on all lines then takes longer than 80 cycles to
+record. No change is lost in that case, because changes that merge while a
+word waits keep their events through the change count.
+
+The scanner must start on the cycle after its capture. Round-robin picks
+within a bank keep a full pass at 64 cycles when a few words are dirtied again
+at each capture. An RTL assertion checks that no dirty word waits longer than
+66 core cycles while its bank accepts records.
 
 4.3 Port rate
 -------------
 
-The AXI port sustains one message per clk_div2 cycle. Table 12 gives the load
+The AXI port sustains one message per clk_div2 cycle. Table 15 gives the load
 that this rate puts on each resource.
 
 ===============================  =====================  ===================
@@ -431,17 +543,17 @@ AXI IDs                          16 in flight           16
 Each message costs one configuration read and one CLASSIFY, so traffic from a
 single group uses half of its configuration bank, and link writes fit in the
 rest. A line left armed at its active level needs no second read for its
-return. With 16 IDs and one write a clk_div2 cycle, an ID is reused 16 cycles
-after it was issued, so the rate holds when each B response arrives within 16
-clk_div2 cycles (37.6 ns) of the cycle in which its write was presented. The
-workload run measures the rate.
+return. An ID freed by an OKAY response can be issued again in the same
+clk_div2 cycle. With 16 IDs and one write a clk_div2 cycle the port therefore
+keeps its full rate when each B response comes back within 15 clk_div2 cycles
+(35.3 ns) of its AW handshake.
 
 4.4 Status read-modify-write
 ----------------------------
 
 The status read-modify-write is fixed at one core cycle. The macros have a
 typical-only timing view, and their read and setup times carry a 10% derate.
-Table 13 gives the budget at the slow corner.
+Table 16 gives the budget at the slow corner.
 
 ==========================================  ==========
 Item                                        ps
@@ -453,17 +565,44 @@ Macro write setup, 50 ps + 10%              -55.00
 Left for bypass select, merge and wiring    846.37
 ==========================================  ==========
 
-The bypass compares the word address with that of the previous cycle from
-registers, in parallel with the read. The merge of the 8 lines and the write
-data and mask wiring use the remaining 846 ps, less the on-chip variation
-derate at sign-off. The slack is set by the first synthesis and confirmed by
-sign-off timing.
+The bank drives the macro's read address from its grant and compares the
+bypass address a cycle early, from registers. The merge of the 8 lines and the
+write data and mask wiring use the remaining 846 ps, less the on-chip
+variation derate at sign-off. The slack is confirmed by sign-off timing.
+
+4.5 Measured figures
+--------------------
+
+Table 17 gives the figures that the testbench measures, with the run that
+measures each. The testbench is run as sign-off runs it and in the simulator,
+and every run passes in both. Rates are messages accepted by the AXI port per
+1,000 clk_div2 cycles.
+
+===================================  ==============  ========  ================
+Figure                               Measured        Limit     Run
+===================================  ==============  ========  ================
+Sustained rate, all groups           1,000           1,000     workload
+Rate from one group alone            1,000           1,000     one_group
+Pin edge to axi_awvalid, worst       28 core cycles  32        latency
+All-lines edge, pins to last         78 core cycles  80        unit bench
+status write                                                   absorb
+Port rate with 16 chattering lines   1,000           1,000     chatter
+on the four banks
+Share of the other lines in that     about 500 to    none      chatter
+rate                                 540
+===================================  ==============  ========  ================
+
+In the workload and one_group runs the port is always ready and each B
+response is due 2 to 6 clk_div2 cycles after its write is taken. In the chatter run the
+chattering lines are enabled, so their events share the port with the other
+lines by line number. Events wait at the end of each window, so the port is
+the limit being measured.
 
 =============
 5 Memories
 =============
 
-The block uses 16 of the kit's abstract macros. Table 14 lists them.
+The block uses 16 of the kit's abstract macros. Table 18 lists them.
 
 ===================  =================  =====  ==========  ====================
 Use                  Macro              Count  Size (um)   Clocks
@@ -488,8 +627,9 @@ edge. A read and a write of the same word on one edge return the old word.
 Contents power up unknown.
 
 The deferred queue gives each router a region of 2^floor(log2(1024/N_TARGET))
-lines, two lines a 32-bit word. Table 15 gives the sizes over the allowed
-range of N_TARGET.
+lines, two lines a 32-bit word. Table 19 gives the sizes over the allowed
+range of N_TARGET. The block is built with 12 routers, so each region holds 64
+lines in 32 words.
 
 ========  ==============  ============  ============  ============
 N_TARGET  1024/N_TARGET   Region lines  Region words  Words used
@@ -509,7 +649,7 @@ Lines beyond a full region are parked in place and found by the sweep.
 6.1 Clocks
 ----------
 
-Table 16 gives the clocks. The setup uncertainty is 3% of each period, and the
+Table 20 gives the clocks. The setup uncertainty is 3% of each period, and the
 hold uncertainty is 8 ps on all clocks.
 
 ========  ========================  =========  ===========  ===============
@@ -532,19 +672,35 @@ ph_div2 is 1 in the core cycles that end on a clk_div2 rising edge, and
 ph_div4 in those that end on a clk_div4 rising edge.
 
 clk_core, clk_div2 and clk_div4 are timed as synchronous clocks, with no false
-path or clock group among them. Table 17 gives the crossings.
+path or clock group among them. Table 21 gives the crossings.
 
 =========================  ===================================================
 Crossing                   Rule
 =========================  ===================================================
 Sampler to scanner         Multicycle setup 4, hold 3, captured on ph_div4
 clk_div2 to clk_core       Held for whole clk_div2 cycles, taken on ph_div2
-clk_core to clk_div2       Ordinary single-cycle paths
+clk_core to clk_div2,      Single-cycle paths from flip-flops that load only
+handshakes                 on core edges that are not clk_div2 edges
+clk_core to clk_div2,      Ordinary single-cycle paths
+other signals
 clk_aon to the rest        Two-stage synchronizers, bounded by set_max_delay
 =========================  ===================================================
 
-Each multicycle path has an RTL assertion on its enable. The FIFO pointers
-cross between clk_core and clk_div2 directly, without Gray code.
+Four signals that the clk_div2 side samples are handshakes: lw_ready of each
+dispatch stage, sweep_done, rp_ready of each router and the FIFO's copy of its
+write pointer. Each changes only on a core edge that is not a clk_div2 edge
+(ph_div2 = 0), so it is stable at every clk_div2 edge. In a netlist the
+divided clock rises after the core flip-flops have switched on a shared edge,
+and a value that changed there would be sampled one edge early. A netlist
+simulation and the hardware therefore see the same values. A dispatch stage
+decides lw_ready one cycle ahead. While a link word is held, it admits a slot
+in the cycle before ph_div2 only with a spare place in its queue, so the room
+it saw still holds when the word is taken.
+
+Each multicycle path has an RTL assertion on its enable, and an assertion in
+each dispatch stage checks that lw_ready and sweep_done hold across every
+clk_div2 edge. The FIFO pointers cross between clk_core and clk_div2
+directly, without Gray code.
 
 6.2 Resets
 ----------
@@ -559,7 +715,7 @@ and no port accepts a transfer while the logic behind it is in reset.
 rst_core_n is also the ARESETn of the AXI port and of the configuration link.
 
 The dividers are held at 0 while the core synchronizer holds. clk_div2,
-clk_div4 and clk_div2_out therefore stop low during rst_core_n. Table 18 gives
+clk_div4 and clk_div2_out therefore stop low during rst_core_n. Table 22 gives
 the release, counted in clk_core rising edges after rst_core_n rises.
 
 =====  ===========================================================
@@ -576,14 +732,20 @@ Edge   Event
 The divided domains see two of their own edges with reset asserted before they
 run. The figures hold with clk_core running through the release.
 
-Table 19 gives the minimum reset lengths and what they cover.
+The samplers' change vector is held at 0 while the clk_div4 reset
+synchronizer output is asserted, from the moment rst_core_n asserts. The
+samplers' own flip-flops clear only once clk_div4 runs again, after the
+scanner has left reset. Without the hold the scanner could capture a change
+frozen in them and store a level opposite to the pin.
+
+Table 23 gives the minimum reset lengths and what they cover.
 
 ==========  ========================  ========================================
 Reset       Minimum length            Covers
 ==========  ========================  ========================================
 rst_core_n  16 clk_core cycles, with  One clk_core edge clears the core
             clk_core running          domain. The divided domains are cleared
-                                      after the release (Table 18). The
+                                      after the release (Table 22). The
                                       length gives the AXI and link partners,
                                       which take rst_core_n as ARESETn, 8
                                       clk_div2 periods of reset.
@@ -619,7 +781,7 @@ Resets of both domains may overlap in any order.
 7 Modes
 ==========
 
-The block has two modes. Table 20 gives them.
+The block has two modes. Table 24 gives them.
 
 =====  =========  =======  ========================  =========  ============
 Mode   scan_mode  scan_en  Clocks in the SDC         Dividers   clk_div2_out
@@ -633,30 +795,53 @@ In shift mode all clock muxes pass scan_clk, the reset synchronizer outputs
 follow the raw reset ports, and the clock gates are held open by scan_en.
 scan_mode is static in either mode.
 
-============================
-8 Floorplan and clocking
-============================
+=========================
+8 Floorplan and size
+=========================
 
-8.1 Area
+8.1 Size
 --------
 
-Table 21 gives the first area estimate, which sets the outline. The measured
-figures are set by the first synthesis and the first placement.
+Table 25 compares the first synthesis of the whole RTL (run r01) with the
+plan.
 
-=======================================  =========  ========  ============  ========================
-Item                                     Registers  Cells     Area (um2)    Measured
-=======================================  =========  ========  ============  ========================
-Samplers                                 6,144      9,000     2,900         First synthesis
-Scanner                                  4,096      8,500     2,200         First synthesis
-Status banks, dispatch                   2,500      8,500     1,600         First synthesis
-Routers (16)                             4,000      15,000    2,000         First synthesis
-FIFO, AXI, link, wake, clocks            1,600      4,500     800           First synthesis
-Tree, hold and repair buffers                       4,500     300           First routed design
-Standard cells, estimate                 18,300     50,000    9,800         First synthesis
-Macros                                              16        7,725         LEF, exact
-=======================================  =========  ========  ============  ========================
+=========================  ==========  =============  =============
+Figure                     Plan        16 routers     12 routers
+=========================  ==========  =============  =============
+Cells                      50,000      135,449        117,285
+Flip-flops                 18,300      24,680         21,764
+Standard-cell area (um2)   9,800       18,417         not recorded
+=========================  ==========  =============  =============
 
-Table 22 derives the macro area from the macro sizes in their LEF views.
+Every allowed router count gave more than 50,000 cells, so N_TARGET was set to
+the lowest, 12. The block is still about 2.3 times the planned cell count.
+Three items account for most of the excess. About 21,000 cells are inverters
+on flip-flop outputs, because the kit's scan flops and their functional twins
+have only an inverted output and the registers keep the polarity of the RTL.
+The scanner's 2,048 two-bit change counts with their adders and pick logic
+are nearly three times their estimate. Each router keeps a line, a count and
+a 32-bit event_id in each of its four entries, which makes a router more than
+four times its estimate.
+
+Table 26 gives the unit trials of run r01, in which each unit is synthesized
+alone at 16 routers. Their sum differs from the full synthesis, which
+optimizes across units.
+
+======================================  ===========  ========================
+Units                                   Plan cells   Unit trials (cells)
+======================================  ===========  ========================
+Samplers (8)                            9,000        16,440 (2,055 each)
+Scanner                                 8,500        23,696
+Status banks (4), dispatch stages (8)   8,500        35,568 (1,428 and
+                                                     3,732 each)
+Routers (16)                            15,000       66,704 (4,169 each)
+FIFO, AXI, link, wake, clocks           4,500        not trialled
+======================================  ===========  ========================
+
+The router was later trimmed from 4,324 to 3,620 cells in its unit trial
+(run r01), with one event_id source for each stage and fewer sweep states.
+
+Table 27 derives the macro area from the macro sizes in their LEF views.
 
 =================  =====  ============  ============  ============
 Macro              Count  Size (um)     Each (um2)    Total (um2)
@@ -670,23 +855,29 @@ Total              16                                 7,724.64
 8.2 Outline
 -----------
 
-The core is a rectangle 1.2 times as wide as it is high, at a starting
-utilization of 46%, because sampling is bound by wiring rather than by cells.
-Table 23 derives the size from the estimate. The floorplan computes the same
-figures from the synthesized area, and the final size is set by the first
-synthesis.
+The floorplan sizes the core from the synthesized cell area and the macro
+area at a utilization of 46%, because sampling is bound by wiring rather than
+by cells. The core is 1.2 times as wide as it is high, and a 2 um inset on
+each side leaves room for the pins. Table 28 derives the outline from the
+cell area of the first synthesis.
 
-==================================  ============  ==========================
-Quantity                            Value         Derivation
-==================================  ============  ==========================
-Cell and macro area                 17,525 um2    9,800 + 7,725
-Core area at 46%                    38,100 um2    17,525 / 0.46
-Core width                          213.8 um      sqrt(38,100 x 1.2)
-Core height                         178.2 um      width / 1.2
-Macro share of the core             20.3%         7,725 / 38,100
-Cell density outside the macros     32.3%         9,800 / 30,375
-Root to far sampler corner          285 um        213.8 / 2 + 178.2
-==================================  ============  ==========================
+==================================  ==============  ===========================
+Quantity                            Value           Derivation
+==================================  ==============  ===========================
+Cell area                           18,417 um2      Run r01, 16 routers
+Cell and macro area                 26,142 um2      18,417 + 7,725
+Core area at 46%                    56,830 um2      26,142 / 0.46
+Core height                         217.6 um        sqrt(56,830 / 1.2)
+Core width                          261.1 um        height x 1.2
+Die                                 265 x 221 um    Core and inset
+Macro share of the core             13.6%           7,725 / 56,830
+Cell density outside the macros     37.5%           18,417 / 49,105
+Root to far sampler corner          348 um          261.1 / 2 + 217.6
+==================================  ==============  ===========================
+
+The placed trial at 12 routers, with a netlist from before the last RTL
+changes, had a die of about 266 x 222 um. The layout figures in Sections 8.3
+and 8.4 are from that trial. The final outline is stated at RTL freeze.
 
 8.3 Placement
 -------------
@@ -701,27 +892,29 @@ the dispatch and router logic between them. The routers, FIFO macros and
 deferred-queue macros lie along the north edge beside the AXI pins. The clock
 root, dividers and clock muxes sit under the clk_core pin.
 
-Table 24 gives the pins by edge. N_TARGET is 16.
+Table 29 gives the pins by edge at N_TARGET = 12, with the density on the die
+of the placed trial.
 
 =====  ====================================================  =====  ===========  ==========
 Edge   Ports                                                 Pins   Per um       Layers
 =====  ====================================================  =====  ===========  ==========
-West   irq_line groups 0 to 2, from the north-west corner    768    4.31         M4, M6
-South  irq_line groups 3 to 5, west to east                  768    3.59         M5, M7
-East   Wake ports (48), clk_aon, rst_aon_n at the south      562    3.15         M4, M6
+West   irq_line groups 0 to 2, from the north-west corner    768    3.46         M4, M6
+South  irq_line groups 3 to 5, west to east                  768    2.89         M5, M7
+East   Wake ports (36), clk_aon, rst_aon_n at the south      550    2.48         M4, M6
        end, then irq_line groups 6 and 7 northwards
-North  AXI (166), link (66), clk_div2_out, clk_core,         270    1.26         M5, M7
+North  AXI (166), link (66), clk_div2_out, clk_core,         270    1.02         M5, M7
        rst_core_n, scan ports (35)
 =====  ====================================================  =====  ===========  ==========
 
-On the west edge, 384 pins on each of M4 and M6 come to one pin every 0.464
-um, which is 9.7 M4 tracks or 7.3 M6 tracks. On the south edge the spacing is
-0.557 um, 11.6 M5 tracks or 8.7 M7 tracks. Signals route on M1 to M7.
+The pins of an edge alternate between its two layers. On the west edge, 384
+pins on each of M4 and M6 share about 216 um, one pin every 0.56 um, which is
+11.7 M4 tracks or 8.8 M6 tracks. On the south edge the spacing is 0.68 um, 14.1
+M5 tracks or 10.6 M7 tracks. Signals route on M1 to M7.
 
 8.4 Clock trees
 ---------------
 
-The clock trees are measured at the SS corner from the clk_core port. Table 25
+The clock trees are measured at the SS corner from the clk_core port. Table 30
 gives the targets, which match the neighbouring blocks at the SoC top.
 
 =================================  ==============  ==========  =============================
@@ -739,18 +932,20 @@ therefore placed where the late end of the clk_core window overlaps the early
 end of the divided window.
 
 The divided trees begin with a divider register and a clock mux after the
-root, and reach the sampler bands at the far corners, about 285 um away. With
-LVT clock cells they come to about 470 ps (estimate), against 420 ps. The
-dividers, clock muxes, trunk buffers and group clock gates of the divided
-trees are therefore SLVT, and the clk_core tree is padded to 350 ps. These are
-a few hundred cells, far below the SLVT limit of 25% of all cells (12,500 of
-the 50,000 estimate). The SLVT share is set by the first routed design.
+root, and reach the sampler bands at the far corners. With LVT clock cells
+they were estimated at about 470 ps, against 420 ps, for corners 285 um from
+the root in the planned outline. In the placed trial the corners are about
+350 um away. The dividers, clock muxes, trunk buffers and group clock gates
+of the divided trees are therefore SLVT, and the clk_core tree is padded to
+350 ps. These are a few hundred cells, far below the SLVT limit of 25% of all
+cells (about 29,000 of the 117,285 of run r01). The SLVT share is set by the
+first routed design.
 
 ===================
 9 Power and IR drop
 ===================
 
-Table 26 gives the macro powers that the IR-drop analysis uses.
+Table 31 gives the macro powers that the IR-drop analysis uses.
 
 =================  =====  ============  ==========  =============
 Macro              Count  Each (mW)     Total (mW)  At 0.7 V (mA)
@@ -783,15 +978,16 @@ the stages of a synchronizer in order and never ends on a first stage. Clock
 gates are ICGx1 cells with SE on scan_en, one for each sampler group and each
 router, and wherever synthesis infers them.
 
-Table 27 gives the chain estimate. The measured lengths are set by the scan
-stitching of the first placement.
+Table 32 gives the chain length from the flip-flop count of run r01 at 12
+routers. The measured lengths are set by the scan stitching of the first
+placement.
 
 ================================  =============  =========================
-Quantity                          Estimate       Derivation
+Quantity                          Value          Derivation
 ================================  =============  =========================
-Scan flops                        18,290         18,300 less 10
-Flops a chain                     1,144          18,290 / 16
-Shift time a load at 100 MHz      11.4 us        1,144 x 10 ns
+Scan flops                        21,754         21,764 less 10
+Flops a chain                     about 1,360    21,754 / 16
+Shift time a load at 100 MHz      13.6 us        1,360 x 10 ns
 ================================  =============  =========================
 
 The scan ports are timed in shift mode with 40% of the scan_clk period each
@@ -805,62 +1001,65 @@ The self-checking top-level testbench is written from this specification by an
 engineer other than the RTL's author. It drives lines, the link, the AXI
 responses and the power controller, and checks each message against its
 reference model. Each event must give one message with its line, event_id,
-count and doorbell address, and no message may be sent without an event. Table
-28 gives the planned runs.
+count and doorbell address, and no message may be sent without an event. The
+testbench also checks the line order within a router and that no port accepts
+a transfer in reset. Table 33 gives its runs and the unit bench.
 
 =========================  ==================================================
 Run                        Checks
 =========================  ==================================================
-bench run workload         Sustained traffic from all groups. Measures the
-                           rate (one message a clk_div2 cycle) and gives
-                           the activity for power.
-bench run latency          Single edges without contention at each sampling
-                           phase. Measures pin to axi_awvalid (32 at most).
-bench run burst            All-lines edge and pulse bursts, and three
-                           changes of one line while its word waits. One
-                           message for each line.
-bench run priority         Lines of one target in several groups against a
-                           stalled port, ascending line order, a lower line
-                           refused a grant overtakes held higher lines.
-bench run config           Enable, mask and unmask of an asserted level
-                           line, polarity change, rewrite of a pending or
-                           parked line, writes racing a CLASSIFY, targets
-                           of N_TARGET and above.
-bench run reset            Each reset alone in mid-traffic, both together,
-                           at the minimum length, from a random state, in
-                           each cycle of a transfer between clocks, and an
-                           access in the first cycle after each reset.
-bench run collapse         Targets collapsing with messages in the FIFO
-                           and SLVERR answers, regions that overflow, a
-                           level line dropping while parked.
-bench run chatter          Lines toggling at each sample in all banks
-                           while other lines send at the port rate, and a
-                           glitch between dispatch and classify.
-bench run single_group     Traffic from one group only at the port rate.
+workload                   Every line, edge and level, at full traffic with
+                           an always-ready port. Measures the sustained rate
+                           and gives the activity for power.
+latency                    48 single edges of edge and level lines in every
+                           group and bank, both polarities, at 24
+                           sampling phases. Measures pin to axi_awvalid.
+burst                      All 2,048 lines rise together and fall 20 to 24
+                           ns later, and armed lines change three times
+                           while their words wait. One message for each
+                           line.
+order                      One target from eight groups against a stalled
+                           port, line order, a late higher-priority line,
+                           refused ranks, a glitch between dispatch and
+                           classify, a retarget of a pending line.
+config                     Enable, mask and unmask of an asserted level
+                           line, polarity changes, a level line raised with
+                           the write that enables it, quick rewrites,
+                           CEX_DOUBLE_DISPATCH, targets of N_TARGET and
+                           above, group enables, a packet that wraps from
+                           2047 to 0.
+reset_core                 rst_core_n alone in mid-traffic, at the minimum
+                           length in every core cycle of the clk_div4
+                           period, and while a wake handshake is open.
+reset_aon                  rst_aon_n alone in each phase of the handshake
+                           and in mid-traffic, an access in the first cycle
+                           after it, and both resets together at their
+                           minimum lengths.
+collapse                   Targets collapsing with messages in the FIFO and
+                           SLVERR answers, regions that overflow, level
+                           lines dropping while parked, and the protocol
+                           model's parking cases (Section 12.6).
+chatter                    Four lines toggling at every sample in bank 0,
+                           then 16 on the four banks under full traffic.
+                           Measures the port rate and the other lines'
+                           share.
+one_group                  One group alone at the port rate.
+random, seeds 11 and 12    Mixed modes and targets, port stalls, B errors,
+                           collapses and rewrites.
 unit bench absorb          Samplers, scanner and status banks. An edge on
-                           all lines, timed from the pins to the last
-                           status write (80 at most, 77 budgeted).
+                           all lines at eight sampling phases, timed from
+                           the pins to the last status write (80 at most).
 =========================  ==================================================
 
-Beside the runs, the RTL assertions cover the scanner wait of 66 cycles, the
+Every run and the unit bench pass, and Section 4.5 gives their figures.
+Beside the runs, RTL assertions cover the scanner wait of 66 cycles, the bank
+arbitration (no more than 68 scanner wins in a row over a waiting stage and
+no more than 136 in any aligned block of 272 cycles), the rules D1 to D4, the
 phase counter against the dividers and the enable of each multicycle path. A
 four-state simulation checks that no control output is unknown after reset.
 The scan shift simulation covers all chains. Sign-off runs the testbench on
 the RTL and on the netlists, with coverage and mutants, and checks
 equivalence, clock-domain crossings, timing in both modes at the slow and fast
-corners, the port budgets, the physical checks and the static IR drop. Each
-counterexample of the protocol models becomes a test.
+corners, the port budgets, the physical checks and the static IR drop.
 
-No run has been made at this issue. The measured figures in this specification
-are pending the runs named beside them.
-
-==================
-12 Protocol model
-==================
-
-The line-state protocol between the scanner, status banks, dispatch stages,
-routers, FIFO, AXI unit and wake interface is model-checked with small Murphi
-models, at the smallest size at which requests collide, and ``make model``
-runs them. Their results, the decisions they fixed and what each model leaves
-out are recorded in the Voussoir-IAG Protocol Model. Each counterexample
-becomes a test of the testbench.
+.. include:: protocol_model.rst
