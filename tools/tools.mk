@@ -1,0 +1,86 @@
+# ============================================================================
+# tools.mk    Tool command lines of the block flow
+# ============================================================================
+
+GATESYN  ?= gatesyn
+LAYPNR   ?= laypnr
+EQCHECK  ?= eqcheck
+SIGNOFF  ?= signoff
+
+LIB_DIR  := $(PLATFORM_DIR)/lib/NLDM
+
+# ============================================================================
+# Synthesis (gatesyn)
+# ============================================================================
+
+# Slow-corner views of the chosen flavours, the first flavour first; the
+# macros' views come last because the first file sets the units.
+SYNTH_LIBS = $(foreach vt,$(VT_FLAVOURS),$(addprefix $(LIB_DIR)/asap7sc7p5t_, \
+               SEQ_$(vt)_SS_nldm_220123.lib INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+               SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz \
+               OA_$(vt)_SS_nldm_211120.lib.gz))
+MACRO_LIBS = $(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(MACROS)))
+
+# DFFHQx4 has no scan twin, and flops stay in the first flavour
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* \
+                 $(foreach vt,$(wordlist 2,9,$(VT_FLAVOURS)),DFF*_ASAP7_75t_$(vt:VT=) DHL*_ASAP7_75t_$(vt:VT=) DLL*_ASAP7_75t_$(vt:VT=))
+
+# Synthesis reads a copy of the RTL, and the equivalence reference is built
+# from the same copy, so an RTL edit during a run cannot pair a netlist with
+# a reference of other text.
+SYNTH_RTL = $(addprefix $(FLOW_DIR)/1_synth.rtl/,$(RTL_FILES))
+
+SYNTH_ENV = DESIGN_TOP='$(DESIGN_TOP)' RTL_FILES='$(SYNTH_RTL)' \
+            SYNTH_LIBS='$(SYNTH_LIBS)' MACRO_LIBS='$(MACRO_LIBS)' \
+            SYNTH_SDC='$(FUNC_SDC)' SDC_DIR=/opt/signoff \
+            DONT_USE_CELLS='$(SYNTH_DONT_USE)' \
+            SYNTH_NETLIST=$(FLOW_DIR)/1_synth.v SYNTH_COUNTS=$(FLOW_DIR)/1_synth.counts \
+            SYNTH_STAGES=$(FLOW_DIR)/1_synth.stages SYNTH_REPORTS=$(FLOW_DIR)
+
+SYNTH_RUN = rm -rf $(FLOW_DIR)/1_synth.stages $(FLOW_DIR)/1_synth.rtl && \
+            mkdir -p $(FLOW_DIR)/1_synth.stages $(FLOW_DIR)/1_synth.rtl && \
+            cp --parents $(RTL_FILES) $(FLOW_DIR)/1_synth.rtl && \
+            env $(SYNTH_ENV) THREADS=$(THREADS) \
+            $(GATESYN) --run-record $(FLOW_DIR)/1_synth.run.json tools/synth.tcl \
+            2>&1 | tee $(FLOW_DIR)/1_synth.log
+
+# ============================================================================
+# Layout (laypnr)
+# ============================================================================
+
+# $(call PNR_RUN,driver,log name)
+PNR_RUN = $(LAYPNR) -exit -no_splash -threads $(THREADS) $(FLOW_LIB)/$(1).tcl \
+          2>&1 | tee $(FLOW_DIR)/$(2).log
+
+# ============================================================================
+# Equivalence (gatesyn ref, eqcheck)
+# ============================================================================
+
+# eqcheck refuses paths through a link and inputs in its working folder, so
+# it runs in the resolved folder with its inputs one level below.
+EQ_DIR      = $(shell readlink -m $(FLOW_DIR))/eqcheck
+EQ_NETLIST ?= $(FLOW_DIR)/3_place.v
+EQ_LIB_LIST = $(subst $(space),$(comma)$(space),$(strip $(foreach file,$(SYNTH_LIBS) $(MACRO_LIBS),'$(file)')))
+
+EQ_REF_RUN = $(GATESYN) ref --top $(DESIGN_TOP) $(addprefix --lib ,$(SYNTH_LIBS) $(MACRO_LIBS)) \
+             --remove-port scan_out --threads $(THREADS) \
+             -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.findings $(SYNTH_RTL) \
+             2>&1 | tee $(EQ_DIR)/ref.log
+
+EQ_RUN = python3 tools/hooks/drop_ports.py $(EQ_NETLIST) $(EQ_DIR)/in/net.v scan_out && \
+         rm -rf $(EQ_DIR)/in/stages && cp -r $(FLOW_DIR)/1_synth.stages $(EQ_DIR)/in/stages && \
+         sed -e "s|@LIBS@|$(EQ_LIB_LIST)|" \
+             -e 's|@TOP@|$(DESIGN_TOP)|g' -e 's|@THREADS@|$(THREADS)|' \
+             tools/eqcheck.job > $(EQ_DIR)/job.yaml && \
+         cd $(EQ_DIR) && $(EQCHECK) --config job.yaml 2>&1 | tee $(EQ_DIR)/eqcheck.log
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# ============================================================================
+# Sign-off, early checks
+# ============================================================================
+
+EARLY_RUN = $(SIGNOFF) run signoff/$(BLOCK).toml --early $(FLOW_DIR)/3_place.def \
+            --out build/signoff_early -j $(THREADS) 2>&1 | tee $(FLOW_DIR)/early.log
