@@ -47,3 +47,22 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# ---------------------------------------------------------------------------
+# Timing entries that the locked limits leave out
+# ---------------------------------------------------------------------------
+
+# The forwarded clock on clk_div2_out carries clk_div2's period and margins
+[[timing.clock]]
+name           = ["clk_div2_out"]
+modes          = ["func"]
+period_ns      = 2.35294
+uncertainty_ns = [0.008, 0.0706]
+
+# Scan ports in func mode: after stitching the chain heads and tails are
+# ordinary clk_core endpoints, held to the same 40% as in shift
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["func"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]

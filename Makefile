@@ -1,0 +1,128 @@
+# ============================================================================
+# Makefile    Synthesis, layout and check targets of the block
+# ============================================================================
+
+BLOCK        ?= iag
+THREADS      ?= 4
+FLOW_DIR     ?= build/flow
+BLOCK_DIR    ?= flow/$(BLOCK)
+FLOW_LIB     ?= flow/lib
+VT_FLAVOURS  ?= LVT RVT
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+design = $(shell python3 -c 'import json; v = json.load(open("design.json"))["$(1)"]; print(v if isinstance(v, str) else " ".join(v))')
+
+DESIGN_TOP   := $(call design,top)
+MACROS       := $(call design,macros)
+RTL_FILES    ?= $(call design,files)
+FUNC_SDC     ?= constraints/$(BLOCK)_func.sdc
+SHIFT_SDC    ?= constraints/$(BLOCK)_shift.sdc
+
+export THREADS FLOW_DIR BLOCK_DIR VT_FLAVOURS PLATFORM_DIR FUNC_SDC SHIFT_SDC
+
+SHELL        := bash
+.SHELLFLAGS  := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+include tools/tools.mk
+
+.PHONY: synth floorplan place eqcheck early FORCE
+
+synth:     $(FLOW_DIR)/1_synth.v
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+place:     $(FLOW_DIR)/3_place.odb
+eqcheck:   $(FLOW_DIR)/eqcheck/passed
+early:     build/signoff_early/passed
+
+$(FLOW_DIR):
+	mkdir -p $@
+
+# ============================================================================
+# Stamps
+# ============================================================================
+
+# Each stage has a stamp holding the hash of its inputs and command line. The
+# stamp is rewritten only when that hash changes, so file dates alone never
+# redo a stage.
+quote = '$(subst ','\'',$(1))'
+
+# $(call update_stamp,stamp,input files,command text)
+define update_stamp
+new=$$({ sha256sum $(2) | cut -c1-64; printf '%s\n' $(call quote,$(3)); } | sha256sum | cut -c1-64); \
+if [ "$$new" != "$$(cat $(1) 2>/dev/null)" ]; then \
+  echo "$$new" > $(1); echo "$(notdir $(1)): inputs changed, stage will run"; \
+fi
+endef
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+SYNTH_INPUTS = design.json $(RTL_FILES) tools/synth.tcl $(FUNC_SDC) $(SYNTH_LIBS) $(MACRO_LIBS)
+
+$(FLOW_DIR)/1_synth.stamp: FORCE | $(FLOW_DIR)
+	@$(call update_stamp,$@,$(SYNTH_INPUTS),$(SYNTH_RUN))
+
+$(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.stamp
+	$(SYNTH_RUN)
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+FLOORPLAN_INPUTS = $(FLOW_DIR)/1_synth.v $(FUNC_SDC) \
+                   $(FLOW_LIB)/common.tcl $(FLOW_LIB)/floorplan_stage.tcl \
+                   $(addprefix $(BLOCK_DIR)/,setup.tcl floorplan.tcl scan_swap.tcl pdn.tcl)
+
+$(FLOW_DIR)/2_floorplan.stamp: $(FLOW_DIR)/1_synth.v FORCE
+	@$(call update_stamp,$@,$(FLOORPLAN_INPUTS),$(call PNR_RUN,floorplan_stage,2_floorplan))
+
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.stamp
+	$(call PNR_RUN,floorplan_stage,2_floorplan)
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+PLACE_INPUTS = $(FLOW_DIR)/2_floorplan.odb $(FUNC_SDC) $(SHIFT_SDC) \
+               $(FLOW_LIB)/common.tcl $(FLOW_LIB)/place_stage.tcl $(FLOW_LIB)/report_timing.tcl \
+               $(addprefix $(BLOCK_DIR)/,setup.tcl scan_stitch.tcl)
+
+$(FLOW_DIR)/3_place.stamp: $(FLOW_DIR)/2_floorplan.odb FORCE
+	@$(call update_stamp,$@,$(PLACE_INPUTS),$(call PNR_RUN,place_stage,3_place))
+
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_place.stamp
+	$(call PNR_RUN,place_stage,3_place)
+
+# Written by the same run, after the database
+$(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.v: $(FLOW_DIR)/3_place.odb ;
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+
+EQCHECK_INPUTS = design.json $(RTL_FILES) $(EQ_NETLIST) tools/eqcheck.job tools/hooks/drop_ports.py
+
+$(FLOW_DIR)/eqcheck.stamp: $(EQ_NETLIST) FORCE
+	@$(call update_stamp,$@,$(EQCHECK_INPUTS),$(EQ_REF_RUN) $(EQ_RUN))
+
+$(FLOW_DIR)/eqcheck/passed: $(FLOW_DIR)/eqcheck.stamp
+	rm -f $@ && mkdir -p $(EQ_DIR)/in
+	$(EQ_REF_RUN)
+	$(EQ_RUN)
+	touch $@
+
+# ============================================================================
+# Early sign-off
+# ============================================================================
+
+EARLY_INPUTS = signoff/$(BLOCK).toml $(FLOW_DIR)/3_place.def $(FUNC_SDC) $(SHIFT_SDC)
+
+$(FLOW_DIR)/early.stamp: $(FLOW_DIR)/3_place.def FORCE
+	@$(call update_stamp,$@,$(EARLY_INPUTS),$(EARLY_RUN))
+
+build/signoff_early/passed: $(FLOW_DIR)/early.stamp
+	rm -f $@
+	$(EARLY_RUN)
+	touch $@
