@@ -84,3 +84,11 @@ comma := ,
 
 EARLY_RUN = $(SIGNOFF) run signoff/$(BLOCK).toml --early $(FLOW_DIR)/3_place.def \
             --out build/signoff_early -j $(THREADS) 2>&1 | tee $(FLOW_DIR)/early.log
+
+# ============================================================================
+# Simulation (poppy)
+# ============================================================================
+
+# One bench run; RUN is the run's plusargs with commas for spaces
+BENCH_SIM_RUN = poppy sim -f build/bench/files.f --top iag_tb --seed 1 --threads 1 \
+                $$(echo RUN | tr , " ") +period_ns=1.17647
