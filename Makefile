@@ -117,7 +117,7 @@ $(FLOW_DIR)/eqcheck/passed: $(FLOW_DIR)/eqcheck.stamp
 # Early sign-off
 # ============================================================================
 
-EARLY_INPUTS = signoff/$(BLOCK).toml $(FLOW_DIR)/3_place.def $(FUNC_SDC) $(SHIFT_SDC)
+EARLY_INPUTS = signoff/$(BLOCK).toml signoff/$(BLOCK).limits.toml $(FLOW_DIR)/3_place.def $(FUNC_SDC) $(SHIFT_SDC)
 
 $(FLOW_DIR)/early.stamp: $(FLOW_DIR)/3_place.def FORCE
 	@$(call update_stamp,$@,$(EARLY_INPUTS),$(EARLY_RUN))
@@ -126,3 +126,62 @@ build/signoff_early/passed: $(FLOW_DIR)/early.stamp
 	rm -f $@
 	$(EARLY_RUN)
 	touch $@
+
+# ============================================================================
+# Function: sign-off's bench and mutants, own simulator runs, models
+# ============================================================================
+
+.PHONY: function bench model picture check-floorplan ci
+
+SIGNOFF_JOBS ?= 8
+
+# Lock, design.json, the bench in every run, and the mutants
+function:
+	signoff run signoff/$(BLOCK).toml --only lock,design,bench,mutants \
+	  --out build/signoff_function -j $(SIGNOFF_JOBS)
+
+# Every bench run in the simulator, four at a time
+BENCH_RUNS := $(shell python3 -c 'import json; [print(p.replace(" ", ",")) for p in json.load(open("design.json"))["bench"]["plusargs"]]')
+
+bench: build/bench/files.f
+	mkdir -p build/bench/runs
+	printf '%s\n' $(BENCH_RUNS) | xargs -P 4 -I RUN sh -c \
+	  '$(BENCH_SIM_RUN) > build/bench/runs/RUN.log 2>&1; tail -1 build/bench/runs/RUN.log | sed "s|^|RUN: |"'
+	! grep -L "^BENCH PASS" build/bench/runs/*.log | grep .
+
+# The kit cells that the RTL instantiates (clock gate, clock mux, AND) come
+# from the platform's own models, read in place
+KIT_MODELS = $(addprefix $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_, \
+               SEQ_RVT_TT_220101.v AO_RVT_TT_201020.v SIMPLE_RVT_TT_201020.v INVBUF_RVT_TT_201020.v)
+
+build/bench/files.f: design.json
+	mkdir -p $(@D)
+	python3 -c 'import json, glob; d = json.load(open("design.json")); b = d["bench"]; \
+	  print("\n".join(["-I " + i for i in b["inc"]] + ["--timescale 1ns/1ps"] + d["files"] + sorted(glob.glob("rtl/models/*.sv")) + b["files"]))' > $@
+	printf '%s\n' $(KIT_MODELS) >> $@
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C model model
+
+# ============================================================================
+# Pictures and floorplan check
+# ============================================================================
+
+picture: $(FLOW_DIR)/3_place.png
+
+$(FLOW_DIR)/3_place.png: $(FLOW_DIR)/3_place.def flow/lib/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< STAGE=3_place PICTURE_DIR=$(FLOW_DIR) \
+	  openroad -exit flow/lib/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+
+check-floorplan: $(FLOW_DIR)/3_place.odb
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/3_place.def \
+	  --chains $(FLOW_DIR)/scan_chains.txt --setup $(BLOCK_DIR)/setup.tcl
+	python3 scripts/check_floorplan.py --self-test tests/cases
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+ci:
+	bash scripts/ci_steps.sh
