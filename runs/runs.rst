@@ -1,0 +1,31 @@
+.. ===========================================================================
+.. runs.rst    Table of the block's layout runs
+.. ===========================================================================
+
+####################
+Voussoir-IAG runs
+####################
+
+Each row is one run of the flow on the full design. Slack is the worst
+setup slack of clk_core at SS with 5% derates and the specification's
+uncertainty, from ``3_place.timing.rpt`` (ideal clocks before the tree).
+Hold is the worst hold slack at FF over all clocks of the func mode. Area
+is the synthesized cell count and the die. A record of each run that
+decided something is in the file named in the last column.
+
+======  ========================  =========  =========  ==========  =========  ========  =====  ===================================  ==========================
+Run     RTL                       Stage      WNS (ps)   TNS (ps)    Hold (ps)  Overflow  DRC    Area                                 Record
+======  ========================  =========  =========  ==========  =========  ========  =====  ===================================  ==========================
+r01     16 routers, 9a2e515^      synthesis  -196 [1]   -220,705    n/a        n/a       n/a    135,449 cells                        r01_first_synthesis.rst
+r02     16 routers, 9a2e515^      placement  -98.4      -24,077.5   -8.7       n/a       n/a    die 265.9 x 222.2 um                 r02_first_placement.rst
+r03     12 routers, [2]           placement  +24.2      0           -9.3       n/a       n/a    117,285 cells                        r02_first_placement.rst
+r04     12 routers, cc2a7ab       placement  +20.0      0           -9.0       n/a       n/a    116,258 cells, die 251.8 x 210.3 um  r02_first_placement.rst
+======  ========================  =========  =========  ==========  =========  ========  =====  ===================================  ==========================
+
+[1] Synthesis estimate with wires by fan-out, before any repair.
+
+[2] A working tree between commits 9a2e515 and aa0d061, while the latency
+changes were being made.
+
+Overflow and DRC are reported from global and detailed routing, which no
+run has reached yet.
