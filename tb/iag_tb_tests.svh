@@ -355,6 +355,37 @@
       drain(3.0, 60);
     end
 
+    // Each dispatch chunk of 16 lines is set from two banks, one for each
+    // half. One line of every half chunk of every group rises alone, so no
+    // other set in its chunk can hide a lost one.
+    phase("latency: one line in every half chunk of every group, one at a time");
+    begin
+      int halves[$];
+      bit used[N_LINE];
+      foreach (lines[k])
+        used[lines[k]] = 1'b1;
+      for (int h = 0; h < 32; h++) begin
+        for (int g = 0; g < N_GROUP; g++) begin
+          int line;
+          line = g * GROUP_LINES + h * 8 + (g + h) % 8;
+          if (used[line])
+            line = g * GROUP_LINES + h * 8 + (g + h + 4) % 8;
+          halves.push_back(line);
+        end
+      end
+      foreach (halves[i])
+        send_line(halves[i], word_for(halves[i] % NT, 1'b1, 1'b0, 1'b1));
+      link_idle();
+      foreach (halves[i]) begin
+        u_lines.set(halves[i], 1'b1);
+        jitter_ns(35.0, 5.0);
+      end
+      drain(5.0, 100);
+      expect_each(halves, 1, "a lone edge in every half chunk");
+      set_lines(halves, 1'b0);
+      drain(3.0, 60);
+    end
+
     $display("FIGURE edge_to_awvalid_cycles %0d", worst);
     if (worst > 32)
       fail($sformatf("edge to axi_awvalid took %0d clk_core cycles, more than 32", worst));
@@ -419,6 +450,31 @@
     drain(30.0);
     expect_each(probes, 1, "three changes while the word waits");
     expect_each(others, 1, "burst lines around the probes");
+
+    // An armed line that falls, rises and falls holds a count of at most 2,
+    // however the three changes are split between records.
+    begin
+      int high_count;
+      int counted;
+      high_count = 0;
+      counted    = 0;
+      foreach (m.sent_log[i]) begin
+        if (!mask[m.sent_log[i].line])
+          continue;
+        counted++;
+        if (m.sent_log[i].count > 5'd2) begin
+          high_count++;
+          if (high_count <= 6)
+            fail($sformatf("armed probe line %0d sent count %0d after three changes, more than 2",
+                           m.sent_log[i].line, m.sent_log[i].count));
+        end
+      end
+      if (counted == 0)
+        fail("no probe message to check the count of");
+      else if (high_count == 0)
+        note_check($sformatf("three changes of an armed line: %0d probe messages with count 2 or less",
+                             counted));
+    end
   endtask
 
   // ==========================================================================
@@ -543,6 +599,34 @@
     // lines left high fall and send nothing
     set_lines('{1004, 1005, 1006}, 1'b0);
     drain(5.0);
+
+    // Every router holds a block of higher lines, and then refuses one low
+    // line of the same dispatch chunk. Each refusal must rank its router, so
+    // the low lines leave in their own order.
+    phase("order: a refused low line ranks its router, every router");
+    begin
+      int blocks[$];
+      int late[$];
+      for (int t = 0; t < NT; t++) begin
+        program_range(1536 + t * 16, 16, t, 0, 1'b1);
+        for (int i = 0; i < 16; i++)
+          blocks.push_back(1536 + t * 16 + i);
+        late.push_back(2 + t);
+        send_line(2 + t, word_for(t, 1'b1, 1'b0, 1'b1));
+      end
+      link_idle();
+      u_axi.hold(1'b1, 1'b1, 1'b0);
+      fill_fifo();
+      pulse_lines(blocks, 15.0);
+      #(1000.0);
+      pulse_lines(late, 15.0);
+      #(1000.0);
+      u_axi.hold(1'b0, 1'b0, 1'b0);
+      drain(20.0);
+      expect_each(blocks, 1, "blocks held at every router");
+      expect_each(late, 1, "low lines refused by full routers");
+      expect_line_order(late, "low lines refused by every router");
+    end
   endtask
 
   // ==========================================================================
@@ -555,6 +639,7 @@
     int good_lines[$];
     int quick[$];
     int group5[$];
+    int resumed[$];
     int wrapped[$];
 
     bring_up();
@@ -786,6 +871,26 @@
     u_lines.set(1540, 1'b0);
     drain(3.0);
 
+    // A line that rises while its group is off is seen as one change when
+    // the group comes back, in every group.
+    phase("config: every group's enable stops and restarts its sampling");
+    for (int g = 0; g < N_GROUP; g++)
+      resumed.push_back(g * GROUP_LINES + 200 + g);
+    foreach (resumed[g])
+      send_line(resumed[g], word_for(g % NT, 1'b1, 1'b0, 1'b1));
+    link_idle();
+    send_groups(8'h00);
+    link_idle();
+    #(200.0);
+    set_lines(resumed, 1'b1);
+    #(400.0);
+    expect_each(resumed, 0, "lines raised while every group was disabled");
+    send_groups(8'hff);
+    drain(5.0);
+    expect_each(resumed, 1, "lines raised while their group was disabled, after the enable");
+    set_lines(resumed, 1'b0);
+    drain(3.0);
+
     // a line packet that wraps from 2047 to 0, after unknown operations
     phase("config: packet wrapping from line 2047 to 0, unknown operations");
     wrapped = '{2046, 2047, 0, 1};
@@ -903,6 +1008,32 @@
       note_check("open wake handshake completed on its own after rst_core_n alone");
     m.clear_counts();
     recover_after_core_reset(0, 64, "after a core reset with an open handshake");
+
+    // The reset sweep writes 0 to every configuration word, so lines enabled
+    // before a reset stay silent until they are written again.
+    phase("reset_core: configuration words cleared by the reset");
+    begin
+      int cleared[$];
+      for (int g = 0; g < N_GROUP; g++)
+        for (int k = 0; k < 4; k++)
+          cleared.push_back(g * GROUP_LINES + 130 + k * 29);
+      foreach (cleared[i])
+        send_line(cleared[i], word_for(i % NT, 1'b1, 1'b0, 1'b1));
+      link_idle();
+      core_reset(16);
+      wait_cfg_ready();
+      all_doorbells();
+      link_idle();
+      pulse_lines(cleared, 20.0);
+      drain(5.0);
+      expect_each(cleared, 0, "lines enabled before the reset and not written since");
+      foreach (cleared[i])
+        send_line(cleared[i], word_for(i % NT, 1'b1, 1'b0, 1'b1));
+      link_idle();
+      pulse_lines(cleared, 20.0);
+      drain(5.0);
+      expect_each(cleared, 1, "the same lines written again after the reset");
+    end
   endtask
 
   // ==========================================================================
@@ -993,6 +1124,55 @@
       u_pmc.sleep_after[t] = 1'b0;
     drain(30.0);
     note_check($sformatf("rst_aon_n alone in mid-traffic: %0d messages checked", m.checked_msgs));
+
+    // Every target is woken with a slow acknowledge, and its rechecked
+    // message is refused once the request has fallen. The re-park posts a
+    // new wake while the old acknowledge is still high, and the request must
+    // wait for it to fall.
+    phase("reset_aon: re-park while the acknowledge of the last wake is high");
+    begin
+      int      late[$];
+      int      errors_before;
+      realtime start;
+      for (int t = 0; t < NT; t++)
+        late.push_back(t * 160 + 33);
+      for (int t = 0; t < NT; t++) begin
+        u_pmc.hold_wake[t] = 1'b1;
+        u_pmc.collapse(t);
+      end
+      for (int t = 0; t < NT; t++)
+        wait (aon_tgt_off[t] === 1'b1);
+      #(200.0);
+      foreach (late[t])
+        send_line(late[t], word_for(t, 1'b1, 1'b0, 1'b1));
+      link_idle();
+      u_pmc.ack_min = 16;
+      u_pmc.ack_max = 16;
+      u_axi.hold(1'b1, 1'b1, 1'b0);
+      pulse_lines(late, 20.0);
+      for (int t = 0; t < NT; t++)
+        wait (s_wake_req[t] === 1'b1);
+      for (int t = 0; t < NT; t++)
+        u_pmc.hold_wake[t] = 1'b0;
+      start = $realtime;
+      while (s_wake_req !== '0 && $realtime - start < 5000.0)
+        @(posedge clk_aon);
+      if (s_wake_req !== '0)
+        fail($sformatf("wake requests %h still high 5 us after the acknowledge", s_wake_req));
+      errors_before = u_axi.errors_sent;
+      u_axi.set_b(1, 6, 100);
+      u_axi.hold(1'b0, 1'b0, 1'b0);
+      start = $realtime;
+      while (u_axi.errors_sent - errors_before < NT && $realtime - start < 2000.0)
+        @(posedge clk_div2_out);
+      u_axi.set_b(1, 6, 0);
+      if (aon_wake_ack === '0)
+        fail("every acknowledge fell before the refused writes, so the case was not reached");
+      drain(20.0);
+      u_pmc.ack_min = 1;
+      u_pmc.ack_max = 3;
+      expect_each(late, 1, "lines refused while the acknowledge was high");
+    end
   endtask
 
   // ==========================================================================
@@ -1116,6 +1296,49 @@
     expect_count(1103, 1, "falling edge after a recheck adds nothing");
 
     protocol_cases();
+    every_region_overflows();
+  endtask
+
+  // Each target collapses with more lines parked than its region holds. Its
+  // one wake must drain the region, sweep for the rest and end.
+  task automatic every_region_overflows();
+    int      over[$];
+    int      wakes_before[32];
+    realtime start;
+
+    phase("collapse: every target's region overflows, one handshake each");
+    for (int t = 0; t < NT; t++) begin
+      u_pmc.hold_wake[t] = 1'b1;
+      u_pmc.collapse(t);
+    end
+    for (int t = 0; t < NT; t++)
+      wait (aon_tgt_off[t] === 1'b1);
+    #(200.0);
+    for (int t = 0; t < NT; t++) begin
+      program_range(t * 170, 70, t, 0, 1'b1);
+      for (int i = 0; i < 70; i++)
+        over.push_back(t * 170 + i);
+    end
+    link_idle();
+    pulse_lines(over, 20.0);
+    #(1500.0);
+    for (int t = 0; t < NT; t++) begin
+      wakes_before[t]    = u_pmc.wakes[t];
+      u_pmc.hold_wake[t] = 1'b0;
+    end
+    drain(40.0);
+    expect_each(over, 1, "70 lines parked at every target, regions of 64");
+    start = $realtime;
+    while (s_wake_req !== '0 && $realtime - start < 5000.0)
+      @(posedge clk_aon);
+    if (s_wake_req !== '0)
+      fail($sformatf("wake requests %h still high after every parked line was sent", s_wake_req));
+    for (int t = 0; t < NT; t++)
+      if (u_pmc.wakes[t] - wakes_before[t] != 1)
+        fail($sformatf("overflowed region of target %0d took %0d wake handshakes, not one", t,
+                       u_pmc.wakes[t] - wakes_before[t]));
+    if (s_wake_req === '0)
+      note_check("every overflowed region drained and swept within one wake handshake");
   endtask
 
   // ==========================================================================
