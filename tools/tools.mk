@@ -52,6 +52,9 @@ SYNTH_RUN = rm -rf $(FLOW_DIR)/1_synth.stages $(FLOW_DIR)/1_synth.rtl && \
 PNR_RUN = $(LAYPNR) -exit -no_splash -threads $(THREADS) $(FLOW_LIB)/$(1).tcl \
           2>&1 | tee $(FLOW_DIR)/$(2).log
 
+# Stages from the clock trees on also read the SLVT views
+PNR_TREE_RUN = VT_FLAVOURS='$(TREE_VT_FLAVOURS)' $(call PNR_RUN,$(1),$(2))
+
 # ============================================================================
 # Equivalence (gatesyn ref, eqcheck)
 # ============================================================================
