@@ -27,11 +27,14 @@ SHELL        := bash
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place eqcheck early FORCE
+.PHONY: synth floorplan place cts route final eqcheck early FORCE
 
 synth:     $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 place:     $(FLOW_DIR)/3_place.odb
+cts:       $(FLOW_DIR)/4_cts.odb
+route:     $(FLOW_DIR)/5_route.odb
+final:     $(FLOW_DIR)/6_final.gds
 eqcheck:   $(FLOW_DIR)/eqcheck/passed
 early:     build/signoff_early/passed
 
@@ -97,6 +100,77 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_place.stamp
 
 # Written by the same run, after the database
 $(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.v: $(FLOW_DIR)/3_place.odb ;
+
+# ============================================================================
+# Clock trees
+# ============================================================================
+
+# From the trees on, the divided clocks' first cells are SLVT, so every later
+# stage reads that flavour too. Repairs are kept off it.
+TREE_VT_FLAVOURS ?= $(VT_FLAVOURS) SLVT
+
+CTS_INPUTS = $(FLOW_DIR)/3_place.odb $(FUNC_SDC) $(SHIFT_SDC) \
+             $(FLOW_LIB)/common.tcl $(FLOW_LIB)/cts_stage.tcl $(FLOW_LIB)/report_timing.tcl \
+             $(addprefix $(BLOCK_DIR)/,setup.tcl clock.tcl)
+
+$(FLOW_DIR)/4_cts.stamp: $(FLOW_DIR)/3_place.odb FORCE
+	@$(call update_stamp,$@,$(CTS_INPUTS),$(call PNR_TREE_RUN,cts_stage,4_cts))
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.stamp
+	$(call PNR_TREE_RUN,cts_stage,4_cts)
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+ROUTE_INPUTS = $(FLOW_DIR)/4_cts.odb $(FUNC_SDC) $(SHIFT_SDC) \
+               $(FLOW_LIB)/common.tcl $(FLOW_LIB)/route_stage.tcl $(FLOW_LIB)/report_timing.tcl \
+               $(addprefix $(BLOCK_DIR)/,setup.tcl clock.tcl route.tcl)
+
+$(FLOW_DIR)/5_route.stamp: $(FLOW_DIR)/4_cts.odb FORCE
+	@$(call update_stamp,$@,$(ROUTE_INPUTS),$(call PNR_TREE_RUN,route_stage,5_route))
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.stamp
+	$(call PNR_TREE_RUN,route_stage,5_route)
+
+# Written by the same run, after the database
+$(FLOW_DIR)/5_route.def: $(FLOW_DIR)/5_route.odb ;
+
+# ============================================================================
+# Final layout and GDS
+# ============================================================================
+
+FINAL_INPUTS = $(FLOW_DIR)/5_route.odb $(FUNC_SDC) $(SHIFT_SDC) \
+               $(FLOW_LIB)/common.tcl $(FLOW_LIB)/final_stage.tcl $(FLOW_LIB)/report_timing.tcl \
+               $(addprefix $(BLOCK_DIR)/,setup.tcl clock.tcl)
+
+$(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/5_route.odb FORCE
+	@$(call update_stamp,$@,$(FINAL_INPUTS),$(call PNR_TREE_RUN,final_stage,6_final))
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.stamp
+	$(call PNR_TREE_RUN,final_stage,6_final)
+
+$(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v: $(FLOW_DIR)/6_final.odb ;
+
+# The fake memories ship no layout and keep their LEF abstracts
+PYTHON_EXE      ?= python3
+GDS_ALLOW_EMPTY ?= fake.*
+TREE_TAGS        = $(foreach vt,$(TREE_VT_FLAVOURS),$(vt:VT=))
+GDS_LEFS         = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                   $(foreach tag,$(TREE_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+                   $(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(MACROS)))
+GDS_CELLS        = $(foreach tag,$(TREE_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+GDS_RUN = $(PYTHON_EXE) flow/lib/merge_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+            --def $(FLOW_DIR)/6_final.def --top $(DESIGN_TOP) --lef $(GDS_LEFS) \
+            --gds $(GDS_CELLS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $(FLOW_DIR)/6_final.gds \
+            2>&1 | tee $(FLOW_DIR)/6_final.gds.log
+
+$(FLOW_DIR)/6_final.gds.stamp: $(FLOW_DIR)/6_final.def FORCE
+	@$(call update_stamp,$@,$(FLOW_DIR)/6_final.def flow/lib/merge_gds.py $(GDS_LEFS) $(GDS_CELLS),$(GDS_RUN))
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.gds.stamp
+	$(GDS_RUN)
 
 # ============================================================================
 # Equivalence
@@ -173,6 +247,11 @@ picture: $(FLOW_DIR)/3_place.png
 $(FLOW_DIR)/3_place.png: $(FLOW_DIR)/3_place.def flow/lib/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< STAGE=3_place PICTURE_DIR=$(FLOW_DIR) \
 	  openroad -exit flow/lib/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+
+# Pictures of the later stages: make build/flow/5_route.png and so on
+$(FLOW_DIR)/4_cts.png $(FLOW_DIR)/5_route.png $(FLOW_DIR)/6_final.png: $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def flow/lib/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< STAGE=$* PICTURE_DIR=$(FLOW_DIR) \
+	  openroad -exit flow/lib/picture.tcl > $(FLOW_DIR)/$*.picture.log 2>&1
 
 check-floorplan: $(FLOW_DIR)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/3_place.def \
