@@ -26,6 +26,7 @@ SHELL        := bash
 .SUFFIXES:
 
 include tools/tools.mk
+include tools/own_checks.mk flow/lib/own_checks.mk
 
 .PHONY: synth floorplan place cts route final eqcheck early FORCE
 

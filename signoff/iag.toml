@@ -66,3 +66,22 @@ name       = ["scan_in*", "scan_out*"]
 modes      = ["func"]
 input_pct  = [0.0, 40.0]
 output_pct = [0.0, 40.0]
+
+# ---------------------------------------------------------------------------
+# Netlist structure
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to another"
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_awlen", "axi_awsize", "axi_awburst", "axi_awlock", "axi_awcache", "axi_awprot", "axi_awqos", "axi_awregion", "axi_wstrb", "axi_wlast"]
+reason = "AXI fields that the message format fixes: single-beat INCR writes of 8 bytes, device non-bufferable, no lock, QoS or region"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_bresp[0]"]
+reason = "SLVERR and DECERR both re-park the line and EXOKAY counts as OKAY, so only bresp[1] decides"
