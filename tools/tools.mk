@@ -61,7 +61,9 @@ PNR_TREE_RUN = VT_FLAVOURS='$(TREE_VT_FLAVOURS)' $(call PNR_RUN,$(1),$(2))
 
 # eqcheck refuses paths through a link and inputs in its working folder, so
 # it runs in the resolved folder with its inputs one level below.
-EQ_DIR      = $(shell readlink -m $(FLOW_DIR))/eqcheck
+EQ_DIR      = $(shell readlink -m $(FLOW_DIR))/equivalence
+EQ_JOB      = tools/eqcheck.job
+EQ_HOOKS    = tools/hooks/drop_ports.py
 EQ_NETLIST ?= $(FLOW_DIR)/3_place.v
 EQ_LIB_LIST = $(subst $(space),$(comma)$(space),$(strip $(foreach file,$(SYNTH_LIBS) $(MACRO_LIBS),'$(file)')))
 
