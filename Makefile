@@ -28,7 +28,7 @@ SHELL        := bash
 include tools/tools.mk
 include tools/own_checks.mk flow/lib/own_checks.mk
 
-.PHONY: synth floorplan place cts route final eqcheck early FORCE
+.PHONY: synth floorplan place cts route final equivalence early FORCE
 
 synth:     $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -36,7 +36,7 @@ place:     $(FLOW_DIR)/3_place.odb
 cts:       $(FLOW_DIR)/4_cts.odb
 route:     $(FLOW_DIR)/5_route.odb
 final:     $(FLOW_DIR)/6_final.gds
-eqcheck:   $(FLOW_DIR)/eqcheck/passed
+equivalence: $(FLOW_DIR)/equivalence/passed
 early:     build/signoff_early/passed
 
 $(FLOW_DIR):
@@ -177,12 +177,12 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.gds.stamp
 # Equivalence
 # ============================================================================
 
-EQCHECK_INPUTS = design.json $(RTL_FILES) $(EQ_NETLIST) tools/eqcheck.job tools/hooks/drop_ports.py
+EQUIV_INPUTS = design.json $(RTL_FILES) $(EQ_NETLIST) $(EQ_JOB) $(EQ_HOOKS)
 
-$(FLOW_DIR)/eqcheck.stamp: $(EQ_NETLIST) FORCE
-	@$(call update_stamp,$@,$(EQCHECK_INPUTS),$(EQ_REF_RUN) $(EQ_RUN))
+$(FLOW_DIR)/equivalence.stamp: $(EQ_NETLIST) FORCE
+	@$(call update_stamp,$@,$(EQUIV_INPUTS),$(EQ_REF_RUN) $(EQ_RUN))
 
-$(FLOW_DIR)/eqcheck/passed: $(FLOW_DIR)/eqcheck.stamp
+$(FLOW_DIR)/equivalence/passed: $(FLOW_DIR)/equivalence.stamp
 	rm -f $@ && mkdir -p $(EQ_DIR)/in
 	$(EQ_REF_RUN)
 	$(EQ_RUN)

@@ -30,7 +30,7 @@ step() {
 step "function (lock, design, bench, mutants)" make function
 step "bench in the simulator"                  make bench
 step "flow through placement"                  make place
-step "equivalence of the placed netlist"       make eqcheck
+step "equivalence of the placed netlist"       make equivalence
 step "early sign-off on the placed layout"     make early
 step "floorplan and scan targets"              make check-floorplan
 step "documents parse"                         python3 -m docutils --halt=2 doc/spec.rst /dev/null
