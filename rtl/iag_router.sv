@@ -158,6 +158,7 @@ module iag_router
 
   // wake, drain and sweep
   wake_state_e                             wake_q;
+  logic                                    wake_post_q;
   logic [7:0]                              sweep_word_q;
   logic [7:0]                              abits_q;
 
@@ -919,9 +920,21 @@ module iag_router
   assign dq_rd_valid  = dq_rd_valid_q;
   assign dq_rd_addr   = DQ_ADDR_W'(head_word_q);
 
-  assign wake_post    = (wake_q == W_POST) || (wake_q == W_DRAIN) || sweeping;
+  assign wake_post    = wake_post_q;
 
   assign rp_ready     = rp_ready_q;
+
+  // The wake interface samples wake_post on clk_aon, so it leaves from a
+  // flip-flop: a decode of the three state bits could glitch into the
+  // synchronizer. It runs on the ungated clock, so that it follows the last
+  // state change even when the router's clock gate closes with it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wake_post_q <= 1'b0;
+    end else begin
+      wake_post_q <= (wake_q == W_POST) || (wake_q == W_DRAIN) || sweeping;
+    end
+  end
 
   // ==========================================================================
   // Assertions

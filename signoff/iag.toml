@@ -85,3 +85,44 @@ reason = "AXI fields that the message format fixes: single-beat INCR writes of 8
 what   = "unread_input"
 names  = ["axi_bresp[0]"]
 reason = "SLVERR and DECERR both re-park the line and EXOKAY counts as OKAY, so only bresp[1] decides"
+
+# ---------------------------------------------------------------------------
+# Clock-domain crossings
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["irq_line"]
+to     = ["g_sampler[*].u_sampler.u_sync.stage1_q"]
+reason = "wired interrupt lines, asynchronous to every clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["aon_tgt_off"]
+to     = ["u_aon_if.u_sync_off.stage1_q"]
+reason = "the power controller's target-off flags, read on clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_aon_if.grant_q"]
+to     = ["u_aon_if.u_sync_grant.stage1_q"]
+reason = "wake grants from clk_aon to the routers on clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["g_router[*].u_router.wake_post_q"]
+to     = ["u_aon_if.u_sync_post.stage1_q"]
+reason = "wake posts from the routers on clk_core to the handshakes on clk_aon"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_aon_n"]
+to     = ["u_clk_rst.g_rst_sync[*].sync_q"]
+modes  = ["func"]
+reason = "each reset is asserted asynchronously through a two-stage synchronizer per domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_aon_n"]
+modes  = ["func"]
+reason = "the synchronizers' outputs assert at once and release on their clock; the dividers clear on them asynchronously and all other registers reset synchronously, so a register that sees the assertion between edges takes its reset value at the next edge, while the reset is still held"
