@@ -21,10 +21,19 @@ set aspect       [expr {[info exists core_aspect]      ? $core_aspect      : 1.2
 set core_inset   [expr {[info exists core_margin]      ? $core_margin      : 2.0}]
 set site_name    asap7sc7p5t
 
+# Flip-flops count at the size of the scan flops that replace them right
+# after the floorplan, so that placement starts at the target utilization.
+set db         [ord::get_db]
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^DFFHQNx([0-9]+)_ASAP7_75t_(\w+)$} [$master getName] -> drive flavour]} {
+    set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+    if {$twin ne "NULL" && $twin ne ""} {
+      set master $twin
+    }
+  }
   set area   [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
