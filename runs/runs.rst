@@ -20,6 +20,7 @@ r01     16 routers, 9a2e515^      synthesis  -196 [1]   -220,705    n/a        n
 r02     16 routers, 9a2e515^      placement  -98.4      -24,077.5   -8.7       n/a       n/a    die 265.9 x 222.2 um                 r02_first_placement.rst
 r03     12 routers, [2]           placement  +24.2      0           -9.3       n/a       n/a    117,285 cells                        r02_first_placement.rst
 r04     12 routers, cc2a7ab       placement  +20.0      0           -9.0       n/a       n/a    116,258 cells, die 251.8 x 210.3 um  r02_first_placement.rst
+r05     12 routers, cc2a7ab       final      +9.2       0           +8.8       0         0 [3]  143,568 cells placed, util 55.0%     r05_first_route.rst
 ======  ========================  =========  =========  ==========  =========  ========  =====  ===================================  ==========================
 
 [1] Synthesis estimate with wires by fan-out, before any repair.
@@ -27,5 +28,8 @@ r04     12 routers, cc2a7ab       placement  +20.0      0           -9.0       n
 [2] A working tree between commits 9a2e515 and aa0d061, while the latency
 changes were being made.
 
-Overflow and DRC are reported from global and detailed routing, which no
-run has reached yet.
+[3] The router's own markers. The sign-off's DRC deck found 4 markers of
+one rule in r05 (record r05).
+
+From r05 on, the slack is that of the routed layout with the flow's
+parasitics and propagated clocks.
