@@ -60,6 +60,11 @@ $(KIT_CELLS): tests/reset_x/kit_cells.py
 # Width of aon_wake_req in a netlist, which follows N_TARGET
 targets_of = $$(( $$(sed -n 's/^ *output \[\([0-9]*\):0\] aon_wake_req;/\1/p' $(1)) + 1 ))
 
+# Filler and tap cells of a final netlist carry no logic and have no model,
+# so the simulations read a copy without them.
+# $(call STRIP_FILL,netlist,copy)
+STRIP_FILL = mkdir -p $(dir $(2)) && grep -vE '^ *(FILLER|TAPCELL)[A-Za-z0-9_]* ' $(1) > $(2)
+
 # ============================================================================
 # Reset from X
 # ============================================================================
@@ -72,7 +77,8 @@ RESET_RUN = mkdir -p $(CHECK_DIR)/reset_x && status=0 && \
             grep -q '^RESET_X PASS' $(2) && [ $$status -eq 0 ]
 
 reset-x: $(KIT_CELLS)
-	$(call RESET_RUN,$(RESET_NETLIST),$(CHECK_DIR)/reset_x/$(basename $(notdir $(RESET_NETLIST))).log)
+	$(call STRIP_FILL,$(RESET_NETLIST),$(CHECK_DIR)/reset_x/netlist.v)
+	$(call RESET_RUN,$(CHECK_DIR)/reset_x/netlist.v,$(CHECK_DIR)/reset_x/$(basename $(notdir $(RESET_NETLIST))).log)
 
 # ============================================================================
 # Scan shift
@@ -89,7 +95,8 @@ SCAN_RUN = mkdir -p $(CHECK_DIR)/scan_shift && status=0 && \
            grep -q '^SCAN_SHIFT PASS' $(3) && [ $$status -eq 0 ]
 
 scan-shift: $(KIT_CELLS)
-	$(call SCAN_RUN,$(SCAN_NETLIST),$(SCAN_CHAINS),$(CHECK_DIR)/scan_shift/$(basename $(notdir $(SCAN_NETLIST))).log)
+	$(call STRIP_FILL,$(SCAN_NETLIST),$(CHECK_DIR)/scan_shift/netlist.v)
+	$(call SCAN_RUN,$(CHECK_DIR)/scan_shift/netlist.v,$(SCAN_CHAINS),$(CHECK_DIR)/scan_shift/$(basename $(notdir $(SCAN_NETLIST))).log)
 
 # ============================================================================
 # Bad inputs
