@@ -126,3 +126,13 @@ scheme = "other"
 from   = ["rst_core_n", "rst_aon_n"]
 modes  = ["func"]
 reason = "the synchronizers' outputs assert at once and release on their clock; the dividers clear on them asynchronously and all other registers reset synchronously, so a register that sees the assertion between edges takes its reset value at the next edge, while the reset is still held"
+
+# The last scan chain ends on the wake interface's second synchronizer
+# stage, on clk_aon. In func mode scan_out carries that flop's value only
+# because the chain is stitched there; no function reads the port.
+[[crossing]]
+scheme = "other"
+from   = ["u_aon_if.u_sync_post.stage2_q"]
+to     = ["scan_out"]
+modes  = ["func"]
+reason = "scan_out is only read in shift mode, where every chain runs on scan_clk"
