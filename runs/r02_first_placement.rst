@@ -46,5 +46,11 @@ which the tree and hold repair are expected to mend. In r04 the die is
 251.8 by 210.3 um at 46.0% starting utilization, 16 chains were stitched
 and the placed netlist was proved equal to the RTL.
 
+The placed layout of r04:
+
+.. image:: ../doc/images/iag_placed.png
+   :width: 480
+   :alt: Placed layout, run r04
+
 Not run: the clock trees, routing and the sign-off's timing with extracted
 parasitics. Every figure here uses ideal clocks.
