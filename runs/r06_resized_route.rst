@@ -53,8 +53,9 @@ The own checks on this run: SLVT share 0.04% and starting utilization
 (pass, 1,383 or 1,384 flops a chain), and the reset from X on the routed
 netlist (pass, six control outputs known after reset).
 
-The sign-off's structure check now passes. Its crossing check found one
-unlisted crossing, from the last scan flop of chain 15 (on clk_aon) to
-scan_out in func mode; it is now listed. The timing, electrical and DRC
-results of this run are given in the README when the run ends, or stand
-in signoff/pending.
+The sign-off's structure check now passes, and so does its DRC deck (no
+marker in the 119 of 594 windows it draws; the 4 markers of r05 came from
+signal wires on M1). Its crossing check found one unlisted crossing, from
+the last scan flop of chain 15 (on clk_aon) to scan_out in func mode; it is
+now listed. The timing and electrical checks of this run had not finished
+when it was recorded; they stand in signoff/pending.
