@@ -14,21 +14,25 @@ proc need_env {name} {
   return $::env($name)
 }
 
-set def_file      [need_env CLOCK_DEF]
+set database      [need_env CLOCK_ODB]
 set mode          [need_env CLOCK_MODE]
+set corner        [need_env CLOCK_CORNER]
 set sdc_file      [need_env CLOCK_SDC]
 set platform_dir  [need_env PLATFORM_DIR]
-set spef_file     [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
+set parasitics    [expr {[info exists ::env(CLOCK_PARASITICS)] ? $::env(CLOCK_PARASITICS) : "extract"}]
 set lib_dir       $platform_dir/lib/NLDM
-set lef_dir       $platform_dir/lef
 set macro_names   {fakeregfile_64x64 fakeram_256x64 fakeram7_256x32}
 set vt_flavours   {LVT RVT SLVT}
 
-foreach file [list $def_file $sdc_file] {
+foreach file [list $database $sdc_file] {
   if {![file exists $file]} {
     puts "CLOCK_REPORT FAIL: $file is missing"
     exit 2
   }
+}
+if {$corner ni {ss ff} || $parasitics ni {extract placement}} {
+  puts "CLOCK_REPORT FAIL: corner $corner or parasitics $parasitics unknown"
+  exit 2
 }
 
 # ============================================================================
@@ -63,48 +67,39 @@ if {[info exists ::env(CLOCK_TARGETS)] && $::env(CLOCK_TARGETS) ne ""} {
 # Views and layout
 # ============================================================================
 
-read_lef $lef_dir/asap7_tech_1x_201209.lef
-foreach tag {L R SL} {
-  read_lef $lef_dir/asap7sc7p5t_28_${tag}_1x_220121a.lef
+# One corner a session: with several loaded, a divided clock takes the slow
+# corner's latency up to its divider at the fast corner too.
+set upper [string toupper $corner]
+foreach vt $vt_flavours {
+  foreach file [list \
+      asap7sc7p5t_SEQ_${vt}_${upper}_nldm_220123.lib \
+      asap7sc7p5t_INVBUF_${vt}_${upper}_nldm_220122.lib.gz \
+      asap7sc7p5t_SIMPLE_${vt}_${upper}_nldm_211120.lib.gz \
+      asap7sc7p5t_AO_${vt}_${upper}_nldm_211120.lib.gz \
+      asap7sc7p5t_OA_${vt}_${upper}_nldm_211120.lib.gz] {
+    read_liberty $lib_dir/$file
+  }
 }
 foreach macro $macro_names {
-  read_lef $lef_dir/$macro.lef
+  read_liberty $lib_dir/$macro.lib
 }
 
-define_corners ss ff
-foreach corner {ss ff} {
-  set upper [string toupper $corner]
-  foreach vt $vt_flavours {
-    foreach file [list \
-        asap7sc7p5t_SEQ_${vt}_${upper}_nldm_220123.lib \
-        asap7sc7p5t_INVBUF_${vt}_${upper}_nldm_220122.lib.gz \
-        asap7sc7p5t_SIMPLE_${vt}_${upper}_nldm_211120.lib.gz \
-        asap7sc7p5t_AO_${vt}_${upper}_nldm_211120.lib.gz \
-        asap7sc7p5t_OA_${vt}_${upper}_nldm_211120.lib.gz] {
-      read_liberty -corner $corner $lib_dir/$file
-    }
-  }
-  foreach macro $macro_names {
-    read_liberty -corner $corner $lib_dir/$macro.lib
-  }
-}
+read_db $database
 
-read_def $def_file
+# Port budgets count from the tree's mean arrival once it is built
+set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
-# Trunks are estimated on M5, as the tree was built
 source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
-if {$spef_file ne ""} {
-  foreach corner {ss ff} {
-    read_spef -corner $corner $spef_file
-  }
+if {$parasitics eq "extract"} {
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 } else {
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 
-puts "Clock report of $def_file, mode $mode, [expr {$spef_file ne "" ? "parasitics $spef_file" : "placement parasitics"}]"
+puts "Clock report of $database, mode $mode, corner [string toupper $corner], $parasitics parasitics"
 puts ""
 
 set failures {}
@@ -120,7 +115,7 @@ proc miss {text} {
 # as the tree report gives it; the derates split them by 10%.
 proc pin_arrival {pin clock corner} {
   with_output_to_variable text {
-    report_arrival -scene $corner -digits 3 $pin
+    report_arrival -digits 3 $pin
   }
   set head "([get_name $clock] ^) r "
   set at   [string first $head $text]
@@ -189,7 +184,7 @@ puts [string repeat = 78]
 puts [format "%-9s %-7s %7s %9s %9s %9s %7s  %s" clock corner sinks least mean most skew result]
 
 array set arrival_of {}
-foreach corner {ss ff} {
+foreach corner [list $corner] {
   foreach clock $tree_clocks {
     set arrivals [sink_arrivals $clock $corner]
     set arrival_of($clock,$corner) $arrivals
@@ -234,12 +229,14 @@ proc pin_instance {pin} {
 
 # {paths worst_slack} of the paths between two clocks in one corner
 proc pair_slack {from to corner delay} {
-  set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -scene $corner \
+  set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] \
               -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
   if {![llength $ends]} {
-    return {0 ""}
+    return {0 "" ""}
   }
-  return [list [llength $ends] [expr {[[lindex $ends 0] slack] * 1e12}]]
+  set end [lindex $ends 0]
+  set where "[get_full_name [$end startpoint]] to [get_full_name [$end pin]]"
+  return [list [llength $ends] [expr {[$end slack] * 1e12}] $where]
 }
 
 # {paths worst_skew launch capture}: capture arrival less launch arrival at
@@ -247,16 +244,15 @@ proc pair_slack {from to corner delay} {
 proc pair_skew {from to corner} {
   set launch_at  $::arrival_of($from,$corner)
   set capture_at $::arrival_of($to,$corner)
-  set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -scene $corner \
+  set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] \
               -path_delay max -group_path_count $::crossing_paths -endpoint_path_count 4 \
               -unique_paths_to_endpoint]
   set paths 0
   set worst 0.0
   set pair  {- -}
   foreach end $ends {
-    set path   [$end path]
-    set start  [pin_instance [lindex [$path pins] 0]]
-    set finish [pin_instance [[$end vertex] pin]]
+    set start  [pin_instance [$end startpoint]]
+    set finish [pin_instance [$end pin]]
     if {![dict exists $launch_at $start] || ![dict exists $capture_at $finish]} {
       continue
     }
@@ -276,14 +272,14 @@ if {$mode eq "func"} {
   puts [string repeat = 78]
   puts [format "%-9s %-9s %-6s %7s %9s %9s %7s %9s  %s" from to corner paths setup hold "reg/reg" "skew" result]
   set worst_pairs {}
-  foreach corner {ss ff} {
+  foreach corner [list $corner] {
     foreach pair $clock_pairs {
       lassign $pair from to
       if {$from ni $tree_clocks || $to ni $tree_clocks} {
         continue
       }
-      lassign [pair_slack $from $to $corner max] setup_paths setup
-      lassign [pair_slack $from $to $corner min] hold_paths hold
+      lassign [pair_slack $from $to $corner max] setup_paths setup setup_where
+      lassign [pair_slack $from $to $corner min] hold_paths hold hold_where
       if {!$setup_paths && !$hold_paths} {
         puts [format "%-9s %-9s %-6s %7s %9s %9s %7s %9s  %s" $from $to [string toupper $corner] \
                 none - - - - "no paths"]
@@ -293,11 +289,11 @@ if {$mode eq "func"} {
       set result pass
       if {$setup ne "" && $setup < 0} {
         set result FAIL
-        miss [format "%s to %s at %s: setup slack %.1f ps" $from $to [string toupper $corner] $setup]
+        miss [format "%s to %s at %s: setup slack %.1f ps, %s" $from $to [string toupper $corner] $setup $setup_where]
       }
       if {$hold ne "" && $hold < 0} {
         set result FAIL
-        miss [format "%s to %s at %s: hold slack %.1f ps" $from $to [string toupper $corner] $hold]
+        miss [format "%s to %s at %s: hold slack %.1f ps, %s" $from $to [string toupper $corner] $hold $hold_where]
       }
       if {abs($skew) > $crossing_skew_limit} {
         set result FAIL
@@ -316,8 +312,8 @@ if {$mode eq "func"} {
   puts ""
   puts "Worst crossing registers (launch / capture):"
   foreach entry $worst_pairs {
-    lassign $entry from to corner start finish
-    puts [format "  %-9s %-9s %-3s %s / %s" $from $to $corner $start $finish]
+    lassign $entry from to where start finish
+    puts [format "  %-9s %-9s %-3s %s / %s" $from $to $where $start $finish]
   }
   puts ""
 
@@ -340,11 +336,11 @@ if {$mode eq "func"} {
       puts [format "%-20s %-6s %7s  %s" $name - - "FAIL, no cells"]
       continue
     }
-    foreach corner {ss ff} {
+    foreach corner [list $corner] {
       set result pass
-      set setup_ends [find_timing_paths -from [get_clocks $from] -to $cells -scene $corner \
+      set setup_ends [find_timing_paths -from [get_clocks $from] -to $cells \
                         -path_delay max -group_path_count 1 -endpoint_path_count 1]
-      set hold_ends  [find_timing_paths -from [get_clocks $from] -to $cells -scene $corner \
+      set hold_ends  [find_timing_paths -from [get_clocks $from] -to $cells \
                         -path_delay min -group_path_count 1 -endpoint_path_count 1]
       if {![llength $setup_ends] || ![llength $hold_ends]} {
         miss "$name at [string toupper $corner]: no paths"
@@ -355,8 +351,8 @@ if {$mode eq "func"} {
       set hold_end  [lindex $hold_ends 0]
       set setup     [expr {[$setup_end slack] * 1e12}]
       set hold      [expr {[$hold_end slack] * 1e12}]
-      set setup_distance [expr {([$setup_end target_clk_time] - [$setup_end source_clk_offset]) * 1e12 / $core_period}]
-      set hold_distance  [expr {([$hold_end target_clk_time] - [$hold_end source_clk_offset]) * 1e12 / $core_period}]
+      set setup_distance [expr {[$setup_end target_clk_time] * 1e12 / $core_period}]
+      set hold_distance  [expr {[$hold_end target_clk_time] * 1e12 / $core_period}]
       # Hold is checked one core edge before the setup edge, moved back by
       # the hold multiplier: with 4 and 3 that is the launch edge itself.
       set hold_expected [expr {$setup_cycles - 1 - $hold_cycles}]

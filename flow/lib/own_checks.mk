@@ -8,7 +8,7 @@ CHECK_TIME_LIMIT ?= 900
 PYTHON3          ?= python3
 STA_TOOL         ?= openroad -exit -no_splash -threads $(CHECK_THREADS)
 
-CLOCK_DEF        ?= $(FLOW_DIR)/4_cts.def
+CLOCK_ODB        ?= $(FLOW_DIR)/6_final.odb
 SHARE_DEF        ?= $(lastword $(wildcard $(addprefix $(FLOW_DIR)/,3_place.def 4_cts.def 5_route.def 6_final.def)))
 RESET_NETLIST    ?= $(FLOW_DIR)/1_synth.v
 SCAN_NETLIST     ?= $(FLOW_DIR)/3_place.v
@@ -22,17 +22,21 @@ own-checks: cell-share clock-report reset-x scan-shift
 # Clock insertion and skew
 # ============================================================================
 
-# $(call CLOCK_RUN,mode,log,extra environment)
+# $(call CLOCK_RUN,mode,corner,log,extra environment)
 CLOCK_RUN = mkdir -p $(CHECK_DIR)/clock && status=0 && \
-            env CLOCK_DEF=$(CLOCK_DEF) CLOCK_MODE=$(1) CLOCK_SDC=constraints/$(BLOCK)_$(1).sdc \
-            PLATFORM_DIR=$(PLATFORM_DIR) $(3) \
-            timeout $(CHECK_TIME_LIMIT) $(STA_TOOL) scripts/clock_report.tcl > $(2) 2>&1 || status=$$?; \
-            grep -v '^\[\(INFO\|WARNING\)' $(2) | sed -n '/^Clock report/,$$p'; \
-            grep -q '^CLOCK_REPORT PASS' $(2) && [ $$status -eq 0 ]
+            env CLOCK_ODB=$(CLOCK_ODB) CLOCK_MODE=$(1) CLOCK_CORNER=$(2) \
+            CLOCK_SDC=constraints/$(BLOCK)_$(1).sdc PLATFORM_DIR=$(PLATFORM_DIR) $(4) \
+            timeout $(CHECK_TIME_LIMIT) $(STA_TOOL) scripts/clock_report.tcl > $(3) 2>&1 || status=$$?; \
+            grep -v '^\[\(INFO\|WARNING\)' $(3) | sed -n '/^Clock report/,$$p'; \
+            grep -q '^CLOCK_REPORT PASS' $(3) && [ $$status -eq 0 ]
 
-clock-report:
-	$(call CLOCK_RUN,func,$(CHECK_DIR)/clock/func.log)
-	$(call CLOCK_RUN,shift,$(CHECK_DIR)/clock/shift.log)
+# One session a mode and corner, run side by side
+CLOCK_VIEWS = func-ss func-ff shift-ss shift-ff
+
+clock-report: $(addprefix clock-report-,$(CLOCK_VIEWS))
+
+clock-report-%:
+	$(call CLOCK_RUN,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(CHECK_DIR)/clock/$*.log)
 
 # ============================================================================
 # Threshold-voltage share and utilization
@@ -110,7 +114,7 @@ own-checks-cases: $(KIT_CELLS)
 	mkdir -p $(BAD)
 	! $(PYTHON3) scripts/cell_share.py --def $(CASES)/cell_share_slvt_heavy.def \
 	    --setup $(BLOCK_DIR)/setup.tcl --lef-dir $(PLATFORM_DIR)/lef
-	! ( $(call CLOCK_RUN,func,$(BAD)/clock_tight.log,CLOCK_TARGETS=$(CASES)/clock_report_tight_targets.tcl) )
+	! ( $(call CLOCK_RUN,func,ss,$(BAD)/clock_tight.log,CLOCK_TARGETS=$(CASES)/clock_report_tight_targets.tcl) )
 	! ( $(call RESET_RUN,$(RESET_NETLIST),$(BAD)/reset_x_force.log,-f $(CASES)/reset_x_force_awvalid.args) )
 	sed -f $(CASES)/scan_chains_moved_flop.sed $(SCAN_CHAINS) > $(BAD)/scan_chains_moved_flop.txt
 	! ( $(call SCAN_RUN,$(SCAN_NETLIST),$(BAD)/scan_chains_moved_flop.txt,$(BAD)/scan_moved_flop.log) )
