@@ -28,13 +28,14 @@ SHELL        := bash
 include tools/tools.mk
 include tools/own_checks.mk flow/lib/own_checks.mk
 
-.PHONY: synth floorplan place cts route final equivalence early FORCE
+.PHONY: synth floorplan place cts route eco final equivalence early FORCE
 
 synth:     $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 place:     $(FLOW_DIR)/3_place.odb
 cts:       $(FLOW_DIR)/4_cts.odb
 route:     $(FLOW_DIR)/5_route.odb
+eco:       $(FLOW_DIR)/5_eco.odb
 final:     $(FLOW_DIR)/6_final.gds
 equivalence: $(FLOW_DIR)/equivalence/passed
 early:     build/signoff_early/passed
@@ -138,14 +139,30 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.stamp
 $(FLOW_DIR)/5_route.def: $(FLOW_DIR)/5_route.odb ;
 
 # ============================================================================
+# Hold ECO on the routed database
+# ============================================================================
+
+ECO_INPUTS = $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.hold.txt $(FUNC_SDC) $(SHIFT_SDC) \
+             $(FLOW_LIB)/common.tcl $(FLOW_LIB)/eco_stage.tcl $(FLOW_LIB)/report_timing.tcl \
+             $(addprefix $(BLOCK_DIR)/,setup.tcl clock.tcl route.tcl)
+
+$(FLOW_DIR)/5_route.hold.txt: $(FLOW_DIR)/5_route.odb ;
+
+$(FLOW_DIR)/5_eco.stamp: $(FLOW_DIR)/5_route.odb FORCE
+	@$(call update_stamp,$@,$(ECO_INPUTS),$(call PNR_TREE_RUN,eco_stage,5_eco))
+
+$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_eco.stamp
+	$(call PNR_TREE_RUN,eco_stage,5_eco)
+
+# ============================================================================
 # Final layout and GDS
 # ============================================================================
 
-FINAL_INPUTS = $(FLOW_DIR)/5_route.odb $(FUNC_SDC) $(SHIFT_SDC) \
+FINAL_INPUTS = $(FLOW_DIR)/5_eco.odb $(FUNC_SDC) $(SHIFT_SDC) \
                $(FLOW_LIB)/common.tcl $(FLOW_LIB)/final_stage.tcl $(FLOW_LIB)/report_timing.tcl \
                $(addprefix $(BLOCK_DIR)/,setup.tcl clock.tcl)
 
-$(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/5_route.odb FORCE
+$(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/5_eco.odb FORCE
 	@$(call update_stamp,$@,$(FINAL_INPUTS),$(call PNR_TREE_RUN,final_stage,6_final))
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.stamp

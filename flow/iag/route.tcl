@@ -166,5 +166,18 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set route_time_limit   4200
 set route_seed         0
 
-# Hold kept in hand after routing, in ps
-set route_hold_margin  5
+# Hold aimed at after global routing, in ps. Detailed routing took up to
+# 5.4 ps of it in run r07, which ended at -0.4 ps on a shift-mode input.
+set route_hold_margin  10
+
+# ============================================================================
+# Hold ECO
+# ============================================================================
+
+# Endpoints left under this hold slack at FF after detailed routing, in ps,
+# get delay buffers on the routed database
+set eco_hold_target    3.0
+set eco_endpoint_limit 500
+set eco_buffer         BUFx2_ASAP7_75t_R
+set eco_buffer_delay   8.0
+set eco_buffer_limit   4

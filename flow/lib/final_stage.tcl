@@ -10,7 +10,7 @@ source [file dirname [info script]]/report_timing.tcl
 # ============================================================================
 
 read_views
-read_db $flow_dir/5_route.odb
+read_db $flow_dir/5_eco.odb
 
 set ::clock_tree_built 1
 read_constraints {func shift}

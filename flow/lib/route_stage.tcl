@@ -95,6 +95,19 @@ foreach mode {func shift} {
   report_worst_paths $channel $mode ${mode}_ff min hold
 }
 close $channel
+
+# Endpoints that the hold ECO pads, with their slack at FF in each mode
+set channel [open $flow_dir/5_route.hold.txt w]
+foreach mode {func shift} {
+  set_mode $mode
+  foreach end [worst_endpoints ${mode}_ff min $eco_endpoint_limit] {
+    lassign $end pin slack
+    if {$slack < $eco_hold_target} {
+      puts $channel [format "%-6s %8.1f  %s" $mode $slack $pin]
+    }
+  }
+}
+close $channel
 set_mode func
 puts "Timing report: $flow_dir/5_route.timing.rpt"
 
