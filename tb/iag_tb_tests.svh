@@ -395,6 +395,90 @@
   endtask
 
   // ==========================================================================
+  // Bank contention: disabled lines of every group flood one bank
+  // ==========================================================================
+
+  // With its credit full the scanner records every word of a bank within 80
+  // core cycles of an edge, even while all eight stages wait, and a waiting
+  // stage is served after at most seven others. A probe that is its group's
+  // first record in the pass must therefore leave within flood_limit core
+  // cycles: 80 to the record, 14 to awvalid, 7 behind the other stages and
+  // 16 behind the other probes at the port, rounded up.
+  int flood_limit = 150;
+
+  // Lines that were never written keep the disabled reset word, so each
+  // flood line costs a bank cycle and no router. The flood of a bank ends
+  // (448 operations at one a cycle) before the next bank's edge.
+  task automatic flood_bank(int bank, ref int raised[$]);
+    int      probes[$];
+    int      flood[$];
+    int      last_word_line;
+    int      worst_line;
+    realtime edge_at;
+    realtime worst;
+
+    phase($sformatf("burst: disabled lines of every group flood bank %0d", bank));
+    for (int g = 0; g < N_GROUP; g++) begin
+      probes.push_back(g * GROUP_LINES + bank * 8);
+      for (int w = 1; w < 8; w++)
+        for (int j = 0; j < 8; j++)
+          flood.push_back(g * GROUP_LINES + w * 32 + bank * 8 + j);
+    end
+    foreach (probes[g])
+      send_line(probes[g], word_for((g * 5 + bank) % NT, 1'b1, 1'b0, 1'b1));
+    link_idle();
+
+    // A lone change in the last word of the bank leaves the scanner's
+    // pointer at word 0, so each probe word is its group's first record.
+    last_word_line = (N_LINE / 8 - N_BANK + bank) * 8;
+    u_lines.set(last_word_line, 1'b1);
+    jitter_ns(20.0, 5.0);
+    u_lines.set(last_word_line, 1'b0);
+    drain(2.0, 100);
+
+    edge_at = $realtime;
+    set_lines(flood, 1'b1);
+    set_lines(probes, 1'b1);
+    drain(10.0, 100);
+    expect_each(probes, 1, $sformatf("probes beside a flood of bank %0d", bank));
+
+    worst      = 0.0;
+    worst_line = -1;
+    foreach (probes[g]) begin
+      if (m.first_msg_at[probes[g]] - edge_at > worst) begin
+        worst      = m.first_msg_at[probes[g]] - edge_at;
+        worst_line = probes[g];
+      end
+    end
+    $display("FLOOD bank %0d: worst probe %0d after %0.1f core cycles", bank, worst_line, worst / core_ns);
+    if (worst > real'(flood_limit) * core_ns)
+      fail($sformatf("flood of bank %0d: probe line %0d left %0.1f core cycles after its edge, more than %0d",
+                     bank, worst_line, worst / core_ns, flood_limit));
+    else
+      note_check($sformatf("flood of bank %0d: every probe left within %0d core cycles", bank, flood_limit));
+
+    if ($realtime < edge_at + 700.0 * core_ns)
+      #(edge_at + 700.0 * core_ns - $realtime);
+    foreach (flood[i])
+      raised.push_back(flood[i]);
+    foreach (probes[i])
+      raised.push_back(probes[i]);
+  endtask
+
+  // The probes fall armed and send nothing. The disabled lines are
+  // classified again, and that backlog must end before a later write
+  // enables them.
+  task automatic flood_banks();
+    int raised[$];
+    for (int bank = 0; bank < N_BANK; bank++)
+      flood_bank(bank, raised);
+    phase("burst: flooded lines fall");
+    set_lines(raised, 1'b0);
+    drain(10.0, 100);
+    #(700.0 * core_ns);
+  endtask
+
+  // ==========================================================================
   // burst: every line pulses at once, then three changes while words wait
   // ==========================================================================
 
@@ -404,11 +488,13 @@
     int others[$];
     logic [N_LINE-1:0] mask;
 
-    phase("burst: all 2048 lines rise together and fall 20 to 24 ns later");
     bring_up();
+    u_axi.set_b(1, 8, 0);
+    flood_banks();
+
+    phase("burst: all 2048 lines rise together and fall 20 to 24 ns later");
     program_range(0, N_LINE, -1, 0, 1'b1);
     link_idle();
-    u_axi.set_b(1, 8, 0);
     for (int l = 0; l < N_LINE; l++)
       all.push_back(l);
 
@@ -626,6 +712,80 @@
       expect_each(blocks, 1, "blocks held at every router");
       expect_each(late, 1, "low lines refused by full routers");
       expect_line_order(late, "low lines refused by every router");
+    end
+
+    // Three lines of one capture, in three groups and three banks, are
+    // classified in the same cycle: the lowest and highest for one router,
+    // the middle one for another. Once the lowest has gone, the other
+    // router holds the lower rank and its line must enter the FIFO next.
+    phase("order: two routers made ready in one cycle leave by rank");
+    begin
+      int wrong;
+      wrong = 0;
+      for (int k = 0; k < 4; k++) begin
+        int trio[$];
+        int first;
+        int second;
+        int third;
+        trio = '{k * GROUP_LINES + 64 + k, (k + 1) * GROUP_LINES + 72 + k, (k + 2) * GROUP_LINES + 80 + k};
+        send_line(trio[0], word_for(k, 1'b1, 1'b0, 1'b1));
+        send_line(trio[1], word_for(k + 4, 1'b1, 1'b0, 1'b1));
+        send_line(trio[2], word_for(k, 1'b1, 1'b0, 1'b1));
+        link_idle();
+        @(posedge clk_div2_out);
+        #(real'(k) * core_ns / 2.0 + 0.2);
+        set_lines(trio, 1'b1);
+        drain(3.0, 60);
+        expect_each(trio, 1, "lines of two routers made ready in one cycle");
+        first  = sent_position(trio[0]);
+        second = sent_position(trio[1]);
+        third  = sent_position(trio[2]);
+        if (!(first >= 0 && first < second && second < third)) begin
+          wrong++;
+          fail($sformatf("lines %0d, %0d and %0d left at positions %0d, %0d and %0d, not by rank",
+                         trio[0], trio[1], trio[2], first, second, third));
+        end
+        set_lines(trio, 1'b0);
+        drain(3.0, 60);
+      end
+      if (wrong == 0)
+        note_check("two routers made ready in one cycle: four trios left by rank");
+    end
+
+    // Routers 0 to 3 are full of high lines and each refuses one low line,
+    // while router 8 holds a run of middle lines. Each refused line ranks
+    // its router, so the four low lines leave ahead of the middle run.
+    phase("order: refused low lines rank full routers above a run of middle lines");
+    begin
+      int low[$];
+      int middle[$];
+      int high[$];
+      for (int t = 0; t < 4; t++) begin
+        program_range(1700 + t * 4, 4, t, 0, 1'b1);
+        for (int i = 0; i < 4; i++)
+          high.push_back(1700 + t * 4 + i);
+        low.push_back(t * GROUP_LINES + 30);
+        send_line(t * GROUP_LINES + 30, word_for(t, 1'b1, 1'b0, 1'b1));
+      end
+      program_range(1300, 40, 8, 0, 1'b1);
+      for (int l = 1300; l < 1340; l++)
+        middle.push_back(l);
+      link_idle();
+      u_axi.hold(1'b1, 1'b1, 1'b0);
+      fill_fifo();
+      pulse_lines(high, 15.0);
+      pulse_lines(middle, 15.0);
+      #(1000.0);
+      pulse_lines(low, 15.0);
+      #(500.0);
+      u_axi.hold(1'b0, 1'b0, 1'b0);
+      drain(20.0);
+      expect_each(low, 1, "low lines refused by full routers 0 to 3");
+      expect_each(middle, 1, "middle run of router 8");
+      expect_each(high, 1, "high lines holding routers 0 to 3");
+      foreach (low[i])
+        middle.push_back(low[i]);
+      expect_line_order(middle, "refused low lines against the middle run");
     end
   endtask
 
@@ -1217,6 +1377,36 @@
       note_check($sformatf("%0d writes answered SLVERR and sent again after the wake",
                            u_axi.errors_sent - errors_before));
 
+    // Sixteen writes to a collapsed target wait for their responses
+    // together, so every AXI ID, the highest included, is refused and
+    // handed back for a re-park.
+    phase("collapse: every AXI ID refused by a collapsed target");
+    begin
+      int every_id[$];
+      for (int i = 0; i < 16; i++)
+        every_id.push_back(i * 128 + 45);
+      foreach (every_id[i])
+        send_line(every_id[i], word_for(5, 1'b1, 1'b0, 1'b1));
+      link_idle();
+      u_axi.hold(1'b1, 1'b1, 1'b1);
+      pulse_lines(every_id, 15.0);
+      #(600.0);
+      u_pmc.hold_wake[5] = 1'b1;
+      u_pmc.collapse(5);
+      wait (aon_tgt_off[5] === 1'b1);
+      #(100.0);
+      errors_before = u_axi.errors_sent;
+      u_axi.hold(1'b0, 1'b0, 1'b1);
+      #(300.0);
+      u_axi.hold(1'b0, 1'b0, 1'b0);
+      #(1500.0);
+      u_pmc.hold_wake[5] = 1'b0;
+      drain(20.0);
+      expect_each(every_id, 1, "writes refused on every AXI ID");
+      if (u_axi.errors_sent - errors_before != 16)
+        fail($sformatf("%0d of 16 writes to the collapsed target refused", u_axi.errors_sent - errors_before));
+    end
+
     // R7: more parked lines than the region holds, other targets busy
     phase("collapse: region overflow with other targets busy in the group");
     for (int i = 0; i < 100; i++)
@@ -1296,7 +1486,76 @@
     expect_count(1103, 1, "falling edge after a recheck adds nothing");
 
     protocol_cases();
+    every_region_fills();
     every_region_overflows();
+  endtask
+
+  // Each target collapses with exactly the 64 lines that its region holds.
+  // No line is parked in place, so the overflow flag stays clear and the
+  // drain ends without a sweep: the wake request falls within fill_limit_ns
+  // of the target's last message, where a sweep of 256 words would take
+  // several microseconds.
+  real fill_limit_ns = 1000.0;
+
+  task automatic every_region_fills();
+    int      filled[$];
+    realtime fell_at [32];
+    realtime start;
+    realtime worst;
+    int      worst_target;
+
+    phase("collapse: every target's region filled exactly, drained without a sweep");
+    for (int t = 0; t < NT; t++) begin
+      u_pmc.hold_wake[t] = 1'b1;
+      u_pmc.collapse(t);
+    end
+    for (int t = 0; t < NT; t++)
+      wait (aon_tgt_off[t] === 1'b1);
+    #(200.0);
+    for (int t = 0; t < NT; t++) begin
+      program_range(t * 170, 64, t, 0, 1'b1);
+      for (int i = 0; i < 64; i++)
+        filled.push_back(t * 170 + i);
+    end
+    link_idle();
+    pulse_lines(filled, 20.0);
+    #(1500.0);
+    for (int t = 0; t < NT; t++) begin
+      fell_at[t]         = -1.0;
+      u_pmc.hold_wake[t] = 1'b0;
+    end
+    start = $realtime;
+    while (s_wake_req !== '0 && $realtime - start < 20000.0) begin
+      @(posedge clk_aon);
+      for (int t = 0; t < NT; t++)
+        if (s_wake_req[t] === 1'b0 && fell_at[t] < 0.0)
+          fell_at[t] = $realtime;
+    end
+    drain(20.0);
+    expect_each(filled, 1, "64 lines parked at every target, regions of 64");
+
+    worst        = 0.0;
+    worst_target = -1;
+    for (int t = 0; t < NT; t++) begin
+      realtime last;
+      last = 0.0;
+      for (int i = 0; i < 64; i++)
+        if (m.first_msg_at[t * 170 + i] > last)
+          last = m.first_msg_at[t * 170 + i];
+      if (fell_at[t] < 0.0)
+        fail($sformatf("wake request of target %0d still high 20 us after its region was filled", t));
+      else if (fell_at[t] - last > worst) begin
+        worst        = fell_at[t] - last;
+        worst_target = t;
+      end
+    end
+    $display("FILL worst target %0d: wake request fell %0.1f ns after its last message", worst_target, worst);
+    if (worst > fill_limit_ns)
+      fail($sformatf("region of target %0d filled exactly: wake request fell %0.1f ns after its last message, as after a sweep",
+                     worst_target, worst));
+    else
+      note_check($sformatf("every region filled exactly drained without a sweep, wake request down within %0.0f ns",
+                           fill_limit_ns));
   endtask
 
   // Each target collapses with more lines parked than its region holds. Its
