@@ -29,6 +29,11 @@ source_block scan_stitch.tcl
 
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
+# Every port that switches meets a buffer of its own before any logic. The
+# clock ports get theirs from the tree, and scan_en and scan_mode are held
+# by case analysis in both modes.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 
 # scan_en and scan_mode are held by case analysis, so repair skips their
