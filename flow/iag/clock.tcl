@@ -164,7 +164,8 @@ proc pad_memory_clocks {clock} {
     }
     set name   [format "clk_pad_memory_%d" $padded]
     set buffer [odb::dbInst_create $block $master $name]
-    $buffer setLocation [[$inst getBBox] xMin] [[$inst getBBox] yMin]
+    set pin_box [$iterm getBBox]
+    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
     $buffer setPlacementStatus PLACED
     set leaf_net [$iterm getNet]
     set net      [odb::dbNet_create $block ${name}_net]

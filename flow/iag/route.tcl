@@ -166,6 +166,10 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set route_time_limit   4200
 set route_seed         0
 
+# Setup aimed at after global routing, in ps. Aimed at zero, the repair
+# left a path into a configuration memory 2 ps short in run r08.
+set route_setup_margin 10
+
 # Hold aimed at after global routing, in ps. Detailed routing took up to
 # 5.4 ps of it in run r07, which ended at -0.4 ps on a shift-mode input.
 set route_hold_margin  10

@@ -42,7 +42,7 @@ close $channel
 
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
-repair_timing -setup -setup_margin $tree_setup_margin
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold  -hold_margin  $route_hold_margin
 set_mode shift
 repair_timing -hold  -hold_margin  $route_hold_margin
