@@ -303,9 +303,14 @@ if {$mode eq "func"} {
       if {$listed >= $crossing_paths} {
         append result " (first $crossing_paths paths)"
       }
-      puts [format "%-9s %-9s %-6s %7d %9s %9s %7d %9.1f  %s" $from $to [string toupper $corner] \
+      # Paths with a port, latch or clock gate at one end have no register pair
+      if {!$paths} {
+        append result ", no register pair"
+      }
+      puts [format "%-9s %-9s %-6s %7d %9s %9s %7d %9s  %s" $from $to [string toupper $corner] \
               $listed [expr {$setup eq "" ? "-" : [format %.1f $setup]}] \
-              [expr {$hold eq "" ? "-" : [format %.1f $hold]}] $paths $skew $result]
+              [expr {$hold eq "" ? "-" : [format %.1f $hold]}] $paths \
+              [expr {$paths ? [format %.1f $skew] : "-"}] $result]
       lappend worst_pairs [list $from $to [string toupper $corner] $start $finish]
     }
   }
