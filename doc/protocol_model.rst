@@ -26,7 +26,7 @@ controller (aon_tgt_off, aon_wake_ack). Each step of a unit is one atomic
 rule, so every interleaving of the units is explored. A result or response
 that the receiving state does not wait for stops the run with an error.
 
-Table 34 gives the sizes of the two runs against the design.
+Table 36 gives the sizes of the two runs against the design.
 
 ========================== ========== ========== ======================
 Item                       Run a      Run b      Design
@@ -51,7 +51,7 @@ mode and line 1 in level mode on either target, and a configuration write
 may give a line any target, mode or enable. A powered-down target answers
 every write with SLVERR, and a powered target answers OKAY.
 
-Table 35 gives the properties.
+Table 37 gives the properties.
 
 ================================= ============================================
 Property                          Check
@@ -106,7 +106,7 @@ The model has two status words of one line each and two channels. Channel 0
 sends CLASSIFY for set dispatch bits, and channel 1 sends read-only SWEEP ops
 at random. The design captures every fourth cycle into 64 words, so the
 scanner can be busy without a break. Two words captured every second cycle
-keep it as busy. Table 36 gives the limits, scaled with the word count.
+keep it as busy. Table 38 gives the limits, scaled with the word count.
 
 ======================== ================== ===========================
 Limit                    Design             Model
@@ -129,7 +129,7 @@ is claimed for the full size.
 12.3 Results
 ------------
 
-Table 37 gives the results of ``make -C model model`` with 4 threads. No run
+Table 39 gives the results of ``make -C model model`` with 4 threads. No run
 found an error with the rules of Section 12.4 in place.
 
 ================ ============ ============ ============= ========
@@ -218,7 +218,7 @@ each case (Section 12.6).
 Every check was seen to fail on a broken rule. ``make -C model model-seed``
 builds each model with one rule broken through its SEED constant and fails
 unless every seeded run stops on an error. The message seeds run at the size
-of run b without the liveness pass. Table 38 gives the seeds and the check
+of run b without the liveness pass. Table 40 gives the seeds and the check
 that caught each one.
 
 ===== =============== =================================================== =====================================
@@ -250,7 +250,7 @@ was seen to fire on a copy of its unit with the rule removed.
 12.6 Testbench cases
 --------------------
 
-Every counterexample is a case of the testbench. Table 39 gives the cases and
+Every counterexample is a case of the testbench. Table 41 gives the cases and
 the run that holds each.
 
 ======================= ================================================== ==========

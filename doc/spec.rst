@@ -875,9 +875,23 @@ Cell density outside the macros     37.5%           18,417 / 49,105
 Root to far sampler corner          348 um          261.1 / 2 + 217.6
 ==================================  ==============  ===========================
 
-The placed trial at 12 routers, with a netlist from before the last RTL
-changes, had a die of about 266 x 222 um. The layout figures in Sections 8.3
-and 8.4 are from that trial. The final outline is stated at RTL freeze.
+The RTL is frozen at commit 36efda5. Table 29 gives the outline that the
+floorplan derives from its synthesis (run r06) at the 46% starting
+utilization, with each flop counted at the area of its scan twin. After the
+freeze an RTL change needs a reason from a report, a review or a failing
+test.
+
+==================================  ===========================  ================
+Quantity                            Value                        Source
+==================================  ===========================  ================
+Die                                 260.280 x 217.350 um         Run r06
+Die area                            56,572 um2                   Run r06
+Core                                256.284 x 213.570 um         Run r06
+Core area                           54,735 um2                   Run r06
+Starting utilization                46.4%                        Run r06, own check
+==================================  ===========================  ================
+
+The layout figures in Sections 8.3 and 8.4 are from the routed runs.
 
 8.3 Placement
 -------------
@@ -892,7 +906,7 @@ the dispatch and router logic between them. The routers, FIFO macros and
 deferred-queue macros lie along the north edge beside the AXI pins. The clock
 root, dividers and clock muxes sit under the clk_core pin.
 
-Table 29 gives the pins by edge at N_TARGET = 12, with the density on the die
+Table 30 gives the pins by edge at N_TARGET = 12, with the density on the die
 of the placed trial.
 
 =====  ====================================================  =====  ===========  ==========
@@ -914,38 +928,53 @@ M5 tracks or 10.6 M7 tracks. Signals route on M1 to M7.
 8.4 Clock trees
 ---------------
 
-The clock trees are measured at the SS corner from the clk_core port. Table 30
+The clock trees are measured at the SS corner from the clk_core port. Table 31
 gives the targets, which match the neighbouring blocks at the SoC top.
 
 =================================  ==============  ==========  =============================
-Sinks                              Insertion (ps)  Skew (ps)   Measured
+Sinks                              Insertion (ps)  Skew (ps)   Measured by
 =================================  ==============  ==========  =============================
-clk_core                           350             80          Clock-tree script, first tree
-clk_div2                           420             80          Clock-tree script, first tree
-clk_div4                           420             80          Clock-tree script, first tree
-Crossing flops                                     80          Clock-tree script, first tree
+clk_core                           350             80          Own clock report, SS and FF
+clk_div2                           420             80          Own clock report, SS and FF
+clk_div4                           420             80          Own clock report, SS and FF
+Crossing flops                                     80          Own clock report, SS and FF
 =================================  ==============  ==========  =============================
 
-The mean insertions of clk_core and the divided clocks differ by 70 ps, which
-leaves 10 ps of the 80 ps crossing skew for spread. Crossing flops are
-therefore placed where the late end of the clk_core window overlaps the early
-end of the divided window.
+A mean within 25 ps of its target counts as met, and skew is taken between
+clock arrivals midway between the early and late values, so that the 5%
+derates do not count twice. Crossing skew is taken over the register pairs
+of every setup path between two synchronous clocks.
 
-The divided trees begin with a divider register and a clock mux after the
-root, and reach the sampler bands at the far corners. With LVT clock cells
-they were estimated at about 470 ps, against 420 ps, for corners 285 um from
-the root in the planned outline. In the placed trial the corners are about
-350 um away. The dividers, clock muxes, trunk buffers and group clock gates
-of the divided trees are therefore SLVT, and the clk_core tree is padded to
-350 ps. These are a few hundred cells, far below the SLVT limit of 25% of all
-cells (about 29,000 of the 117,285 of run r01). The SLVT share is set by the
-first routed design.
+The clock-tree tool builds one tree for each clock. The dividers are then
+moved onto the clk_core mux output, the clk_div4 divider, mux and trunk
+buffers become SLVT, and each tree is padded at its root by BUFx4 cells
+between its clock mux and the tree: one for clk_core, three for clk_div2 and
+one for clk_div4. The tool clocks the memories on a tree of their own, which
+came 16 ps ahead of the clk_core flops, and configuration writes from
+clk_div2 land in them, so each clk_core memory clock pin gets one buffer
+beside the pin. Table 32 gives the result of run r08 at SS with extracted
+parasitics.
+
+==========  ======  ==========  =========  ==========  ==========
+Clock       Sinks   Least (ps)  Mean (ps)  Most (ps)   Skew (ps)
+==========  ======  ==========  =========  ==========  ==========
+clk_core    15,261  357.1       371.7      414.6       57.5
+clk_div2    659     392.5       398.7      406.5       14.0
+clk_div4    6,154   393.9       405.6      413.9       19.9
+==========  ======  ==========  =========  ==========  ==========
+
+The clk_core skew of 58 ps is between its flops (357 to 390 ps) and the
+memory clock pins (403 to 415 ps). The trees move by up to 20 ps from one
+placement to the next, so the padding counts are set from the extracted
+layouts rather than aimed at a figure. The worst crossing skew is 34 ps
+(clk_core to clk_div2), 45 ps (clk_div2 to clk_core) and 50 ps (clk_div4 to
+clk_core) at SS, and 40 ps at most at FF. The SLVT share is 56 cells, 0.04%.
 
 ===================
 9 Power and IR drop
 ===================
 
-Table 31 gives the macro powers that the IR-drop analysis uses.
+Table 33 gives the macro powers that the IR-drop analysis uses.
 
 =================  =====  ============  ==========  =============
 Macro              Count  Each (mW)     Total (mW)  At 0.7 V (mA)
@@ -962,10 +991,13 @@ by the power analysis of the first routed design, with the activity of the
 workload run. The measured drop is set by the sign-off IR analysis of that
 design.
 
-The power grid has rails on M1 and M2, straps on M5 and M6 that also cross the
-macros' M4 supply pins, and a mesh on M8 and M9 that carries the block's
-supply pins. The 3% is the block's share. The drop of the SoC grid to the
-block's supply pins adds to it.
+The power grid has rails on M1 and M2, straps on M5 and M6 every 5.4 um, and
+straps on M7, M8 and M9 every 10.8 um. The M9 straps are the block's supply
+pins. Over each macro, M5 straps every 1.08 um cross its M4 supply pins, which
+are only 0.096 um wide. With one strap every 5.4 um over the macros and a
+21.6 um pitch above M6, run r05 dropped 3.72% at the message FIFO memory. The
+3% is the block's share. The drop of the SoC grid to the block's supply pins
+adds to it.
 
 ================
 10 Test and scan
@@ -978,7 +1010,7 @@ the stages of a synchronizer in order and never ends on a first stage. Clock
 gates are ICGx1 cells with SE on scan_en, one for each sampler group and each
 router, and wherever synthesis infers them.
 
-Table 32 gives the chain length from the flip-flop count of run r01 at 12
+Table 34 gives the chain length from the flip-flop count of run r01 at 12
 routers. The measured lengths are set by the scan stitching of the first
 placement.
 
@@ -1003,7 +1035,7 @@ responses and the power controller, and checks each message against its
 reference model. Each event must give one message with its line, event_id,
 count and doorbell address, and no message may be sent without an event. The
 testbench also checks the line order within a router and that no port accepts
-a transfer in reset. Table 33 gives its runs and the unit bench.
+a transfer in reset. Table 35 gives its runs and the unit bench.
 
 =========================  ==================================================
 Run                        Checks
@@ -1017,11 +1049,16 @@ latency                    48 single edges of edge and level lines in every
 burst                      All 2,048 lines rise together and fall 20 to 24
                            ns later, and armed lines change three times
                            while their words wait. One message for each
-                           line.
+                           line. Disabled lines of all eight groups flood
+                           each bank in turn, and one enabled probe of each
+                           group must leave within 150 core cycles.
 order                      One target from eight groups against a stalled
                            port, line order, a late higher-priority line,
                            refused ranks, a glitch between dispatch and
-                           classify, a retarget of a pending line.
+                           classify, a retarget of a pending line. Three
+                           lines of one capture enter the FIFO in rank
+                           order, and refused low lines on four routers
+                           keep the line order.
 config                     Enable, mask and unmask of an asserted level
                            line, polarity changes, a level line raised with
                            the write that enables it, quick rewrites,
@@ -1038,7 +1075,10 @@ reset_aon                  rst_aon_n alone in each phase of the handshake
 collapse                   Targets collapsing with messages in the FIFO and
                            SLVERR answers, regions that overflow, level
                            lines dropping while parked, and the protocol
-                           model's parking cases (Section 12.6).
+                           model's parking cases (Section 12.6). Sixteen
+                           refused writes in flight at once, one for each
+                           AXI ID, and regions filled to exactly 64 lines,
+                           which no sweep may follow.
 chatter                    Four lines toggling at every sample in bank 0,
                            then 16 on the four banks under full traffic.
                            Measures the port rate and the other lines'
