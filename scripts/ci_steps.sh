@@ -5,41 +5,78 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
+logs=build/ci
+results=$logs/results
+rm -rf "$logs"
+mkdir -p "$logs"
+: > "$results"
 
 # ---------------------------------------------------------------------------
-# One step: a name and a make target
+# One step: a name, a log file and a command
 # ---------------------------------------------------------------------------
 step() {
-  local name=$1
-  shift
+  local name=$1 log=$2
+  shift 2
   local start=$SECONDS
-  echo "=== $name: $*"
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "=== $name: PASS in $((SECONDS - start)) s"
+  echo "=== start $name: $*"
+  if "$@" > "$logs/$log.log" 2>&1; then
+    echo "PASS|$((SECONDS - start))|$name|$log" >> "$results"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "=== $name: FAIL in $((SECONDS - start)) s"
+    echo "FAIL|$((SECONDS - start))|$name|$log" >> "$results"
   fi
 }
 
-step "function (lock, design, bench, mutants)" make function
-step "bench in the simulator"                  make bench
-step "flow through placement"                  make place
-step "equivalence of the placed netlist"       make equivalence
-step "early sign-off on the placed layout"     make early
-step "floorplan and scan targets"              make check-floorplan
-step "documents parse"                         python3 -m docutils --halt=2 doc/spec.rst /dev/null
+# A step that cannot start because the one it needs failed still counts
+skipped() {
+  echo "skipped: $2 failed" > "$logs/$3.log"
+  echo "FAIL|0|$1|$3" >> "$results"
+}
+
+# ---------------------------------------------------------------------------
+# Steps
+# ---------------------------------------------------------------------------
+# Three independent groups run side by side: the sign-off's function checks,
+# the bench in the simulator, and the flow through placement with the steps
+# that read the placed layout.
+step "function (lock, design, bench, mutants)" function make function &
+step "bench in the simulator"                  bench    make bench &
+step "documents parse"                         docs     python3 -m docutils --halt=2 doc/spec.rst /dev/null &
+
+(
+  step "flow through placement" place make place
+  if grep -q "^PASS|.*|place$" "$results"; then
+    step "equivalence of the placed netlist" equivalence make equivalence &
+    step "early sign-off on the placed layout" early make early &
+    step "floorplan and scan targets" floorplan make check-floorplan &
+    wait
+  else
+    skipped "equivalence of the placed netlist" "flow through placement" equivalence
+    skipped "early sign-off on the placed layout" "flow through placement" early
+    skipped "floorplan and scan targets" "flow through placement" floorplan
+  fi
+) &
+
+wait
 
 # ---------------------------------------------------------------------------
 # Tally
 # ---------------------------------------------------------------------------
-if [ "$failed" -gt 0 ]; then
-  printf 'failed: %s\n' "${failures[@]}"
+passed=0
+failed=0
+while IFS='|' read -r verdict seconds name log; do
+  echo "=== $name: $verdict in $seconds s (build/ci/$log.log)"
+  if [ "$verdict" = PASS ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    tail -n 30 "$logs/$log.log"
+  fi
+done < "$results"
+
+expected=7
+if [ $((passed + failed)) -ne "$expected" ]; then
+  echo "ci: $((passed + failed)) steps reported, $expected expected"
+  failed=$((failed + expected - passed - failed))
 fi
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
