@@ -923,7 +923,9 @@ North  AXI (166), link (66), clk_div2_out, clk_core,         270    1.02        
 The pins of an edge alternate between its two layers. On the west edge, 384
 pins on each of M4 and M6 share about 216 um, one pin every 0.56 um, which is
 11.7 M4 tracks or 8.8 M6 tracks. On the south edge the spacing is 0.68 um, 14.1
-M5 tracks or 10.6 M7 tracks. Signals route on M1 to M7.
+M5 tracks or 10.6 M7 tracks. Signals route on M2 to M7. Signal wires on M1
+broke a cut rule of the kit's deck beside the cells' own M1 in run r05, so
+M1 carries only the cells and the rails.
 
 8.4 Clock trees
 ---------------
@@ -1101,5 +1103,17 @@ The scan shift simulation covers all chains. Sign-off runs the testbench on
 the RTL and on the netlists, with coverage and mutants, and checks
 equivalence, clock-domain crossings, timing in both modes at the slow and fast
 corners, the port budgets, the physical checks and the static IR drop.
+
+Four mutants of the sign-off's main draw and two of its control draw survive
+the bench (run r08's sign-off), and none of them breaks a rule that this
+specification states. Bit 4 of the dispatch stage's target is read only for
+lines that are not disabled, whose target is below 12, so it is always 0
+there. The stage's kind bit in the disabled branch reaches only the park bit,
+which a sweep slot never sets and a bank reads only for CLASSIFY. The
+clk_div4 clock mux select stuck at the scan clock changes nothing while
+scan_mode is low. The deferred-queue write arbitration, the queue's read and
+write preference and the phase of the bank credit refill change only the
+order or the cycle of memory writes and bank accesses, which Sections 2.4
+and 2.6 leave open.
 
 .. include:: protocol_model.rst
