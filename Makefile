@@ -3,7 +3,7 @@
 # ============================================================================
 
 BLOCK        ?= iag
-THREADS      ?= 4
+THREADS      ?= 8
 FLOW_DIR     ?= build/flow
 BLOCK_DIR    ?= flow/$(BLOCK)
 FLOW_LIB     ?= flow/lib

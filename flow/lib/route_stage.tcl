@@ -43,6 +43,14 @@ close $channel
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
 repair_timing -setup -setup_margin $route_setup_margin
+
+# Under case analysis the scan-enable tree carries a constant, so repair
+# saw no slew on it, while sign-off judges it switching: in run r08 it
+# reached 0.38 ns at the scan flops against the 0.32 ns limit. The design
+# rules are repaired once more with scan_en and scan_mode free.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -hold  -hold_margin  $route_hold_margin
 set_mode shift
 repair_timing -hold  -hold_margin  $route_hold_margin
