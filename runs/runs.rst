@@ -24,6 +24,7 @@ r05  12 routers, cc2a7ab   final      +9.2      0          +8.8       0         
 r06  12 routers, f7eb3d2   final      +25.5     0          +8.4       0         0 [3]  144,157 cells placed, die 260.3 x 217.4 um  r06_resized_route.rst
 r07  12 routers, 36efda5   final      +31.2     0          +3.6       0         0      141,448 cells placed, die 260.3 x 217.4 um  r07_grid_clocks_eco.rst
 r08  12 routers, 36efda5   final      +33.9     0          +9.1       0         0      140,915 cells placed, die 260.3 x 217.4 um  r08_port_buffers.rst
+r09  12 routers, 36efda5   final      +31.9     0          +5.5       0         0      140,066 cells placed, die 260.3 x 217.4 um  r09_scan_enable_slew.rst
 ===  ====================  =========  ========  =========  =========  ========  =====  ==========================================  =======================
 
 [1] Synthesis estimate with wires by fan-out, before any repair.
