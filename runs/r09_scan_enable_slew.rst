@@ -6,10 +6,12 @@
 r09 Scan-enable slew, the whole sign-off
 ###########################################
 
-The whole sign-off run of r08 passed every check of the timing group's
-slack, parasitics and corners, the IR drop (after the denser grid of r07)
-and the mutants (after the bench phases of commit e8cd994), and failed one
-electrical item:
+The whole sign-off run of r08 was stopped after two hours, in its port
+audit and so without a verdict, to leave memory for the run of r09. By then
+it had passed lock, size, structure, design, bench, placement, crossings,
+coverage, grid, equiv, rtl, gatesim, drc, mutants (after the bench phases of
+commit e8cd994), macros, lvs, power, ir (after the denser grid of r07),
+parasitics, slack and corners, and had failed one electrical item:
 
 ::
 
