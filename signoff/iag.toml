@@ -4,6 +4,9 @@
 
 include = "signoff/iag.limits.toml"
 design  = "design.json"
+# Timing at 144,000 placed cells takes about half an hour a corner and mode
+# with one thread, so every tool time-out is doubled.
+patience = 2
 
 [files]
 synth = "build/flow/1_synth.v"
