@@ -37,9 +37,11 @@ clk_div2_out   North edge, between     425 MHz     Output. clk_core divided by 2
 =============  ======================  ==========  ==================================
 
 The clk_core insertion figures are measured at the SS corner from the clk_core
-pin and match the neighbouring blocks at the SoC top. The block divides
-clk_core by 2 and by 4 inside, and every divided edge is a clk_core rising
-edge.
+pin and match the neighbouring blocks at the SoC top. In run r09 the mean
+arrival at SS is 371 ps at the clk_core sinks, 399 ps at the clk_div2 sinks
+and 406 ps at the clk_div4 sinks, and at FF 223, 224 and 253 ps. The block
+divides clk_core by 2 and by 4 inside, and every divided edge is a clk_core
+rising edge.
 
 clk_div2 leaves the block on clk_div2_out. The SoC defines it as a generated
 clock on that pin, divided by 2 from clk_core, and times the AXI and link
