@@ -58,3 +58,23 @@ clk_div4    6,154   394.6   406.4   414.6   19.9    420
 The worst crossing skew at SS is 36.2 ps (clk_core to clk_div2), 46.3 ps
 (clk_div2 to clk_core) and 51.4 ps (clk_div4 to clk_core), and 41.1 ps at
 most at FF.
+
+The whole sign-off run of r09 (``signoff run signoff/iag.toml -j 10
+--record``, started at 22:34) passed every check that it judged before this
+record was written:
+
+::
+
+    PASS  lock, size, design, structure, bench, placement, grid, coverage,
+          rtl, equiv, gatesim, drc, mutants, crossings, macros, parasitics
+    PASS  electrical   13 of 13 items passed, 3108 s
+    PASS  slack        48 of 48 items passed, 3115 s
+    PASS  corners      11 of 11 items passed, 3116 s
+    PASS  lvs, power
+    PASS  ir           (VDD 0.85%, VSS 0.89% of the supply)
+    PASS  mutants      26 of 30 of the main draw, 18 of 21 of the control draw
+
+The checks clocks, sdc, constrained, exceptions, routing, goals and record
+wait on the timer's port audit of the func mode, which was still running
+two and a half hours after the start. They have no verdict here, and the
+run has none.
