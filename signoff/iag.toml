@@ -5,8 +5,13 @@
 include = "signoff/iag.limits.toml"
 design  = "design.json"
 # Timing at 144,000 placed cells takes about half an hour a corner and mode
-# with one thread, so every tool time-out is doubled.
-patience = 2
+# with one thread. The timer's port audit of the func mode at SS takes
+# longer: in the whole run on r09 of 2026-12-26 it stopped at its 120-minute
+# limit (patience 2) after 1,320 ports, while the shift mode's audit
+# finished with 2,313 in 106 minutes; an earlier whole run of r09 had
+# reached 2,072 func ports after 118 minutes. Every tool time-out is
+# therefore four times the default.
+patience = 4
 
 [files]
 synth = "build/flow/1_synth.v"
