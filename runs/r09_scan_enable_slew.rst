@@ -59,22 +59,73 @@ The worst crossing skew at SS is 36.2 ps (clk_core to clk_div2), 46.3 ps
 (clk_div2 to clk_core) and 51.4 ps (clk_div4 to clk_core), and 41.1 ps at
 most at FF.
 
-The whole sign-off run of r09 (``signoff run signoff/iag.toml -j 10
---record``, started at 22:34) passed every check that it judged before this
-record was written:
+A first whole sign-off run of r09 (``signoff run signoff/iag.toml -j 10
+--record``, started on 2026-12-25 at 22:34) passed every check that it
+judged, and was still in the timer's port audit of the func mode after two
+hours when the session that ran it ended. It has no verdict.
 
-::
+Whole sign-off run of 2026-12-26
+================================
 
-    PASS  lock, size, design, structure, bench, placement, grid, coverage,
-          rtl, equiv, gatesim, drc, mutants, crossings, macros, parasitics
-    PASS  electrical   13 of 13 items passed, 3108 s
-    PASS  slack        48 of 48 items passed, 3115 s
-    PASS  corners      11 of 11 items passed, 3116 s
-    PASS  lvs, power
-    PASS  ir           (VDD 0.85%, VSS 0.89% of the supply)
-    PASS  mutants      26 of 30 of the main draw, 18 of 21 of the control draw
+The same command ran again on the unchanged r09 layout (``make final`` was
+a no-op), from 02:10 to 05:34 on 2026-12-26, with ``patience = 2``. Its
+verdict is **SIGNOFF FAIL**. Excerpt of its summary (survivor notes left
+out)::
 
-The checks clocks, sdc, constrained, exceptions, routing, goals and record
-wait on the timer's port audit of the func mode, which was still running
-two and a half hours after the start. They have no verdict here, and the
-run has none.
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size, structure, design, bench, crossings, coverage, equiv, rtl
+    PASS  gatesim      24 of 24 items passed, 1141 s
+    PASS  drc          3 of 3 items passed, 1599 s
+    PASS  mutants      2 of 2 items passed, 1753 s
+    PASS  placement, lvs, power, grid, ir, macros
+    PASS  electrical   13 of 13 items passed, 4038 s
+    PASS  parasitics, slack (48 of 48), corners (11 of 11)
+    ERROR sdc          0 of 1 items passed, 11304 s
+            error run: openroad had not finished after 120 minutes
+            (patience = 3 triples every time-out); see .../timing/func/SS/audit.log
+    ERROR exceptions, clocks, constrained   (the same time-out)
+    PASS  routing      5 of 5 items passed, 11958 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   record       13 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL iag (not signed off): 24 passed; failed: clocks, sdc,
+          constrained, exceptions; not applicable: frozen, antenna, rebuilt,
+          levels, faults, record
+
+The four failed checks were not judged: each reads the timer's audit of
+the func mode's ports at SS, which stopped at its 120-minute limit after
+1,320 ports, while the shift mode's audit finished with 2,313 ports in 106
+minutes. Other jobs shared the machine during the audit (layout
+experiments of up to 26 GB and eight threads), which slowed it; the first
+run had reached 2,072 func ports after 118 minutes. ``signoff/iag.toml``
+now has ``patience = 4``, and the four checks are listed in
+``signoff/pending``. The early run passes sdc, constrained and exceptions on
+the placed layout, and the own clock report passes on r09.
+
+Figures of the run (``runs/signoff.csv`` holds the 13 that the record check
+compares):
+
+==========================================  ======================================
+Figure                                      Sign-off on r09
+==========================================  ======================================
+Setup, worst of func and shift, SS TT FF    +40.3 ps (func, SS)
+Hold, worst of func and shift, SS TT FF     +1.3 ps (shift, FF, irq_line[996] to
+                                            a sampler's first stage)
+Hold, func at FF                            +8.9 ps
+Router violations, routing rules, opens     0, 0, 0 of 143,443 nets
+DRC deck                                    0 judged markers (258 rules)
+IR drop                                     0.85% VDD, 0.89% VSS
+Lines, branches covered                     99.5%, 97.2%
+Mutants caught, main and control draw       86.7%, 90%
+Power at TT                                 97.4 mW (68.6 mW in the memories)
+Placed cells, utilisation                   140,066, 50.2%
+==========================================  ======================================
+
+The routing check passed with no violation. A probe of our own, OpenROAD's
+``drt::check_drc`` run over the whole die on the final DEF, read 1,532
+markers (end-of-line keep-out, corner spacing and notches; 1,176 of them
+between shapes of one net, many where a short stub joins two vias), where
+the router and its own check read none (``tools/README.rst`` gives the
+router's note on a stricter reading of these rules). Rerouting the 864 nets
+concerned with the same router brought 577 of the markers back at the same
+places. The flow keeps the router's own check; the difference is listed as
+a weakness in the README.
