@@ -55,6 +55,10 @@ PNR_RUN = $(LAYPNR) -exit -no_splash -threads $(THREADS) $(FLOW_LIB)/$(1).tcl \
 # Stages from the clock trees on also read the SLVT views
 PNR_TREE_RUN = VT_FLAVOURS='$(TREE_VT_FLAVOURS)' $(call PNR_RUN,$(1),$(2))
 
+# Hand-off views, one laypnr session a corner
+VIEWS_RUN = VIEW_CORNER=ss $(call PNR_TREE_RUN,views_stage,views_ss) && \
+            VIEW_CORNER=ff $(call PNR_TREE_RUN,views_stage,views_ff)
+
 # ============================================================================
 # Equivalence (gatesyn ref, eqcheck)
 # ============================================================================
