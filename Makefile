@@ -28,7 +28,7 @@ SHELL        := bash
 include tools/tools.mk
 include tools/own_checks.mk flow/lib/own_checks.mk
 
-.PHONY: synth floorplan place cts route eco final equivalence early FORCE
+.PHONY: synth floorplan place cts route eco final views equivalence early FORCE
 
 synth:     $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -189,6 +189,22 @@ $(FLOW_DIR)/6_final.gds.stamp: $(FLOW_DIR)/6_final.def FORCE
 
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.gds.stamp
 	$(GDS_RUN)
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# LEF abstract, Liberty at SS and FF, SPEF, netlist and SDC of both modes
+VIEWS_INPUTS = $(FLOW_DIR)/6_final.odb $(FUNC_SDC) $(FLOW_DIR)/6_final.func.sdc $(FLOW_DIR)/6_final.shift.sdc \
+               $(FLOW_LIB)/common.tcl $(FLOW_LIB)/views_stage.tcl $(BLOCK_DIR)/setup.tcl
+
+$(FLOW_DIR)/views.stamp: $(FLOW_DIR)/6_final.odb FORCE
+	@$(call update_stamp,$@,$(VIEWS_INPUTS),$(VIEWS_RUN))
+
+$(FLOW_DIR)/views/$(DESIGN_TOP)_ff.lib: $(FLOW_DIR)/views.stamp
+	$(VIEWS_RUN)
+
+views: $(FLOW_DIR)/views/$(DESIGN_TOP)_ff.lib $(FLOW_DIR)/6_final.gds
 
 # ============================================================================
 # Equivalence

@@ -243,20 +243,32 @@ for its new target, and a line disabled meanwhile sends nothing more.
 11 Hand-off views
 =================
 
-The Makefile builds the hand-off views from the routed database. Table 7 gives
-them. Timing in every view rests on the SRAM macros' typical-only timing model
-with a 10% derate, and its figures are estimates.
+``make views`` builds the hand-off views from the final database into
+``build/flow/views/``, and ``make final`` gives the GDS. Table 7 gives
+them. Timing in every view rests on the SRAM macros' typical-only timing
+model with a 10% derate, and its figures are estimates.
 
 ==========  ================================================================
 View        Contents
 ==========  ================================================================
-GDS         Routed layout of the block. The SRAM macros are the kit's
-            abstracts and carry no layout of their own.
-LEF         Outline, pins with their edges and layers, routing obstructions,
-            supply pins on M8 and M9
-Liberty     Timing model of the ports at the sign-off corners, with
-            clk_div2_out as a generated clock
-Netlist     Routed Verilog netlist, with the scan chains stitched
-SPEF        Parasitics extracted from the routed layout
-SDC         Constraints of the func and shift modes
+GDS         ``6_final.gds``, the routed layout. The SRAM macros are the
+            kit's abstracts and carry no layout of their own.
+LEF         ``iag_top.lef``, outline and pins with their layers; every
+            layer in use is blocked over the die
+Liberty     ``iag_top_ss.lib`` and ``iag_top_ff.lib``, timing models of the
+            ports in the func mode, each written in a session that loaded
+            only its own corner
+Netlist     ``iag_top.v``, routed Verilog netlist with the scan chains
+            stitched
+SPEF        ``iag_top.spef``, parasitics extracted from the routed layout
+SDC         ``iag_top.func.sdc`` and ``iag_top.shift.sdc``, the constraints
+            of both modes as the final stage read them
 ==========  ================================================================
+
+The timing models are written from the func constraints without their
+``set_driving_cell`` line (``iag_top.model.sdc``), so that the top's own
+drivers are not counted twice. Exceptions with ``-through`` or ``-to``,
+such as the scanner's multicycle path, are left out of the models, which
+are therefore tighter than the block on those paths. For the views of run
+r09 the slow model gives axi_awvalid 543 to 845 ps after clk_core and the
+fast model 293 to 423 ps, over the load range.
