@@ -239,9 +239,15 @@ build/signoff_early/passed: $(FLOW_DIR)/early.stamp
 # Function: sign-off's bench and mutants, own simulator runs, models
 # ============================================================================
 
-.PHONY: function bench model picture check-floorplan ci
+.PHONY: function signoff bench model picture check-floorplan ci
 
 SIGNOFF_JOBS ?= 8
+
+# The whole sign-off of the final layout, which writes its main figures to
+# runs/signoff.csv. On r09 it ran 3.4 hours with the func port audit stopped
+# at its limit.
+signoff: $(FLOW_DIR)/6_final.gds
+	signoff run signoff/$(BLOCK).toml --out build/signoff_whole -j 10 --record
 
 # Lock, design.json, the bench in every run, and the mutants
 function:
