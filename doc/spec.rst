@@ -891,6 +891,10 @@ Core area                           54,735 um2                   Run r06
 Starting utilization                46.4%                        Run r06, own check
 ==================================  ===========================  ================
 
+This outline is part of the specification: the sign-off limits carry its
+die area as a goal, at most 56,600 um2 (260.28 x 217.35 um at 46% starting
+utilization and 1.2:1), and the block holds it from run r06 on.
+
 The layout figures in Sections 8.3 and 8.4 are from the routed runs.
 
 8.3 Placement

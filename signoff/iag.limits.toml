@@ -99,3 +99,8 @@ min    = 1000
 [[goal]]
 figure = "bench_edge_to_awvalid_cycles"
 max    = 32
+
+# outline at RTL freeze: 260.28 x 217.35 um, 46% starting utilization, 1.2:1
+[[goal]]
+figure = "die_area_um2"
+max    = 56600
