@@ -52,10 +52,11 @@ source /opt/signoff/sdc.tcl
 # Ports, on scan_clk
 # ============================================================================
 
-# Every port but the clocks is timed against scan_clk, 40% of its period
-# each way.
+# Every port but the clocks and the interrupt lines is timed against
+# scan_clk, 40% of its period each way.
 set clock_ports [get_ports {clk_core clk_aon scan_clk}]
-set inputs      [delete_from_list [all_inputs] $clock_ports]
+set line_ports  [get_ports irq_line[*]]
+set inputs      [delete_from_list [all_inputs] [concat $clock_ports $line_ports]]
 set outputs     [all_outputs]
 set budget      [expr {0.4 * $scan_period}]
 set scan        [at_mean_arrival scan_clk]
@@ -64,3 +65,18 @@ set_input_delay  {*}$scan -max $budget $inputs
 set_input_delay  {*}$scan -min 0       $inputs
 set_output_delay {*}$scan -max $budget $outputs
 set_output_delay {*}$scan -min 0       $outputs
+
+# ============================================================================
+# Asynchronous inputs
+# ============================================================================
+
+# The interrupt lines are asynchronous to every clock in every mode, shift
+# included: the tester does not drive them in step with scan_clk. Each keeps
+# the bound that it has in the func mode, one core period, since the wire
+# from the pin to its sampler's first stage is the same. A timed input here
+# would bring a hold check at that stage's D pin, which the scan flop keeps
+# even while scan_en selects SI, and the lines would be padded for nothing.
+set core_period 1176.47
+set_max_delay $core_period -ignore_clock_latency -from $line_ports
+# The lines change at any time, so no hold check relates them to scan_clk
+set_false_path -hold -from $line_ports
