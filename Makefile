@@ -111,15 +111,18 @@ $(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.v: $(FLOW_DIR)/3_place.odb ;
 # stage reads that flavour too. Repairs are kept off it.
 TREE_VT_FLAVOURS ?= $(VT_FLAVOURS) SLVT
 
-CTS_INPUTS = $(FLOW_DIR)/3_place.odb $(FUNC_SDC) $(SHIFT_SDC) \
+CTS_INPUTS = $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/scan_chains.txt $(FUNC_SDC) $(SHIFT_SDC) \
              $(FLOW_LIB)/common.tcl $(FLOW_LIB)/cts_stage.tcl $(FLOW_LIB)/report_timing.tcl \
-             $(addprefix $(BLOCK_DIR)/,setup.tcl clock.tcl)
+             $(addprefix $(BLOCK_DIR)/,setup.tcl clock.tcl scan_order.tcl)
 
 $(FLOW_DIR)/4_cts.stamp: $(FLOW_DIR)/3_place.odb FORCE
 	@$(call update_stamp,$@,$(CTS_INPUTS),$(call PNR_TREE_RUN,cts_stage,4_cts))
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.stamp
 	$(call PNR_TREE_RUN,cts_stage,4_cts)
+
+# The chains in their order by clock leaf, written by the same run
+$(FLOW_DIR)/4_cts.scan_chains.txt: $(FLOW_DIR)/4_cts.odb ;
 
 # ============================================================================
 # Routing

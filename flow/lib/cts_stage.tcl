@@ -23,6 +23,13 @@ set_mode func
 build_clock_trees
 
 # ============================================================================
+# Scan order by clock leaf
+# ============================================================================
+
+source_block scan_order.tcl
+order_chains_by_leaf $flow_dir/scan_chains.txt $flow_dir/4_cts.scan_chains.txt
+
+# ============================================================================
 # Constraints behind the tree
 # ============================================================================
 

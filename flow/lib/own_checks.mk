@@ -11,8 +11,10 @@ STA_TOOL         ?= openroad -exit -no_splash -threads $(CHECK_THREADS)
 CLOCK_ODB        ?= $(FLOW_DIR)/6_final.odb
 SHARE_DEF        ?= $(lastword $(wildcard $(addprefix $(FLOW_DIR)/,3_place.def 4_cts.def 5_route.def 6_final.def)))
 RESET_NETLIST    ?= $(FLOW_DIR)/1_synth.v
-SCAN_NETLIST     ?= $(FLOW_DIR)/3_place.v
-SCAN_CHAINS      ?= $(FLOW_DIR)/scan_chains.txt
+# The scan check reads the final netlist once it exists, with the chain order
+# that the clock-tree stage gave it; before that, placement's netlist and order
+SCAN_NETLIST     ?= $(lastword $(wildcard $(FLOW_DIR)/3_place.v $(FLOW_DIR)/6_final.v))
+SCAN_CHAINS      ?= $(if $(filter %/3_place.v,$(SCAN_NETLIST)),$(FLOW_DIR)/scan_chains.txt,$(FLOW_DIR)/4_cts.scan_chains.txt)
 
 .PHONY: own-checks clock-report cell-share reset-x scan-shift own-checks-cases
 
