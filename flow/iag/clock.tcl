@@ -96,7 +96,6 @@ proc build_clock_trees {} {
   foreach clock {clk_core clk_div2 clk_div4} {
     pad_clock_root $clock
   }
-  pad_memory_clocks clk_core
   global_connect
 }
 
@@ -104,16 +103,19 @@ proc build_clock_trees {} {
 # Insertion padding
 # ============================================================================
 
-# Buffers at the root of each tree, between its clock mux and the tree,
-# that bring the mean arrival at SS near its target (350 ps for clk_core,
-# 420 ps for the divided clocks). The counts come from the extracted
-# layouts: each buffer adds 20 to 27 ps, and placement estimates of the
-# trees are up to 40 ps off, too far to aim at. With 1, 2 and 1 they
-# measured 360, 395 and 398 ps in run r07.
+# Buffers at the root of a tree, between its clock mux and the tree, delay
+# all of its sinks alike; each BUFx4 adds about 20 ps. clk_core meets its
+# 350 ps without one. The divided trees only have to stay within 420 ps;
+# clk_div2 gets one buffer, which puts it between clk_core and clk_div4, so
+# that every crossing skew stays inside 80 ps. With 0, 1 and 0 buffers, the
+# first pass of run r10 (r10a) measured means of 349, 356 and 397 ps at SS
+# with extracted parasitics, latest sinks at 363, 363 and 405 ps, and
+# crossing skews up to 62 ps. Run r09 had 1, 3 and 1 buffers, and its
+# memory clock pins a buffer each: clk_core 371 ps, latest sink 413 ps.
 set clock_roots        [dict create clk_core u_clk_rst.u_mux_core.u_cell \
                                     clk_div2 u_clk_rst.u_mux_div2.u_cell \
                                     clk_div4 u_clk_rst.u_mux_div4.u_cell]
-set pad_buffers        [dict create clk_core 1 clk_div2 3 clk_div4 1]
+set pad_buffers        [dict create clk_core 0 clk_div2 1 clk_div4 0]
 set pad_buffer         BUFx4_ASAP7_75t_L
 
 # The dividers stay on the clk_core mux output, so that padding clk_core
@@ -145,38 +147,6 @@ proc pad_clock_root {clock} {
   lassign [flop_latencies func_ss $clock] count least after
   puts [format "Clock root: %s padded by %d buffers, estimated mean %.1f to %.1f ps" \
           $clock $added $before $after]
-}
-
-# The tree builder clocks the memories on a tree of their own, which came
-# 16 ps ahead of the clk_core flops on average and 25 ps at most (run r07).
-# Configuration writes from clk_div2 land in those memories, so each
-# clk_core memory clock pin gets one buffer of its own to keep the
-# clk_div2 crossings within 80 ps.
-proc pad_memory_clocks {clock} {
-  set block  [ord::get_db_block]
-  set master [[ord::get_db] findMaster $::pad_buffer]
-  set padded 0
-  foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    set inst  [$iterm getInst]
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set name   [format "clk_pad_memory_%d" $padded]
-    set buffer [odb::dbInst_create $block $master $name]
-    set pin_box [$iterm getBBox]
-    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
-    $buffer setPlacementStatus PLACED
-    set leaf_net [$iterm getNet]
-    set net      [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    $iterm disconnect
-    $iterm connect $net
-    [$buffer findITerm A] connect $leaf_net
-    [$buffer findITerm Y] connect $net
-    incr padded
-  }
-  puts "Clock root: $padded $clock memory clock pins padded"
 }
 
 # One cell to the SLVT master of the same function and size
@@ -358,8 +328,12 @@ proc report_clock_trees {file} {
 # Repair behind the tree
 # ============================================================================
 
-# Hold is aimed 10 ps past zero at FF: the block's hold reads 4 to 6 ps worse
-# in flat sign-off timing than here, and the fakeram inputs need their own
-# 50 ps at every corner, which repair sees from their views.
+# Hold is aimed 15 ps past zero at FF: the block's hold reads about 4 ps
+# worse in sign-off timing than here (run r09), and what is left has to
+# stand a later layout change in both modes. A first pass of run r10 (r10a),
+# aimed at 10 ps, ended with hundreds of scan hops at 8 to 11 ps in the
+# flow's own final report.
+# The fakeram inputs need their own 50 ps at every corner, which repair sees
+# from their views.
 set tree_setup_margin  0
-set tree_hold_margin   10
+set tree_hold_margin   15

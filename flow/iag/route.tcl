@@ -170,9 +170,9 @@ set route_seed         0
 # left a path into a configuration memory 2 ps short in run r08.
 set route_setup_margin 10
 
-# Hold aimed at after global routing, in ps. Detailed routing took up to
-# 5.4 ps of it in run r07, which ended at -0.4 ps on a shift-mode input.
-set route_hold_margin  10
+# Hold aimed at after global routing, in ps, as behind the tree. Detailed
+# routing took up to 5.4 ps of it in run r07.
+set route_hold_margin  15
 
 # ============================================================================
 # Hold ECO
@@ -180,7 +180,7 @@ set route_hold_margin  10
 
 # Endpoints left under this hold slack at FF after detailed routing, in ps,
 # get delay buffers on the routed database
-set eco_hold_target    3.0
+set eco_hold_target    8.0
 set eco_endpoint_limit 500
 set eco_buffer         BUFx2_ASAP7_75t_R
 set eco_buffer_delay   8.0
