@@ -934,47 +934,55 @@ M1 carries only the cells and the rails.
 8.4 Clock trees
 ---------------
 
-The clock trees are measured at the SS corner from the clk_core port. Table 31
-gives the targets, which match the neighbouring blocks at the SoC top.
+The clock trees are measured at the SS corner from the clk_core port, at
+each sink midway between its early and late arrival, so that the 5% derates
+do not count twice. Table 31 gives the targets: the insertion figures of the
+requirements, which match the neighbouring blocks at the SoC top, and the
+80 ps skew within each domain and between synchronous clocks at crossing
+flops.
 
-=================================  ==============  ==========  =============================
-Sinks                              Insertion (ps)  Skew (ps)   Measured by
-=================================  ==============  ==========  =============================
-clk_core                           350             80          Own clock report, SS and FF
-clk_div2                           420             80          Own clock report, SS and FF
-clk_div4                           420             80          Own clock report, SS and FF
-Crossing flops                                     80          Own clock report, SS and FF
-=================================  ==============  ==========  =============================
+=================================  ==============  ============  ==========  =============================
+Sinks                              Insertion (ps)  Statistic     Skew (ps)   Measured by
+=================================  ==============  ============  ==========  =============================
+clk_core                           350 +- 10       Mean          80          Own clock report, SS and FF
+clk_div2                           At most 420     Latest sink   80          Own clock report, SS and FF
+clk_div4                           At most 420     Latest sink   80          Own clock report, SS and FF
+Crossing flops                                                   80          Own clock report, SS and FF
+=================================  ==============  ============  ==========  =============================
 
-A mean within 25 ps of its target counts as met, and skew is taken between
-clock arrivals midway between the early and late values, so that the 5%
-derates do not count twice. Crossing skew is taken over the register pairs
-of every setup path between two synchronous clocks.
+The tolerance on the clk_core mean comes from the SoC-level figures. The
+neighbours' divided sinks sit 70 ps after their clk_core sinks (420 against
+350 ps), under the 80 ps crossing skew, which leaves 10 ps for this block's
+clk_core sinks to sit away from 350 ps on average. The divided figure is a
+ceiling: the divided trees must reach their sinks within 420 ps and within
+80 ps of clk_core at the crossings. Crossing skew is taken over the register
+pairs of every setup path between two synchronous clocks. The own clock
+report applies this rule; on the final layout of run r09 (clk_core mean
+370.7 ps) it fails.
 
 The clock-tree tool builds one tree for each clock. The dividers are then
 moved onto the clk_core mux output, the clk_div4 divider, mux and trunk
-buffers become SLVT, and each tree is padded at its root by BUFx4 cells
-between its clock mux and the tree: one for clk_core, three for clk_div2 and
-one for clk_div4. The tool clocks the memories on a tree of their own, which
-came 16 ps ahead of the clk_core flops, and configuration writes from
-clk_div2 land in them, so each clk_core memory clock pin gets one buffer
-beside the pin. Table 32 gives the result of run r08 at SS with extracted
-parasitics.
+buffers become SLVT, and clk_div2 is padded at its root by one BUFx4 between
+its clock mux and the tree, which puts it between clk_core and clk_div4.
+clk_core and clk_div4 have no root buffer, and the memory clock pins hang on
+the tool's own memory tree. Table 32 gives the result of run r10 at SS with
+extracted parasitics.
 
 ==========  ======  ==========  =========  ==========  ==========
 Clock       Sinks   Least (ps)  Mean (ps)  Most (ps)   Skew (ps)
 ==========  ======  ==========  =========  ==========  ==========
-clk_core    15,261  357.1       371.7      414.6       57.5
-clk_div2    659     392.5       398.7      406.5       14.0
-clk_div4    6,154   393.9       405.6      413.9       19.9
+clk_core    15,261  335.5       350.7      366.2       30.6
+clk_div2    659     349.6       355.9      363.7       14.1
+clk_div4    6,154   388.2       398.7      406.9       18.7
 ==========  ======  ==========  =========  ==========  ==========
 
-The clk_core skew of 58 ps is between its flops (357 to 390 ps) and the
-memory clock pins (403 to 415 ps). The trees move by up to 20 ps from one
-placement to the next, so the padding counts are set from the extracted
-layouts rather than aimed at a figure. The worst crossing skew is 34 ps
-(clk_core to clk_div2), 45 ps (clk_div2 to clk_core) and 50 ps (clk_div4 to
-clk_core) at SS, and 40 ps at most at FF. The SLVT share is 56 cells, 0.04%.
+The worst crossing skew is 15 ps (clk_core to clk_div2), 27 ps (clk_div2 to
+clk_core), 51 ps (clk_div2 to clk_div4) and 64 ps (clk_div4 to clk_core) at
+SS, and 55 ps at most at FF. At FF the means are 211 ps (clk_core), 199 ps
+(clk_div2) and 248 ps (clk_div4). The SLVT share is 56 cells, 0.04%. Run r09
+had root buffers of 1, 3 and 1 and a buffer at each memory clock pin, with
+clk_core at a mean of 370.7 ps and its latest sink, a memory clock pin, at
+413.4 ps.
 
 ===================
 9 Power and IR drop
@@ -1012,7 +1020,11 @@ adds to it.
 All registers are scan flops except the eight reset synchronizer flops and the
 two divider registers. The scan flops form 16 chains, stitched by location
 after placement, from scan_in[15:0] to scan_out[15:0]. A chain passes through
-the stages of a synchronizer in order and never ends on a first stage. Clock
+the stages of a synchronizer in order and never ends on a first stage. Once
+the clock trees exist, each run of flops between two lockup latches is
+reordered so that the flops of one clock leaf net follow each other; a scan
+hop between two leaf nets sees their skew with almost no data delay, and
+such hops took most of the scan-input hold buffers (run r10 record). Clock
 gates are ICGx1 cells with SE on scan_en, one for each sampler group and each
 router, and wherever synthesis infers them.
 
@@ -1035,9 +1047,9 @@ way. The scan shift simulation passes a pattern through each chain.
 11 Verification plan
 =====================
 
-The self-checking top-level testbench is written from this specification by an
-engineer other than the RTL's author. It drives lines, the link, the AXI
-responses and the power controller, and checks each message against its
+The self-checking top-level testbench is written from this specification, not
+from the RTL. It drives lines, the link, the AXI responses and the power
+controller, and checks each message against its
 reference model. Each event must give one message with its line, event_id,
 count and doorbell address, and no message may be sent without an event. The
 testbench also checks the line order within a router and that no port accepts

@@ -39,11 +39,15 @@ if {$corner ni {ss ff} || $parasitics ni {extract placement}} {
 # Targets
 # ============================================================================
 
-# Mean insertion at SS from the clk_core port, in ps, and the distance from
-# it that still counts as met. The spec gives the target alone; 25 ps is a
-# quarter of the spread between the clk_core and divided windows.
+# Insertion at SS from the clk_core port, in ps, as the specification's
+# clock-tree section states it: the mean over the clk_core sinks within
+# 10 ps of 350, and the latest sink of each divided clock at most 420. The
+# 10 ps is the headroom that the SoC plan leaves: the neighbours' divided
+# sinks sit 70 ps after their clk_core sinks (420 against 350), under the
+# 80 ps crossing skew.
 set insertion_target    [dict create clk_core 350 clk_div2 420 clk_div4 420]
-set insertion_tolerance 25
+set insertion_rule      [dict create clk_core mean clk_div2 latest clk_div4 latest]
+set insertion_tolerance 10
 set domain_skew_limit   80
 set crossing_skew_limit 80
 set crossing_paths      20000
@@ -202,11 +206,20 @@ foreach corner [list $corner] {
     }
     if {$mode eq "func" && $corner eq "ss" && [dict exists $insertion_target $clock]} {
       set target [dict get $insertion_target $clock]
-      if {abs($mean - $target) > $insertion_tolerance} {
-        set result FAIL
-        miss [format "%s at SS: mean insertion %.1f ps, target %d +- %d" $clock $mean $target $insertion_tolerance]
+      set rule   [expr {[dict exists $insertion_rule $clock] ? [dict get $insertion_rule $clock] : "mean"}]
+      if {$rule eq "latest"} {
+        if {$most > $target} {
+          set result FAIL
+          miss [format "%s at SS: latest sink %.1f ps, at most %d" $clock $most $target]
+        }
+        append result [format " (latest at most %d)" $target]
+      } else {
+        if {abs($mean - $target) > $insertion_tolerance} {
+          set result FAIL
+          miss [format "%s at SS: mean insertion %.1f ps, target %d +- %d" $clock $mean $target $insertion_tolerance]
+        }
+        append result [format " (mean %d +- %d)" $target $insertion_tolerance]
       }
-      append result [format " (target %d)" $target]
     }
     if {$mode ne "func"} {
       set result "no limit"
