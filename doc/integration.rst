@@ -36,10 +36,23 @@ clk_div2_out   North edge, between     425 MHz     Output. clk_core divided by 2
                link and AXI pins
 =============  ======================  ==========  ==================================
 
-The clk_core insertion figures are measured at the SS corner from the clk_core
-pin and match the neighbouring blocks at the SoC top. In run r09 the mean
-arrival at SS is 371 ps at the clk_core sinks, 399 ps at the clk_div2 sinks
-and 406 ps at the clk_div4 sinks, and at FF 223, 224 and 253 ps. The block
+The insertion figures are measured from the clk_core pin, at each sink
+midway between its early and late arrival. The specification holds the
+clk_core sinks to a mean of 350 ps +- 10 ps at SS, the figure of the
+neighbouring blocks at the SoC top, and the divided sinks to at most
+420 ps at their latest. Table 2 gives run r10 (layout built from commit
+266a6cb), with extracted parasitics.
+
+==========  ======  ================  ================  ================
+Clock       Sinks   SS mean (ps)      SS latest (ps)    FF mean (ps)
+==========  ======  ================  ================  ================
+clk_core    15,261  350.7             366.2             211.2
+clk_div2    659     355.9             363.7             198.6
+clk_div4    6,154   398.7             406.9             248.2
+==========  ======  ================  ================  ================
+
+The skew between synchronous clocks at crossing registers is at most
+63.5 ps at SS and 55.1 ps at FF (``runs/r10_clock_pairs.txt``). The block
 divides clk_core by 2 and by 4 inside, and every divided edge is a clk_core
 rising edge.
 
@@ -58,7 +71,7 @@ rising edge after rst_core_n rises.
 
 Both resets are active low, assert asynchronously and may release at any time.
 The block synchronizes each of them, and its reset ports need no timing
-relation to any clock. Table 2 gives the minimum lengths.
+relation to any clock. Table 3 gives the minimum lengths.
 
 ==========  ==========================================  ======================
 Reset       Minimum length                              Also resets
@@ -88,7 +101,7 @@ full.
 4 Port timing budgets
 =======================
 
-Table 3 gives the port budgets in the func mode, with the delays that the
+Table 4 gives the port budgets in the func mode, with the delays that the
 block's constraints set. Output delay is the clk_div2 period (2,352.94 ps)
 less the valid time. Hold is checked with 0 ps external delay both ways. Every
 port is constrained with a BUFx2_ASAP7_75t_R driver and a 5 fF load.
@@ -102,7 +115,7 @@ Wake port           clk_aon        40%, 20,833 ps     40%         20,833 ps     
 Scan, shift mode    scan_clk       40%, 4,000 ps      40%         4,000 ps       4,000 ps
 ==================  =============  =================  ==========  =============  ===========
 
-Table 4 gives what the budgets leave inside the block, after the setup
+Table 5 gives what the budgets leave inside the block, after the setup
 uncertainty of clk_div2 (70.6 ps).
 
 ==============  ============================================================
@@ -127,7 +140,7 @@ by set_max_delay. The reset ports are bounded in the same way.
 =================================
 
 The block relies on the interconnect to tell it when a message did not reach
-its target. Table 5 gives the obligations.
+its target. Table 6 gives the obligations.
 
 ====  ==================================================================
 Rule  Interconnect obligation
@@ -158,7 +171,7 @@ software must write a valid doorbell for each target that it uses.
 
 The power controller runs one four-phase handshake for each target on
 aon_wake_req[r] and aon_wake_ack[r], and reports the collapse of target r on
-aon_tgt_off[r]. Table 6 gives its obligations. The handshake is specified in
+aon_tgt_off[r]. Table 7 gives its obligations. The handshake is specified in
 the Voussoir-IAG Interface, section 7.
 
 ====  ==================================================================
@@ -200,8 +213,11 @@ disabled.
 ===============
 
 The block has 16 scan chains from scan_in[15:0] to scan_out[15:0], stitched by
-location. The flip-flop count of the first synthesis gives about 1,360 flops a
-chain, and the scan stitching of the first placement sets the lengths. The test
+location after placement and reordered by clock leaf once the clock trees
+are built. The chains hold 1,383 or 1,384 flops each in run r10, and
+``4_cts.scan_chains.txt`` of the flow gives each chain's order, its clock
+domains and its three lockup latches; every flop drives the next SI from
+QN, so each position inverts once. The test
 controller drives the pins as follows:
 
 * scan_mode is 1 for the whole test and 0 in functional operation. It passes
@@ -244,7 +260,7 @@ for its new target, and a line disabled meanwhile sends nothing more.
 =================
 
 ``make views`` builds the hand-off views from the final database into
-``build/flow/views/``, and ``make final`` gives the GDS. Table 7 gives
+``build/flow/views/``, and ``make final`` gives the GDS. Table 8 gives
 them. Timing in every view rests on the SRAM macros' typical-only timing
 model with a 10% derate, and its figures are estimates.
 
@@ -270,5 +286,6 @@ The timing models are written from the func constraints without their
 drivers are not counted twice. Exceptions with ``-through`` or ``-to``,
 such as the scanner's multicycle path, are left out of the models, which
 are therefore tighter than the block on those paths. For the views of run
-r09 the slow model gives axi_awvalid 543 to 845 ps after clk_core and the
-fast model 293 to 423 ps, over the load range.
+r10 the slow model gives axi_awvalid 553 to 1,115 ps after a rising
+clk_core edge and the fast model 294 to 550 ps, over its clk_core arcs and
+the load range.
