@@ -281,9 +281,37 @@ SDC         ``iag_top.func.sdc`` and ``iag_top.shift.sdc``, the constraints
             of both modes as the final stage read them
 ==========  ================================================================
 
+Table 9 says what each view of run r10 was read or checked with
+(``make check-views`` for the LEF and Liberty, one session a corner), and
+what it leaves out.
+
+==========  ==============================================  ==============================================
+View        Read or checked with                            Leaves out
+==========  ==============================================  ==============================================
+GDS         The sign-off's DRC and LVS read it              Layout of the SRAM macros (abstracts only)
+LEF         Read back into the timer: its 2,356 signal      Every layer in use is blocked over the die;
+            pins are exactly the routed netlist's port      no antenna figures
+            bits
+Liberty     Read back with the netlist of an empty          Exceptions with -through or -to (tighter
+            wrapper, linked, and timed: the clock-to-       than the block on the scanner's multicycle
+            output arrival at 147 outputs lies within       path); the 5% and 10% derates, which the
+            1.1 ps (SS) and 0.6 ps (FF) of the block's      SoC applies; the inputs' setup and hold arcs
+            own timing at the same ports, both without      were not compared
+            derates
+Netlist     The scan shift simulation reads the final       Power pins
+            netlist it is written from, with the chain
+            order of ``4_cts.scan_chains.txt``
+SPEF        Read by the Liberty check's block session       Coupling capacitance (grounded caps only);
+                                                            one set of extraction rules
+SDC         Copies of what the final stage read; the        The ports' budgets count from the mean clock
+            sign-off reads the same files                   arrival (at_mean_arrival)
+==========  ==============================================  ==============================================
+
 The timing models are written from the func constraints without their
 ``set_driving_cell`` line (``iag_top.model.sdc``), so that the top's own
-drivers are not counted twice. Exceptions with ``-through`` or ``-to``,
+drivers are not counted twice. They carry the cells' nominal delays: the
+writer leaves out the constraints' derates, so the SoC's own derates on the
+block's arcs apply to them. Exceptions with ``-through`` or ``-to``,
 such as the scanner's multicycle path, are left out of the models, which
 are therefore tighter than the block on those paths. For the views of run
 r10 the slow model gives axi_awvalid 553 to 1,115 ps after a rising

@@ -16,7 +16,7 @@ RESET_NETLIST    ?= $(FLOW_DIR)/1_synth.v
 SCAN_NETLIST     ?= $(lastword $(wildcard $(FLOW_DIR)/3_place.v $(FLOW_DIR)/6_final.v))
 SCAN_CHAINS      ?= $(if $(filter %/3_place.v,$(SCAN_NETLIST)),$(FLOW_DIR)/scan_chains.txt,$(FLOW_DIR)/4_cts.scan_chains.txt)
 
-.PHONY: own-checks clock-report clock-pair-report cell-share reset-x scan-shift own-checks-cases
+.PHONY: own-checks check-views clock-report clock-pair-report cell-share reset-x scan-shift own-checks-cases
 
 own-checks: cell-share clock-report reset-x scan-shift
 
@@ -60,6 +60,25 @@ clock-pair-report: clock-report-func-ss clock-report-func-ff
 	  done; } > $(PAIR_REPORT)
 	grep -c '^CLOCK_REPORT PASS' $(PAIR_REPORT) | grep -qx 2
 	@echo "clock-pair-report: $(PAIR_REPORT)"
+
+# ============================================================================
+# Hand-off views read back
+# ============================================================================
+
+# $(call VIEWS_RUN_CHECK,corner,part,log)
+VIEWS_CHECK_DIR ?= $(FLOW_DIR)/views
+VIEWS_CHECK_RUN = mkdir -p $(CHECK_DIR)/views && status=0 && \
+                  env VIEWS_DIR=$(VIEWS_CHECK_DIR) VIEWS_ODB=$(FLOW_DIR)/6_final.odb VIEWS_CORNER=$(1) \
+                  VIEWS_PART=$(2) VIEWS_OUT=$(CHECK_DIR)/views PLATFORM_DIR=$(PLATFORM_DIR) \
+                  timeout $(CHECK_TIME_LIMIT) $(STA_TOOL) scripts/check_views.tcl > $(3) 2>&1 || status=$$?; \
+                  grep -v '^\[\(INFO\|WARNING\)' $(3) | sed -n '/^=====/,$$p'; \
+                  grep -q '^VIEWS_CHECK \(PASS\|MODEL DONE\)' $(3) && [ $$status -eq 0 ]
+
+check-views: check-views-ss check-views-ff
+
+check-views-%:
+	$(call VIEWS_CHECK_RUN,$*,model,$(CHECK_DIR)/views/model_$*.log)
+	$(call VIEWS_CHECK_RUN,$*,block,$(CHECK_DIR)/views/block_$*.log)
 
 # ============================================================================
 # Threshold-voltage share and utilization
@@ -141,6 +160,10 @@ own-checks-cases: $(KIT_CELLS)
 	! $(MAKE) --no-print-directory clock-pair-report CHECK_DIR=$(BAD)/pairs RUN=bad \
 	    CLOCK_TARGETS=$(CASES)/clock_report_tight_targets.tcl PAIR_REPORT=$(BAD)/clock_pairs.txt
 	! ( $(call RESET_RUN,$(RESET_NETLIST),$(BAD)/reset_x_force.log,-f $(CASES)/reset_x_force_awvalid.args) )
+	rm -rf $(BAD)/views_swapped && mkdir -p $(BAD)/views_swapped && \
+	  for file in $(abspath $(VIEWS_CHECK_DIR))/*; do ln -s $$file $(BAD)/views_swapped/; done && \
+	  ln -sf $(abspath $(VIEWS_CHECK_DIR))/$(DESIGN_TOP)_ff.lib $(BAD)/views_swapped/$(DESIGN_TOP)_ss.lib
+	! $(MAKE) --no-print-directory check-views-ss VIEWS_CHECK_DIR=$(BAD)/views_swapped CHECK_DIR=$(BAD)/views_check
 	sed -f $(CASES)/scan_chains_moved_flop.sed $(SCAN_CHAINS) > $(BAD)/scan_chains_moved_flop.txt
 	! ( $(call SCAN_RUN,$(SCAN_NETLIST),$(BAD)/scan_chains_moved_flop.txt,$(BAD)/scan_moved_flop.log) )
 	sed -f $(CASES)/scan_cut_si.sed $(SCAN_NETLIST) > $(BAD)/scan_cut_si.v

@@ -1,0 +1,353 @@
+# ============================================================================
+# check_views.tcl    Hand-off views read back and set beside the block
+# ============================================================================
+#
+# Run by the router's timer, one corner a session:
+#
+#   VIEWS_DIR     folder of make views (iag_top.lef, iag_top_<corner>.lib,
+#                 iag_top.v, iag_top.spef, iag_top.model.sdc)
+#   VIEWS_ODB     the final database the views were written from
+#   VIEWS_CORNER  ss or ff
+#   VIEWS_OUT     folder for the wrapper netlist
+#   PLATFORM_DIR  the kit's platform folder
+#   VIEWS_PART    model (LEF and Liberty read back, arrivals through the
+#                 model) or block (arrivals in the flat block, compared);
+#                 each part is a session of its own, model first
+#   VIEWS_TOLERANCE_PS  optional, default 10
+#
+# It checks three things and prints VIEWS_CHECK PASS only if all hold:
+#
+# 1. The LEF abstract reads back, and its pins are exactly the ports of the
+#    routed netlist.
+# 2. The Liberty model reads back with the netlist of an empty wrapper that
+#    instantiates the block, and links.
+# 3. At every output port that a clock launches (clocks as data aside), the
+#    latest and earliest data arrival after the clock's edge at its pin,
+#    timed in the wrapper through the model, lies within the tolerance of
+#    the same figure timed in the flat block with the views' parasitics and
+#    the constraints the model was written from (iag_top.model.sdc), both
+#    without derates, which the model does not carry.
+#
+# Inputs' setup and hold arcs are not compared here; the report says so.
+
+proc need_env {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "VIEWS_CHECK FAIL: $name is not set"
+    exit 2
+  }
+  return $::env($name)
+}
+
+set views_dir    [need_env VIEWS_DIR]
+set database     [need_env VIEWS_ODB]
+set corner       [need_env VIEWS_CORNER]
+set out_dir      [need_env VIEWS_OUT]
+set platform_dir [need_env PLATFORM_DIR]
+set part         [need_env VIEWS_PART]
+set tolerance    [expr {[info exists ::env(VIEWS_TOLERANCE_PS)] ? $::env(VIEWS_TOLERANCE_PS) : 10.0}]
+set top          iag_top
+set lib_dir      $platform_dir/lib/NLDM
+set lef_dir      $platform_dir/lef
+set macro_names  {fakeregfile_64x64 fakeram_256x64 fakeram7_256x32}
+set upper        [string toupper $corner]
+
+set failures {}
+proc miss {text} {
+  lappend ::failures $text
+  puts "  miss: $text"
+}
+
+# {max min} data arrival at a port over every path that ends there, in ps,
+# or {} where no path ends there. Through the model, the clock's latency
+# that the model itself carries (its clock-tree path) is taken off, so that
+# the figure counts from the clock's edge at the block's pin, as the block's
+# own figure, which includes its propagated tree, does.
+proc port_arrivals {port {less_latency 0}} {
+  set result {}
+  foreach delay {max min} {
+    set found {}
+    foreach end [find_timing_paths -to $port -path_delay $delay -group_path_count 64 \
+                   -endpoint_path_count 64 -unique_paths_to_endpoint] {
+      set at [$end data_arrival_time]
+      if {$less_latency} {
+        set at [expr {$at - [$end source_clk_latency]}]
+      }
+      lappend found [expr {$at * 1e12}]
+    }
+    if {![llength $found]} {
+      return {}
+    }
+    set sorted [lsort -real $found]
+    lappend result [expr {$delay eq "max" ? [lindex $sorted end] : [lindex $sorted 0]}]
+  }
+  return $result
+}
+
+foreach file [list $views_dir/$top.lef $views_dir/${top}_$corner.lib $views_dir/$top.v \
+                $views_dir/$top.spef $views_dir/$top.model.sdc $database] {
+  if {![file exists $file]} {
+    puts "VIEWS_CHECK FAIL: $file is missing"
+    exit 2
+  }
+}
+if {$corner ni {ss ff} || $part ni {model block}} {
+  puts "VIEWS_CHECK FAIL: corner $corner or part $part unknown"
+  exit 2
+}
+set arrivals_file $out_dir/model_arrivals_$corner.tsv
+file mkdir $out_dir
+
+# ============================================================================
+# Ports of the routed netlist
+# ============================================================================
+
+# {name direction width} of each port, from the declarations of iag_top.v
+proc netlist_ports {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set ports {}
+  foreach {whole direction range name} [regexp -all -inline -line \
+      {^\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?(\w+)\s*;} $text] {
+    set width 1
+    if {[regexp {\[(\d+):(\d+)\]} $range -> msb lsb]} {
+      set width [expr {abs($msb - $lsb) + 1}]
+    }
+    lappend ports [list $name $direction $width]
+  }
+  return $ports
+}
+
+set ports [netlist_ports $views_dir/$top.v]
+if {![llength $ports]} {
+  puts "VIEWS_CHECK FAIL: no port declarations in $views_dir/$top.v"
+  exit 2
+}
+set bits {}
+foreach port $ports {
+  lassign $port name direction width
+  if {$width == 1} {
+    lappend bits $name
+  } else {
+    for {set bit 0} {$bit < $width} {incr bit} {
+      lappend bits "$name\[$bit\]"
+    }
+  }
+}
+
+if {$part eq "model"} {
+# ============================================================================
+# 1. LEF abstract
+# ============================================================================
+
+puts [string repeat = 78]
+puts "Views of $views_dir at [string toupper $corner]"
+puts [string repeat = 78]
+
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+read_lef $views_dir/$top.lef
+set master [[ord::get_db] findMaster $top]
+if {$master eq "NULL" || $master eq ""} {
+  miss "LEF: no macro $top in $views_dir/$top.lef"
+} else {
+  set pins {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    lappend pins [$mterm getName]
+  }
+  set missing [lmap bit $bits { if {$bit in $pins} continue; set bit }]
+  set extra   [lmap pin $pins { if {$pin in $bits} continue; set pin }]
+  puts [format "LEF: macro %s, %.3f x %.3f um, %d signal pins, netlist %d port bits" $top \
+          [expr {[$master getWidth] / 1000.0}] [expr {[$master getHeight] / 1000.0}] \
+          [llength $pins] [llength $bits]]
+  if {[llength $missing]} {
+    miss "LEF: [llength $missing] port bits without a pin, first [lindex $missing 0]"
+  }
+  if {[llength $extra]} {
+    miss "LEF: [llength $extra] pins that are no port, first [lindex $extra 0]"
+  }
+}
+
+# ============================================================================
+# 2. Liberty model in an empty wrapper
+# ============================================================================
+
+set wrapper $out_dir/${top}_wrap_$corner.v
+set channel [open $wrapper w]
+puts $channel "// Generated by scripts/check_views.tcl: an empty wrapper around $top"
+puts $channel "module ${top}_wrap ([join [lmap port $ports { lindex $port 0 }] {, }]);"
+foreach port $ports {
+  lassign $port name direction width
+  puts $channel [format "  %s %s%s;" $direction [expr {$width > 1 ? "\[[expr {$width - 1}]:0\] " : ""}] $name]
+}
+puts $channel "  $top u_block ([join [lmap port $ports { format ".%s(%s)" [lindex $port 0] [lindex $port 0] }] {, }]);"
+puts $channel "endmodule"
+close $channel
+
+read_liberty $views_dir/${top}_$corner.lib
+read_verilog $wrapper
+if {[catch {link_design ${top}_wrap} message]} {
+  miss "Liberty: the wrapper does not link: $message"
+  puts "VIEWS_CHECK FAIL: [llength $failures] items"
+  exit 1
+}
+puts "Liberty: ${top}_$corner.lib linked in the wrapper [file tail $wrapper]"
+
+# Clocks at the wrapper's pins, as the SoC gives them; each output timed
+# against the clock that launches it (the wake requests clk_aon, the rest
+# clk_core), with the model SDC's load
+set core_period 1176.47
+set aon_period  52083.3
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_aon  -period $aon_period  [get_ports clk_aon]
+set_load 5 [all_outputs]
+set data_outputs [lmap port [all_outputs] {
+  if {[get_full_name $port] eq "clk_div2_out"} continue
+  set port
+}]
+set wake_outputs [lmap port $data_outputs { if {![string match aon_wake_req* [get_full_name $port]]} continue; set port }]
+set core_outputs [lmap port $data_outputs { if {[string match aon_wake_req* [get_full_name $port]]} continue; set port }]
+set_output_delay 0 -clock clk_core $core_outputs
+set_output_delay 0 -clock clk_aon  $wake_outputs
+
+set model [dict create]
+foreach port $data_outputs {
+  set arrivals [port_arrivals $port 1]
+  if {[llength $arrivals]} {
+    dict set model [get_full_name $port] $arrivals
+  }
+}
+puts "Liberty: [dict size $model] of [llength $data_outputs] data outputs have a clock-to-output arc"
+
+# The block part reads these
+set channel [open $arrivals_file w]
+dict for {name arrivals} $model {
+  puts $channel "$name\t[join $arrivals \t]"
+}
+close $channel
+if {[llength $failures]} {
+  puts "VIEWS_CHECK FAIL: [llength $failures] items in the model part at [string toupper $corner]"
+  exit 1
+}
+puts "VIEWS_CHECK MODEL DONE: [string toupper $corner], arrivals in $arrivals_file"
+exit 0
+
+}
+
+# ============================================================================
+# 3. The same outputs in the flat block
+# ============================================================================
+
+# The model part's arrivals
+if {![file exists $arrivals_file]} {
+  puts "VIEWS_CHECK FAIL: $arrivals_file is missing; run the model part first"
+  exit 2
+}
+set model [dict create]
+set channel [open $arrivals_file]
+foreach line [split [read $channel] \n] {
+  if {$line eq ""} continue
+  lassign [split $line \t] name max min
+  if {![string is double -strict $max] || ![string is double -strict $min]} {
+    puts "VIEWS_CHECK FAIL: cannot read '$line' in $arrivals_file"
+    exit 2
+  }
+  dict set model $name [list $max $min]
+}
+close $channel
+if {![dict size $model]} {
+  puts "VIEWS_CHECK FAIL: no arrivals in $arrivals_file"
+  exit 2
+}
+
+# The block with its own cells and the views' parasitics
+foreach vt {LVT RVT SLVT} {
+  foreach file [list \
+      asap7sc7p5t_SEQ_${vt}_${upper}_nldm_220123.lib \
+      asap7sc7p5t_INVBUF_${vt}_${upper}_nldm_220122.lib.gz \
+      asap7sc7p5t_SIMPLE_${vt}_${upper}_nldm_211120.lib.gz \
+      asap7sc7p5t_AO_${vt}_${upper}_nldm_211120.lib.gz \
+      asap7sc7p5t_OA_${vt}_${upper}_nldm_211120.lib.gz] {
+    read_liberty $lib_dir/$file
+  }
+}
+foreach macro $macro_names {
+  read_liberty $lib_dir/$macro.lib
+}
+read_db $database
+read_spef $views_dir/$top.spef
+set ::clock_tree_built 1
+read_sdc $views_dir/$top.model.sdc
+set_propagated_clock [all_clocks]
+# The model carries the cells' nominal delays: the writer leaves out the
+# constraints' 5% and 10% derates, which the SoC applies at its own level.
+# The block is therefore timed without them here too.
+unset_timing_derate
+
+set block [dict create]
+foreach name [dict keys $model] {
+  set arrivals [port_arrivals [get_ports $name]]
+  if {[llength $arrivals]} {
+    dict set block $name $arrivals
+  }
+}
+
+# ============================================================================
+# Comparison
+# ============================================================================
+
+puts ""
+puts [format "%-22s %10s %10s %10s %10s %10s" port "model max" "block max" "model min" "block min" "worst diff"]
+set compared 0
+set worst 0.0
+set worst_port -
+set unclocked {}
+foreach name [lsort -dictionary [dict keys $model]] {
+  if {![dict exists $block $name]} {
+    lappend unclocked $name
+    continue
+  }
+  lassign [dict get $model $name] model_max model_min
+  lassign [dict get $block $name] block_max block_min
+  set diff [expr {max(abs($model_max - $block_max), abs($model_min - $block_min))}]
+  if {$diff > $worst} {
+    set worst $diff
+    set worst_port $name
+  }
+  incr compared
+  if {$diff > $tolerance} {
+    miss [format "%s: model %.1f / %.1f ps, block %.1f / %.1f ps (max / min)" \
+            $name $model_max $model_min $block_max $block_min]
+  }
+  if {$compared <= 12 || $diff > $tolerance} {
+    puts [format "%-22s %10.1f %10.1f %10.1f %10.1f %10.1f" $name $model_max $block_max \
+            $model_min $block_min $diff]
+  }
+}
+if {$compared > 12} {
+  puts "... [expr {$compared - 12}] more within the tolerance"
+}
+puts ""
+puts [format "Compared %d outputs at %s; worst difference %.1f ps at %s (tolerance %.1f ps)" \
+        $compared [string toupper $corner] $worst $worst_port $tolerance]
+puts "Not compared: the inputs' setup and hold arcs, and clk_div2_out, a clock."
+if {[llength $unclocked]} {
+  puts "Not compared: [join $unclocked {, }], with an arc in the model and no clocked path in the\
+        block, where a set_max_delay bounds it"
+}
+# One such output is known: scan_out[15] ends a chain in the clk_aon
+# domain, and in the func mode only the clk_aon-to-core bound times it.
+if {[llength [lmap name $unclocked { if {$name eq "scan_out\[15\]"} continue; set name }]]} {
+  miss "outputs other than scan_out\[15\] have an arc in the model and no clocked path in the block"
+}
+if {$compared == 0} {
+  miss "no output was compared"
+}
+
+if {[llength $failures]} {
+  puts "VIEWS_CHECK FAIL: [llength $failures] items at [string toupper $corner]"
+  exit 1
+}
+puts "VIEWS_CHECK PASS: [string toupper $corner]"
