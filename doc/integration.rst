@@ -317,3 +317,66 @@ are therefore tighter than the block on those paths. For the views of run
 r10 the slow model gives axi_awvalid 553 to 1,115 ps after a rising
 clk_core edge and the fast model 294 to 550 ps, over its clk_core arcs and
 the load range.
+
+=================
+12 Pins by edge
+=================
+
+Table 10 gives the block's signal pins by die edge in run r10, as
+``scripts/pin_sides.py`` reads them from the LEF abstract of ``make
+views``. Positions run from the die's south-west corner, west to east on
+the north and south edges and south to north on the east and west edges.
+The die is 260.28 x 217.35 um. The pins of an edge alternate between its
+two layers; supply pins are on the M8 and M9 mesh (Section 9).
+
+=====  =====  ===============  ======  ======  ==============================================
+Edge   Pins   Span (um)        Per um  Layers  Ports, in the order the edge meets them
+=====  =====  ===============  ======  ======  ==============================================
+North  270    8.2 to 252.1     1.11    M5, M7  cfg_valid, cfg_ready, cfg_data[63:0],
+                                               scan_in[15:0] and scan_out[15:0] interleaved,
+                                               scan_en, scan_mode, scan_clk, rst_core_n,
+                                               clk_div2_out, clk_core, the AXI write port
+                                               (axi_aw*, axi_b*, axi_w*, 166 pins)
+East   550    3.2 to 214.2     2.61    M4, M6  aon_wake_req[11:0], aon_wake_ack[11:0] and
+                                               aon_tgt_off[11:0] interleaved, clk_aon,
+                                               rst_aon_n, irq_line[2047:1536]
+South  768    3.2 to 257.1     3.02    M5, M7  irq_line[1535:768]
+West   768    3.2 to 214.2     3.64    M4, M6  irq_line[767:0]
+=====  =====  ===============  ======  ======  ==============================================
+
+=====================
+13 Instantiating
+=====================
+
+The block is one hard macro, ``iag_top``, with N_TARGET = 12 fixed in its
+netlist. The SoC places it from the LEF abstract, connects VDD and VSS to
+its M8 and M9 mesh, and times it with the Liberty model of each corner in
+a session of its own. A Verilog instance names every port::
+
+    iag_top u_iag (
+      .clk_core     (clk_core),      .rst_core_n (rst_core_n),
+      .clk_aon      (clk_aon),       .rst_aon_n  (rst_aon_n),
+      .irq_line     (irq_line),      // [2047:0], asynchronous
+      .cfg_valid    (cfg_valid),     .cfg_ready  (cfg_ready),
+      .cfg_data     (cfg_data),      // [63:0], on clk_div2_out
+      .clk_div2_out (clk_div2_out),
+      .axi_awvalid  (axi_awvalid),   .axi_awready (axi_awready),
+      .axi_awid     (axi_awid),      .axi_awaddr  (axi_awaddr),
+      .axi_awlen    (axi_awlen),     .axi_awsize  (axi_awsize),
+      .axi_awburst  (axi_awburst),   .axi_awlock  (axi_awlock),
+      .axi_awcache  (axi_awcache),   .axi_awprot  (axi_awprot),
+      .axi_awqos    (axi_awqos),     .axi_awregion (axi_awregion),
+      .axi_wvalid   (axi_wvalid),    .axi_wready  (axi_wready),
+      .axi_wdata    (axi_wdata),     .axi_wstrb   (axi_wstrb),
+      .axi_wlast    (axi_wlast),
+      .axi_bvalid   (axi_bvalid),    .axi_bready  (axi_bready),
+      .axi_bid      (axi_bid),       .axi_bresp   (axi_bresp),
+      .aon_wake_req (aon_wake_req),  .aon_wake_ack (aon_wake_ack),
+      .aon_tgt_off  (aon_tgt_off),   // [11:0] each, on clk_aon
+      .scan_clk     (scan_clk),      .scan_mode  (scan_mode),
+      .scan_en      (scan_en),
+      .scan_in      (scan_in),       .scan_out   (scan_out)  // [15:0]
+    );
+
+In functional operation scan_mode and scan_en are tied low (Section 8).
+
