@@ -101,3 +101,6 @@ EARLY_RUN = $(SIGNOFF) run signoff/$(BLOCK).toml --early $(FLOW_DIR)/3_place.def
 # One bench run; RUN is the run's plusargs with commas for spaces
 BENCH_SIM_RUN = poppy sim -f build/bench/files.f --top iag_tb --seed 1 --threads 1 \
                 $$(echo RUN | tr , " ") +period_ns=1.17647
+
+# One unit bench: $(call UNIT_SIM_RUN,top,file,log)
+UNIT_SIM_RUN = poppy sim -f build/bench/files.f $(2) --top $(1) --seed 1 --threads 1 > $(3) 2>&1
