@@ -242,7 +242,7 @@ build/signoff_early/passed: $(FLOW_DIR)/early.stamp
 # Function: sign-off's bench and mutants, own simulator runs, models
 # ============================================================================
 
-.PHONY: function signoff bench model picture check-floorplan ci
+.PHONY: function signoff bench unit model picture check-floorplan ci
 
 SIGNOFF_JOBS ?= 8
 
@@ -260,7 +260,19 @@ function:
 # Every bench run in the simulator, four at a time
 BENCH_RUNS := $(shell python3 -c 'import json; [print(p.replace(" ", ",")) for p in json.load(open("design.json"))["bench"]["plusargs"]]')
 
-bench: build/bench/files.f
+# Unit benches under tests/unit, each its own top
+UNIT_BENCHES := $(sort $(wildcard tests/unit/*_tb.sv))
+
+unit: build/bench/files.f
+	mkdir -p build/bench/unit
+	for file in $(UNIT_BENCHES); do \
+	  top=$$(basename $$file .sv); \
+	  $(call UNIT_SIM_RUN,$$top,$$file,build/bench/unit/$$top.log); \
+	  echo "$$top: $$(tail -1 build/bench/unit/$$top.log)"; \
+	done
+	! grep -L "^BENCH PASS" build/bench/unit/*.log | grep .
+
+bench: build/bench/files.f unit
 	mkdir -p build/bench/runs
 	printf '%s\n' $(BENCH_RUNS) | xargs -P 4 -I RUN sh -c \
 	  '$(BENCH_SIM_RUN) > build/bench/runs/RUN.log 2>&1; tail -1 build/bench/runs/RUN.log | sed "s|^|RUN: |"'

@@ -78,14 +78,14 @@ R11   clk_div2 is not at the boundary. The      High      clk_div2 leaves on clk
       partner cannot tell its phase, and AXI              the AXI and link budgets refer to
       outputs valid at 1,180 ps exceed a core             it.
       period by 3.5 ps.
-R12   The divided trees reach the sampler       Medium    The dividers, muxes, trunk buffers    the clock-tree script
-      bands about 280 um from the root and                and group clock gates are SLVT, and
-      come to about 470 ps with LVT cells,                clk_core is padded to 350 ps.
-      against 420 ps.
-R13   Absorption was counted from the           Medium    The budget counts from the pin, and   unit bench absorb, run
-      synchronizer output. From the pin the               the scanner starts on the cycle       burst
-      last word is written at cycle 77 of 80.             after its capture. It holds while
-                                                          the scanner's credit is full.
+R12   The divided trees reach the sampler       Medium    The clk_div4 divider, mux, trunk      own clock report, run r10
+      bands about 280 um from the root and                buffers and group clock gates are     (clk_div4 latest sink
+      come to about 470 ps with LVT cells,                SLVT, and the dividers sit on the     406.9 ps at SS)
+      against 420 ps.                                     clk_core mux output.
+R13   Absorption was counted from the           Medium    The budget counts from the pin, and   make unit (absorb, 78 of
+      synchronizer output. From the pin the               the scanner starts on the cycle       80 cycles), run burst
+      last word was estimated at cycle 77 of              after its capture. It holds while
+      80.                                                 the scanner's credit is full.
 S1    A line changes three times while its      High      A two-bit change count a line (0, 1,  run burst
       word waits and is recorded as one                   2, 3, then 2, 3). Its low bit
       change. An edge event is lost for an                toggles the stored level and its
