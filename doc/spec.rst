@@ -34,8 +34,9 @@ Configuration port             64-bit valid/ready link on clk_div2
 Wake port                      One four-phase pair a target, on clk_aon
 Core clock                     850 MHz, with 2:1 and 4:1 divided clocks
 Memories                       16 SRAM macros (Section 5)
-Standard cells                 117,285 at 12 routers, first synthesis
-                               (run r01), against 50,000 planned
+Standard cells                 117,285 at 12 routers in synthesis (run
+                               r03), 131,041 placed (run r10), against
+                               50,000 planned
 =============================  ============================================
 
 Lines enter on the west, south and east edges and messages leave on the north
@@ -103,7 +104,8 @@ grants the lowest requesting lines and sends its lowest ready line, and the
 FIFO takes the router with the lowest rank. Lines therefore leave in line
 order, except for the pipeline delay and for lines parked for a collapsed
 target. A configurable priority is not provided, because it would need 6,144
-priority registers and a maximum tree in each group, about 20,000 cells.
+priority registers and a maximum tree in each group, estimated at about
+20,000 cells.
 
 2.3 Sampling and scanning
 -------------------------
@@ -802,8 +804,8 @@ scan_mode is static in either mode.
 8.1 Size
 --------
 
-Table 25 compares the first synthesis of the whole RTL (run r01) with the
-plan.
+Table 25 compares the first synthesis of the whole RTL at 16 routers (run
+r01) and the second at 12 routers (run r03) with the plan.
 
 =========================  ==========  =============  =============
 Figure                     Plan        16 routers     12 routers
@@ -814,8 +816,10 @@ Standard-cell area (um2)   9,800       18,417         not recorded
 =========================  ==========  =============  =============
 
 Every allowed router count gave more than 50,000 cells, so N_TARGET was set to
-the lowest, 12. The block is still about 2.3 times the planned cell count.
-Three items account for most of the excess. About 21,000 cells are inverters
+the lowest, 12. The block is still about 2.3 times the planned cell count in
+synthesis (116,398 cells for the frozen RTL in run r10) and 2.6 times once
+placed and repaired (131,041). Three items account for most of the excess.
+In run r01 about 21,000 cells were inverters
 on flip-flop outputs, because the kit's scan flops and their functional twins
 have only an inverted output and the registers keep the polarity of the RTL.
 The scanner's 2,048 two-bit change counts with their adders and pick logic
@@ -910,24 +914,25 @@ the dispatch and router logic between them. The routers, FIFO macros and
 deferred-queue macros lie along the north edge beside the AXI pins. The clock
 root, dividers and clock muxes sit under the clk_core pin.
 
-Table 30 gives the pins by edge at N_TARGET = 12, with the density on the die
-of the placed trial.
+Table 30 gives the pins by edge at N_TARGET = 12, with their density over the
+span that each edge's pins occupy in run r10 (``scripts/pin_sides.py`` on the
+LEF abstract).
 
 =====  ====================================================  =====  ===========  ==========
 Edge   Ports                                                 Pins   Per um       Layers
 =====  ====================================================  =====  ===========  ==========
-West   irq_line groups 0 to 2, from the north-west corner    768    3.46         M4, M6
-South  irq_line groups 3 to 5, west to east                  768    2.89         M5, M7
-East   Wake ports (36), clk_aon, rst_aon_n at the south      550    2.48         M4, M6
+West   irq_line groups 0 to 2, from the north-west corner    768    3.64         M4, M6
+South  irq_line groups 3 to 5, west to east                  768    3.02         M5, M7
+East   Wake ports (36), clk_aon, rst_aon_n at the south      550    2.61         M4, M6
        end, then irq_line groups 6 and 7 northwards
-North  AXI (166), link (66), clk_div2_out, clk_core,         270    1.02         M5, M7
+North  AXI (166), link (66), clk_div2_out, clk_core,         270    1.11         M5, M7
        rst_core_n, scan ports (35)
 =====  ====================================================  =====  ===========  ==========
 
 The pins of an edge alternate between its two layers. On the west edge, 384
-pins on each of M4 and M6 share about 216 um, one pin every 0.56 um, which is
-11.7 M4 tracks or 8.8 M6 tracks. On the south edge the spacing is 0.68 um, 14.1
-M5 tracks or 10.6 M7 tracks. Signals route on M2 to M7. Signal wires on M1
+pins on each of M4 and M6 share 211 um, one pin every 0.55 um, which is 11.5
+M4 tracks or 8.6 M6 tracks. On the south edge the spacing is 0.66 um, 13.8
+M5 tracks or 10.3 M7 tracks. Signals route on M2 to M7. Signal wires on M1
 broke a cut rule of the kit's deck beside the cells' own M1 in run r05, so
 M1 carries only the cells and the rails.
 
@@ -1028,17 +1033,17 @@ such hops took most of the scan-input hold buffers (run r10 record). Clock
 gates are ICGx1 cells with SE on scan_en, one for each sampler group and each
 router, and wherever synthesis infers them.
 
-Table 34 gives the chain length from the flip-flop count of run r01 at 12
-routers. The measured lengths are set by the scan stitching of the first
-placement.
+Table 34 gives the chains of run r10, as the scan shift simulation of the
+final netlist reads them.
 
-================================  =============  =========================
-Quantity                          Value          Derivation
-================================  =============  =========================
-Scan flops                        21,754         21,764 less 10
-Flops a chain                     about 1,360    21,754 / 16
-Shift time a load at 100 MHz      13.6 us        1,360 x 10 ns
-================================  =============  =========================
+================================  ===============  =========================
+Quantity                          Value            Derivation
+================================  ===============  =========================
+Scan flops                        22,138           Run r10, 16 chains
+Flops a chain                     1,383 or 1,384   22,138 / 16
+Lockup latches                    3                Chains 11 and 15
+Shift time a load at 100 MHz      13.84 us         1,384 x 10 ns
+================================  ===============  =========================
 
 The scan ports are timed in shift mode with 40% of the scan_clk period each
 way. The scan shift simulation passes a pattern through each chain.
