@@ -1,34 +1,13 @@
 # ============================================================================
 # check_views.tcl    Hand-off views read back and set beside the block
 # ============================================================================
-#
-# Run by the router's timer, one corner a session:
-#
-#   VIEWS_DIR     folder of make views (iag_top.lef, iag_top_<corner>.lib,
-#                 iag_top.v, iag_top.spef, iag_top.model.sdc)
-#   VIEWS_ODB     the final database the views were written from
-#   VIEWS_CORNER  ss or ff
-#   VIEWS_OUT     folder for the wrapper netlist
-#   PLATFORM_DIR  the kit's platform folder
-#   VIEWS_PART    model (LEF and Liberty read back, arrivals through the
-#                 model) or block (arrivals in the flat block, compared);
-#                 each part is a session of its own, model first
-#   VIEWS_TOLERANCE_PS  optional, default 10
-#
-# It checks three things and prints VIEWS_CHECK PASS only if all hold:
-#
-# 1. The LEF abstract reads back, and its pins are exactly the ports of the
-#    routed netlist.
-# 2. The Liberty model reads back with the netlist of an empty wrapper that
-#    instantiates the block, and links.
-# 3. At every output port that a clock launches (clocks as data aside), the
-#    latest and earliest data arrival after the clock's edge at its pin,
-#    timed in the wrapper through the model, lies within the tolerance of
-#    the same figure timed in the flat block with the views' parasitics and
-#    the constraints the model was written from (iag_top.model.sdc), both
-#    without derates, which the model does not carry.
-#
-# Inputs' setup and hold arcs are not compared here; the report says so.
+
+# Run by the router's timer, one corner a session, first with VIEWS_PART set
+# to model and then to block. It passes when the LEF abstract's pins are the
+# netlist's ports, the Liberty model links in an empty wrapper, and every
+# output's clock-to-output arrival through the model lies within
+# VIEWS_TOLERANCE_PS (10) of the flat block's, both without derates, which
+# the model does not carry. Inputs' setup and hold arcs are not compared.
 
 proc need_env {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {

@@ -5,26 +5,10 @@
 #
 # Usage: hold_census.py NETLIST.v [STAGE=DEF ...]
 #
-# Reads the gate-level netlist that the layout flow writes, finds every hold
-# buffer (instances that timing repair names hold<N>, and the hold ECO's
-# eco_hold_<N>), follows each one forward through further buffers and any
-# combinational logic to the register, memory and port pins that it finally
-# feeds, and counts the buffers by the class of those
-# pins:
-#
-#   line_stage1  D of a sampler's first synchronizer stage (fed by irq_line)
-#   scan_in      SI of a scan flop, or D of a scan lockup latch
-#   memory       an input of a memory macro
-#   data         D of any other register
-#   output       a top-level output port
-#   other        a pin of any other kind (a clock gate's enable, a reset)
-#   mixed        a buffer whose loads fall in more than one class
-#
-# Each STAGE=DEF names a stage's DEF; a buffer is counted under the first
-# stage whose DEF holds it, so that the table also reads by stage.
-#
-# The script fails on an unreadable netlist, on a hold buffer without an
-# output net, and on a netlist without any hold buffer when a stage is given.
+# Counts the hold buffers of repair (hold<N>) and of the hold ECO
+# (eco_hold_<N>) by the class of the pins that they finally feed, through
+# any buffers and logic, and by the first stage whose DEF holds them. It
+# fails on an unreadable file or a buffer without an output net.
 
 import collections
 import re

@@ -1,21 +1,12 @@
 # ============================================================================
 # hold_probe.tcl    Hold misses behind a fresh clock tree, before any repair
 # ============================================================================
-#
-# Run with the layout flow's environment (FLOW_DIR, BLOCK_DIR, PLATFORM_DIR,
-# FUNC_SDC, SHIFT_SDC, THREADS, VT_FLAVOURS with SLVT) by the router, as the
-# clock-tree stage is. It reads $FLOW_DIR/3_place.odb, builds the clock trees
-# with the block's clock.tcl (and, where the block has it, orders the scan
-# chains by clock leaf), reads both modes' constraints, and writes for each
-# mode and corner every hold endpoint under 10 ps, before any repair:
-#
-#   $PROBE_OUT_<mode>_<corner>.txt   class, slack (ps), endpoint, startpoint
-#
-# and a summary by endpoint class on stdout. Classes: line_stage1 (D of a
-# sampler's first synchronizer stage), si (a scan input), memory (a macro
-# pin), lockup (a scan lockup latch), output (a port), data (any other
-# register pin).
-# Nothing is written to the database.
+
+# Run by the router with the layout flow's environment and PROBE_OUT set.
+# It builds the trees on $FLOW_DIR/3_place.odb as the clock-tree stage does,
+# and lists every hold endpoint under 10 ps at each mode and corner before
+# any repair, in ${PROBE_OUT}_<mode>_<corner>.txt, with a summary by class.
+# The database is not written.
 
 set flow_lib [expr {[info exists ::env(FLOW_LIB_DIR)] ? $::env(FLOW_LIB_DIR) : "flow/lib"}]
 source $flow_lib/common.tcl

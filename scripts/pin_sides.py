@@ -5,13 +5,8 @@
 #
 # Usage: pin_sides.py ABSTRACT.lef [--macro iag_top]
 #
-# Reads the block's LEF abstract (make views), puts each signal pin on the
-# die edge that its first shape touches, and prints, for each edge, the port
-# groups in the order the edge first meets them, with their index ranges,
-# the pin
-# count, the span along the edge, the pins per um over that span and the
-# layers. Supply pins are left out. It fails on a pin with no shape, a shape
-# off every edge, or an abstract without the macro.
+# Puts each signal pin of the abstract on the die edge that its first shape
+# touches. It fails on a pin with no shape or off every edge.
 
 import argparse
 import collections
