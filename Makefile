@@ -242,15 +242,19 @@ build/signoff_early/passed: $(FLOW_DIR)/early.stamp
 # Function: sign-off's bench and mutants, own simulator runs, models
 # ============================================================================
 
-.PHONY: function signoff bench unit model picture check-floorplan ci
+.PHONY: function signoff release bench unit model picture check-floorplan ci
 
 SIGNOFF_JOBS ?= 8
 
 # The whole sign-off of the final layout, which writes its main figures to
-# runs/signoff.csv. On r09 it ran 3.4 hours with the func port audit stopped
-# at its limit.
+# runs/signoff.csv. Its port audit searches from every port twice, 1 to 2 s
+# a search in the sign-off's timer, so run it alone on the machine.
 signoff: $(FLOW_DIR)/6_final.gds
 	signoff run signoff/$(BLOCK).toml --out build/signoff_whole -j 10 --record
+
+# The release bars on the same layout: nothing may be open
+release: $(FLOW_DIR)/6_final.gds
+	signoff run signoff/$(BLOCK).toml --out build/signoff_release -j 10 --release
 
 # Lock, design.json, the bench in every run, and the mutants
 function:
