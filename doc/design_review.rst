@@ -80,8 +80,8 @@ R11   clk_div2 is not at the boundary. The      High      clk_div2 leaves on clk
       period by 3.5 ps.
 R12   The divided trees reach the sampler       Medium    The clk_div4 divider, mux, trunk      own clock report, run r10
       bands about 280 um from the root and                buffers and group clock gates are     (clk_div4 latest sink
-      come to about 470 ps with LVT cells,                SLVT, and the dividers sit on the     406.9 ps at SS)
-      against 420 ps.                                     clk_core mux output.
+      were estimated at about 470 ps with LVT             SLVT, and the dividers sit on the     406.9 ps at SS)
+      cells, against 420 ps.                              clk_core mux output.
 R13   Absorption was counted from the           Medium    The budget counts from the pin, and   make unit (absorb, 78 of
       synchronizer output. From the pin the               the scanner starts on the cycle       80 cycles), run burst
       last word was estimated at cycle 77 of              after its capture. It holds while

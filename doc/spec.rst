@@ -984,10 +984,10 @@ clk_div4    6,154   388.2       398.7      406.9       18.7
 The worst crossing skew is 15 ps (clk_core to clk_div2), 27 ps (clk_div2 to
 clk_core), 51 ps (clk_div2 to clk_div4) and 64 ps (clk_div4 to clk_core) at
 SS, and 55 ps at most at FF. At FF the means are 211 ps (clk_core), 199 ps
-(clk_div2) and 248 ps (clk_div4). The SLVT share is 56 cells, 0.04%. Run r09
-had root buffers of 1, 3 and 1 and a buffer at each memory clock pin, with
-clk_core at a mean of 370.7 ps and its latest sink, a memory clock pin, at
-413.4 ps.
+(clk_div2) and 248 ps (clk_div4). The SLVT share is 56 cells, 0.04% (own
+check on run r10). Run r09 had root buffers of 1, 3 and 1 and a buffer at
+each memory clock pin, with clk_core at a mean of 370.7 ps and its latest
+sink, a memory clock pin, at 413.4 ps.
 
 ===================
 9 Power and IR drop
