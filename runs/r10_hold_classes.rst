@@ -183,6 +183,34 @@ the SLVT share (0.04%) and starting utilization (46.41%), the reset from X,
 and the scan shift through all 16 chains on the final netlist with the
 reordered chain file.
 
+The port audit's time
+=====================
+
+In the whole run on r09 the func mode's port audit stopped at its
+120-minute limit. Its log held nothing but the timer's STA-1010 warning
+("No common period was found between clocks clk_aon and clk_core"), 1,000
+times and then suppressed. Its output showed the census of every port
+before the exceptions, then the census after them under way. The audit
+searches paths from each of the 2,356 ports twice, before and after the
+exceptions. ``scripts/port_search_time.tcl``, run by OpenROAD at one thread
+on the sign-off's r10 database with the r10 parasitics, timed one such
+search:
+
+===========  =================  ==============================  ================
+Mode         Full timing (s)    One port (s), 7 ports           rst_core_n (s)
+===========  =================  ==============================  ================
+func         80.4               1.35 to 1.48                    12.1
+shift        63.6               0.96 to 1.14                    8.8
+===========  =================  ==============================  ================
+
+A search costs the same from an interrupt line with its exception as from
+any other port, so the time is the timer's, about 1.4 s a search in func
+on 131,000 cells: some 110 minutes for the func audit on a quiet machine,
+inside the 240 minutes that patience 4 allows, and about 80 for shift.
+The router's own timer, given the same script on the flow's database,
+made each search in 5 ms or less (184 ms from rst_core_n) after a full
+update of 1.3 s.
+
 Not checked here
 ================
 
