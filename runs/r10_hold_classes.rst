@@ -183,6 +183,59 @@ the SLVT share (0.04%) and starting utilization (46.41%), the reset from X,
 and the scan shift through all 16 chains on the final netlist with the
 reordered chain file.
 
+Whole sign-off run
+==================
+
+The whole sign-off run on r10 (``make signoff``, 07:48 to 11:09 on
+2026-12-26, the machine otherwise quiet but for runs of up to four
+threads) judged every check. It ended in SIGNOFF FAIL only because
+``signoff/pending`` still listed clocks, sdc, constrained and exceptions:
+each of those checks passed all its own items and failed its pending item
+alone. Excerpt:
+
+::
+
+    PASS  slack        48 of 48 items passed, 3756 s
+    FAIL  exceptions   3 of 4 items passed, 11470 s
+            fail pending/*: nothing fails under the pending row iag:exceptions: remove the row
+    FAIL  constrained  19 of 20 items passed, 11471 s
+            fail pending/*: nothing fails under the pending row iag:constrained: remove the row
+    FAIL  clocks       19 of 20 items passed, 11471 s
+            fail pending/*: nothing fails under the pending row iag:clocks: remove the row
+    FAIL  sdc          22 of 23 items passed, 11472 s
+            fail pending/*: nothing fails under the pending row iag:sdc: remove the row
+    PASS  routing      5 of 5 items passed, 12029 s
+    SIGNOFF FAIL iag (not signed off): 24 passed; failed: clocks, sdc, constrained,
+    exceptions; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The four rows are removed (``signoff/pending`` is empty), and
+``runs/signoff.csv`` is this run's record. A second whole run on the same
+layout and commit with the empty list was started at 11:10 into its own
+folder; it had not ended when these records were written, so SIGNOFF PASS
+is expected but not yet seen.
+
+==========================================  ====================================================
+Figure                                      Sign-off on r10
+==========================================  ====================================================
+Setup, worst of func and shift, SS TT FF    +44.2 ps (func, SS; r09 +40.3)
+Hold, worst of func and shift, SS TT FF     +10.6 ps (shift, FF, aon_tgt_off[5] to a wake
+                                            synchronizer's first stage; r09 +1.3)
+Hold, func at FF                            +12.7 ps (a scan input of the scanner)
+Port registers from the mean, func SS       clk_core 8.1 ps (at most 58.8), clk_div2 9.1,
+                                            clk_div4 4.3, clk_aon 0.8
+Port registers from the mean, shift SS      285 ps (at most 500), the clk_div4 divider
+Clock slew at TT                            33.7 ps (at most 60)
+Mean clock arrival at SS                    clk_core 350.8, clk_div2 353.7, clk_div4 399.8 ps
+Router violations, opens, shorts            0, 0 of 134,418 nets, 0
+DRC deck                                    0 judged markers (258 rules)
+IR drop                                     0.85% VDD, 0.89% VSS
+Lines, branches covered                     99.5%, 97.2%
+Mutants caught, main and control draw       86.7%, 90%
+Power at TT, workload                       97.2 mW (68.6 mW in the memories)
+Placed cells, utilisation                   131,041, 48.9%
+Die area                                    56,572 um2 (goal at most 56,600)
+==========================================  ====================================================
+
 The port audit's time
 =====================
 
