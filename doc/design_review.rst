@@ -20,7 +20,9 @@ Specification, section 12.4). All of them are fixed in the RTL.
 
 Table 1 gives each failing case, its severity, the fix and the run that
 covers it. Runs are those of the testbench and the unit bench (Voussoir-IAG
-Specification, section 11), and all of them pass. Cycles are core cycles.
+Specification, section 11), which all pass in the whole sign-off run on r10
+and in ``make bench``, and the layout checks named in the last column.
+Cycles are core cycles.
 
 ====  ========================================  ========  ====================================  ==========================
 ID    Failing case                              Severity  Fix                                   Covered by
@@ -74,9 +76,9 @@ R10   Level lines of one group at the port      Medium    A line sent at its act
       rate need a configuration read for each             left armed, and its return is
       assertion and deassertion, the whole                recorded without a dispatch.
       bank.
-R11   clk_div2 is not at the boundary. The      High      clk_div2 leaves on clk_div2_out, and  signoff timing in func
-      partner cannot tell its phase, and AXI              the AXI and link budgets refer to
-      outputs valid at 1,180 ps exceed a core             it.
+R11   clk_div2 is not at the boundary. The      High      clk_div2 leaves on clk_div2_out, and  whole sign-off run on r10:
+      partner cannot tell its phase, and AXI              the AXI and link budgets refer to     sdc, constrained and slack
+      outputs valid at 1,180 ps exceed a core             it.                                   in func
       period by 3.5 ps.
 R12   The divided trees reach the sampler       Medium    The clk_div4 divider, mux, trunk      own clock report, run r10
       bands about 280 um from the root and                buffers and group clock gates are     (clk_div4 latest sink

@@ -239,9 +239,29 @@ The block's supply pins are on its M8 and M9 mesh. The static IR drop inside
 the block is at most 3% on each rail, with each SRAM macro at its stated power
 (1.4 mW for 256x64, 0.9 mW for 64x64, 0.8 mW for 256x32, 18.2 mW in all). The
 drop of the SoC grid to the block's pins adds to this and is budgeted by the
-SoC. SLVT cells are at most 25% of the block's cells. The block's power is set
-by the power analysis of the routed design with the activity of the workload
-run.
+SoC. SLVT cells are at most 25% of the block's cells (0.04% in run r10).
+
+Table 11 gives the block's power and drop in the whole sign-off run on run
+r10, at the typical corner with the activity of the workload run (12.9 us,
+every pin annotated), and the static drop with ideal supplies at the M9
+supply pins.
+
+==============================  ==============================================
+Figure                          Run r10 sign-off
+==============================  ==============================================
+Total power                     97.2 mW
+Memories                        68.6 mW, from their Liberty power
+Clock network                   7.9 mW
+Registers, logic                16.5 mW, 4.3 mW
+Leakage                         2.1 mW
+Static IR drop, VDD             0.85% (5.98 mV, at the message FIFO's address
+                                memory)
+Static IR drop, VSS             0.89% (6.25 mV, at status bank 0's memory)
+==============================  ==============================================
+
+The memories' figure is what their views state; the kit's memories are
+abstracts, so it is an estimate. Glitch power is left out, because the
+activity comes from a simulation without cell delays.
 
 =================
 10 Software
