@@ -1046,7 +1046,10 @@ Shift time a load at 100 MHz      13.84 us         1,384 x 10 ns
 ================================  ===============  =========================
 
 The scan ports are timed in shift mode with 40% of the scan_clk period each
-way. The scan shift simulation passes a pattern through each chain.
+way, as are all other inputs and outputs but the clocks and the interrupt
+lines. The lines stay asynchronous in shift mode and keep their func bound of
+one core period with no hold check. The scan shift simulation passes a
+pattern through each chain.
 
 =====================
 11 Verification plan
