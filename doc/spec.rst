@@ -19,8 +19,9 @@ block through in-band packets on a 64-bit valid/ready link.
 
 N_TARGET is the number of routers, set by the package constant TARGETS. It may
 lie between 12 and 24 at the same rates. The block is built with 12, because
-the first synthesis gave more than 50,000 cells at every allowed count and 12
-comes nearest to the plan (Section 8.1).
+synthesis gave 135,449 cells at 16 routers (run r01) and 117,285 at 12 (run
+r03), far above the planned 50,000, and the cell count grows with the router
+count, so 12 comes nearest to the plan (Section 8.1).
 
 Table 1 gives the main figures.
 
@@ -815,17 +816,17 @@ Flip-flops                 18,300      24,680         21,764
 Standard-cell area (um2)   9,800       18,417         not recorded
 =========================  ==========  =============  =============
 
-Every allowed router count gave more than 50,000 cells, so N_TARGET was set to
-the lowest, 12. The block is still about 2.3 times the planned cell count in
-synthesis (116,398 cells for the frozen RTL in run r10) and 2.6 times once
-placed and repaired (131,041). Three items account for most of the excess.
-In run r01 about 21,000 cells were inverters
-on flip-flop outputs, because the kit's scan flops and their functional twins
-have only an inverted output and the registers keep the polarity of the RTL.
-The scanner's 2,048 two-bit change counts with their adders and pick logic
-are nearly three times their estimate. Each router keeps a line, a count and
-a 32-bit event_id in each of its four entries, which makes a router more than
-four times its estimate.
+Both router counts tried gave more than twice the planned cells, and the count
+grows with the routers, so N_TARGET was set to the lowest, 12. The block is
+still about 2.3 times the planned cell count in synthesis (116,398 cells for
+the frozen RTL in run r10) and 2.6 times once placed and repaired (131,041).
+Three items account for most of the excess. In run r01 about 21,000 cells were
+inverters on flip-flop outputs, because the kit's scan flops and their
+functional twins have only an inverted output and the registers keep the
+polarity of the RTL. The scanner's 2,048 two-bit change counts with their
+adders and pick logic are nearly three times their estimate. Each router keeps
+a line, a count and a 32-bit event_id in each of its four entries, which makes
+a router more than four times its estimate.
 
 Table 26 gives the unit trials of run r01, in which each unit is synthesized
 alone at 16 routers. Their sum differs from the full synthesis, which
