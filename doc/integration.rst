@@ -135,12 +135,27 @@ The irq_line inputs are asynchronous and have no budget at the SoC. Inside the
 block, the path from each line pin to its first synchronizer stage is bounded
 by set_max_delay. The reset ports are bounded in the same way.
 
+Table 6 gives the worst slack at the pins in the whole sign-off run on run
+r10, in the func mode with the budgets above, setup at SS and hold at FF
+(``scripts/port_slack.py`` on the run's timing files).
+
+==============  ================  ===============  ================================
+Interface       Setup at SS (ps)  Hold at FF (ps)  Worst pins (setup, hold)
+==============  ================  ===============  ================================
+AXI inputs      418.2             54.6             axi_bid[0], axi_wready
+AXI outputs     683.5             39.0             axi_awvalid, axi_wdata[6]
+Link inputs     591.5             50.9             cfg_data[63], cfg_data[53]
+Link output     677.8             83.9             cfg_ready
+Wake inputs     633.3             18.2             aon_tgt_off[8], aon_wake_ack[6]
+Wake outputs    29,121.7          69.5             aon_wake_req[9]
+==============  ================  ===============  ================================
+
 =================================
 5 Interconnect obligations
 =================================
 
 The block relies on the interconnect to tell it when a message did not reach
-its target. Table 6 gives the obligations.
+its target. Table 7 gives the obligations.
 
 ====  ==================================================================
 Rule  Interconnect obligation
@@ -171,7 +186,7 @@ software must write a valid doorbell for each target that it uses.
 
 The power controller runs one four-phase handshake for each target on
 aon_wake_req[r] and aon_wake_ack[r], and reports the collapse of target r on
-aon_tgt_off[r]. Table 7 gives its obligations. The handshake is specified in
+aon_tgt_off[r]. Table 8 gives its obligations. The handshake is specified in
 the Voussoir-IAG Interface, section 7.
 
 ====  ==================================================================
@@ -241,7 +256,7 @@ the block is at most 3% on each rail, with each SRAM macro at its stated power
 drop of the SoC grid to the block's pins adds to this and is budgeted by the
 SoC. SLVT cells are at most 25% of the block's cells (0.04% in run r10).
 
-Table 11 gives the block's power and drop in the whole sign-off run on run
+Table 9 gives the block's power and drop in the whole sign-off run on run
 r10, at the typical corner with the activity of the workload run (12.9 us,
 every pin annotated), and the static drop with ideal supplies at the M9
 supply pins.
@@ -280,7 +295,7 @@ for its new target, and a line disabled meanwhile sends nothing more.
 =================
 
 ``make views`` builds the hand-off views from the final database into
-``build/flow/views/``, and ``make final`` gives the GDS. Table 8 gives
+``build/flow/views/``, and ``make final`` gives the GDS. Table 10 gives
 them. Timing in every view rests on the SRAM macros' typical-only timing
 model with a 10% derate, and its figures are estimates.
 
@@ -301,7 +316,7 @@ SDC         ``iag_top.func.sdc`` and ``iag_top.shift.sdc``, the constraints
             of both modes as the final stage read them
 ==========  ================================================================
 
-Table 9 says what each view of run r10 was read or checked with
+Table 11 says what each view of run r10 was read or checked with
 (``make check-views`` for the LEF and Liberty, one session a corner), and
 what it leaves out.
 
@@ -342,7 +357,7 @@ the load range.
 12 Pins by edge
 =================
 
-Table 10 gives the block's signal pins by die edge in run r10, as
+Table 12 gives the block's signal pins by die edge in run r10, as
 ``scripts/pin_sides.py`` reads them from the LEF abstract of ``make
 views``. Positions run from the die's south-west corner, west to east on
 the north and south edges and south to north on the east and west edges.
