@@ -269,12 +269,14 @@ UNIT_BENCHES := $(sort $(wildcard tests/unit/*_tb.sv))
 
 unit: build/bench/files.f
 	mkdir -p build/bench/unit
+	status=0; \
 	for file in $(UNIT_BENCHES); do \
 	  top=$$(basename $$file .sv); \
 	  $(call UNIT_SIM_RUN,$$top,$$file,build/bench/unit/$$top.log); \
 	  echo "$$top: $$(tail -1 build/bench/unit/$$top.log)"; \
-	done
-	! grep -L "^BENCH PASS" build/bench/unit/*.log | grep .
+	  grep -q "^BENCH PASS" build/bench/unit/$$top.log || status=1; \
+	done; \
+	exit $$status
 
 bench: build/bench/files.f unit
 	mkdir -p build/bench/runs

@@ -168,4 +168,5 @@ own-checks-cases: $(KIT_CELLS)
 	! ( $(call SCAN_RUN,$(SCAN_NETLIST),$(BAD)/scan_chains_moved_flop.txt,$(BAD)/scan_moved_flop.log) )
 	sed -f $(CASES)/scan_cut_si.sed $(SCAN_NETLIST) > $(BAD)/scan_cut_si.v
 	! ( $(call SCAN_RUN,$(BAD)/scan_cut_si.v,$(SCAN_CHAINS),$(BAD)/scan_cut_si.log) )
+	! $(MAKE) --no-print-directory unit UNIT_BENCHES=$(CASES)/unit_bench_fails_tb.sv
 	@echo "own-checks-cases: every check failed on its bad input"
