@@ -209,10 +209,10 @@ alone. Excerpt:
     exceptions; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The four rows are removed (``signoff/pending`` is empty), and
-``runs/signoff.csv`` is this run's record. A second whole run on the same
-layout and commit with the empty list was started at 11:10 into its own
-folder; it had not ended when these records were written, so SIGNOFF PASS
-is expected but not yet seen.
+``runs/signoff.csv`` is this run's record. A second whole run with the
+empty list could not end before these records had to be committed (it
+takes 3.4 hours), so it was stopped after a few minutes. SIGNOFF PASS is
+therefore expected on this layout but not yet seen.
 
 ==========================================  ====================================================
 Figure                                      Sign-off on r10
