@@ -245,16 +245,19 @@ build/signoff_early/passed: $(FLOW_DIR)/early.stamp
 .PHONY: function signoff release bench unit model picture check-floorplan ci
 
 SIGNOFF_JOBS ?= 8
+WHOLE_JOBS   ?= 10
 
 # The whole sign-off of the final layout, which writes its main figures to
 # runs/signoff.csv. Its port audit searches from every port twice, 1 to 2 s
 # a search in the sign-off's timer, so run it alone on the machine.
 signoff: $(FLOW_DIR)/6_final.gds
-	signoff run signoff/$(BLOCK).toml --out build/signoff_whole -j 10 --record
+	signoff run signoff/$(BLOCK).toml --out build/signoff_whole -j $(WHOLE_JOBS) --record
 
-# The release bars on the same layout: nothing may be open
+# The release bars on the same layout: nothing may be open. Beside another
+# whole run, give each fewer cores (WHOLE_JOBS=5) so that the two together
+# do not oversubscribe the machine.
 release: $(FLOW_DIR)/6_final.gds
-	signoff run signoff/$(BLOCK).toml --out build/signoff_release -j 10 --release
+	signoff run signoff/$(BLOCK).toml --out build/signoff_release -j $(WHOLE_JOBS) --release
 
 # Lock, design.json, the bench in every run, and the mutants
 function:
