@@ -265,7 +265,9 @@ supply pins.
 Figure                          Run r10 sign-off
 ==============================  ==============================================
 Total power                     97.2 mW
-Memories                        68.6 mW, from their Liberty power
+Memories                        68.6 mW: 50.4 mW from their Liberty power
+                                and 18.2 mW stated in Table 33 of the
+                                specification, added per macro
 Clock network                   7.9 mW
 Registers, logic                16.5 mW, 4.3 mW
 Leakage                         2.1 mW
@@ -274,8 +276,13 @@ Static IR drop, VDD             0.85% (5.98 mV, at the message FIFO's address
 Static IR drop, VSS             0.89% (6.25 mV, at status bank 0's memory)
 ==============================  ==============================================
 
-The memories' figure is what their views state; the kit's memories are
-abstracts, so it is an estimate. Glitch power is left out, because the
+The sign-off's power check gives each memory the power of its Liberty view
+at the workload's activity and adds the power that the specification states
+for it (Table 33 there), and its IR-drop analysis draws the same per-macro
+figure (4.48 to 5.61 mW for each 64x64 register file, 3.83 to 3.86 mW for each
+256x64, 3.22 mW for each 256x32, read from that run's power and IR scripts).
+So the drop in Table 9 holds every memory at more than its stated power. The
+kit's memories are abstracts, so the memory figure is an estimate. Glitch power is left out, because the
 activity comes from a simulation without cell delays.
 
 =================

@@ -1008,8 +1008,10 @@ Total              16                   18.2        26.0
 The static IR drop is at most 3% on each rail, which is 21 mV at the nominal
 0.7 V and 18.9 mV at the slow corner's 0.63 V. In the whole sign-off run on
 run r10 the block drew 97.2 mW at the typical corner with the activity of
-the workload run, 68.6 mW of it in the memories by their Liberty power,
-and the static drop was 0.85% on VDD and 0.89% on VSS.
+the workload run, 68.6 mW of it in the memories (50.4 mW by their Liberty
+power and the 18.2 mW of Table 33, which the sign-off adds per macro and
+also draws in its IR-drop analysis), and the static drop was 0.85% on VDD
+and 0.89% on VSS.
 
 The power grid has rails on M1 and M2, straps on M5 and M6 every 5.4 um, and
 straps on M7, M8 and M9 every 10.8 um. The M9 straps are the block's supply
