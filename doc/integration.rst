@@ -337,9 +337,11 @@ LEF         Read back into the timer: its 2,356 signal      Every layer in use i
 Liberty     Read back with the netlist of an empty          Exceptions with -through or -to (tighter
             wrapper, linked, and timed: the clock-to-       than the block on the scanner's multicycle
             output arrival at 147 outputs lies within       path); the 5% and 10% derates, which the
-            1.1 ps (SS) and 0.6 ps (FF) of the block's      SoC applies; the inputs' setup and hold arcs
-            own timing at the same ports, both without      were not compared
-            derates
+            1.1 ps (SS) and 0.6 ps (FF) of the block's      SoC applies; the divided capture clocks
+            own timing at the same ports, and the setup     (inputs are timed against the next clk_core
+            and hold figures of the 73 AXI and link         edge); the wake, reset, scan and line
+            inputs lie 12.6 to 53.0 ps above the            inputs, which the block bounds by
+            block's (never below), both without derates     set_max_delay, were not compared
 Netlist     The scan shift simulation reads the final       Power pins
             netlist it is written from, with the chain
             order of ``4_cts.scan_chains.txt``
@@ -359,6 +361,27 @@ are therefore tighter than the block on those paths. For the views of run
 r10 the slow model gives axi_awvalid 553 to 1,115 ps after a rising
 clk_core edge and the fast model 294 to 550 ps, over its clk_core arcs and
 the load range.
+
+The AXI and link inputs are captured by clk_div2 registers, and the models
+give their setup and hold arcs against clk_core at the block's pin. Timed
+against the next clk_core edge, as the model must be, an input has one
+core period where the block gives it two, so the models are tighter than
+the block there by a core period. Against the capturing edge, the check on
+the views of run r10 (``runs/r10_views_check.txt``) finds the models' setup
+figures 23.3 to 53.0 ps (SS) and 12.6 to 27.2 ps (FF) above the block's and
+their hold figures 20.8 to 26.1 ps (SS) and 11.3 to 14.0 ps (FF) above it:
+the models are pessimistic, never optimistic. The block asks an AXI or
+link input to hold 175.7 to 282.3 ps (SS) and 108.6 to 166.2 ps (FF) after
+the clk_core edge at its pin (axi_wready the most at SS), because the inputs'
+paths are short against the tree's 350 ps of insertion; a SoC top whose
+launching registers sit at the same insertion meets that by construction.
+
+Time the models with a propagated clock, as a routed SoC top does. With an
+ideal clock at the block's pin, the timer takes the model's clock-tree
+path off the capturing edge, the latest sink's for hold, and every input's
+hold figure reads 399.0 ps lower at SS and 252.2 ps lower at FF (the same
+check, printed and not judged): the model then hides hold misses at the
+inputs.
 
 =================
 12 Pins by edge

@@ -4,10 +4,12 @@
 
 # Run by the router's timer, one corner a session, first with VIEWS_PART set
 # to model and then to block. It passes when the LEF abstract's pins are the
-# netlist's ports, the Liberty model links in an empty wrapper, and every
+# netlist's ports, the Liberty model links in an empty wrapper, every
 # output's clock-to-output arrival through the model lies within
-# VIEWS_TOLERANCE_PS (10) of the flat block's, both without derates, which
-# the model does not carry. Inputs' setup and hold arcs are not compared.
+# VIEWS_TOLERANCE_PS (10) of the flat block's, and no setup or hold figure of
+# the AXI and link inputs through the model is more than that tolerance below
+# the flat block's (the model may be pessimistic, never optimistic). Both
+# sides are timed without derates, which the model does not carry.
 
 proc need_env {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -62,6 +64,39 @@ proc port_arrivals {port {less_latency 0}} {
   return $result
 }
 
+# The inputs on the forwarded clock, which clk_div2 registers capture. The
+# model times them against clk_core at the block's pin.
+set input_names {axi_awready axi_wready axi_bvalid axi_bid[*] axi_bresp[*] cfg_valid cfg_data[*]}
+set core_period 1176.47
+
+# {setup hold} of an input in ps, from the capturing clk_core edge at the
+# block's pin: launched by clk_core at the pin with no delay, the setup figure
+# is the period less the worst setup slack (the latest arrival before the
+# edge that is still captured, counted backwards), and the hold figure is the
+# negative of the worst hold slack (the earliest arrival after the edge that
+# still holds). Only register and macro checks count; {} where none is found.
+proc input_arcs {port} {
+  set result {}
+  foreach delay {max min} {
+    set worst {}
+    foreach end [find_timing_paths -from $port -path_delay $delay -group_path_count 16 \
+                   -endpoint_path_count 1] {
+      if {![$end is_check] || [$end is_path_delay]} {
+        continue
+      }
+      set slack [expr {[$end slack] * 1e12}]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    if {$worst eq ""} {
+      return {}
+    }
+    lappend result [expr {$delay eq "max" ? $::core_period - $worst : -$worst}]
+  }
+  return $result
+}
+
 foreach file [list $views_dir/$top.lef $views_dir/${top}_$corner.lib $views_dir/$top.v \
                 $views_dir/$top.spef $views_dir/$top.model.sdc $database] {
   if {![file exists $file]} {
@@ -74,6 +109,7 @@ if {$corner ni {ss ff} || $part ni {model block}} {
   exit 2
 }
 set arrivals_file $out_dir/model_arrivals_$corner.tsv
+set inputs_file   $out_dir/model_inputs_$corner.tsv
 file mkdir $out_dir
 
 # ============================================================================
@@ -177,7 +213,6 @@ puts "Liberty: ${top}_$corner.lib linked in the wrapper [file tail $wrapper]"
 # Clocks at the wrapper's pins, as the SoC gives them; each output timed
 # against the clock that launches it (the wake requests clk_aon, the rest
 # clk_core), with the model SDC's load
-set core_period 1176.47
 set aon_period  52083.3
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_aon  -period $aon_period  [get_ports clk_aon]
@@ -200,10 +235,50 @@ foreach port $data_outputs {
 }
 puts "Liberty: [dict size $model] of [llength $data_outputs] data outputs have a clock-to-output arc"
 
+# Inputs: the clock is propagated, as at a routed SoC top, so that the
+# reader applies the model's setup and hold arcs as they stand. With an
+# ideal clock the reader takes the model's clock-tree paths off the
+# capturing edge (the latest sink's for hold), and the hold figure falls by
+# about the tree's insertion delay. That reading is printed, not judged.
+set fwd_inputs [get_ports $input_names]
+set_input_delay 0 -clock clk_core $fwd_inputs
+set ideal_inputs [dict create]
+foreach port $fwd_inputs {
+  set arcs [input_arcs $port]
+  if {[llength $arcs]} {
+    dict set ideal_inputs [get_full_name $port] $arcs
+  }
+}
+set_propagated_clock [get_clocks clk_core]
+set model_inputs [dict create]
+set ideal_drops {}
+foreach port $fwd_inputs {
+  set arcs [input_arcs $port]
+  if {[llength $arcs]} {
+    set name [get_full_name $port]
+    dict set model_inputs $name $arcs
+    if {[dict exists $ideal_inputs $name]} {
+      lappend ideal_drops [expr {[lindex $arcs 1] - [lindex [dict get $ideal_inputs $name] 1]}]
+    }
+  }
+}
+puts "Liberty: [dict size $model_inputs] of [llength $fwd_inputs] AXI and link inputs have setup and hold arcs"
+if {[llength $ideal_drops]} {
+  set ideal_drops [lsort -real $ideal_drops]
+  puts [format "Liberty: with an ideal clock the reader gives these inputs' hold figures %.1f to %.1f ps\
+                lower than with a propagated one (printed, not judged)" \
+          [lindex $ideal_drops 0] [lindex $ideal_drops end]]
+}
+
 # The block part reads these
 set channel [open $arrivals_file w]
 dict for {name arrivals} $model {
   puts $channel "$name\t[join $arrivals \t]"
+}
+close $channel
+set channel [open $inputs_file w]
+dict for {name arcs} $model_inputs {
+  puts $channel "$name\t[join $arcs \t]"
 }
 close $channel
 if {[llength $failures]} {
@@ -240,6 +315,26 @@ if {![dict size $model]} {
   puts "VIEWS_CHECK FAIL: no arrivals in $arrivals_file"
   exit 2
 }
+if {![file exists $inputs_file]} {
+  puts "VIEWS_CHECK FAIL: $inputs_file is missing; run the model part first"
+  exit 2
+}
+set model_inputs [dict create]
+set channel [open $inputs_file]
+foreach line [split [read $channel] \n] {
+  if {$line eq ""} continue
+  lassign [split $line \t] name setup hold
+  if {![string is double -strict $setup] || ![string is double -strict $hold]} {
+    puts "VIEWS_CHECK FAIL: cannot read '$line' in $inputs_file"
+    exit 2
+  }
+  dict set model_inputs $name [list $setup $hold]
+}
+close $channel
+if {![dict size $model_inputs]} {
+  puts "VIEWS_CHECK FAIL: no inputs in $inputs_file"
+  exit 2
+}
 
 # The block with its own cells and the views' parasitics
 foreach vt {LVT RVT SLVT} {
@@ -270,6 +365,22 @@ foreach name [dict keys $model] {
   set arrivals [port_arrivals [get_ports $name]]
   if {[llength $arrivals]} {
     dict set block $name $arrivals
+  }
+}
+
+# The inputs as the model part times them: launched by clk_core at the pin
+# with no delay (in place of the constraints' delays on the forwarded clock),
+# without uncertainty, which the model leaves to the SoC too
+set_clock_uncertainty 0 [all_clocks]
+set_input_delay 0 -clock clk_core [get_ports $input_names]
+set block_inputs [dict create]
+set input_ports {}
+foreach port [get_ports $input_names] {
+  set name [get_full_name $port]
+  lappend input_ports $name
+  set arcs [input_arcs $port]
+  if {[llength $arcs]} {
+    dict set block_inputs $name $arcs
   }
 }
 
@@ -311,7 +422,8 @@ if {$compared > 12} {
 puts ""
 puts [format "Compared %d outputs at %s; worst difference %.1f ps at %s (tolerance %.1f ps)" \
         $compared [string toupper $corner] $worst $worst_port $tolerance]
-puts "Not compared: the inputs' setup and hold arcs, and clk_div2_out, a clock."
+puts "Not compared: clk_div2_out, a clock; the wake, reset, scan and line inputs, which the\
+      constraints bound by set_max_delay or hold constant in the func mode."
 if {[llength $unclocked]} {
   puts "Not compared: [join $unclocked {, }], with an arc in the model and no clocked path in the\
         block, where a set_max_delay bounds it"
@@ -323,6 +435,65 @@ if {[llength [lmap name $unclocked { if {$name eq "scan_out\[15\]"} continue; se
 }
 if {$compared == 0} {
   miss "no output was compared"
+}
+
+# Inputs: the model may ask for more than the block (pessimistic), never for
+# less by more than the tolerance
+puts ""
+puts [format "%-16s %11s %11s %11s %11s" input "model setup" "block setup" "model hold" "block hold"]
+set inputs_compared 0
+set setup_diffs {}
+set hold_diffs {}
+set block_holds {}
+set unread_inputs {}
+foreach name [lsort -dictionary $input_ports] {
+  set in_model [dict exists $model_inputs $name]
+  set in_block [dict exists $block_inputs $name]
+  if {!$in_model && !$in_block} {
+    lappend unread_inputs $name
+    continue
+  }
+  if {!$in_block} {
+    miss "input $name: an arc in the model and no register or macro check in the block"
+    continue
+  }
+  if {!$in_model} {
+    miss "input $name: register or macro checks in the block and no arc in the model"
+    continue
+  }
+  lassign [dict get $model_inputs $name] model_setup model_hold
+  lassign [dict get $block_inputs $name] block_setup block_hold
+  incr inputs_compared
+  lappend setup_diffs [expr {$model_setup - $block_setup}]
+  lappend hold_diffs  [expr {$model_hold - $block_hold}]
+  lappend block_holds $block_hold
+  set optimistic [expr {max($block_setup - $model_setup, $block_hold - $model_hold)}]
+  if {$optimistic > $tolerance} {
+    miss [format "input %s: model setup %.1f / hold %.1f ps, block %.1f / %.1f ps" \
+            $name $model_setup $model_hold $block_setup $block_hold]
+  }
+  if {$inputs_compared <= 8 || $optimistic > $tolerance} {
+    puts [format "%-16s %11.1f %11.1f %11.1f %11.1f" $name $model_setup $block_setup $model_hold $block_hold]
+  }
+}
+if {$inputs_compared > 8} {
+  puts "... [expr {$inputs_compared - 8}] more"
+}
+if {[llength $unread_inputs]} {
+  puts "Not compared: [join $unread_inputs {, }], with no check in the block nor arc in the model"
+}
+if {$inputs_compared == 0} {
+  miss "no input was compared"
+} else {
+  set setup_diffs [lsort -real $setup_diffs]
+  set hold_diffs  [lsort -real $hold_diffs]
+  puts [format "Compared %d inputs at %s; model less block: setup %.1f to %.1f ps, hold %.1f to %.1f ps\
+                (a negative figure is optimistic; tolerance %.1f ps)" $inputs_compared \
+          [string toupper $corner] [lindex $setup_diffs 0] [lindex $setup_diffs end] \
+          [lindex $hold_diffs 0] [lindex $hold_diffs end] $tolerance]
+  set block_holds [lsort -real $block_holds]
+  puts [format "The block's hold figures of these inputs run from %.1f to %.1f ps after the clk_core edge" \
+          [lindex $block_holds 0] [lindex $block_holds end]]
 }
 
 if {[llength $failures]} {

@@ -164,6 +164,12 @@ own-checks-cases: $(KIT_CELLS)
 	  for file in $(abspath $(VIEWS_CHECK_DIR))/*; do ln -s $$file $(BAD)/views_swapped/; done && \
 	  ln -sf $(abspath $(VIEWS_CHECK_DIR))/$(DESIGN_TOP)_ff.lib $(BAD)/views_swapped/$(DESIGN_TOP)_ss.lib
 	! $(MAKE) --no-print-directory check-views-ss VIEWS_CHECK_DIR=$(BAD)/views_swapped CHECK_DIR=$(BAD)/views_check
+	rm -rf $(BAD)/views_low_hold && mkdir -p $(BAD)/views_low_hold && \
+	  for file in $(abspath $(VIEWS_CHECK_DIR))/*; do ln -s $$file $(BAD)/views_low_hold/; done && \
+	  rm $(BAD)/views_low_hold/$(DESIGN_TOP)_ss.lib && \
+	  $(PYTHON3) $(CASES)/lower_hold_arcs.py $(VIEWS_CHECK_DIR)/$(DESIGN_TOP)_ss.lib \
+	    $(BAD)/views_low_hold/$(DESIGN_TOP)_ss.lib
+	! $(MAKE) --no-print-directory check-views-ss VIEWS_CHECK_DIR=$(BAD)/views_low_hold CHECK_DIR=$(BAD)/views_low_hold_check
 	sed -f $(CASES)/scan_chains_moved_flop.sed $(SCAN_CHAINS) > $(BAD)/scan_chains_moved_flop.txt
 	! ( $(call SCAN_RUN,$(SCAN_NETLIST),$(BAD)/scan_chains_moved_flop.txt,$(BAD)/scan_moved_flop.log) )
 	sed -f $(CASES)/scan_cut_si.sed $(SCAN_NETLIST) > $(BAD)/scan_cut_si.v
