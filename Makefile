@@ -269,15 +269,16 @@ BENCH_RUNS := $(shell python3 -c 'import json; [print(p.replace(" ", ",")) for p
 
 # Unit benches under tests/unit, each its own top
 UNIT_BENCHES := $(sort $(wildcard tests/unit/*_tb.sv))
+UNIT_LOGS    ?= build/bench/unit
 
 unit: build/bench/files.f
-	mkdir -p build/bench/unit
+	mkdir -p $(UNIT_LOGS)
 	status=0; \
 	for file in $(UNIT_BENCHES); do \
 	  top=$$(basename $$file .sv); \
-	  $(call UNIT_SIM_RUN,$$top,$$file,build/bench/unit/$$top.log); \
-	  echo "$$top: $$(tail -1 build/bench/unit/$$top.log)"; \
-	  grep -q "^BENCH PASS" build/bench/unit/$$top.log || status=1; \
+	  $(call UNIT_SIM_RUN,$$top,$$file,$(UNIT_LOGS)/$$top.log); \
+	  echo "$$top: $$(tail -1 $(UNIT_LOGS)/$$top.log)"; \
+	  grep -q "^BENCH PASS" $(UNIT_LOGS)/$$top.log || status=1; \
 	done; \
 	exit $$status
 

@@ -174,5 +174,9 @@ own-checks-cases: $(KIT_CELLS)
 	! ( $(call SCAN_RUN,$(SCAN_NETLIST),$(BAD)/scan_chains_moved_flop.txt,$(BAD)/scan_moved_flop.log) )
 	sed -f $(CASES)/scan_cut_si.sed $(SCAN_NETLIST) > $(BAD)/scan_cut_si.v
 	! ( $(call SCAN_RUN,$(BAD)/scan_cut_si.v,$(SCAN_CHAINS),$(BAD)/scan_cut_si.log) )
-	! $(MAKE) --no-print-directory unit UNIT_BENCHES=$(CASES)/unit_bench_fails_tb.sv
+	! $(MAKE) --no-print-directory unit UNIT_BENCHES=$(CASES)/unit_bench_fails_tb.sv UNIT_LOGS=$(BAD)/unit
+	mkdir -p $(BAD)/absorb_tight && \
+	  sed -f $(CASES)/absorb_budget_77.sed tests/unit/iag_absorb_tb.sv > $(BAD)/absorb_tight/iag_absorb_tb.sv
+	! $(MAKE) --no-print-directory unit UNIT_BENCHES=$(BAD)/absorb_tight/iag_absorb_tb.sv \
+	    UNIT_LOGS=$(BAD)/absorb_tight
 	@echo "own-checks-cases: every check failed on its bad input"
