@@ -40,7 +40,7 @@ skipped() {
 # that read the placed layout.
 step "function (lock, design, bench, mutants)" function make function &
 step "bench in the simulator"                  bench    make bench &
-step "documents parse"                         docs     python3 -m docutils --halt=2 doc/spec.rst /dev/null &
+step "documents parse"                         docs     sh -c 'for file in doc/spec.rst doc/integration.rst doc/interface.rst doc/design_review.rst README.rst runs/*.rst; do python3 -m docutils --halt=2 "$file" /dev/null || exit 1; done' &
 
 (
   step "flow through placement" place make place
