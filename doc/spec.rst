@@ -1132,7 +1132,7 @@ equivalence, clock-domain crossings, timing in both modes at the slow and fast
 corners, the port budgets, the physical checks and the static IR drop.
 
 Four mutants of the sign-off's main draw and two of its control draw survive
-the bench (the sign-off runs on r08 and r09), and none of them breaks a rule
+the bench (the sign-off runs on r08, r09 and r10), and none of them breaks a rule
 that this specification states. Bit 4 of the dispatch stage's target is read only for
 lines that are not disabled, whose target is below 12, so it is always 0
 there. The stage's kind bit in the disabled branch reaches only the park bit,
