@@ -147,11 +147,36 @@ give every input's hold 399.0 ps (SS) and 252.2 ps (FF) less, the tree's
 latest insertion; the integration notes say to time them with a propagated
 clock.
 
+OpenROAD's rule check
+=====================
+
+``scripts/drc_probe.tcl`` reads the final DEF into OpenROAD and counts the
+markers of its detailed router's rule check over the whole die by rule. It
+is a probe beside the router's own check and the sign-off's routing and DRC
+checks, which pass; it fails only when it cannot run (seen on a missing
+DEF). A first try beside the two sign-off runs was stopped by the kernel at
+14.6 GB for want of memory; run alone after them at eight threads, it read
+on r10's final DEF:
+
+=========================  =======  =====================================
+Rule                       r10      r09 (record r09)
+=========================  =======  =====================================
+End-of-line keep-out       854      1,532 in all, mostly end-of-line
+Corner spacing             264      keep-out, corner spacing and notches
+Metal spacing              221
+End-of-line spacing        140
+Minimum width              40
+Total                      1,519    1,532
+=========================  =======  =====================================
+
+The router's note on a stricter reading of the same rules is in
+``tools/README.rst``; the difference stays listed as a weakness in the
+README.
+
 Not checked here
 ================
 
-- OpenROAD's own rule check over the whole die (a probe that read 1,532
-  markers on r09) was started on r10's final DEF beside the two sign-off
-  runs and was stopped by the kernel at 14.6 GB for want of memory; it is
-  not repeated in this record.
-- The two runs together held up to about 43 GB of the machine's 47 GB.
+- The two sign-off runs together held up to about 43 GB of the machine's
+  47 GB; nothing else that needed memory ran beside them.
+- The markers were not split by net this time (record r09 found 1,176 of
+  its 1,532 between shapes of one net).
