@@ -248,16 +248,32 @@ SIGNOFF_JOBS ?= 8
 WHOLE_JOBS   ?= 10
 
 # The whole sign-off of the final layout, which writes its main figures to
-# runs/signoff.csv. Its port audit searches from every port twice, 1 to 2 s
-# a search in the sign-off's timer, so run it alone on the machine.
-signoff: $(FLOW_DIR)/6_final.gds
-	signoff run signoff/$(BLOCK).toml --out build/signoff_whole -j $(WHOLE_JOBS) --record
+# runs/signoff.csv, then the project's own checks on the same database. Its
+# port audit searches from every port twice, 1 to 2 s a search in the
+# sign-off's timer, so run it alone on the machine. The last line gives both
+# verdicts, and the target fails if either fails.
+FINAL_CHECKS = own-checks check-floorplan check-views
+SIGNOFF_LOG  = build/signoff_whole.log
+RELEASE_LOG  = build/signoff_release.log
+
+# $(call SIGNOFF_AND_CHECKS,options,log)
+define SIGNOFF_AND_CHECKS
+status=0; signoff run signoff/$(BLOCK).toml -j $(WHOLE_JOBS) $(1) 2>&1 | tee $(2) || status=$$?; \
+verdict=$$(grep '^SIGNOFF ' $(2) | tail -1 || true); \
+checks=0; $(MAKE) --no-print-directory -k $(FINAL_CHECKS) 2>&1 | tee $(2:.log=.own_checks.log) || checks=$$?; \
+own=PASS; [ $$checks -eq 0 ] || own=FAIL; \
+echo "make $@: sign-off: $${verdict:-no verdict}; own checks ($(FINAL_CHECKS)): $$own"; \
+[ $$status -eq 0 ] && [ $$checks -eq 0 ] && case "$$verdict" in "SIGNOFF PASS"*) true;; *) false;; esac
+endef
+
+signoff: $(FLOW_DIR)/6_final.gds views
+	@$(call SIGNOFF_AND_CHECKS,--out build/signoff_whole --record,$(SIGNOFF_LOG))
 
 # The release bars on the same layout: nothing may be open. Beside another
 # whole run, give each fewer cores (WHOLE_JOBS=5) so that the two together
 # do not oversubscribe the machine.
-release: $(FLOW_DIR)/6_final.gds
-	signoff run signoff/$(BLOCK).toml --out build/signoff_release -j $(WHOLE_JOBS) --release
+release: $(FLOW_DIR)/6_final.gds views
+	@$(call SIGNOFF_AND_CHECKS,--out build/signoff_release --release,$(RELEASE_LOG))
 
 # Lock, design.json, the bench in every run, and the mutants
 function:
