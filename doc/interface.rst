@@ -13,13 +13,19 @@ configuration link, which writes the configuration words, the doorbell
 registers and the group-enable register, and through the messages. No register
 can be read back. N_TARGET, the number of targets, is 12 in this build.
 
+This document describes release 1.1. It differs from release 1.0 in one
+function: each target's doorbell register also holds an AXI protection
+attribute, which its messages carry on axi_awprot (section 5.1). Each place
+that release 1.0 does otherwise says so.
+
 =========
 1 Ports
 =========
 
 The tables below give every port. Reset value is the value driven while the
 reset of the port's clock domain is asserted. A reset value of "any" marks a
-payload that is not reset and is meaningful only while its valid is high.
+payload that is not reset and is meaningful only while its valid is high, and
+an x marks such a bit within a port.
 Ports on clk_div2 are timed against the forwarded clock clk_div2_out.
 
 1.1 Clocks, resets and test
@@ -83,7 +89,10 @@ axi_awburst   out  2      clk_div2    01      Constant 01, INCR
 axi_awlock    out  1      clk_div2    0       Constant 0
 axi_awcache   out  4      clk_div2    0000    Constant 0000, device
                                               non-bufferable
-axi_awprot    out  3      clk_div2    000     Constant 000
+axi_awprot    out  3      clk_div2    0xx     [2] 0, data access. [1:0] the
+                                              attribute of the target (section
+                                              5.1), any until the first message.
+                                              Constant 000 in release 1.0.
 axi_awqos     out  4      clk_div2    0       Constant 0
 axi_awregion  out  4      clk_div2    0       Constant 0
 axi_wvalid    out  1      clk_div2    0       Write data valid
@@ -173,10 +182,10 @@ irq_line                  Not sampled           Stored levels are 0, so a line t
 ========================  ====================  ============================================
 
 After rst_core_n all configuration words are 0, which disables all lines. The
-doorbell registers are 0 and the group-enable register is ff. A line that is
-high at the release is recorded as a change of a disabled line and sends
-nothing. Enabling it later in level mode at its active level sends one
-message. Enabling it in edge mode sends nothing until its next edge.
+doorbell addresses and attributes are 0 and the group-enable register is ff. A
+line that is high at the release is recorded as a change of a disabled line
+and sends nothing. Enabling it later in level mode at its active level sends
+one message. Enabling it in edge mode sends nothing until its next edge.
 
 2.3 A reset of one domain alone
 -------------------------------
@@ -229,8 +238,9 @@ Op       Name                Words  Header fields             Effect
 1        WRITE_LINES         1 + n  [10:0] first line,        n configuration words, for
                                     [23:16] n - 1             consecutive lines from the
                                                               first
-2        WRITE_DOORBELL      1      [52:48] target, [47:0]    Doorbell register of the
-                                    address                   target
+2        WRITE_DOORBELL      1      [57] non-secure, [56]     Doorbell register of the
+                                    privileged, [52:48]       target, address and
+                                    target, [47:0] address    attribute
 3        WRITE_GROUP_ENABLE  1      [7:0] mask                Group-enable register
 0, 4-15  Reserved            1                                Ignored
 =======  ==================  =====  ========================  ==========================
@@ -239,13 +249,17 @@ A WRITE_LINES packet carries 1 to 256 configuration words. Line numbers wrap
 from 2047 to 0, so a packet with first line 2040 and 16 words writes lines
 2040 to 2047 and 0 to 7. A packet may cross groups, and its words are written
 in order. A WRITE_DOORBELL with a target of N_TARGET or above is taken and
-ignored. Table 9 gives example headers.
+ignored, attribute included. In release 1.0 the WRITE_DOORBELL header bits
+[57:56] are reserved. Table 9 gives example headers.
 
 ===============================  ==================================================
 Header                           Meaning
 ===============================  ==================================================
 0x1000_0000_000F_07F8            WRITE_LINES, 16 words from line 2040
-0x2003_0000_4000_1000            WRITE_DOORBELL, target 3, address 0x0000_4000_1000
+0x2003_0000_4000_1000            WRITE_DOORBELL, target 3, address 0x0000_4000_1000,
+                                 attribute 00 (axi_awprot 000, as in release 1.0)
+0x2205_0000_8000_2000            WRITE_DOORBELL, target 5, address 0x0000_8000_2000,
+                                 attribute 10, non-secure (axi_awprot 010)
 0x3000_0000_0000_000F            WRITE_GROUP_ENABLE, groups 0 to 3 on
 ===============================  ==================================================
 
@@ -289,18 +303,38 @@ Table 11 gives the registers that the link writes.
 Register               Count      Width      Reset   Written by
 =====================  =========  =========  ======  ==============================
 Configuration word     2,048      64         0       WRITE_LINES
-Doorbell               N_TARGET   48         0       WRITE_DOORBELL
+Doorbell address       N_TARGET   48         0       WRITE_DOORBELL [47:0]
+Doorbell attribute     N_TARGET   2          00      WRITE_DOORBELL [57:56]
 Group enable           1          8          ff      WRITE_GROUP_ENABLE
 =====================  =========  =========  ======  ==============================
 
 5.1 Doorbell registers
 ----------------------
 
-The doorbell register of target r holds the 48-bit address of its messages. A
-message takes the address when it enters the message FIFO. Messages that
+The doorbell register of target r holds the 48-bit address of its messages
+and their 2-bit protection attribute. Attribute bit 0, from header bit 56,
+marks the writes privileged and drives axi_awprot[0]. Attribute bit 1, from
+header bit 57, marks them non-secure and drives axi_awprot[1]. axi_awprot[2]
+is always 0, for a data access. The attribute resets to 00, so software that
+never sets the bits sees the writes of release 1.0.
+
+Every WRITE_DOORBELL writes the address and the attribute together. A rewrite
+replaces both, so a header with bits [57:56] at 0 clears an attribute written
+before, and a rewrite of the address alone must repeat the attribute. A
+WRITE_DOORBELL with a target of N_TARGET or above changes no register,
+attribute included.
+
+A message takes the address and the attribute of its target when it enters
+the message FIFO, and keeps them until its write is taken. Messages that
 entered the FIFO before the write, or in the same core cycle, keep the old
-address. Software writes the doorbell of a target before it enables any line
-of that target.
+address and attribute, and later messages take the new ones. When software
+rewrites the address and attribute of a target while messages of that target
+are queued, each message therefore leaves with the old pair or the new pair,
+never with the address of one write and the attribute of another. Software
+writes the doorbell of a target before it enables any line of that target.
+
+In release 1.0 the register holds only the address, and axi_awprot is the
+constant 000.
 
 5.2 Group-enable register
 -------------------------
@@ -325,7 +359,11 @@ that vary. The other AW and W fields are the constants of Table 3.
 ===============  ============  ==============================================
 Field            Bits          Value
 ===============  ============  ==============================================
-axi_awaddr       [47:0]        Doorbell register of the line's target
+axi_awaddr       [47:0]        Doorbell address of the line's target when the
+                               message entered the FIFO
+axi_awprot       [2]           0, data access
+axi_awprot       [1:0]         Doorbell attribute of the line's target when
+                               the message entered the FIFO
 axi_awid         [3:0]         Lowest ID free when the write is presented
 axi_wdata        [63:32]       event_id of the line
 axi_wdata        [31:21]       0
@@ -333,6 +371,10 @@ axi_wdata        [20:16]       count, the line's recorded changes
 axi_wdata        [15:11]       0
 axi_wdata        [10:0]        Line number
 ===============  ============  ==============================================
+
+The address and the attribute of a message come from the same write of the
+doorbell register (section 5.1). axi_wdata has the format of release 1.0,
+whatever the attribute.
 
 For example, an event of line 261 with event_id 0x1234 and count 1 writes
 0x0000_1234_0001_0105. The count follows the rules of the Voussoir-IAG
@@ -344,10 +386,12 @@ was last classified, which can be 0.
 ------------
 
 AW and W of a message are presented in the same clk_div2 cycle. Each channel
-holds its valid and payload until its own handshake, in either order. The next
-message is presented on both channels once both have taken the current one.
-The block does not wait for B before the next write. With axi_awready and
-axi_wready high, the port sends one message every clk_div2 cycle.
+holds its valid and payload until its own handshake, in either order. The AW
+payload includes axi_awprot, which is defined whenever axi_awvalid is high.
+The next message is presented on both channels once both have taken the
+current one. The block does not wait for B before the next write. With
+axi_awready and axi_wready high, the port sends one message every clk_div2
+cycle.
 
 6.3 IDs
 -------
@@ -383,11 +427,25 @@ bresp     Name      Outcome
 A line parked again after an error is rechecked after the wake handshake and
 sent again if it has an event. A line moved to another target since its
 message was built is dispatched to the new target at once. In both cases the
-new message carries the event_id and doorbell address current at that time,
-and its count includes 2 added by the re-park, so an edge line is always sent
-again. A level line is sent again only if it is still at its active level. A B response with an ID that is not
-outstanding is a protocol error of the partner, and its outcome is not
-specified.
+new message carries the event_id current at that time and the doorbell address
+and attribute current when it enters the FIFO again. Its count includes 2
+added by the re-park, so an edge line is always sent again. A level line is
+sent again only if it is still at its active level. A B response with an ID
+that is not outstanding is a protocol error of the partner, and its outcome is
+not specified.
+
+A write refused for its attribute, for example a non-secure write to a secure
+doorbell, is answered with SLVERR or DECERR and follows the same rule. The
+line is parked again, and after the next wake handshake it is sent with the
+attribute current at its new FIFO entry. Software that writes a suitable
+attribute for the target therefore sees the message delivered, with the event
+kept. While the attribute stays refused, the line is parked and sent again
+after every wake handshake of its target, without limit, in the same way as a
+write to a doorbell address that decodes to no target. An edge line repeats
+until software rewrites the doorbell, disables the line or moves it to another
+target. A level line also stops when it leaves its active level. Each round
+costs a wake handshake and one refused write for each parked line of the
+target that has an event.
 
 ==================
 7 Wake handshake
@@ -495,7 +553,9 @@ No.  Case                            Outcome
                                      target is parked again and sent after that
                                      target's next wake handshake (section 6.4).
 16   Doorbell write against a        Messages entering the FIFO in or before the
-     message of that target          core cycle of the write use the old address.
+     message of that target          core cycle of the write use the old address
+                                     and attribute, later ones the new pair. No
+                                     message mixes the two writes.
 17   aon_tgt_off against             The grant counts as on while the router
      aon_wake_ack                    drains. aon_tgt_off must be low from the
                                      rise of aon_wake_ack to its fall.

@@ -46,6 +46,11 @@ scanner at the centre, the status banks record each change, the dispatch
 stages read each line's configuration and hand each event to the router of its
 target, and the routers feed the message FIFO beside the AXI pins.
 
+This specification describes release 1.1, which adds a protection attribute
+for each target's messages to release 1.0 as an ECO on the released layout
+(Section 2.8). The size, layout, timing and power figures are those of
+release 1.0 (layout r10) unless a figure says otherwise.
+
 ================
 2 Function
 ================
@@ -196,15 +201,34 @@ and PARKED sends the line to the deferred region (Section 2.6).
 A router presents its lowest-line ready entry to the FIFO with a rank. The
 rank is the lower of that line and the lowest line the router refused a grant
 in the last cycles. The FIFO pops the message of the router with the lowest
-rank and stores the doorbell address of the target, the target, the line and
-the message data. A router with a refused high-priority line therefore wins
-over routers holding only lower-priority lines, and its entries drain so that
-the refused line can be granted.
+rank and stores the doorbell address and attribute of the target, the target,
+the line and the message data. A router with a refused high-priority line
+therefore wins over routers holding only lower-priority lines, and its entries
+drain so that the refused line can be granted.
+
+Each router holds the doorbell address and attribute of its target in
+doorbell_q and doorbell_prot_q. A doorbell write loads both under one enable,
+at the end of the ph_div2 core cycle in which the router takes the write from
+the link. The FIFO copies both registers in the core cycle of its own write,
+the address into the address word and the attribute into bits [22:21] of the
+data word (Section 5). A message that enters the FIFO in the core cycle of
+the doorbell load, or earlier, keeps the old address and attribute, and a
+later one takes the new pair. Because the attribute is loaded and copied with
+the address, it follows the address rule exactly (Voussoir-IAG Interface,
+section 5.1), and no message carries the address of one doorbell write with
+the attribute of another.
 
 The AXI unit reads the FIFO on clk_div2 and drives AW and W of each message in
-the same cycle. It keeps up to 16 writes outstanding, one for each ID, and
-keeps the line and target of each ID until the B response. The message format
-is given in the Voussoir-IAG Interface, section 6.
+the same cycle. At the load it takes the address word's address into its AW
+register and the whole data word into its W register (w_data_q). Bits [22:21]
+of the W register drive axi_awprot[1:0], and axi_wdata is the W register with
+these bits cleared. axi_awprot[2] is 0. Neither register loads again until
+both AW and W of the message are taken, so the attribute is held with the
+rest of AW while axi_awvalid is high. Neither register is reset, so
+axi_awaddr, axi_awprot[1:0] and axi_wdata have no defined value until the
+first message is loaded. The unit keeps up to 16 writes outstanding, one for
+each ID, and keeps the line and target of each ID until the B response. The
+message format is given in the Voussoir-IAG Interface, section 6.
 
 2.6 Collapsed targets
 ---------------------
@@ -238,7 +262,9 @@ stage. The stage reads the configuration word, as for a recheck. A line still
 configured for that target is parked and queued, and it is rechecked and
 sent again after the next wake handshake. A line moved to another target
 since its message was built goes back to dispatch and is sent to its new
-target. A line disabled meanwhile is dropped (Table 9).
+target. A line disabled meanwhile is dropped (Table 9). The message sent again
+takes the doorbell address and attribute current when it enters the FIFO
+again.
 
 2.7 Configuration
 -----------------
@@ -250,8 +276,11 @@ line that has not yet used the old word is brought up to date: a CLASSIFY
 becomes a RELEASE of its router entry, a RECHECK not yet queued becomes a
 RELEASE, and a PARK not yet queued takes the new word's enable and target
 (Table 11). Three cycles after the write the stage queues a CFG. The line is
-then classified against its new word. A doorbell write goes to the router of
-its target and a group-enable write to the samplers.
+then classified against its new word. A doorbell write is held in the link's
+registers db_addr_q and db_prot_q, which take header bits [47:0] and [57:56]
+together, and goes to the router of its target. A target of N_TARGET or above
+selects no router, so such a write changes no doorbell address or attribute.
+A group-enable write goes to the samplers.
 
 A configuration bank serves at most one access a cycle, in this order: a link
 write, a read for a router's recheck, park or sweep, and the stage's own
@@ -262,6 +291,104 @@ writes 0 to its 256 configuration words. This reset sweep takes 256 core
 cycles. Until it ends, cfg_ready stays low and the scanner makes no pick.
 After the sweep all lines are disabled, all status words are 0 and the stored
 levels are 0.
+
+2.8 Release 1.1
+---------------
+
+Release 1.1 marks the messages of each target with that target's AXI
+protection attribute, because some doorbells sit in the non-secure address
+map and some targets take only privileged writes. Software writes the
+attribute with the doorbell address, in header bits [57:56] of
+WRITE_DOORBELL. Bit 56 makes the writes privileged (axi_awprot[0]) and bit 57
+non-secure (axi_awprot[1]), and axi_awprot[2] stays 0 for a data access. The
+attribute resets to 00, so software that never sets the bits sees the
+behaviour of release 1.0 exactly. The change is made as an ECO on layout r10, and release
+1.0 stays buildable from the frozen RTL. Table 4a gives what differs.
+
+======================================  =======================  ==========================
+Item                                    Release 1.0              Release 1.1
+======================================  =======================  ==========================
+WRITE_DOORBELL header [57:56]           Reserved, written as 0   Attribute of the target
+db_prot_q[1:0] in u_cfg_link            None                     Staging register on
+                                                                 clk_div2, reset 00,
+                                                                 loaded with db_addr_q
+doorbell_prot_q[1:0] in each            None                     Attribute of the target
+g_router[r].u_router, 24 flops in all                            on the router's gated
+                                                                 clk_core, reset 00,
+                                                                 loaded with doorbell_q
+FIFO data word [22:21]                  0                        Attribute
+w_data_q[22:21] in u_axi_wr             Drive axi_wdata[22:21]   Drive axi_awprot[1:0]
+axi_awprot[1:0]                         Constant 00              Attribute of the message
+axi_awprot[2]                           Constant 0               Constant 0
+axi_wdata[22:21]                        From w_data_q, 0 in      Constant 0
+                                        practice
+======================================  =======================  ==========================
+
+No register is added in the AXI unit, because w_data_q also serves as the AW
+attribute register (Section 2.5). The attribute crosses from clk_div2 to
+clk_core with the doorbell address, as a signal held for whole clk_div2 cycles
+and taken on ph_div2 (Table 21), and reaches the AXI unit through the FIFO
+macros with the rest of the message. axi_awprot[1:0] switch and get port
+buffers, so axi_awprot[2] is the only bit of that port that stays a constant
+output, and axi_wdata[22:21] become constant outputs. The 26 new flops are
+scan flops. Each is stitched into a chain within the run of its own clock, so
+that no lockup latch is added, and the chain list that the scan shift
+simulation reads is written again with them.
+
+A write refused for its attribute is handled by the error rule of Section 2.6,
+unchanged from release 1.0. The line is parked again and, after the next wake
+handshake, sent with the attribute current when it enters the FIFO again, so
+an attribute that software corrects is used without losing the event. While
+the attribute stays refused, the line is sent again after every wake
+handshake of its target, as with a doorbell address that decodes to no
+target. The rule is kept because a retry limit would need a count carried with
+each line through the re-park and a rule for the event it drops, whereas a
+refused attribute is a configuration error that software corrects with one
+WRITE_DOORBELL. The
+Voussoir-IAG Interface, section 6.4, gives the behaviour at the port.
+
+Release 1.1 is verified with the runs of Section 11 and three more cases. A
+rewrite of the address and attribute of a target while messages of that
+target are queued must give every message the old pair or the new pair. The
+reference model's check of the axi_wdata fields stays as it is and must pass,
+which shows the data format unchanged. A write refused for its attribute must
+be delivered once the attribute is corrected.
+
+For the sign-off's comparison of the release 1.1 layout with layout r10, this
+section sets two goals: at most 316 cells added, and no cell moved. Table 4b
+derives the bound. It counts the cells that each function of the change needs
+in simple gates of the kit and doubles the count, to cover sizing, fan-out
+and the hold buffers that the new paths from clk_div2 to clk_core may take.
+
+===================================  =====  ==========================================
+Function                             Cells  Count
+===================================  =====  ==========================================
+New flops                            26     24 doorbell_prot_q, 2 db_prot_q
+Flop output inverters                26     One a flop, because the kit's flops have
+                                            only an inverted output (Section 8.1)
+Load and hold mux, reset gate        52     Two a flop. The load enables exist
+                                            already.
+FIFO pick of the attribute           46     2 bits, 12 AND2 and 11 OR2 each
+Fan-out of db_prot to the routers    4      2 buffers a bit
+Port buffers of axi_awprot[1:0]      2      One a bit
+Tie cells of axi_wdata[22:21]        2      One a bit
+Count                                158
+Bound on cells added                 316    Twice the count
+===================================  =====  ==========================================
+
+The bound is 0.24% of the 131,041 cells placed in run r10. The count takes
+new port buffers for axi_awprot[1:0], although layout r10 already drives those
+ports through buffers fed by tie cells, which the ECO can reconnect instead.
+Synthesis of the release 1.1 sources (``make eco-src``, then the synthesis
+step on the files of ``eco/design.json``) gives 116,595 cells, 22,174 of them
+flops, against 116,398 and 22,148 in the synthesis of run r10. That is 197
+cells and 26 flops more, within the bound. Both are whole syntheses, which
+restructure logic away from the change, so the 197 cells show the scale of
+the change and not the ECO's own count. The new cells must go into free
+sites, so that no cell of layout r10 moves. The sign-off's placement and
+clock-tree comparison with layout r10 lists the added clock sinks, and any
+cell that the change leaves without a load, as exceptions, each with its
+reason.
 
 ==================
 3 Line-state rules
@@ -618,9 +745,16 @@ Deferred queue       fakeram7_256x32    2      8.36 x 42   clk_core
 ===================  =================  =====  ==========  ====================
 
 Status bank b holds the words with word mod 4 = b, 8 lines a word.
-Configuration bank g holds group g, one line a word. The FIFO holds the
-address, target and line in one macro and the message data in the other. The
-macros have a typical-only timing view (read 218 ps, setup 50 ps), so their
+Configuration bank g holds group g, one line a word. The FIFO holds an
+address word and a data word for each message, one in each macro, written in
+the same core cycle. The address word holds the doorbell address in [63:16],
+the target in [15:11] and the line in [10:0], and has no bit to spare. The
+data word holds the message data of the Voussoir-IAG Interface, section 6.1,
+and carries the target's attribute in bits [22:21] of its zero field [31:21].
+The AXI unit clears these bits before axi_wdata (Section 2.5), so the data on
+the port keeps its format. In release 1.0 the bits are 0 in the macro as well.
+
+The macros have a typical-only timing view (read 218 ps, setup 50 ps), so their
 timing carries a 10% derate and the figures that rest on them are estimates.
 
 Simulation models written for the project replace the kit's. A read samples
@@ -763,13 +897,13 @@ rst_aon_n   4 clk_aon cycles, with    One clk_aon edge clears the wake
 -----------------------------
 
 A rst_core_n alone clears all line status, configuration words, doorbell
-registers, router tables, deferred regions, FIFO entries and outstanding-write
-records, and sets the group-enable register to ff. Events not yet sent are
-lost, and the AXI and link partners are reset with the block. The wake
-interface keeps running on clk_aon. It sees each router's post fall, lowers
-aon_wake_req and completes the handshake with the power controller on its own.
-The aon_tgt_off synchronizers on clk_core restart from 0 and show the power
-controller's level within two core cycles.
+addresses and attributes, router tables, deferred regions, FIFO entries and
+outstanding-write records, and sets the group-enable register to ff. Events
+not yet sent are lost, and the AXI and link partners are reset with the
+block. The wake interface keeps running on clk_aon. It sees each router's post
+fall, lowers aon_wake_req and completes the handshake with the power
+controller on its own. The aon_tgt_off synchronizers on clk_core restart from
+0 and show the power controller's level within two core cycles.
 
 A rst_aon_n alone clears the wake state machines. aon_wake_req falls at once.
 The core side keeps its parked lines and keeps posting. After the release each
