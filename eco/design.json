@@ -78,7 +78,12 @@
       "+test=chatter +seed=9",
       "+test=one_group +seed=10",
       "+test=random +seed=11",
-      "+test=random +seed=12"
+      "+test=random +seed=12",
+      "+test=prot_rate +seed=13",
+      "+test=prot_rewrite +seed=14",
+      "+test=prot_reset +seed=15",
+      "+test=prot_ignored +seed=16",
+      "+test=prot_refused +seed=17"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,0 +1,735 @@
+--- tb/iag_axi_slave.sv
++++ tb/iag_axi_slave.sv
+@@ -11,6 +11,8 @@
+   // master outputs as they stood before the edge
+   input  logic        awvalid,
+   input  logic [3:0]  awid,
++  input  logic [47:0] awaddr,
++  input  logic [2:0]  awprot,
+   input  logic        wvalid,
+   input  logic        bready,
+   input  logic        aw_to_off,
+@@ -38,6 +40,12 @@
+ 
+   int       errors_sent  = 0;
+ 
++  // protection filter: SLVERR for one address with one attribute
++  bit           refuse_on    = 1'b0;
++  logic [47:0]  refuse_addr  = '0;
++  logic [2:0]   refuse_prot  = '0;
++  int           refusals     = 0;
++
+   task automatic set_stalls(int aw_pct, int w_pct);
+     aw_stall_pct = aw_pct;
+     w_stall_pct  = w_pct;
+@@ -55,6 +63,12 @@
+     hold_b  = b;
+   endtask
+ 
++  task automatic refuse(bit on, logic [47:0] addr, logic [2:0] prot);
++    refuse_on   = on;
++    refuse_addr = addr;
++    refuse_prot = prot;
++  endtask
++
+   // ==========================================================================
+   // Write tracking
+   // ==========================================================================
+@@ -124,6 +138,9 @@
+         item.resp = 2'b00;
+         if (aw_to_off) begin
+           item.resp = 2'b10;
++        end else if (refuse_on && awaddr == refuse_addr && awprot == refuse_prot) begin
++          item.resp = 2'b10;
++          refusals++;
+         end else if (err_pct > 0 && $urandom_range(99) < err_pct) begin
+           item.resp = ($urandom_range(1) == 0) ? 2'b10 : 2'b11;
+         end
+--- tb/iag_ref_model.sv
++++ tb/iag_ref_model.sv
+@@ -191,6 +191,7 @@
+   typedef struct {
+     realtime      at;
+     logic [47:0]  addr;
++    logic [1:0]   prot;
+   } db_version_t;
+ 
+   typedef struct {
+@@ -206,6 +207,8 @@
+     int           target;
+     logic [31:0]  event_id;
+     logic [4:0]   count;
++    logic [47:0]  addr;
++    logic [2:0]   prot;
+     realtime      at;
+   } sent_t;
+ 
+@@ -296,10 +299,11 @@
+       cfg_hist[line].push_back(version);
+     endfunction
+ 
+-    function void push_db(int target, realtime now, logic [47:0] addr);
++    function void push_db(int target, realtime now, logic [47:0] addr, logic [1:0] prot);
+       db_version_t version;
+       version.at   = now;
+       version.addr = addr;
++      version.prot = prot;
+       db_hist[target].push_back(version);
+     endfunction
+ 
+@@ -320,7 +324,7 @@
+       end
+       for (int t = 0; t < 32; t++) begin
+         db_hist[t].delete();
+-        push_db(t, now, 48'd0);
++        push_db(t, now, 48'd0, 2'b00);
+       end
+       for (int i = 0; i < 16; i++)
+         flight[i].busy = 1'b0;
+@@ -461,10 +465,10 @@
+       end
+     endfunction
+ 
+-    function void doorbell_write(int target, logic [47:0] addr, realtime now);
++    function void doorbell_write(int target, logic [47:0] addr, logic [1:0] prot, realtime now);
+       if (target >= n_target)
+         return;
+-      push_db(target, now, addr);
++      push_db(target, now, addr, prot);
+     endfunction
+ 
+     function void group_enable(logic [7:0] mask, realtime now);
+@@ -527,7 +531,7 @@
+ 
+     // ------------------------------------------------------------------ messages
+     function bit version_ok(int line, realtime from, realtime upto, logic [31:0] event_id,
+-                            logic [47:0] addr, output int target);
++                            logic [47:0] addr, logic [1:0] prot, output int target);
+       int n;
+       n      = cfg_hist[line].size();
+       target = -1;
+@@ -542,7 +546,7 @@
+         cfg = decode_cfg(cfg_hist[line][i].word, n_target);
+         if (cfg.disabled || cfg.event_id != event_id)
+           continue;
+-        if (doorbell_ok(cfg.target, from, upto, addr)) begin
++        if (doorbell_ok(cfg.target, from, upto, addr, prot)) begin
+           target = cfg.target;
+           return 1'b1;
+         end
+@@ -550,7 +554,9 @@
+       return 1'b0;
+     endfunction
+ 
+-    function bit doorbell_ok(int target, realtime from, realtime upto, logic [47:0] addr);
++    // The address and the attribute must come from one doorbell write
++    function bit doorbell_ok(int target, realtime from, realtime upto, logic [47:0] addr,
++                             logic [1:0] prot);
+       int n;
+       n = db_hist[target].size();
+       for (int i = 0; i < n; i++) begin
+@@ -558,14 +564,15 @@
+         stop = (i + 1 < n) ? db_hist[target][i+1].at : upto + 1.0;
+         if (stop < from || db_hist[target][i].at > upto)
+           continue;
+-        if (db_hist[target][i].addr == addr)
++        if (db_hist[target][i].addr == addr && db_hist[target][i].prot == prot)
+           return 1'b1;
+       end
+       return 1'b0;
+     endfunction
+ 
+     // One AW and its W, accepted by the port
+-    function void message(int id, logic [47:0] addr, logic [63:0] data, realtime now);
++    function void message(int id, logic [47:0] addr, logic [2:0] prot, logic [63:0] data,
++                          realtime now);
+       int          line;
+       int          pick;
+       int          target;
+@@ -585,6 +592,8 @@
+ 
+       if (data[31:21] != '0 || data[15:11] != '0)
+         fail($sformatf("message data %h has bits set outside its fields", data));
++      if (prot[2] !== 1'b0)
++        fail($sformatf("message for line %0d has axi_awprot %b, an instruction access", line, prot));
+       if (flight[id].busy)
+         fail($sformatf("AXI ID %0d reused while its write is outstanding (line %0d)",
+                        id, flight[id].line));
+@@ -602,8 +611,8 @@
+           fail($sformatf("level line %0d sent after it dropped while parked (dropped at %t ns)",
+                          line, retired_drop[line]));
+         else
+-          fail($sformatf("message for line %0d (event_id %h, addr %h) without an event to send",
+-                         line, event_id, addr));
++          fail($sformatf("message for line %0d (event_id %h, addr %h, prot %b) without an event to send",
++                         line, event_id, addr, prot));
+         flight[id].busy       = 1'b1;
+         flight[id].line       = line;
+         flight[id].target     = -1;
+@@ -617,9 +626,9 @@
+       tokens[line].delete(pick);
+       retired_drop[line] = -1.0;
+ 
+-      if (!version_ok(line, tok.at, now, event_id, addr, target))
+-        fail($sformatf("message for line %0d has event_id %h, addr %h: no enabled configuration or doorbell gives these",
+-                       line, event_id, addr));
++      if (!version_ok(line, tok.at, now, event_id, addr, prot[1:0], target))
++        fail($sformatf("message for line %0d has event_id %h, addr %h, prot %b: no enabled configuration or doorbell gives these",
++                       line, event_id, addr, prot));
+       else if (!tok.level_mode && count == 5'd0)
+         fail($sformatf("edge message for line %0d with count 0", line));
+ 
+@@ -643,6 +652,8 @@
+       sent.target   = target;
+       sent.event_id = event_id;
+       sent.count    = count;
++      sent.addr     = addr;
++      sent.prot     = prot;
+       sent.at       = now;
+       sent_log.push_back(sent);
+     endfunction
+--- tb/iag_tb.sv
++++ tb/iag_tb.sv
+@@ -138,6 +138,7 @@
+   logic               s_awvalid;
+   logic [3:0]         s_awid;
+   logic [ADDR_W-1:0]  s_awaddr;
++  logic [2:0]         s_awprot;
+   logic [31:0]        s_aw_fixed;
+   logic               s_wvalid;
+   logic [63:0]        s_wdata;
+@@ -150,8 +151,9 @@
+     s_awvalid   = axi_awvalid;
+     s_awid      = axi_awid;
+     s_awaddr    = axi_awaddr;
++    s_awprot    = axi_awprot;
+     s_aw_fixed  = {axi_awlen, axi_awsize, axi_awburst, axi_awlock, axi_awcache,
+-                   axi_awprot, axi_awqos, axi_awregion, 3'b000};
++                   axi_awqos, axi_awregion, 6'b000000};
+     s_wvalid    = axi_wvalid;
+     s_wdata     = axi_wdata;
+     s_w_fixed   = {axi_wstrb, axi_wlast};
+@@ -180,6 +182,8 @@
+     .rst_n     (rst_core_n),
+     .awvalid   (s_awvalid),
+     .awid      (s_awid),
++    .awaddr    (s_awaddr),
++    .awprot    (s_awprot),
+     .wvalid    (s_wvalid),
+     .bready    (s_bready),
+     .aw_to_off (aw_to_off),
+@@ -292,7 +296,7 @@
+             pkt_left = int'(cfg_data[23:16]) + 1;
+           end
+           4'h2: begin
+-            m.doorbell_write(int'(cfg_data[52:48]), cfg_data[47:0], $realtime);
++            m.doorbell_write(int'(cfg_data[52:48]), cfg_data[47:0], cfg_data[57:56], $realtime);
+             if (int'(cfg_data[52:48]) < NT)
+               doorbell[cfg_data[52:48]] = cfg_data[47:0];
+           end
+@@ -310,6 +314,7 @@
+   typedef struct {
+     logic [3:0]   id;
+     logic [47:0]  addr;
++    logic [2:0]   prot;
+     realtime      at;
+   } aw_seen_t;
+ 
+@@ -322,7 +327,7 @@
+   realtime       last_aw_at    = 0.0;
+   logic          aw_wait       = 1'b0;
+   logic          w_wait        = 1'b0;
+-  logic [51:0]   aw_held;
++  logic [54:0]   aw_held;
+   logic [63:0]   w_held;
+   aw_seen_t      aw_item;
+ 
+@@ -336,22 +341,23 @@
+     end else begin
+ 
+       // payload holds while valid waits for ready
+-      if (aw_wait && !(s_awvalid && {s_awid, s_awaddr} == aw_held))
+-        fail($sformatf("AW changed or dropped before awready (held id %0d addr %h)",
+-                       aw_held[51:48], aw_held[47:0]));
++      if (aw_wait && !(s_awvalid && {s_awprot, s_awid, s_awaddr} == aw_held))
++        fail($sformatf("AW changed or dropped before awready (held id %0d addr %h prot %b)",
++                       aw_held[51:48], aw_held[47:0], aw_held[54:52]));
+       if (w_wait && !(s_wvalid && s_wdata == w_held))
+         fail($sformatf("W changed or dropped before wready (held %h)", w_held));
+       aw_wait = s_awvalid && !axi_awready;
+       w_wait  = s_wvalid && !axi_wready;
+-      aw_held = {s_awid, s_awaddr};
++      aw_held = {s_awprot, s_awid, s_awaddr};
+       w_held  = s_wdata;
+ 
+       if (s_awvalid && axi_awready) begin
+-        if (s_aw_fixed != {8'd0, 3'd3, 2'b01, 1'b0, 4'd0, 3'd0, 4'd0, 4'd0, 3'b000})
+-          fail($sformatf("AW constant fields wrong: len/size/burst/lock/cache/prot/qos/region = %h",
++        if (s_aw_fixed != {8'd0, 3'd3, 2'b01, 1'b0, 4'd0, 4'd0, 4'd0, 6'b000000})
++          fail($sformatf("AW constant fields wrong: len/size/burst/lock/cache/qos/region = %h",
+                          s_aw_fixed));
+         aw_item.id   = s_awid;
+         aw_item.addr = s_awaddr;
++        aw_item.prot = s_awprot;
+         aw_item.at   = $realtime;
+         aw_seen.push_back(aw_item);
+         last_aw_at = $realtime;
+@@ -374,10 +380,10 @@
+         msgs_accepted++;
+         line_msgs[data[10:0]]++;
+         if (trace)
+-          $display("MSG %t id %0d addr %h line %0d event_id %h count %0d", at, aw.id, aw.addr,
+-                   data[10:0], data[63:32], data[20:16]);
++          $display("MSG %t id %0d addr %h prot %b line %0d event_id %h count %0d", at, aw.id,
++                   aw.addr, aw.prot, data[10:0], data[63:32], data[20:16]);
+         if (m != null)
+-          m.message(int'(aw.id), aw.addr, data, at);
++          m.message(int'(aw.id), aw.addr, aw.prot, data, at);
+       end
+       if (axi_bvalid && s_bready) begin
+         b_seen++;
+--- tb/iag_tb_tests.svh
++++ tb/iag_tb_tests.svh
+@@ -57,8 +57,9 @@
+     send_lines(line, words);
+   endtask
+ 
+-  task automatic send_doorbell(int target, logic [47:0] addr);
+-    u_cfg.push({4'h2, 7'd0, 5'(target), addr});
++  // Header bits [57:56] carry the attribute, 0 unless a test sets them
++  task automatic send_doorbell(int target, logic [47:0] addr, logic [1:0] prot = 2'b00);
++    u_cfg.push({4'h2, 2'b00, prot, 3'b000, 5'(target), addr});
+   endtask
+ 
+   task automatic send_groups(logic [7:0] mask);
+@@ -2035,6 +2036,418 @@
+   endtask
+ 
+   // ==========================================================================
++  // Protection attribute: helpers
++  // ==========================================================================
++
++  // All four attributes in turn over the targets
++  function automatic logic [1:0] prot_of(int target);
++    return 2'(target % 4);
++  endfunction
++
++  // Messages of the phase whose pair is not the one given for their target.
++  // Messages that the model could not place (target -1) have failed there.
++  task automatic check_pairs(logic [47:0] addr [NT], logic [1:0] prot [NT], string what,
++                             output int wrong);
++    wrong = 0;
++    foreach (m.sent_log[i]) begin
++      sent_t sent;
++      sent = m.sent_log[i];
++      if (sent.target < 0)
++        continue;
++      if (sent.addr != addr[sent.target] || sent.prot != {1'b0, prot[sent.target]}) begin
++        wrong++;
++        if (wrong <= 6)
++          fail($sformatf("%s: line %0d of target %0d sent to %h with prot %b, written %h with %b",
++                         what, sent.line, sent.target, sent.addr, sent.prot,
++                         addr[sent.target], prot[sent.target]));
++      end
++    end
++  endtask
++
++  // ==========================================================================
++  // prot_rate: four attributes over twelve targets at the port rate
++  // ==========================================================================
++
++  task automatic test_prot_rate();
++    logic [47:0] addr [NT];
++    logic [1:0]  prot [NT];
++    int          by_prot [4];
++    int          rate;
++    int          msgs;
++    int          wrong;
++
++    phase("prot_rate: four attributes over twelve targets at the port rate");
++    bring_up();
++    for (int t = 0; t < NT; t++) begin
++      addr[t] = db_addr(t);
++      prot[t] = prot_of(t);
++      send_doorbell(t, addr[t], prot[t]);
++    end
++    u_axi.set_b(2, 6, 0);
++    program_range(0, N_LINE, -1, 8, 1'b1);
++    link_idle();
++    traffic_lines(0, N_LINE);
++    u_lines.pulses_per_ns = 0.75;
++    u_lines.traffic_on    = 1'b1;
++    #(1500.0);
++    measure_rate(3000.0, rate, msgs);
++    u_lines.traffic_stop();
++    drain(30.0);
++
++    for (int p = 0; p < 4; p++)
++      by_prot[p] = 0;
++    foreach (m.sent_log[i])
++      if (m.sent_log[i].prot[2] == 1'b0)
++        by_prot[m.sent_log[i].prot[1:0]]++;
++    $display("PROT messages by attribute: 00 %0d, 01 %0d, 10 %0d, 11 %0d",
++             by_prot[0], by_prot[1], by_prot[2], by_prot[3]);
++    $display("FIGURE prot_msgs_per_kcycle %0d", rate);
++    check_pairs(addr, prot, "four attributes at the port rate", wrong);
++    if (rate < 1000)
++      fail($sformatf("four attributes: %0d messages per 1000 clk_div2 cycles, not the port rate", rate));
++    else if (by_prot[0] == 0 || by_prot[1] == 0 || by_prot[2] == 0 || by_prot[3] == 0)
++      fail("four attributes: an attribute value was never sent");
++    else if (wrong == 0)
++      note_check($sformatf("four attributes at the port rate: %0d messages, %0d per 1000 clk_div2 cycles, each with its target's pair",
++                           m.sent_log.size(), rate));
++
++    // The model takes any pair written between a line's event and its
++    // message, so only a mix of two writes fails here.
++    phase("prot_rate: pairs rewritten under traffic, both channels stalled");
++    u_axi.set_stalls(30, 30);
++    u_lines.pulses_per_ns = 0.25;
++    u_lines.traffic_on    = 1'b1;
++    for (int k = 1; k <= 8; k++) begin
++      jitter_ns(300.0, 100.0);
++      for (int t = k % 3; t < NT; t += 3)
++        send_doorbell(t, db_addr(t) ^ (48'(k) << 24), prot_of(t + k));
++    end
++    u_lines.traffic_stop();
++    drain(30.0);
++    u_axi.set_stalls(0, 0);
++    if (m.sent_log.size() == 0)
++      fail("pairs rewritten under traffic: no message was sent");
++    else
++      note_check($sformatf("pairs rewritten under traffic: %0d messages, each with one written pair",
++                           m.sent_log.size()));
++  endtask
++
++  // ==========================================================================
++  // prot_rewrite: new pair written while messages of its target wait
++  // ==========================================================================
++
++  // The FIFO holds 64 messages and the router 4 more, so 96 lines of one
++  // target leave some behind at dispatch while the port is held. Messages
++  // in the FIFO at the rewrite keep the old pair, the rest take the new one.
++  task automatic test_prot_rewrite();
++    int          targets   [3] = '{5, 9, 2};
++    logic [1:0]  old_prots [3] = '{2'b01, 2'b11, 2'b00};
++    logic [1:0]  new_prots [3] = '{2'b10, 2'b00, 2'b11};
++
++    bring_up();
++    u_axi.set_b(1, 6, 0);
++    for (int round = 0; round < 3; round++) begin
++      int          lines[$];
++      int          target;
++      logic [47:0] old_addr;
++      logic [47:0] new_addr;
++      int          old_pairs;
++      int          new_pairs;
++      int          mixed;
++      int          late_old;
++
++      target   = targets[round];
++      old_addr = db_addr(target) ^ 48'h0000_0100_0000;
++      new_addr = db_addr(target) ^ 48'h0000_0200_0000;
++      phase($sformatf("prot_rewrite: pair of target %0d rewritten with its messages queued", target));
++      for (int i = 0; i < 96; i++)
++        lines.push_back(i * 21 + round);
++      send_doorbell(target, old_addr, old_prots[round]);
++      foreach (lines[i])
++        send_line(lines[i], word_for(target, 1'b1, 1'b0, 1'b1));
++      link_idle();
++
++      u_axi.hold(1'b1, 1'b1, 1'b0);
++      pulse_lines(lines, 15.0);
++      #(3000.0);
++      send_doorbell(target, new_addr, new_prots[round]);
++      link_idle();
++      #(200.0);
++      u_axi.hold(1'b0, 1'b0, 1'b0);
++      drain(20.0);
++      expect_each(lines, 1, "lines queued across the rewrite");
++
++      old_pairs = 0;
++      new_pairs = 0;
++      mixed     = 0;
++      late_old  = 0;
++      foreach (m.sent_log[i]) begin
++        sent_t sent;
++        sent = m.sent_log[i];
++        if (sent.addr == old_addr && sent.prot == {1'b0, old_prots[round]}) begin
++          old_pairs++;
++          if (new_pairs > 0)
++            late_old++;
++        end else if (sent.addr == new_addr && sent.prot == {1'b0, new_prots[round]}) begin
++          new_pairs++;
++        end else begin
++          mixed++;
++          if (mixed <= 6)
++            fail($sformatf("line %0d sent to %h with prot %b: neither the old pair (%h, %b) nor the new (%h, %b)",
++                           sent.line, sent.addr, sent.prot, old_addr, old_prots[round],
++                           new_addr, new_prots[round]));
++        end
++      end
++      $display("REWRITE target %0d: %0d messages with the old pair, %0d with the new", target,
++               old_pairs, new_pairs);
++      if (old_pairs < 20)
++        fail($sformatf("target %0d: %0d messages kept the old pair, so fewer than 20 were queued at the rewrite",
++                       target, old_pairs));
++      else if (new_pairs == 0)
++        fail($sformatf("target %0d: no message took the new pair", target));
++      else if (late_old > 0)
++        fail($sformatf("target %0d: %0d messages with the old pair left after one with the new", target,
++                       late_old));
++      else if (mixed == 0)
++        note_check($sformatf("target %0d rewritten with messages queued: %0d old pairs, then %0d new, none mixed",
++                             target, old_pairs, new_pairs));
++    end
++  endtask
++
++  // ==========================================================================
++  // prot_reset: rst_core_n in mid-traffic with attributes set
++  // ==========================================================================
++
++  // After the reset one half of the targets is written again, some with the
++  // bits at 0 and some with new bits. The other half sends to its reset
++  // doorbell, address 0 with attribute 00. The halves swap in the second
++  // round, so every target's reset value is seen once.
++  task automatic test_prot_reset();
++    int probes[$];
++
++    bring_up();
++    u_axi.set_stalls(20, 20);
++    u_axi.set_b(1, 12, 0);
++    for (int t = 0; t < NT; t++)
++      for (int k = 0; k < 2; k++)
++        probes.push_back(t + k * 256);
++
++    for (int round = 0; round < 2; round++) begin
++      logic [47:0] addr [NT];
++      logic [1:0]  prot [NT];
++      int          per_target [NT];
++      int          attributed;
++      int          wrong;
++      int          first_kept;
++
++      phase($sformatf("prot_reset: %0d-cycle rst_core_n in mid-traffic, attributes set",
++                      round == 0 ? 40 : 16));
++      for (int t = 0; t < NT; t++)
++        send_doorbell(t, db_addr(t), 2'(1 + (t + round) % 3));
++      program_range(0, 512, -1, 4, 1'b1);
++      link_idle();
++      traffic_lines(0, 512);
++      u_lines.pulses_per_ns = 0.3;
++      u_lines.traffic_on    = 1'b1;
++      jitter_ns(1500.0, 100.0);
++      attributed = 0;
++      foreach (m.sent_log[i])
++        if (m.sent_log[i].prot != 3'b000)
++          attributed++;
++      if (attributed == 0)
++        fail("no message carried an attribute before the reset, so the case was not reached");
++      @(posedge clk_div2_out);
++      #(real'(round) * core_ns / 2.0 + 0.15);
++      core_reset(round == 0 ? 40 : 16);
++      u_lines.traffic_stop();
++      m.clear_counts();
++
++      first_kept = (round == 0) ? 0 : NT / 2;
++      phase($sformatf("prot_reset: targets %0d to %0d left at their reset doorbell", first_kept,
++                      first_kept + NT / 2 - 1));
++      wait_cfg_ready();
++      for (int t = 0; t < NT; t++) begin
++        addr[t]       = '0;
++        prot[t]       = 2'b00;
++        per_target[t] = 0;
++        if (t < first_kept || t >= first_kept + NT / 2) begin
++          addr[t] = db_addr(t) ^ 48'h0000_0400_0000;
++          prot[t] = (t % 2 == 0) ? 2'b00 : 2'(1 + (t + round) % 3);
++          send_doorbell(t, addr[t], prot[t]);
++        end
++      end
++      program_range(0, 512, -1, 4, 1'b1);
++      link_idle();
++      u_lines.traffic_on = 1'b1;
++      #(1200.0);
++      u_lines.traffic_stop();
++      pulse_lines(probes, 15.0);
++      drain(20.0);
++
++      foreach (m.sent_log[i])
++        if (m.sent_log[i].target >= 0)
++          per_target[m.sent_log[i].target]++;
++      for (int t = first_kept; t < first_kept + NT / 2; t++)
++        if (per_target[t] == 0)
++          fail($sformatf("target %0d sent nothing after the reset, so its reset doorbell went unchecked", t));
++      check_pairs(addr, prot, "after the reset", wrong);
++      if (wrong == 0)
++        note_check($sformatf("after a %0d-cycle reset: %0d messages, targets %0d to %0d at address 0 with attribute 00",
++                             round == 0 ? 40 : 16, m.sent_log.size(), first_kept, first_kept + NT / 2 - 1));
++    end
++    u_axi.set_stalls(0, 0);
++  endtask
++
++  // ==========================================================================
++  // prot_ignored: doorbell writes to targets at or above N_TARGET
++  // ==========================================================================
++
++  // Each ignored write carries the complement of the attribute that its
++  // target number modulo 16 or N_TARGET would have.
++  task automatic test_prot_ignored();
++    logic [47:0] addr [NT];
++    logic [1:0]  prot [NT];
++    int          probes[$];
++    int          wrong;
++
++    bring_up();
++    u_axi.set_b(1, 6, 0);
++    for (int t = 0; t < NT; t++) begin
++      addr[t] = db_addr(t);
++      prot[t] = prot_of(t);
++      send_doorbell(t, addr[t], prot[t]);
++      for (int k = 0; k < 4; k++) begin
++        probes.push_back(t * 160 + 11 + k * 3);
++        send_line(t * 160 + 11 + k * 3, word_for(t, 1'b1, 1'b0, 1'b1));
++      end
++    end
++    link_idle();
++
++    phase("prot_ignored: every target's pair before the ignored writes");
++    pulse_lines(probes, 15.0);
++    drain(5.0);
++    expect_each(probes, 1, "probes before the ignored writes");
++    check_pairs(addr, prot, "before the ignored writes", wrong);
++
++    phase("prot_ignored: writes to targets N_TARGET to 31 with messages queued");
++    u_axi.hold(1'b1, 1'b1, 1'b0);
++    pulse_lines(probes, 15.0);
++    #(500.0);
++    for (int t = NT; t < 32; t++)
++      send_doorbell(t, 48'hbad0_0000_0000 | (48'(t) << 8), ~prot_of(t));
++    link_idle();
++    u_axi.hold(1'b0, 1'b0, 1'b0);
++    pulse_lines(probes, 15.0);
++    drain(10.0);
++    expect_each(probes, 2, "probes around the ignored writes");
++    check_pairs(addr, prot, "around the ignored writes", wrong);
++    if (wrong == 0)
++      note_check($sformatf("%0d writes to targets %0d to 31 with attributes changed no pair", 32 - NT, NT));
++
++    // The link keeps the attribute of the ignored write until the next one
++    phase("prot_ignored: a valid write right after an ignored one");
++    send_doorbell(NT + 3, 48'hbad1_0000_0000, 2'b11);
++    addr[3] = db_addr(3) ^ 48'h0000_0800_0000;
++    prot[3] = 2'b00;
++    send_doorbell(3, addr[3], prot[3]);
++    send_doorbell(NT + 7, 48'hbad1_0000_0100, 2'b10);
++    addr[7] = db_addr(7) ^ 48'h0000_0800_0000;
++    prot[7] = 2'b01;
++    send_doorbell(7, addr[7], prot[7]);
++    link_idle();
++    pulse_lines(probes, 15.0);
++    drain(5.0);
++    expect_each(probes, 1, "probes after valid writes beside ignored ones");
++    check_pairs(addr, prot, "after valid writes beside ignored ones", wrong);
++    if (wrong == 0)
++      note_check("targets 3 and 7 took their own bits from writes that followed ignored ones");
++  endtask
++
++  // ==========================================================================
++  // prot_refused: a doorbell that refuses one attribute
++  // ==========================================================================
++
++  // The slave answers SLVERR to writes at the target's doorbell with the bad
++  // attribute. Each refused line is parked again, woken and refused again,
++  // until software writes the good attribute.
++  task automatic refused_case(int target, logic [1:0] bad, logic [1:0] good, string what);
++    int      lines[$];
++    int      level_line;
++    int      wakes_before;
++    int      fewest;
++    int      wrong;
++    realtime start;
++
++    phase($sformatf("prot_refused: %s, target %0d", what, target));
++    for (int i = 0; i < 6; i++)
++      lines.push_back(target * 150 + 20 + i * 37);
++    level_line = target * 150 + 5;
++    send_doorbell(target, db_addr(target), bad);
++    foreach (lines[i])
++      send_line(lines[i], word_for(target, 1'b1, 1'b0, 1'b1));
++    send_line(level_line, word_for(target, 1'b1, 1'b1, 1'b1));
++    link_idle();
++    u_axi.refuse(1'b1, db_addr(target), {1'b0, bad});
++    wakes_before = u_pmc.wakes[target];
++
++    pulse_lines(lines, 15.0);
++    u_lines.set(level_line, 1'b1);
++    lines.push_back(level_line);
++    start  = $realtime;
++    fewest = 0;
++    while (fewest < 2 && $realtime - start < 10000.0) begin
++      @(posedge clk_div2_out);
++      fewest = 2;
++      foreach (lines[i])
++        if (m.refused[lines[i]] < fewest)
++          fewest = m.refused[lines[i]];
++    end
++    if (fewest < 2)
++      fail($sformatf("%s: a line was refused fewer than twice in 10 us", what));
++    if (u_pmc.wakes[target] == wakes_before)
++      fail($sformatf("%s: no wake of target %0d after the refusals", what, target));
++
++    send_doorbell(target, db_addr(target), good);
++    link_idle();
++    drain(20.0);
++    u_axi.refuse(1'b0, '0, '0);
++
++    wrong = 0;
++    foreach (lines[i]) begin
++      int tries;
++      int last;
++      tries = 0;
++      last  = -1;
++      foreach (m.sent_log[j]) begin
++        if (m.sent_log[j].line == lines[i]) begin
++          tries++;
++          last = j;
++        end
++      end
++      if (m.delivered[lines[i]] != 1 || m.refused[lines[i]] < 2 || last < 0 ||
++          m.sent_log[last].prot != {1'b0, good} || tries != m.refused[lines[i]] + 1) begin
++        wrong++;
++        if (wrong <= 6)
++          fail($sformatf("%s: line %0d sent %0d times, refused %0d, delivered %0d, last with prot %b",
++                         what, lines[i], tries, m.refused[lines[i]], m.delivered[lines[i]],
++                         last < 0 ? 3'bxxx : m.sent_log[last].prot));
++      end
++    end
++    if (wrong == 0)
++      note_check($sformatf("%s: %0d lines refused, parked and woken %0d times, then delivered once with prot %b",
++                           what, lines.size(), u_pmc.wakes[target] - wakes_before, {1'b0, good}));
++    u_lines.set(level_line, 1'b0);
++    drain(5.0);
++  endtask
++
++  task automatic test_prot_refused();
++    bring_up();
++    u_axi.set_b(1, 6, 0);
++    refused_case(7, 2'b10, 2'b00, "non-secure write to a secure doorbell");
++    refused_case(8, 2'b00, 2'b01, "unprivileged write to a privileged doorbell");
++  endtask
++
++  // ==========================================================================
+   // Run selection and end of run
+   // ==========================================================================
+ 
+@@ -2051,6 +2464,11 @@
+       "chatter":    test_chatter();
+       "one_group":  test_one_group();
+       "random":     test_random();
++      "prot_rate":    test_prot_rate();
++      "prot_rewrite": test_prot_rewrite();
++      "prot_reset":   test_prot_reset();
++      "prot_ignored": test_prot_ignored();
++      "prot_refused": test_prot_refused();
+       default:      fail($sformatf("unknown test %s", test_name));
+     endcase
+   endtask
