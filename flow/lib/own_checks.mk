@@ -179,4 +179,10 @@ own-checks-cases: $(KIT_CELLS)
 	  sed -f $(CASES)/absorb_budget_77.sed tests/unit/iag_absorb_tb.sv > $(BAD)/absorb_tight/iag_absorb_tb.sv
 	! $(MAKE) --no-print-directory unit UNIT_BENCHES=$(BAD)/absorb_tight/iag_absorb_tb.sv \
 	    UNIT_LOGS=$(BAD)/absorb_tight
+	$(MAKE) --no-print-directory eco-src && rm -rf $(BAD)/eco_awprot && mkdir -p $(BAD)/eco_awprot && \
+	  cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(BAD)/eco_awprot/ && \
+	  sed -i -f $(CASES)/eco_awprot_tied_low.sed $(BAD)/eco_awprot/rtl/iag_axi_wr.sv && \
+	  ! $(MAKE) --no-print-directory eco-bench ECO_BENCH_SRC=$(BAD)/eco_awprot ECO_BENCH_OUT=$(BAD)/eco_awprot/bench \
+	      ECO_BENCH_RUNS=+test=prot_rate,+seed=13 && \
+	  grep -q "^BENCH FAIL.* prot 000: no enabled configuration" $(BAD)/eco_awprot/bench/runs/*.log
 	@echo "own-checks-cases: every check failed on its bad input"
