@@ -16,7 +16,8 @@ RESET_NETLIST    ?= $(FLOW_DIR)/1_synth.v
 SCAN_NETLIST     ?= $(lastword $(wildcard $(FLOW_DIR)/3_place.v $(FLOW_DIR)/6_final.v))
 SCAN_CHAINS      ?= $(if $(filter %/3_place.v,$(SCAN_NETLIST)),$(FLOW_DIR)/scan_chains.txt,$(FLOW_DIR)/4_cts.scan_chains.txt)
 
-.PHONY: own-checks check-views clock-report clock-pair-report cell-share reset-x scan-shift own-checks-cases
+.PHONY: own-checks check-views clock-report clock-pair-report cell-share reset-x scan-shift own-checks-cases \
+        worst-paths
 
 own-checks: cell-share clock-report reset-x scan-shift
 
@@ -143,6 +144,51 @@ SCAN_RUN = mkdir -p $(CHECK_DIR)/scan_shift && status=0 && \
 scan-shift: $(KIT_CELLS)
 	$(call STRIP_FILL,$(SCAN_NETLIST),$(CHECK_DIR)/scan_shift/netlist.v)
 	$(call SCAN_RUN,$(CHECK_DIR)/scan_shift/netlist.v,$(SCAN_CHAINS),$(CHECK_DIR)/scan_shift/$(basename $(notdir $(SCAN_NETLIST))).log)
+
+# ============================================================================
+# Worst paths against the sign-off
+# ============================================================================
+
+# Each view is one timer session on the sign-off's SPEF of its corner, and
+# takes a few GB. The worst path must end where the sign-off's own report
+# of that view has it, at the slack of the sign-off's figures.
+WORST_PATHS_DIR        ?= build/worst_paths
+WORST_PATHS_ODB        ?= $(FLOW_DIR)/6_final.odb
+WORST_PATHS_SIGNOFF    ?= build/signoff_whole
+WORST_PATHS_FIGURES    ?= $(WORST_PATHS_SIGNOFF)/report.json
+WORST_PATHS_THREADS    ?= 4
+WORST_PATHS_TIME_LIMIT ?= 3600
+WORST_PATHS_VIEWS       = func-ss-max shift-ff-min func-ff-min
+
+# The router's timer puts up to 0.8 ps more on each AO cell of a ripple
+# than the sign-off's timer, with the same inputs: on r10 the worst func
+# setup path, 20 cells deep, came 2.2 ps under the sign-off's figure. The
+# worst slack is therefore held to the sign-off's within 3 ps, not 1.
+WORST_PATHS_TOLERANCE  ?= 3
+
+# $(call WORST_PATHS_RUN,mode,corner,delay,log)
+WORST_PATHS_CHECK = $(if $(filter max,$(1)),setup,hold)
+WORST_PATHS_RUN   = mkdir -p $(dir $(4)) && status=0 && \
+                    env PATHS_ODB=$(WORST_PATHS_ODB) PATHS_MODE=$(1) PATHS_CORNER=$(2) PATHS_DELAY=$(3) \
+                    PATHS_SDC=constraints/$(BLOCK)_$(1).sdc \
+                    PATHS_SPEF=$(WORST_PATHS_SIGNOFF)/parasitics/$(call WORST_PATHS_CORNER,$(2)).spef \
+                    PATHS_FIGURES=$(WORST_PATHS_FIGURES) \
+                    PATHS_SIGNOFF_PATHS=$(WORST_PATHS_SIGNOFF)/timing/$(1)/$(call WORST_PATHS_CORNER,$(2))/$(call WORST_PATHS_CHECK,$(3)).rpt \
+                    PATHS_TOLERANCE=$(WORST_PATHS_TOLERANCE) PLATFORM_DIR=$(PLATFORM_DIR) \
+                    timeout $(WORST_PATHS_TIME_LIMIT) $(STA_TOOL) scripts/worst_paths.tcl > $(4) 2>&1 || status=$$?; \
+                    grep '^Worst \|^WORST_PATHS' $(4); \
+                    grep -q '^WORST_PATHS PASS' $(4) && [ $$status -eq 0 ]
+WORST_PATHS_CORNER      = $(subst ss,SS,$(subst ff,FF,$(1)))
+
+# Every view runs, one after another; the target fails if one failed
+worst-paths:
+	status=0; for view in $(WORST_PATHS_VIEWS); do \
+	  $(MAKE) --no-print-directory worst-paths-$$view || status=1; \
+	done; exit $$status
+
+worst-paths-%: CHECK_THREADS = $(WORST_PATHS_THREADS)
+worst-paths-%:
+	$(call WORST_PATHS_RUN,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(word 3,$(subst -, ,$*)),$(WORST_PATHS_DIR)/$*.log)
 
 # ============================================================================
 # Bad inputs
