@@ -1,8 +1,8 @@
 diff --git rtl/iag_axi_wr.sv rtl/iag_axi_wr.sv
-index eeecf90..d33f49c 100644
+index eeecf90..821727c 100644
 --- rtl/iag_axi_wr.sv
 +++ rtl/iag_axi_wr.sv
-@@ -208,12 +208,15 @@ module iag_axi_wr
+@@ -208,12 +208,17 @@ module iag_axi_wr
    assign axi_awburst  = 2'b01;
    assign axi_awlock   = 1'b0;
    assign axi_awcache  = 4'b0000;
@@ -10,7 +10,9 @@ index eeecf90..d33f49c 100644
 +  // The attribute travels in the data word's bits [22:21], loaded with the
 +  // rest of the message at load and held until both AW and W are taken;
 +  // those bits are zero in the message format, so axi_wdata clears them.
-+  assign axi_awprot   = {1'b0, w_data_q[22:21]};
++  // W has no reset, so the attribute shows only with axi_awvalid, which
++  // keeps axi_awprot at 000 from reset as in release 1.0.
++  assign axi_awprot   = {1'b0, w_data_q[22:21] & {2{axi_awvalid}}};
    assign axi_awqos    = 4'd0;
    assign axi_awregion = 4'd0;
  
