@@ -55,6 +55,11 @@ PNR_RUN = $(LAYPNR) -exit -no_splash -threads $(THREADS) $(FLOW_LIB)/$(1).tcl \
 # Stages from the clock trees on also read the SLVT views
 PNR_TREE_RUN = VT_FLAVOURS='$(TREE_VT_FLAVOURS)' $(call PNR_RUN,$(1),$(2))
 
+# The same in another flow folder: $(call PNR_TREE_RUN_IN,driver,log name,folder)
+PNR_TREE_RUN_IN = VT_FLAVOURS='$(TREE_VT_FLAVOURS)' FLOW_DIR=$(3) \
+                  $(LAYPNR) -exit -no_splash -threads $(THREADS) $(FLOW_LIB)/$(1).tcl \
+                  2>&1 | tee $(3)/$(2).log
+
 # Hand-off views, one laypnr session a corner
 VIEWS_RUN = VIEW_CORNER=ss $(call PNR_TREE_RUN,views_stage,views_ss) && \
             VIEW_CORNER=ff $(call PNR_TREE_RUN,views_stage,views_ff)
