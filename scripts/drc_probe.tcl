@@ -3,12 +3,15 @@
 # ============================================================================
 #
 # A probe beside the router's check and the sign-off's routing and DRC
-# checks, which judge the layout: it reads the final DEF into OpenROAD and
+# checks, which judge the layout: it reads a routed DEF into OpenROAD and
 # counts the markers of drt::check_drc by rule, for the run record. It fails
 # only when it cannot run; the marker count is a figure, not a verdict.
 #
 #   DRC_PROBE_DEF=build/flow/6_final.def DRC_PROBE_OUT=build/checks/drc_probe \
 #     openroad -exit -no_splash -threads 4 scripts/drc_probe.tcl
+#
+# The platform is PLATFORM_DIR, as the Makefile exports it, or else
+# $FLOW_HOME/platforms/asap7.
 
 foreach name {DRC_PROBE_DEF DRC_PROBE_OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -18,11 +21,25 @@ foreach name {DRC_PROBE_DEF DRC_PROBE_OUT} {
 }
 set def_file $::env(DRC_PROBE_DEF)
 set out_dir  $::env(DRC_PROBE_OUT)
-set platform /opt/orfs/flow/platforms/asap7
 if {![file exists $def_file]} {
   puts "DRC_PROBE FAIL: $def_file is missing"
   exit 2
 }
+
+# Platform
+if {[info exists ::env(PLATFORM_DIR)] && $::env(PLATFORM_DIR) ne ""} {
+  set platform $::env(PLATFORM_DIR)
+} elseif {[info exists ::env(FLOW_HOME)] && $::env(FLOW_HOME) ne ""} {
+  set platform $::env(FLOW_HOME)/platforms/asap7
+} else {
+  puts "DRC_PROBE FAIL: neither PLATFORM_DIR nor FLOW_HOME is set"
+  exit 2
+}
+if {![file exists $platform/lef/asap7_tech_1x_201209.lef]} {
+  puts "DRC_PROBE FAIL: no technology LEF under $platform/lef"
+  exit 2
+}
+puts "DRC_PROBE platform $platform"
 file mkdir $out_dir
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
