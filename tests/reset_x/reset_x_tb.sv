@@ -75,10 +75,10 @@ module reset_x_tb;
   // Watched outputs
   // ==========================================================================
 
-  localparam int OUTPUTS = 6;
+  localparam int OUTPUTS = 7;
 
   string names [OUTPUTS] = '{"cfg_ready", "axi_awvalid", "axi_wvalid", "axi_bready",
-                             "aon_wake_req", "clk_div2_out"};
+                             "aon_wake_req", "axi_awprot", "clk_div2_out"};
 
   logic     armed       [OUTPUTS] = '{default: 1'b0};
   int       checks      [OUTPUTS] = '{default: 0};
@@ -93,7 +93,8 @@ module reset_x_tb;
       2: return $isunknown(axi_wvalid);
       3: return $isunknown(axi_bready);
       4: return $isunknown(aon_wake_req);
-      5: return $isunknown(clk_div2_out);
+      5: return $isunknown(axi_awprot);
+      6: return $isunknown(clk_div2_out);
       default: return 1'b1;
     endcase
   endfunction
@@ -105,7 +106,8 @@ module reset_x_tb;
       2: return $sformatf("%b", axi_wvalid);
       3: return $sformatf("%b", axi_bready);
       4: return $sformatf("%h", aon_wake_req);
-      5: return $sformatf("%b", clk_div2_out);
+      5: return $sformatf("%b", axi_awprot);
+      6: return $sformatf("%b", clk_div2_out);
       default: return "?";
     endcase
   endfunction
@@ -137,7 +139,8 @@ module reset_x_tb;
   always @(axi_wvalid)   sample(2);
   always @(axi_bready)   sample(3);
   always @(aon_wake_req) sample(4);
-  always @(clk_div2_out) sample(5);
+  always @(axi_awprot)   sample(5);
+  always @(clk_div2_out) sample(6);
 
   always @(negedge clk_core) begin
     for (int index = 0; index < OUTPUTS; index++) sample(index);
@@ -161,6 +164,7 @@ module reset_x_tb;
         "axi_wvalid":   force axi_wvalid   = 1'bx;
         "axi_bready":   force axi_bready   = 1'bx;
         "aon_wake_req": force aon_wake_req = 'x;
+        "axi_awprot":   force axi_awprot   = 'x;
         "clk_div2_out": force clk_div2_out = 1'bx;
         default:        $fatal(1, "reset_x: no output %s", force_name);
       endcase
@@ -171,6 +175,7 @@ module reset_x_tb;
       release axi_wvalid;
       release axi_bready;
       release aon_wake_req;
+      release axi_awprot;
       release clk_div2_out;
     end
   end
@@ -185,7 +190,7 @@ module reset_x_tb;
   initial begin
     @(posedge clk_core);
     #(CORE_PERIOD / 4);
-    for (int index = 0; index < 5; index++) arm(index);
+    for (int index = 0; index < 6; index++) arm(index);
   end
 
   initial begin
@@ -197,7 +202,7 @@ module reset_x_tb;
     // clk_div2 first rises on the third core edge after the release
     repeat (4) @(posedge clk_core);
     #(CORE_PERIOD / 4);
-    arm(5);
+    arm(6);
   end
 
   initial begin
