@@ -134,3 +134,89 @@ D4    A link write and a RECORD both set the    Low       A line is in flight fr
       queued, so two classifies of x are in               queue, and the pick never takes a
       flight at once. No message is doubled.              line in flight.
 ====  ========================================  ========  ====================================  ==========================
+
+==========================
+2 Release 1.1 change
+==========================
+
+Release 1.1 adds a protection attribute for each target on axi_awprot, as an
+ECO on layout r10 (Voussoir-IAG Specification, section 2.8). The change was
+reviewed before it was filed, which found E1 to E5. After it was written into
+the specification it was reviewed once more, by one reviewer who had no part
+in it and had only the requirements, the plan and the change. That review
+found F1 to F7. All of them are fixed in the RTL, the testbench or the
+specification, or are left to the ECO and its sign-off as the fix column
+says.
+
+Table 2 gives each failing case, its severity, the fix and the run that
+covers it. Runs named prot_* are those of the release 1.1 testbench, which
+all 17 runs on the patched sources pass (``make eco-bench``). An entry
+marked pending has not yet run on the ECO layout or the release 1.1 netlist,
+or, where it names a case of a run, that case is not yet in the run.
+
+====  ========================================  ========  ====================================  ==========================
+ID    Failing case                              Severity  Fix                                   Covered by
+====  ========================================  ========  ====================================  ==========================
+E1    The address is taken at FIFO entry and    High      The attribute is taken with the       run prot_rewrite
+      the attribute at the AW load. A doorbell            address at FIFO entry.
+      write between the two sends a pair that
+      was never written.
+E2    The FIFO address word is full, and the    Medium    The attribute rides in bits [22:21]   every run (the model's
+      attribute has no bit there.                         of the data word, which are cleared   axi_wdata field check,
+                                                          before axi_wdata.                     unchanged, passes)
+E3    axi_awprot[1:0] switch but have no port   Medium    The ECO buffers them, and the         ECO sign-off, electrical
+      buffers.                                            constant-output allowance narrows to  and structure checks
+                                                          axi_awprot[2].                        (pending)
+E4    New flops stitched by location cross      Medium    Each new flop is a scan flop          scan shift through all 16
+      clock domains without a lockup latch,               inserted in the chain just ahead of   chains on the ECO netlist
+      and the chain file goes stale.                      a sibling register on the same clock  (pending)
+                                                          leaf. The chain file is written
+                                                          again.
+E5    The frozen-layout check fails its         Low       Exceptions, each with its reason, in  ECO sign-off, frozen check
+      placement and clock-tree comparisons on             the sign-off configuration of the     (pending)
+      the added sinks and the swept cells.                ECO.
+F1    axi_awprot[1:0] are unknown from reset    Medium    axi_awprot[1:0] are gated by          run prot_reset, reset from
+      until the first message, because                    axi_awvalid, so they read 000         X on the release 1.1
+      w_data_q has no reset, and after a reset            whenever it is low.                   netlist with axi_awprot
+      in mid-traffic they show the last                                                         watched (pending)
+      attribute. Release 1.0 gave 000 always.
+F2    A refused write answered with OKAY, as    Medium    A requirement on the interconnect,    run prot_refused (SLVERR),
+      by a firewall that ignores the write,               as for a collapsed target: a write    Voussoir-IAG Integration
+      loses the event. Delivery once the                  refused for its attribute gets        Notes, section 5
+      attribute is corrected holds only if                SLVERR or DECERR.
+      refusals get SLVERR or DECERR.
+F3    Cases missing: (a) axi_awprot at every    Medium    (a) The model checks axi_awprot on    (a) all 17 runs, (b) AW
+      AW handshake, (b) W taken first and AW              every message. (b) The AW hold check  hold check in runs
+      stalled with the next message waiting,              includes axi_awprot. (c, d) Runs      prot_rate, reset_core and
+      (c) doorbell writes to targets 12 to 31             added. (e) Delivery within two wake   random, (c) run
+      with attribute 11, (d) rst_core_n in                handshakes of the target after the    prot_ignored, (d) run
+      mid-traffic clears the attributes and               error response of the last write      prot_reset (rst_aon_n case
+      rst_aon_n alone keeps them, (e) no bound            with the old attribute.               pending), (e) run
+      on delivery once the attribute is                                                         prot_refused
+      corrected.
+F4    The 24 doorbell_prot_q flops are new      Medium    db_prot_q is named beside db_addr_q   ECO sign-off, timing
+      sinks on the routers' gated clocks,                 in the clk_div2 to clk_core           (pending), own clock
+      capturing from db_prot_q on clk_div2,               crossing, timed single-cycle with no  report on the ECO layout
+      and axi_awprot[1:0] now launch from                 exception. The ECO's sign-off times   (pending)
+      w_data_q[22:21]. The plan names no                  both modes at every corner, and the
+      crossing rule and no sign-off for them.             own clock report runs on the ECO
+                                                          layout.
+F5    The plan leaves open whether the ECO      Low       A new BUFx2 port buffer on            ECO record's cell list
+      reuses the tie-fed port buffers of                  axi_awprot[1] and [0], whose tie-fed  (pending), equivalence of
+      axi_awprot[1:0] or adds new ones.                   buffers are swept. The port buffers   the ECO netlist with the
+                                                          of axi_wdata[22:21] are fed from a    patched RTL (pending), ECO
+                                                          tie cell, and axi_awprot[2] keeps     sign-off, electrical check
+                                                          its tie-fed buffer.                   (pending)
+F6    The switch-over rule is stated at FIFO    Low       Two rules at the port (Voussoir-IAG   run prot_rewrite
+      entry, which the ports do not show.                 Interface, section 5.1): per target   (per-target order check
+                                                          in AW order the pair changes at most  pending)
+                                                          once for each WRITE_DOORBELL, and an
+                                                          event whose line edge follows the
+                                                          transfer carries the new pair.
+F7    The cost of the refused-attribute loop    Low       At most one refused write for each    documented, no run
+      to other targets is not given.                      parked line of the target a round,    measures it
+                                                          and one round for each wake
+                                                          handshake of that target. Other
+                                                          targets keep the port (Voussoir-IAG
+                                                          Interface, section 6.4).
+====  ========================================  ========  ====================================  ==========================

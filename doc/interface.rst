@@ -24,8 +24,7 @@ that release 1.0 does otherwise says so.
 
 The tables below give every port. Reset value is the value driven while the
 reset of the port's clock domain is asserted. A reset value of "any" marks a
-payload that is not reset and is meaningful only while its valid is high, and
-an x marks such a bit within a port.
+payload that is not reset and is meaningful only while its valid is high.
 Ports on clk_div2 are timed against the forwarded clock clk_div2_out.
 
 1.1 Clocks, resets and test
@@ -89,10 +88,11 @@ axi_awburst   out  2      clk_div2    01      Constant 01, INCR
 axi_awlock    out  1      clk_div2    0       Constant 0
 axi_awcache   out  4      clk_div2    0000    Constant 0000, device
                                               non-bufferable
-axi_awprot    out  3      clk_div2    0xx     [2] 0, data access. [1:0] the
-                                              attribute of the target (section
-                                              5.1), any until the first message.
-                                              Constant 000 in release 1.0.
+axi_awprot    out  3      clk_div2    000     [2] 0, data access. [1:0] the
+                                              attribute of the message (section
+                                              5.1) while axi_awvalid is high,
+                                              00 while it is low. Constant 000
+                                              in release 1.0.
 axi_awqos     out  4      clk_div2    0       Constant 0
 axi_awregion  out  4      clk_div2    0       Constant 0
 axi_wvalid    out  1      clk_div2    0       Write data valid
@@ -333,6 +333,12 @@ are queued, each message therefore leaves with the old pair or the new pair,
 never with the address of one write and the attribute of another. Software
 writes the doorbell of a target before it enables any line of that target.
 
+At the port this gives two rules for the messages of each target, taken in
+AW order. The pair changes at most once for each WRITE_DOORBELL of the target,
+so the messages never show the old pair, then the new, then the old again. An
+event whose line edge comes after the transfer of the WRITE_DOORBELL on the
+link carries the new pair.
+
 In release 1.0 the register holds only the address, and axi_awprot is the
 constant 000.
 
@@ -387,7 +393,8 @@ was last classified, which can be 0.
 
 AW and W of a message are presented in the same clk_div2 cycle. Each channel
 holds its valid and payload until its own handshake, in either order. The AW
-payload includes axi_awprot, which is defined whenever axi_awvalid is high.
+payload includes axi_awprot, which carries the message's attribute while
+axi_awvalid is high and reads 000 while it is low, from reset on.
 The next message is presented on both channels once both have taken the
 current one. The block does not wait for B before the next write. With
 axi_awready and axi_wready high, the port sends one message every clk_div2
@@ -435,17 +442,26 @@ that is not outstanding is a protocol error of the partner, and its outcome is
 not specified.
 
 A write refused for its attribute, for example a non-secure write to a secure
-doorbell, is answered with SLVERR or DECERR and follows the same rule. The
-line is parked again, and after the next wake handshake it is sent with the
-attribute current at its new FIFO entry. Software that writes a suitable
-attribute for the target therefore sees the message delivered, with the event
-kept. While the attribute stays refused, the line is parked and sent again
-after every wake handshake of its target, without limit, in the same way as a
-write to a doorbell address that decodes to no target. An edge line repeats
-until software rewrites the doorbell, disables the line or moves it to another
-target. A level line also stops when it leaves its active level. Each round
-costs a wake handshake and one refused write for each parked line of the
-target that has an event.
+doorbell, must be answered with SLVERR or DECERR, as a write to a collapsed
+target must (Voussoir-IAG Integration Notes, section 5). It then follows the
+same rule. An OKAY to a refused write, for example from a firewall that
+ignores the write, frees the ID as a delivery, and the event is lost. After
+an error response the line is parked again, and after the next wake handshake
+it is sent with the attribute current at its new FIFO entry. Software that
+writes a suitable attribute for the target therefore sees the message
+delivered, with the event kept, within the bound that the Voussoir-IAG
+Specification, section 2.8, gives. While the attribute stays refused, the
+line is parked and sent again after every wake handshake of its target,
+without limit, in the same way as a write to a doorbell address that decodes
+to no target. An edge line repeats until software rewrites the doorbell,
+disables the line or moves it to another target. A level line also stops
+when it leaves its active level.
+
+Each round of this loop takes at most one refused write for each parked line
+of the target, and the target has one round for each of its wake handshakes.
+Other targets keep the port meanwhile, because the FIFO takes messages by
+router rank and the ID of each refused write is freed once its line has been
+handed back.
 
 ==================
 7 Wake handshake

@@ -220,15 +220,18 @@ the attribute of another.
 
 The AXI unit reads the FIFO on clk_div2 and drives AW and W of each message in
 the same cycle. At the load it takes the address word's address into its AW
-register and the whole data word into its W register (w_data_q). Bits [22:21]
-of the W register drive axi_awprot[1:0], and axi_wdata is the W register with
-these bits cleared. axi_awprot[2] is 0. Neither register loads again until
-both AW and W of the message are taken, so the attribute is held with the
-rest of AW while axi_awvalid is high. Neither register is reset, so
-axi_awaddr, axi_awprot[1:0] and axi_wdata have no defined value until the
-first message is loaded. The unit keeps up to 16 writes outstanding, one for
-each ID, and keeps the line and target of each ID until the B response. The
-message format is given in the Voussoir-IAG Interface, section 6.
+register and the whole data word into its W register (w_data_q). axi_wdata is
+the W register with bits [22:21] cleared. These two bits, gated by
+axi_awvalid, drive axi_awprot[1:0], and axi_awprot[2] is 0. Neither register
+loads again until both AW and W of the message are taken, so the attribute is
+held with the rest of AW while axi_awvalid is high. Neither register is reset,
+so axi_awaddr and axi_wdata have no defined value until the first message is
+loaded. The gate keeps axi_awprot at 000 whenever axi_awvalid is low, as in
+release 1.0. It therefore reads 000 from reset, and a reset in mid-traffic
+does not leave the last message's attribute on the port. The unit keeps up to
+16 writes outstanding, one for each ID, and keeps the line and target of each
+ID until the B response. The message format is given in the Voussoir-IAG
+Interface, section 6.
 
 2.6 Collapsed targets
 ---------------------
@@ -302,8 +305,9 @@ attribute with the doorbell address, in header bits [57:56] of
 WRITE_DOORBELL. Bit 56 makes the writes privileged (axi_awprot[0]) and bit 57
 non-secure (axi_awprot[1]), and axi_awprot[2] stays 0 for a data access. The
 attribute resets to 00, so software that never sets the bits sees the
-behaviour of release 1.0 exactly. The change is made as an ECO on layout r10, and release
-1.0 stays buildable from the frozen RTL. Table 4a gives what differs.
+behaviour of release 1.0 exactly. The change is made as an ECO on layout r10,
+and release 1.0 stays buildable from the frozen RTL. Table 4a gives what
+differs.
 
 ======================================  =======================  ==========================
 Item                                    Release 1.0              Release 1.1
@@ -317,8 +321,11 @@ g_router[r].u_router, 24 flops in all                            on the router's
                                                                  clk_core, reset 00,
                                                                  loaded with doorbell_q
 FIFO data word [22:21]                  0                        Attribute
-w_data_q[22:21] in u_axi_wr             Drive axi_wdata[22:21]   Drive axi_awprot[1:0]
+w_data_q[22:21] in u_axi_wr             Drive axi_wdata[22:21]   Drive axi_awprot[1:0],
+                                                                 gated by axi_awvalid
 axi_awprot[1:0]                         Constant 00              Attribute of the message
+                                                                 while axi_awvalid is
+                                                                 high, 00 otherwise
 axi_awprot[2]                           Constant 0               Constant 0
 axi_wdata[22:21]                        From w_data_q, 0 in      Constant 0
                                         practice
@@ -326,33 +333,45 @@ axi_wdata[22:21]                        From w_data_q, 0 in      Constant 0
 
 No register is added in the AXI unit, because w_data_q also serves as the AW
 attribute register (Section 2.5). The attribute crosses from clk_div2 to
-clk_core with the doorbell address, as a signal held for whole clk_div2 cycles
-and taken on ph_div2 (Table 21), and reaches the AXI unit through the FIFO
-macros with the rest of the message. axi_awprot[1:0] switch and get port
-buffers, so axi_awprot[2] is the only bit of that port that stays a constant
-output, and axi_wdata[22:21] become constant outputs. The 26 new flops are
-scan flops. Each is stitched into a chain within the run of its own clock, so
-that no lockup latch is added, and the chain list that the scan shift
-simulation reads is written again with them.
+clk_core in db_prot_q beside db_addr_q. The 24 doorbell_prot_q flops are new
+sinks on the routers' gated clk_core and capture from db_prot_q as doorbell_q
+captures from db_addr_q, a clk_div2 to clk_core crossing of Table 21 that is
+held for whole clk_div2 cycles and taken on ph_div2. Both crossings are timed
+as single-cycle paths. No timing exception covers them, and none is added. The
+attribute then reaches the AXI unit through the FIFO macros with the rest of
+the message. axi_awprot[1:0] now launch from w_data_q[22:21] through the
+axi_awvalid gate and are timed against the output budget of the AXI port.
 
-A write refused for its attribute is handled by the error rule of Section 2.6,
-unchanged from release 1.0. The line is parked again and, after the next wake
-handshake, sent with the attribute current when it enters the FIFO again, so
-an attribute that software corrects is used without losing the event. While
-the attribute stays refused, the line is sent again after every wake
+axi_awprot[1:0] switch, so the ECO inserts a new port buffer on each of them,
+a BUFx2 as the flow's port buffering gave the other AXI outputs. The tie-fed
+buffers that synthesis left on these two bits lose their load and are swept.
+The existing port buffers of axi_wdata[22:21] are fed from a tie cell.
+axi_awprot[2] keeps its tie-fed buffer and is the only bit of that port that
+stays a constant output, and axi_wdata[22:21] become constant outputs. The 26
+new flops are scan flops. Each is inserted in a chain just ahead of a sibling
+register on the same clock leaf net, so that no lockup latch is added, and
+the chain list that the scan shift simulation reads is written again with
+them.
+
+A write refused for its attribute is handled by the error rule of Section
+2.6, unchanged from release 1.0. As for a collapsed target, the rule rests on
+the interconnect, which must answer a write refused for its attribute with
+SLVERR or DECERR (Voussoir-IAG Integration Notes, section 5). An OKAY to a
+refused write, for example from a firewall that ignores the write, counts as
+a delivery, and the event is lost. After an error response the line is
+parked again and, after the next wake handshake, sent with the attribute
+current when it enters the FIFO again. Once software has written an
+attribute that the target accepts, the line's message is delivered within two
+wake handshakes of its target after the error response of the last write that
+carried the old attribute.
+
+While the attribute stays refused, the line is sent again after every wake
 handshake of its target, as with a doorbell address that decodes to no
-target. The rule is kept because a retry limit would need a count carried with
-each line through the re-park and a rule for the event it drops, whereas a
-refused attribute is a configuration error that software corrects with one
-WRITE_DOORBELL. The
-Voussoir-IAG Interface, section 6.4, gives the behaviour at the port.
-
-Release 1.1 is verified with the runs of Section 11 and three more cases. A
-rewrite of the address and attribute of a target while messages of that
-target are queued must give every message the old pair or the new pair. The
-reference model's check of the axi_wdata fields stays as it is and must pass,
-which shows the data format unchanged. A write refused for its attribute must
-be delivered once the attribute is corrected.
+target. The rule is kept because a retry limit would need a count carried
+with each line through the re-park and a rule for the event it drops,
+whereas a refused attribute is a configuration error that software corrects
+with one WRITE_DOORBELL. The Voussoir-IAG Interface, section 6.4, gives the
+behaviour at the port and bounds the loop's cost to other targets.
 
 For the sign-off's comparison of the release 1.1 layout with layout r10, this
 section sets two goals: at most 316 cells added, and no cell moved. Table 4b
@@ -370,25 +389,61 @@ Load and hold mux, reset gate        52     Two a flop. The load enables exist
                                             already.
 FIFO pick of the attribute           46     2 bits, 12 AND2 and 11 OR2 each
 Fan-out of db_prot to the routers    4      2 buffers a bit
-Port buffers of axi_awprot[1:0]      2      One a bit
-Tie cells of axi_wdata[22:21]        2      One a bit
+Port buffers of axi_awprot[1:0]      2      One BUFx2 a bit
+Tie cells of axi_wdata[22:21]        2      One a bit, feeding the existing port
+                                            buffer
 Count                                158
 Bound on cells added                 316    Twice the count
 ===================================  =====  ==========================================
 
-The bound is 0.24% of the 131,041 cells placed in run r10. The count takes
-new port buffers for axi_awprot[1:0], although layout r10 already drives those
-ports through buffers fed by tie cells, which the ECO can reconnect instead.
-Synthesis of the release 1.1 sources (``make eco-src``, then the synthesis
-step on the files of ``eco/design.json``) gives 116,595 cells, 22,174 of them
-flops, against 116,398 and 22,148 in the synthesis of run r10. That is 197
-cells and 26 flops more, within the bound. Both are whole syntheses, which
-restructure logic away from the change, so the 197 cells show the scale of
-the change and not the ECO's own count. The new cells must go into free
-sites, so that no cell of layout r10 moves. The sign-off's placement and
-clock-tree comparison with layout r10 lists the added clock sinks, and any
-cell that the change leaves without a load, as exceptions, each with its
-reason.
+The bound is 0.24% of the 131,041 cells placed in run r10. The two tie-fed
+buffers that the new port buffers replace are removed and do not count
+against it. Synthesis of the release 1.1 sources (``make eco-src``, then the
+synthesis step on the files of ``eco/design.json``) gives 116,595 cells,
+22,174 of them flops, against 116,398 and 22,148 in the synthesis of run r10.
+That is 197 cells and 26 flops more, within the bound. Both are whole
+syntheses, which restructure logic away from the change, so the 197 cells
+show the scale of the change and not the ECO's own count. The new cells must
+go into free sites, so that no cell of layout r10 moves. The sign-off's
+placement and clock-tree comparison with layout r10 lists the added clock
+sinks, and any cell that the change leaves without a load, as exceptions,
+each with its reason.
+
+Release 1.1 is verified on the patched sources with the runs of Section 11
+and five more. The reference model checks axi_awprot with axi_awaddr as one
+pair on every message in all 17 runs. The AW hold check covers axi_awprot,
+so a message whose W is taken while AW stalls with the next message waiting
+must keep its pair. The model's check of the axi_wdata fields stays as it is
+and must pass, which shows the data format unchanged. Table 4c gives the five
+runs.
+
+============  ================================================================
+Run           Checks
+============  ================================================================
+prot_rate     All four attributes over the 12 targets at the port rate, each
+              message with its target's pair. Pairs rewritten under traffic
+              with both channels stalled at random.
+prot_rewrite  The pair of a target rewritten while 96 of its messages wait
+              behind a held port. Each message leaves with the old or the new
+              pair, and the port rules of the Voussoir-IAG Interface, section
+              5.1, hold for each target in AW order.
+prot_reset    rst_core_n of 40 and 16 core cycles in mid-traffic with
+              attributes set. Targets not written again send to address 0
+              with attribute 00. rst_aon_n alone keeps every attribute.
+prot_ignored  WRITE_DOORBELL to targets 12 to 31 with other attributes, 11
+              among them, while messages wait, and valid writes right after
+              ignored ones. Only the valid writes change a pair.
+prot_refused  SLVERR for a non-secure write to a secure doorbell and for an
+              unprivileged write to a privileged one. Each line is refused at
+              least twice, then delivered once with the corrected attribute,
+              within the bound above.
+============  ================================================================
+
+The four-state reset simulation runs on the release 1.1 netlist with
+axi_awprot among the outputs that it watches, and the scan shift simulation
+passes a pattern through all 16 chains of that netlist. The ECO's sign-off
+times both modes at every corner, and the own clock report (insertion, skew,
+crossing skew and clock slew) runs on the ECO layout.
 
 ==================
 3 Line-state rules
