@@ -174,6 +174,9 @@ Rule  Interconnect obligation
       lowers the rate but loses nothing.
 5     Return no B for an ID that is not outstanding, and none after
       rst_core_n for a write taken before it.
+6     Answer a write refused for its protection attribute (axi_awprot)
+      with SLVERR or DECERR. An OKAY to a refused write, as from a
+      firewall that ignores it, counts as a delivery and loses the event.
 ====  ==================================================================
 
 A doorbell address that decodes to no target is answered with DECERR. The line
