@@ -322,8 +322,10 @@ Liberty     ``iag_top_ss.lib`` and ``iag_top_ff.lib``, timing models of the
 Netlist     ``iag_top.v``, routed Verilog netlist with the scan chains
             stitched
 SPEF        ``iag_top.spef``, parasitics extracted from the routed layout
-SDC         ``iag_top.func.sdc`` and ``iag_top.shift.sdc``, the constraints
-            of both modes as the final stage read them
+SDC         ``iag_top.MODE.CORNER.standalone.sdc`` for the func and shift
+            modes at ss and ff, the constraints that integration reads;
+            ``iag_top.func.sdc`` and ``iag_top.shift.sdc``, the constraints
+            as the final stage read them, for the flow only
 ==========  ================================================================
 
 Table 11 says what each view of run r10 was read or checked with
@@ -350,8 +352,11 @@ Netlist     The scan shift simulation reads the final       Power pins
             order of ``4_cts.scan_chains.txt``
 SPEF        Read by the Liberty check's block session       Coupling capacitance (grounded caps only);
                                                             one set of extraction rules
-SDC         Copies of what the final stage read; the        The ports' budgets count from the mean clock
-            sign-off reads the same files                   arrival (at_mean_arrival)
+SDC         Each standalone file read back beside the       Comments, so the reasons of the exceptions;
+            sign-off constraints (``make check-handoff-     the choice of the register that the port
+            sdc``), every path group and port group of      budgets count from, which each file holds
+            its mode and corner keeping its worst setup     fixed for its corner
+            and hold slack within 0.5 ps
 ==========  ==============================================  ==============================================
 
 The timing models are written from the func constraints without their
@@ -385,6 +390,56 @@ path off the capturing edge, the latest sink's for hold, and every input's
 hold figure reads 399.0 ps lower at SS and 252.2 ps lower at FF (the same
 check, printed and not judged): the model then hides hold misses at the
 inputs.
+
+The SoC reads the standalone SDC of the mode and corner that it times
+(``iag_top.func.ss.standalone.sdc`` for the func mode at SS). The sign-off
+constraints under ``constraints/`` source a helper from the sign-off
+install, which sets each clocked port's delay from the register whose
+clock arrival is nearest the mean, chosen while the file is read. The
+views stage reads them once more after extraction, one session a corner,
+and the timer writes them back with that register named as the delay's
+``-reference_pin``. The file then sources nothing, names no file on this
+machine and names leaf pins only, as the sign-off reads the layout flat.
+Because the register is chosen from one corner's delays, each corner has
+a file of its own: in run r10 the clk_core ports count from
+``g_dispatch[4].u_dispatch.bitmap_q[170]$_SDFF_PP0_/CLK`` at SS and from
+``u_scanner.acc_q[3936]$_SDFF_PP0_/CLK`` at FF.
+
+The standalone file holds the same constraints in the timer's own form.
+The driving cell (with zero input transition), the 5 fF load and the
+port delays are set port by port, the derates are one early and one late
+line for cells and nets with the macros' derates on their Liberty cells,
+and every clock is propagated. The exceptions keep their ``-from`` and
+``-to`` objects (none uses ``-through``), and no clock latency is set.
+The writer drops every comment, so the reasons of the exceptions are
+found in the constraints under ``constraints/`` only.
+
+Read back on run r10 (``make check-handoff-sdc RUN=r10``, the final
+database with the views' SPEF, ``runs/r10_handoff_sdc.txt``), every path
+group and port group kept its worst setup and hold slack to within
+0.001 ps in each of the four files, 72 figures against a tolerance of
+0.5 ps. The func mode's worst figures at SS were 36.4 ps of setup and
+33.5 ps of hold, both in clk_core. Each file also equals, line by line,
+the timer's writing of the sign-off constraints read in the check.
+
+The equality holds for the views' parasitics. With the sign-off's own
+extraction (the same check with ``HANDOFF_SPEF`` set to the SS or FF
+SPEF of the whole sign-off run on r10), the helper picks other registers
+while the standalone files keep theirs, and the figures moved by up to
+7.3 ps (shift mode at SS, setup at aon_wake_req[9]). Do not turn the
+reference pins into plain numbers by adding the register's arrival. The
+timer then gives the output paths no reconvergence credit, and the
+crossing bound from clk_aon (``set_max_delay -ignore_clock_latency``),
+which leaves a reference register's arrival out, keeps it once it is part
+of the number. In a trial of that form on layout r10 with the same check,
+the outputs read up to 33.5 ps worse than with the sign-off constraints
+at SS, and scan_out[15], which that bound times, 323.5 ps better.
+
+The final stage's ``iag_top.func.sdc`` and ``iag_top.shift.sdc`` are
+written with both corners loaded and before extraction. Their
+``set_driving_cell`` names the slow library, so a session with only the
+fast Liberty cannot read them, and at SS they gave port slack up to
+7.4 ps away from the sign-off constraints (the same check on run r10).
 
 =================
 12 Pins by edge
