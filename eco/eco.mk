@@ -24,3 +24,90 @@ $(ECO_SRC)/patched: $(ECO_SRC)/stamp
 	  patch -p0 --no-backup-if-mismatch --forward -s -d $(ECO_SRC) < $$file || exit 1; \
 	done
 	touch $@
+
+# ============================================================================
+# Functional ECO on the released layout
+# ============================================================================
+
+ECO_FLOW      ?= build/eco_flow
+RELEASE_FLOW  := $(FLOW_DIR)
+ECO_RTL        = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_LEFS       = $(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+                 $(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(MACROS)))
+
+.PHONY: eco-synth eco-layout
+
+eco-layout: $(ECO_FLOW)/8_final.gds
+
+# Synthesis of the patched RTL, with the released flow's script and
+# settings; its own stamp keeps it from running twice
+eco-synth: $(ECO_SRC)/patched
+	$(MAKE) --no-print-directory synth FLOW_DIR=$(ECO_FLOW) RTL_FILES='$(ECO_RTL)'
+
+# Cones of the changed endpoints, as edits of the released netlist
+ECO_EDIT_RUN = $(PYTHON_EXE) scripts/eco_patch.py --old $(RELEASE_FLOW)/1_synth.v --new $(ECO_FLOW)/1_synth.v \
+                 --layout $(RELEASE_FLOW)/6_final.v --lef $(ECO_LEFS) \
+                 --tcl $(ECO_FLOW)/7_edits.tcl --summary $(ECO_FLOW)/7_edits.json
+
+$(ECO_FLOW)/7_edits.stamp: eco-synth $(RELEASE_FLOW)/6_final.odb FORCE
+	@$(call update_stamp,$@,$(RELEASE_FLOW)/1_synth.v $(ECO_FLOW)/1_synth.v $(RELEASE_FLOW)/6_final.v scripts/eco_patch.py,$(ECO_EDIT_RUN))
+
+$(ECO_FLOW)/7_edits.tcl: $(ECO_FLOW)/7_edits.stamp
+	$(ECO_EDIT_RUN) | tee $(ECO_FLOW)/7_edits.log
+
+# Cones in, placed and routed on the released final database
+PATCH_RUN = ECO_START_ODB=$(RELEASE_FLOW)/6_final.odb ECO_EDITS=$(ECO_FLOW)/7_edits.tcl \
+            ECO_START_CHAINS=$(RELEASE_FLOW)/4_cts.scan_chains.txt \
+            $(call PNR_TREE_RUN_IN,patch_stage,7_patch,$(ECO_FLOW))
+
+PATCH_INPUTS = $(RELEASE_FLOW)/6_final.odb $(RELEASE_FLOW)/4_cts.scan_chains.txt $(ECO_FLOW)/7_edits.tcl \
+               $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_LIB)/common.tcl $(FLOW_LIB)/patch_stage.tcl \
+               $(FLOW_LIB)/report_timing.tcl $(addprefix $(BLOCK_DIR)/,setup.tcl clock.tcl route.tcl patch.tcl)
+
+$(ECO_FLOW)/7_patch.stamp: $(ECO_FLOW)/7_edits.tcl FORCE
+	@$(call update_stamp,$@,$(PATCH_INPUTS),$(PATCH_RUN))
+
+$(ECO_FLOW)/7_patch.odb: $(ECO_FLOW)/7_patch.stamp
+	$(PATCH_RUN)
+
+$(ECO_FLOW)/7_patch.hold.txt $(ECO_FLOW)/7_patch.scan_chains.txt: $(ECO_FLOW)/7_patch.odb ;
+
+# Hold buffers and fill, with the released flow's stages
+ECO_HOLD_RUN = ECO_SOURCE=7_patch ECO_RESULT=7_eco $(call PNR_TREE_RUN_IN,eco_stage,7_eco,$(ECO_FLOW))
+
+ECO_HOLD_INPUTS = $(ECO_FLOW)/7_patch.odb $(ECO_FLOW)/7_patch.hold.txt $(FUNC_SDC) $(SHIFT_SDC) \
+                  $(FLOW_LIB)/common.tcl $(FLOW_LIB)/eco_stage.tcl $(FLOW_LIB)/report_timing.tcl \
+                  $(addprefix $(BLOCK_DIR)/,setup.tcl clock.tcl route.tcl)
+
+$(ECO_FLOW)/7_eco.stamp: $(ECO_FLOW)/7_patch.odb FORCE
+	@$(call update_stamp,$@,$(ECO_HOLD_INPUTS),$(ECO_HOLD_RUN))
+
+$(ECO_FLOW)/7_eco.odb: $(ECO_FLOW)/7_eco.stamp
+	$(ECO_HOLD_RUN)
+
+ECO_FINAL_RUN = FINAL_SOURCE=7_eco FINAL_RESULT=8_final $(call PNR_TREE_RUN_IN,final_stage,8_final,$(ECO_FLOW))
+
+ECO_FINAL_INPUTS = $(ECO_FLOW)/7_eco.odb $(FUNC_SDC) $(SHIFT_SDC) \
+                   $(FLOW_LIB)/common.tcl $(FLOW_LIB)/final_stage.tcl $(FLOW_LIB)/report_timing.tcl \
+                   $(addprefix $(BLOCK_DIR)/,setup.tcl clock.tcl)
+
+$(ECO_FLOW)/8_final.stamp: $(ECO_FLOW)/7_eco.odb FORCE
+	@$(call update_stamp,$@,$(ECO_FINAL_INPUTS),$(ECO_FINAL_RUN))
+
+$(ECO_FLOW)/8_final.odb: $(ECO_FLOW)/8_final.stamp
+	$(ECO_FINAL_RUN)
+
+$(ECO_FLOW)/8_final.def $(ECO_FLOW)/8_final.v: $(ECO_FLOW)/8_final.odb ;
+
+ECO_GDS_RUN = $(PYTHON_EXE) flow/lib/merge_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+                --def $(ECO_FLOW)/8_final.def --top $(DESIGN_TOP) --lef $(GDS_LEFS) \
+                --gds $(GDS_CELLS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $(ECO_FLOW)/8_final.gds \
+                2>&1 | tee $(ECO_FLOW)/8_final.gds.log
+
+$(ECO_FLOW)/8_final.gds.stamp: $(ECO_FLOW)/8_final.def FORCE
+	@$(call update_stamp,$@,$(ECO_FLOW)/8_final.def flow/lib/merge_gds.py $(GDS_LEFS) $(GDS_CELLS),$(ECO_GDS_RUN))
+
+$(ECO_FLOW)/8_final.gds: $(ECO_FLOW)/8_final.gds.stamp
+	$(ECO_GDS_RUN)
+
+include eco/bench.mk

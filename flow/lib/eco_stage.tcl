@@ -9,8 +9,12 @@ source [file dirname [info script]]/report_timing.tcl
 # Routed layout and constraints
 # ============================================================================
 
+# The released flow pads its route stage; the functional ECO pads its own
+set source_stage [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "5_route"}]
+set result_stage [expr {[info exists ::env(ECO_RESULT)] ? $::env(ECO_RESULT) : "5_eco"}]
+
 read_views
-read_db $flow_dir/5_route.odb
+read_db $flow_dir/$source_stage.odb
 
 set ::clock_tree_built 1
 read_constraints {func shift}
@@ -32,7 +36,7 @@ source_block route.tcl
 set block  [ord::get_db_block]
 set master [[ord::get_db] findMaster $eco_buffer]
 set endpoints [dict create]
-set channel [open $flow_dir/5_route.hold.txt]
+set channel [open $flow_dir/$source_stage.hold.txt]
 foreach line [split [read $channel] \n] {
   if {[string trim $line] eq ""} {
     continue
@@ -109,28 +113,28 @@ foreach net [lsort -unique $touched] {
 global_route -end_incremental
 
 detailed_route \
-  -output_drc         $flow_dir/5_eco.drc.rpt \
+  -output_drc         $flow_dir/$result_stage.drc.rpt \
   -droute_time_limit  $route_time_limit \
   -or_seed            $route_seed
 
-detailed_route -check_only -output_drc $flow_dir/5_eco.drc.rpt
-set channel [open $flow_dir/5_eco.drc.rpt]
+detailed_route -check_only -output_drc $flow_dir/$result_stage.drc.rpt
+set channel [open $flow_dir/$result_stage.drc.rpt]
 set markers [regexp -all -line {^violation type} [read $channel]]
 close $channel
 set faults  [check_wiring]
 puts [format "Hold ECO routing: %s router markers, %s wiring faults" $markers $faults]
 if {$markers != 0 || $faults != 0} {
-  write_db $flow_dir/5_eco.failed.odb
+  write_db $flow_dir/$result_stage.failed.odb
   fail "the hold ECO left $markers markers and $faults wiring faults"
 }
-write_stage 5_eco
+write_stage $result_stage
 
 # ============================================================================
 # Reports
 # ============================================================================
 
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-set channel [open $flow_dir/5_eco.timing.rpt w]
+set channel [open $flow_dir/$result_stage.timing.rpt w]
 puts $channel "Timing of $design_top after the hold ECO: extracted parasitics, setup at SS, hold at FF"
 puts $channel ""
 foreach mode {func shift} {
@@ -141,6 +145,6 @@ foreach mode {func shift} {
 }
 close $channel
 set_mode func
-puts "Timing report: $flow_dir/5_eco.timing.rpt"
+puts "Timing report: $flow_dir/$result_stage.timing.rpt"
 
 stage_done eco

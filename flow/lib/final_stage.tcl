@@ -9,8 +9,12 @@ source [file dirname [info script]]/report_timing.tcl
 # Routed layout and constraints
 # ============================================================================
 
+# The released flow fills its hold ECO; the functional ECO fills its own
+set source_stage [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "5_eco"}]
+set result_stage [expr {[info exists ::env(FINAL_RESULT)] ? $::env(FINAL_RESULT) : "6_final"}]
+
 read_views
-read_db $flow_dir/5_eco.odb
+read_db $flow_dir/$source_stage.odb
 
 set ::clock_tree_built 1
 read_constraints {func shift}
@@ -39,8 +43,8 @@ check_placement -verbose
 check_supplies
 
 # The router's own check writes one "violation type" line a marker
-detailed_route -check_only -output_drc $flow_dir/6_final.drc.rpt
-set channel [open $flow_dir/6_final.drc.rpt]
+detailed_route -check_only -output_drc $flow_dir/$result_stage.drc.rpt
+set channel [open $flow_dir/$result_stage.drc.rpt]
 set markers [regexp -all -line {^violation type} [read $channel]]
 close $channel
 set faults  [check_wiring]
@@ -53,9 +57,9 @@ if {$markers != 0 || $faults != 0} {
 # ============================================================================
 
 # Written before extraction, which drops the router's patches
-write_stage 6_final 1
+write_stage $result_stage 1
 foreach mode {func shift} {
-  write_sdc -mode $mode $flow_dir/6_final.$mode.sdc
+  write_sdc -mode $mode $flow_dir/$result_stage.$mode.sdc
 }
 
 # ============================================================================
@@ -63,9 +67,9 @@ foreach mode {func shift} {
 # ============================================================================
 
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-report_clock_trees $flow_dir/6_final.clock.rpt
+report_clock_trees $flow_dir/$result_stage.clock.rpt
 
-set channel [open $flow_dir/6_final.timing.rpt w]
+set channel [open $flow_dir/$result_stage.timing.rpt w]
 puts $channel "Final timing of $design_top: extracted parasitics, setup at SS, hold at FF"
 puts $channel ""
 foreach mode {func shift} {
@@ -77,7 +81,7 @@ foreach mode {func shift} {
 }
 close $channel
 set_mode func
-puts "Timing report: $flow_dir/6_final.timing.rpt"
+puts "Timing report: $flow_dir/$result_stage.timing.rpt"
 
 # Cells by kind and flavour; fillers and taps are counted apart
 set counts [dict create]
@@ -105,7 +109,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict incr counts $kind
   dict set area $kind [expr {[dict get $area $kind] + double([$master getWidth]) * [$master getHeight] / 1.0e6}]
 }
-set channel [open $flow_dir/6_final.cells.rpt w]
+set channel [open $flow_dir/$result_stage.cells.rpt w]
 puts $channel [format "%-8s %10s %12s %8s" kind cells "area um2" "share"]
 foreach kind [lsort [dict keys $counts]] {
   set share [expr {$kind in {macro fill tap} ? "-" : [format %.1f%% [expr {100.0 * [dict get $counts $kind] / $total}]]}]

@@ -1,0 +1,471 @@
+# ============================================================================
+# patch_stage.tcl    Functional ECO on the released routed database
+# ============================================================================
+
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/report_timing.tcl
+
+foreach name {ECO_START_ODB ECO_EDITS ECO_START_CHAINS} {
+  if {![info exists ::env($name)] || ![file exists $::env($name)]} {
+    fail "$name is not set or names no file"
+  }
+}
+
+# ============================================================================
+# Released layout and constraints
+# ============================================================================
+
+read_views
+read_db $::env(ECO_START_ODB)
+
+set ::clock_tree_built 1
+read_constraints {func shift}
+foreach mode {func shift} {
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+set_mode func
+set_layers
+source_block clock.tcl
+source_block route.tcl
+source_block patch.tcl
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+source $::env(ECO_EDITS)
+
+proc find_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL" || $inst eq ""} {
+    fail "no instance $name"
+  }
+  return $inst
+}
+
+proc find_net {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL" || $net eq ""} {
+    fail "no net $name"
+  }
+  return $net
+}
+
+proc find_pin {inst pin} {
+  set term [$inst findITerm $pin]
+  if {$term eq "NULL" || $term eq ""} {
+    fail "no pin $pin on [$inst getName]"
+  }
+  return $term
+}
+
+# Every net whose pins change loses its wires and is routed again
+set touched [dict create]
+proc touch {net} {
+  if {$net ne "NULL" && $net ne ""} {
+    dict set ::touched [$net getName] 1
+  }
+}
+
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [$inst getPlacementStatus]
+}
+
+# ============================================================================
+# Fill out, routing state in
+# ============================================================================
+
+remove_fillers
+global_route -start_incremental
+
+# ============================================================================
+# New nets and cells
+# ============================================================================
+
+foreach name $eco_nets {
+  odb::dbNet_create $block $name
+}
+
+set added {}
+foreach item $eco_cells {
+  lassign $item name master_name
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL" || $master eq ""} {
+    fail "no master $master_name"
+  }
+  lappend added [odb::dbInst_create $block $master $name]
+}
+
+# New registers are scan flops from the start, like every register after
+# the floorplan's swap
+set flops {}
+foreach item $eco_flops {
+  lassign $item name master_name sibling_name
+  if {![regexp {^DFFHQNx(\d+)_ASAP7_75t_(\w+)$} $master_name -> drive vt]} {
+    fail "register $name has no scan twin ($master_name)"
+  }
+  set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+  set flop [odb::dbInst_create $block $master $name]
+  lappend added $flop
+  lappend flops [list $flop [find_inst $sibling_name]]
+}
+
+foreach item $eco_pins {
+  lassign $item inst_name pin net_name
+  set net [find_net $net_name]
+  [find_pin [find_inst $inst_name] $pin] connect $net
+  touch $net
+}
+
+# ============================================================================
+# Endpoints of the changed cones
+# ============================================================================
+
+set cut {}
+foreach item $eco_hooks {
+  lassign $item inst_name pin net_name
+  set term [find_pin [find_inst $inst_name] $pin]
+  set old [$term getNet]
+  touch $old
+  lappend cut $old
+  $term disconnect
+  $term connect [find_net $net_name]
+}
+
+# The two attribute outputs switch now, so each gets its own port buffer,
+# placed at the pin like the others; the tied driver goes with the sweep.
+set port_master [$db findMaster $eco_port_buffer]
+foreach item $eco_port_buffers {
+  lassign $item port net_name old_driver
+  set bterm [$block findBTerm $port]
+  set port_net [$bterm getNet]
+  touch $port_net
+  if {$old_driver ne ""} {
+    set term [find_pin [find_inst $old_driver] Y]
+    lappend cut [$term getNet]
+    $term disconnect
+  }
+  set name "eco_output_[string map {[ _ ] {}} $port]"
+  set buffer [odb::dbInst_create $block $port_master $name]
+  lappend added $buffer
+  [find_pin $buffer A] connect [find_net $net_name]
+  [find_pin $buffer Y] connect $port_net
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+}
+
+# ============================================================================
+# Dead cells
+# ============================================================================
+
+# Cells whose outputs reach nothing once the endpoints moved, and then the
+# cells that fed only them. Registers, memories and clock cells stay.
+proc dead {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match {*DFF*} [$master getName]] || [string match {SDF*} [$master getName]]
+      || [string match {ICG*} [$master getName]] || [string match {DLL*} [$master getName]]} {
+    return 0
+  }
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal]} {
+      set net [$term getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      if {[llength [$net getBTerms]] > 0} {
+        return 0
+      }
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          return 0
+        }
+      }
+    }
+  }
+  return 1
+}
+
+set swept {}
+set queue $cut
+while {[llength $queue]} {
+  set net   [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  if {$net eq "NULL" || $net eq ""} {
+    continue
+  }
+  foreach term [$net getITerms] {
+    if {![$term isOutputSignal]} {
+      continue
+    }
+    set inst [$term getInst]
+    if {![dead $inst]} {
+      continue
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend queue [$input getNet]
+        touch [$input getNet]
+      }
+    }
+    lappend swept [list [$inst getName] [[$inst getMaster] getName]]
+    odb::dbInst_destroy $inst
+    break
+  }
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    dict unset touched [$net getName]
+    odb::dbNet_destroy $net
+  }
+}
+puts "ECO: [llength $swept] dead cells swept"
+
+# ============================================================================
+# Placement of the new cells
+# ============================================================================
+
+# A new register starts on its sibling, a gate at the mean of the cells it
+# joins; a few passes let gates among new cells settle between their ends.
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set position [dict create]
+foreach item $flops {
+  lassign $item flop sibling
+  dict set position [$flop getName] [centre_of $sibling]
+}
+set die [$block getCoreArea]
+set middle [list [expr {([$die xMin] + [$die xMax]) / 2}] [expr {([$die yMin] + [$die yMax]) / 2}]]
+foreach inst $added {
+  if {![dict exists $position [$inst getName]] && [$inst getPlacementStatus] ne "PLACED"} {
+    dict set position [$inst getName] $middle
+  }
+}
+
+proc neighbours {inst} {
+  set found {}
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] > 40} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set them [$other getInst]
+      if {$them ne $inst} {
+        lappend found $them
+      }
+    }
+  }
+  return $found
+}
+
+set movable {}
+foreach inst $added {
+  if {[$inst getPlacementStatus] ne "PLACED" && ![string match {SDF*} [[$inst getMaster] getName]]} {
+    lappend movable $inst
+  }
+}
+for {set pass 0} {$pass < 8} {incr pass} {
+  foreach inst $movable {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach other [neighbours $inst] {
+      if {[dict exists $position [$other getName]]} {
+        lassign [dict get $position [$other getName]] x y
+      } else {
+        lassign [centre_of $other] x y
+      }
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+    if {$count} {
+      dict set position [$inst getName] [list [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]]
+    }
+  }
+}
+foreach inst $added {
+  if {[dict exists $position [$inst getName]]} {
+    lassign [dict get $position [$inst getName]] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# ============================================================================
+# Clock, scan enable and chain of each new register
+# ============================================================================
+
+# Each new register hangs on its sibling's leaf net and enters the chain
+# just ahead of it, so the chain stays within one clock domain.
+set chain_lines {}
+set channel [open $::env(ECO_START_CHAINS)]
+foreach line [split [read $channel] \n] {
+  if {$line ne ""} {
+    lappend chain_lines $line
+  }
+}
+close $channel
+
+foreach item $flops {
+  lassign $item flop sibling
+  foreach pin {CLK SE} {
+    set net [[find_pin $sibling $pin] getNet]
+    [find_pin $flop $pin] connect $net
+    touch $net
+  }
+  set sibling_si [find_pin $sibling SI]
+  set chain_net [$sibling_si getNet]
+  touch $chain_net
+  $sibling_si disconnect
+  [find_pin $flop SI] connect $chain_net
+  set out [[find_pin $flop QN] getNet]
+  $sibling_si connect $out
+  touch $out
+
+  # chain file: the new register takes the sibling's position
+  set sibling_name [$sibling getName]
+  set found 0
+  set updated {}
+  foreach line $chain_lines {
+    if {[string match {#*} $line]} {
+      lappend updated $line
+      continue
+    }
+    # split, not list reading: the names carry escaped brackets
+    lassign [split $line " "] chain index name clock
+    if {$name eq $sibling_name} {
+      set found 1
+      set at_chain $chain
+      set at_index $index
+      lappend updated "$chain $index [$flop getName] $clock"
+      lappend updated "$chain [expr {$index + 1}] $name $clock"
+    } elseif {$found && $chain eq $at_chain && $index > $at_index} {
+      lappend updated "$chain [expr {$index + 1}] $name $clock"
+    } else {
+      lappend updated $line
+    }
+  }
+  if {!$found} {
+    fail "sibling $sibling_name of [$flop getName] is in no chain"
+  }
+  set lockups {}
+  foreach line $updated {
+    if {[regexp {^# lockup (\S+) chain (\d+) before position (\d+) (.*)$} $line -> latch chain before rest]
+        && $chain eq $at_chain && $before > $at_index} {
+      set line "# lockup $latch chain $chain before position [expr {$before + 1}] $rest"
+    }
+    lappend lockups $line
+  }
+  set chain_lines $lockups
+}
+set channel [open $flow_dir/7_patch.scan_chains.txt w]
+puts $channel [join $chain_lines \n]
+close $channel
+
+# ============================================================================
+# Legal places
+# ============================================================================
+
+# Every cell of the released layout is held, so only new cells move
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    lappend held $inst
+    $inst setPlacementStatus FIRM
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# ============================================================================
+# Routing of the changed nets
+# ============================================================================
+
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || $net eq ""} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL" && $wire ne ""} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [llength $added] cells added, [dict size $touched] nets routed again"
+global_route -end_incremental
+
+detailed_route \
+  -output_drc         $flow_dir/7_patch.drc.rpt \
+  -droute_time_limit  $route_time_limit \
+  -or_seed            $route_seed
+
+detailed_route -check_only -output_drc $flow_dir/7_patch.drc.rpt
+set channel [open $flow_dir/7_patch.drc.rpt]
+set markers [regexp -all -line {^violation type} [read $channel]]
+close $channel
+set faults  [check_wiring]
+puts [format "ECO routing: %s router markers, %s wiring faults" $markers $faults]
+if {$markers != 0 || $faults != 0} {
+  write_db $flow_dir/7_patch.failed.odb
+  fail "the ECO left $markers markers and $faults wiring faults"
+}
+
+# Written before extraction, which drops the router's patches
+write_stage 7_patch 1
+
+# ============================================================================
+# Record
+# ============================================================================
+
+set channel [open $flow_dir/7_patch.cells.txt w]
+puts $channel "# cells added, then cells swept, by name and master"
+foreach inst $added {
+  puts $channel "added [$inst getName] [[$inst getMaster] getName]"
+}
+foreach item $swept {
+  puts $channel "swept [join $item]"
+}
+foreach name [lsort [dict keys $touched]] {
+  puts $channel "net $name"
+}
+close $channel
+
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+set channel [open $flow_dir/7_patch.timing.rpt w]
+puts $channel "Timing of $design_top after the functional ECO: extracted parasitics, setup at SS, hold at FF"
+puts $channel ""
+foreach mode {func shift} {
+  report_mode $channel $mode
+}
+foreach mode {func shift} {
+  report_worst_paths $channel $mode ${mode}_ss max setup
+  report_worst_paths $channel $mode ${mode}_ff min hold
+}
+close $channel
+
+# Endpoints that the hold ECO pads, as after the released route stage
+set channel [open $flow_dir/7_patch.hold.txt w]
+foreach mode {func shift} {
+  set_mode $mode
+  foreach end [worst_endpoints ${mode}_ff min $eco_endpoint_limit] {
+    lassign $end pin slack
+    if {$slack < $eco_hold_target} {
+      puts $channel [format "%-6s %8.1f  %s" $mode $slack $pin]
+    }
+  }
+}
+close $channel
+set_mode func
+puts "Timing report: $flow_dir/7_patch.timing.rpt"
+
+stage_done patch
