@@ -47,7 +47,7 @@
          end
 --- tb/iag_ref_model.sv
 +++ tb/iag_ref_model.sv
-@@ -191,6 +191,7 @@
+@@ -191,14 +191,17 @@
    typedef struct {
      realtime      at;
      logic [47:0]  addr;
@@ -55,7 +55,22 @@
    } db_version_t;
  
    typedef struct {
-@@ -206,6 +207,8 @@
+-    bit       busy;
+-    int       line;
+-    int       target;
+-    realtime  at;
+-    token_t   token;
++    bit           busy;
++    int           line;
++    int           target;
++    logic [47:0]  addr;
++    logic [2:0]   prot;
++    realtime      at;
++    token_t       token;
+   } flight_t;
+ 
+   typedef struct {
+@@ -206,9 +209,21 @@
      int           target;
      logic [31:0]  event_id;
      logic [4:0]   count;
@@ -64,7 +79,60 @@
      realtime      at;
    } sent_t;
  
-@@ -296,10 +299,11 @@
++  // An error response, with the wake handshakes of its target so far
++  typedef struct {
++    int           line;
++    int           target;
++    logic [47:0]  addr;
++    logic [2:0]   prot;
++    realtime      at;
++    int           wakes;
++  } refusal_t;
++
+   class iag_ref_model;
+ 
+     int             n_target;
+@@ -223,6 +238,7 @@
+     logic [63:0]    cfg_word   [N_LINE];
+     cfg_version_t   cfg_hist   [N_LINE][$];
+     db_version_t    db_hist    [32][$];
++    int             port_version [32];
+     logic [7:0]     group_en;
+ 
+     // pins, sampler view and the zero-latency line state
+@@ -235,6 +251,7 @@
+     bit             tgt_off    [32];
+     realtime        off_since  [32];
+     realtime        ack_at     [32];
++    int             wake_count [32];
+ 
+     // expectations and results
+     token_t         tokens     [N_LINE][$];
+@@ -242,7 +259,9 @@
+     int             delivered  [N_LINE];
+     int             refused    [N_LINE];
+     int             ok_target  [N_LINE];
++    int             delivered_wakes [N_LINE];
+     sent_t          sent_log   [$];
++    refusal_t       refusal_log [$];
+     realtime        last_token_at [N_LINE];
+     realtime        first_msg_at  [N_LINE];
+     realtime        retired_drop  [N_LINE];
+@@ -266,9 +285,10 @@
+       this.errors     = 0;
+       this.serial     = 0;
+       for (int t = 0; t < 32; t++) begin
+-        tgt_off[t]   = 1'b0;
+-        off_since[t] = 0.0;
+-        ack_at[t]    = -1.0e9;
++        tgt_off[t]    = 1'b0;
++        off_since[t]  = 0.0;
++        ack_at[t]     = -1.0e9;
++        wake_count[t] = 0;
+       end
+       for (int l = 0; l < N_LINE; l++) begin
+         pin[l] = 1'b0;
+@@ -296,10 +316,11 @@
        cfg_hist[line].push_back(version);
      endfunction
  
@@ -77,16 +145,36 @@
        db_hist[target].push_back(version);
      endfunction
  
-@@ -320,7 +324,7 @@
+@@ -320,7 +341,8 @@
        end
        for (int t = 0; t < 32; t++) begin
          db_hist[t].delete();
 -        push_db(t, now, 48'd0);
 +        push_db(t, now, 48'd0, 2'b00);
++        port_version[t] = 0;
        end
        for (int i = 0; i < 16; i++)
          flight[i].busy = 1'b0;
-@@ -461,10 +465,10 @@
+@@ -337,12 +359,14 @@
+ 
+     function void clear_counts();
+       for (int l = 0; l < N_LINE; l++) begin
+-        delivered[l]    = 0;
+-        refused[l]      = 0;
+-        ok_target[l]    = -1;
+-        first_msg_at[l] = -1.0;
++        delivered[l]       = 0;
++        refused[l]         = 0;
++        ok_target[l]       = -1;
++        first_msg_at[l]    = -1.0;
++        delivered_wakes[l] = -1;
+       end
+       sent_log.delete();
++      refusal_log.delete();
+       worst_wait = 0.0;
+     endfunction
+ 
+@@ -461,10 +485,10 @@
        end
      endfunction
  
@@ -99,7 +187,15 @@
      endfunction
  
      function void group_enable(logic [7:0] mask, realtime now);
-@@ -527,7 +531,7 @@
+@@ -493,6 +517,7 @@
+       outcome_e    result;
+       logic [4:0]  count;
+       ack_at[target] = now;
++      wake_count[target]++;
+       for (int l = 0; l < N_LINE; l++) begin
+         if (state[l].active) begin
+           cfg = cfg_of(l);
+@@ -527,7 +552,7 @@
  
      // ------------------------------------------------------------------ messages
      function bit version_ok(int line, realtime from, realtime upto, logic [31:0] event_id,
@@ -108,7 +204,7 @@
        int n;
        n      = cfg_hist[line].size();
        target = -1;
-@@ -542,7 +546,7 @@
+@@ -542,7 +567,7 @@
          cfg = decode_cfg(cfg_hist[line][i].word, n_target);
          if (cfg.disabled || cfg.event_id != event_id)
            continue;
@@ -117,7 +213,7 @@
            target = cfg.target;
            return 1'b1;
          end
-@@ -550,7 +554,9 @@
+@@ -550,7 +575,9 @@
        return 1'b0;
      endfunction
  
@@ -128,7 +224,7 @@
        int n;
        n = db_hist[target].size();
        for (int i = 0; i < n; i++) begin
-@@ -558,14 +564,15 @@
+@@ -558,17 +585,78 @@
          stop = (i + 1 < n) ? db_hist[target][i+1].at : upto + 1.0;
          if (stop < from || db_hist[target][i].at > upto)
            continue;
@@ -139,6 +235,65 @@
        return 1'b0;
      endfunction
  
++    // Target of the enabled configuration that gave event_id to the line
++    function int line_target(int line, realtime from, realtime upto, logic [31:0] event_id);
++      int n;
++      n = cfg_hist[line].size();
++      for (int i = 0; i < n; i++) begin
++        realtime   stop;
++        line_cfg_t cfg;
++        stop = (i + 1 < n) ? cfg_hist[line][i+1].at : upto + 1.0;
++        if (stop < from || cfg_hist[line][i].at > upto)
++          continue;
++        cfg = decode_cfg(cfg_hist[line][i].word, n_target);
++        if (!cfg.disabled && cfg.event_id == event_id)
++          return int'(cfg.target);
++      end
++      return -1;
++    endfunction
++
++    // Pair order at the port, per target in AW order. The pairs must follow
++    // the target's doorbell writes in order, each write changing the pair at
++    // most once, and a line edge after a write must see that write's pair.
++    // A pair that no write gave is left to version_ok.
++    function void pair_order(int line, int target, realtime edge_at, realtime now,
++                             logic [47:0] addr, logic [1:0] prot);
++      int n;
++      int at_edge;
++      int newest;
++      int last;
++
++      n       = db_hist[target].size();
++      at_edge = 0;
++      newest  = -1;
++      for (int i = 0; i < n; i++) begin
++        if (i > 0 && db_hist[target][i].at < edge_at)
++          at_edge = i;
++        if (db_hist[target][i].at <= now && db_hist[target][i].addr == addr &&
++            db_hist[target][i].prot == prot)
++          newest = i;
++      end
++      if (newest < 0)
++        return;
++
++      last = port_version[target];
++      for (int i = (last > at_edge) ? last : at_edge; i <= newest; i++) begin
++        if (db_hist[target][i].addr == addr && db_hist[target][i].prot == prot) begin
++          port_version[target] = i;
++          return;
++        end
++      end
++
++      if (newest < last)
++        fail($sformatf("target %0d: line %0d sent to %h with prot %b after the newer pair %h, %b: an old pair after a new one",
++                       target, line, addr, prot, db_hist[target][last].addr,
++                       db_hist[target][last].prot));
++      else
++        fail($sformatf("target %0d: line %0d sent to %h with prot %b, but its edge at %t ns came after the write of %h, %b at %t ns",
++                       target, line, addr, prot, edge_at, db_hist[target][at_edge].addr,
++                       db_hist[target][at_edge].prot, db_hist[target][at_edge].at));
++    endfunction
++
      // One AW and its W, accepted by the port
 -    function void message(int id, logic [47:0] addr, logic [63:0] data, realtime now);
 +    function void message(int id, logic [47:0] addr, logic [2:0] prot, logic [63:0] data,
@@ -146,7 +301,11 @@
        int          line;
        int          pick;
        int          target;
-@@ -585,6 +592,8 @@
++      int          order_target;
+       logic [31:0] event_id;
+       logic [4:0]  count;
+       realtime     edge_gap;
+@@ -585,6 +673,8 @@
  
        if (data[31:21] != '0 || data[15:11] != '0)
          fail($sformatf("message data %h has bits set outside its fields", data));
@@ -155,7 +314,7 @@
        if (flight[id].busy)
          fail($sformatf("AXI ID %0d reused while its write is outstanding (line %0d)",
                         id, flight[id].line));
-@@ -602,8 +611,8 @@
+@@ -602,11 +692,13 @@
            fail($sformatf("level line %0d sent after it dropped while parked (dropped at %t ns)",
                           line, retired_drop[line]));
          else
@@ -166,7 +325,12 @@
          flight[id].busy       = 1'b1;
          flight[id].line       = line;
          flight[id].target     = -1;
-@@ -617,9 +626,9 @@
++        flight[id].addr       = addr;
++        flight[id].prot       = prot;
+         flight[id].at         = now;
+         flight[id].token.must = 1'b0;
+         return;
+@@ -617,12 +709,16 @@
        tokens[line].delete(pick);
        retired_drop[line] = -1.0;
  
@@ -179,7 +343,22 @@
        else if (!tok.level_mode && count == 5'd0)
          fail($sformatf("edge message for line %0d with count 0", line));
  
-@@ -643,6 +652,8 @@
++      order_target = (target >= 0) ? target : line_target(line, tok.at, now, event_id);
++      if (order_target >= 0)
++        pair_order(line, order_target, tok.at, now, addr, prot[1:0]);
++
+       // later events already recorded may have been merged into this one
+       for (int i = 0; i < tokens[line].size(); i++) begin
+         if (tokens[line][i].at <= now - edge_gap)
+@@ -637,12 +733,16 @@
+       flight[id].busy   = 1'b1;
+       flight[id].line   = line;
+       flight[id].target = target;
++      flight[id].addr   = addr;
++      flight[id].prot   = prot;
+       flight[id].at     = now;
+       flight[id].token  = tok;
+       sent.line     = line;
        sent.target   = target;
        sent.event_id = event_id;
        sent.count    = count;
@@ -188,6 +367,24 @@
        sent.at       = now;
        sent_log.push_back(sent);
      endfunction
+@@ -660,7 +760,17 @@
+       if (resp == 2'b00) begin
+         delivered[line]++;
+         ok_target[line] = flight[id].target;
++        if (flight[id].target >= 0)
++          delivered_wakes[line] = wake_count[flight[id].target];
+       end else if (flight[id].target >= 0) begin
++        refusal_t refusal;
++        refusal.line   = line;
++        refusal.target = flight[id].target;
++        refusal.addr   = flight[id].addr;
++        refusal.prot   = flight[id].prot;
++        refusal.at     = now;
++        refusal.wakes  = wake_count[flight[id].target];
++        refusal_log.push_back(refusal);
+         refused[line]++;
+         note(line, $sformatf("write refused, token %0d parked again", flight[id].token.serial));
+         tok        = flight[id].token;
 --- tb/iag_tb.sv
 +++ tb/iag_tb.sv
 @@ -138,6 +138,7 @@
@@ -302,7 +499,7 @@
    endtask
  
    task automatic send_groups(logic [7:0] mask);
-@@ -2035,6 +2036,418 @@
+@@ -2035,6 +2036,501 @@
    endtask
  
    // ==========================================================================
@@ -565,6 +762,60 @@
 +        note_check($sformatf("after a %0d-cycle reset: %0d messages, targets %0d to %0d at address 0 with attribute 00",
 +                             round == 0 ? 40 : 16, m.sent_log.size(), first_kept, first_kept + NT / 2 - 1));
 +    end
++
++    // rst_aon_n alone, with targets sleeping after each wake
++    begin
++      logic [47:0] addr [NT];
++      logic [1:0]  prot [NT];
++      int          per_target [NT];
++      int          attributed;
++      int          unplaced;
++      int          wrong;
++
++      phase("prot_reset: rst_aon_n alone in mid-traffic, attributes set");
++      for (int t = 0; t < NT; t++) begin
++        addr[t]       = db_addr(t) ^ 48'h0000_1000_0000;
++        prot[t]       = 2'(1 + t % 3);
++        per_target[t] = 0;
++        send_doorbell(t, addr[t], prot[t]);
++      end
++      link_idle();
++      for (int t = 0; t < NT; t += 3)
++        u_pmc.sleep_after[t] = 1'b1;
++      u_lines.traffic_on = 1'b1;
++      jitter_ns(1500.0, 100.0);
++      attributed = 0;
++      foreach (m.sent_log[i])
++        if (m.sent_log[i].prot != 3'b000)
++          attributed++;
++      if (attributed == 0)
++        fail("no message carried an attribute before rst_aon_n, so the case was not reached");
++      aon_reset(5);
++      m.clear_counts();
++      jitter_ns(1200.0, 100.0);
++      u_lines.traffic_stop();
++      for (int t = 0; t < NT; t++)
++        u_pmc.sleep_after[t] = 1'b0;
++      pulse_lines(probes, 15.0);
++      drain(30.0);
++
++      unplaced = 0;
++      foreach (m.sent_log[i]) begin
++        if (m.sent_log[i].target >= 0)
++          per_target[m.sent_log[i].target]++;
++        else
++          unplaced++;
++      end
++      if (unplaced > 0)
++        fail($sformatf("%0d messages after rst_aon_n carried no written pair", unplaced));
++      for (int t = 0; t < NT; t++)
++        if (per_target[t] == 0)
++          fail($sformatf("target %0d sent nothing after rst_aon_n, so its attribute went unchecked", t));
++      check_pairs(addr, prot, "after rst_aon_n alone", wrong);
++      if (wrong == 0 && unplaced == 0)
++        note_check($sformatf("after rst_aon_n alone: %0d messages, every target with the pair written before it",
++                             m.sent_log.size()));
++    end
 +    u_axi.set_stalls(0, 0);
 +  endtask
 +
@@ -646,6 +897,8 @@
 +    int      wakes_before;
 +    int      fewest;
 +    int      wrong;
++    int      last_old;
++    int      worst_wakes;
 +    realtime start;
 +
 +    phase($sformatf("prot_refused: %s, target %0d", what, target));
@@ -706,6 +959,33 @@
 +    if (wrong == 0)
 +      note_check($sformatf("%s: %0d lines refused, parked and woken %0d times, then delivered once with prot %b",
 +                           what, lines.size(), u_pmc.wakes[target] - wakes_before, {1'b0, good}));
++
++    // Delivery bound, in wake handshakes of the target counted by the model
++    // at each rise of aon_wake_ack
++    last_old = -1;
++    foreach (m.refusal_log[i])
++      if (m.refusal_log[i].target == target && m.refusal_log[i].addr == db_addr(target) &&
++          m.refusal_log[i].prot == {1'b0, bad})
++        last_old = i;
++    worst_wakes = 0;
++    if (last_old < 0) begin
++      fail($sformatf("%s: no write with prot %b was refused", what, {1'b0, bad}));
++    end else begin
++      foreach (lines[i]) begin
++        int wakes;
++        if (m.delivered_wakes[lines[i]] < 0)
++          continue;
++        wakes = m.delivered_wakes[lines[i]] - m.refusal_log[last_old].wakes;
++        if (wakes > worst_wakes)
++          worst_wakes = wakes;
++        if (wakes > 2)
++          fail($sformatf("%s: line %0d delivered %0d wake handshakes of target %0d after the last refusal with prot %b at %t ns, more than two",
++                         what, lines[i], wakes, target, {1'b0, bad}, m.refusal_log[last_old].at));
++      end
++      if (worst_wakes <= 2)
++        note_check($sformatf("%s: every line delivered within %0d wake handshake(s) after the last refusal with prot %b",
++                             what, worst_wakes, {1'b0, bad}));
++    end
 +    u_lines.set(level_line, 1'b0);
 +    drain(5.0);
 +  endtask
@@ -721,7 +1001,7 @@
    // Run selection and end of run
    // ==========================================================================
  
-@@ -2051,6 +2464,11 @@
+@@ -2051,6 +2547,11 @@
        "chatter":    test_chatter();
        "one_group":  test_one_group();
        "random":     test_random();
