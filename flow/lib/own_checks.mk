@@ -281,4 +281,10 @@ own-checks-cases: $(KIT_CELLS)
 	  ! $(MAKE) --no-print-directory eco-bench ECO_BENCH_SRC=$(BAD)/eco_awprot ECO_BENCH_OUT=$(BAD)/eco_awprot/bench \
 	      ECO_BENCH_RUNS=+test=prot_rate,+seed=13 && \
 	  grep -q "^BENCH FAIL.* prot 000: no enabled configuration" $(BAD)/eco_awprot/bench/runs/*.log
+	rm -rf $(BAD)/eco_pair_order && mkdir -p $(BAD)/eco_pair_order && \
+	  cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(BAD)/eco_pair_order/ && \
+	  sed -i -f $(CASES)/eco_pair_old_after_new.sed $(BAD)/eco_pair_order/rtl/iag_router.sv && \
+	  ! $(MAKE) --no-print-directory eco-bench ECO_BENCH_SRC=$(BAD)/eco_pair_order \
+	      ECO_BENCH_OUT=$(BAD)/eco_pair_order/bench ECO_BENCH_RUNS=+test=prot_rewrite,+seed=14 && \
+	  grep -q "^BENCH FAIL.*: an old pair after a new one" $(BAD)/eco_pair_order/bench/runs/*.log
 	@echo "own-checks-cases: every check failed on its bad input"
