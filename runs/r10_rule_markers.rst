@@ -108,6 +108,32 @@ of the cut-off wire ends. The sign-off's deck reads the merged metal
 (section 6), on which the pads of the first row form one 94 x 24 nm
 rectangle.
 
+The same metal was also given to OpenROAD's check itself. The 859 nets were
+written again from ``6_final.def`` with the metal of every via as a plain
+patch (cuts left out, whole die with all cells and supplies) and, in a
+second DEF, with the merged metal of each marker's sources (and the pins and
+obstructions that they touch) in 1 um windows written as plain wires, with
+patches only where a merged piece is not a wire's rectangle. The markers
+found at the 1,519 places:
+
+==============================================  =======  =============
+DEF checked                                     Markers  At the places
+==============================================  =======  =============
+``6_final.def`` as written                      1,519    1,519
+859 nets, via metal as patches, whole die       123      123
+Merged metal as plain wires, 523 windows        39       0
+==============================================  =======  =============
+
+The 123 are the 40 minimum-width markers and 83 keep-out markers, each at a
+patch that the router put at a wire end. The 39 in the windows (minimum
+area, shorts and slivers) lie where a window cuts a wire or an obstruction.
+On plain wires the check still reads what the rules forbid: two M2 line
+ends on neighbouring tracks, 18 nm apart, give corner spacing when they
+stand 0 to 10 nm apart along the track and nothing when they overlap by
+1 nm or more. On M6, 32 nm apart, the same holds from 0 to 30 nm and from
+1 nm of overlap. The scratch DEFs and scripts of these tests are in
+``build/drc_stage/s2/``.
+
 4 Classes
 =========
 
@@ -240,10 +266,12 @@ Place (um)                           Layer  Sources                 Shapes compa
 
 On the merged metal the two-source pairs run side by side on adjacent
 tracks at exactly the minimum spacing (18 nm on M2 and M3, 24 nm on M5, 32
-nm on M6), with a line end of one beside the other. The keep-out, read on
-the merged metal with the side extensions that the database holds (13, 24
-and 32 nm), holds no shape of the other source at any of the 89 places. Read
-shape by shape, the same code finds all 89.
+nm on M6), with a line end of one beside the other. At 80 of the 89
+places the two overlap along the track by exactly 1 nm, through a patch
+that the router put at one line end (the second example). The keep-out,
+read on the merged metal with the side extensions that the database holds
+(13, 24 and 32 nm), holds no shape of the other source at any of the 89
+places. Read shape by shape, the same code finds all 89.
 
 Verdict: not a violation at the database grid. The 765 one-net markers lie
 inside their net's metal. The side extensions of M4 to M6 are given to a
@@ -283,8 +311,14 @@ single pad only: the same source's wire or patch continues past it, so on
 the merged metal that source has a straight edge there, and the two run
 side by side at the minimum spacing. A corner check that skips pairs with a
 parallel run finds none of the 264 on the merged metal and all 264 shape by
-shape, with the square measure. The three one-net markers lie between two
-pieces of one net that run side by side at 18 nm.
+shape, with the square measure. At 135 of the places the two overlap along
+the track by exactly 1 nm, again through an end patch: on M2 at (17.843,
+161.586) the patch (17.842, 161.604)-(17.860, 161.622) carries _043030_
+1 nm past the end of net8323 at 17.843. Without the patch the two ends
+would stand 8 nm apart along the track and 18 nm across, under the 20 nm
+rule. On plain wires OpenROAD's check passes the 1 nm overlap and reads
+corner spacing where the two ends only meet (section 3). The three one-net
+markers lie between two pieces of one net that run side by side at 18 nm.
 
 Verdict: not a violation.
 
@@ -359,8 +393,15 @@ with the markers of the probe's run on the same DEF
 
 - The deck was not run on the 981 marker places outside the 119 windows.
 - The merged reading of the keep-out and corner rules is this record's own
-  code, written from the LEF text. It was checked only by finding all 89
-  keep-out and all 264 corner markers when it reads shape by shape.
+  code, written from the LEF text. It was checked by finding all 89
+  keep-out and all 264 corner markers when it reads shape by shape, and
+  OpenROAD's check reads none of the 1,519 on the same merged metal
+  written as plain wires (section 3). That test held only the markers'
+  own sources, so the merged metal was not checked against other nets.
+- 215 places (135 corner, 80 keep-out) pass through a 1 nm overlap that
+  the router's end patches make. A reading of the two rules that asks for
+  more than 1 nm of run would count them. The router's own stricter
+  reading was not counted on r10.
 - End-of-line spacing between different nets was not read on the merged
   metal. OpenROAD's check reported none between different nets.
 - The keep-out side extensions of M4 to M7 (24.25 and 32.25 nm) fall below
