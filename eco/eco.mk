@@ -31,11 +31,11 @@ $(ECO_SRC)/patched: $(ECO_SRC)/stamp
 
 ECO_FLOW      ?= build/eco_flow
 RELEASE_FLOW  := $(FLOW_DIR)
-ECO_RTL        = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_RTL       := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_LEFS       = $(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
                  $(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(MACROS)))
 
-.PHONY: eco-synth eco-layout
+.PHONY: eco-synth eco-layout eco-equivalence
 
 eco-layout: $(ECO_FLOW)/8_final.gds
 
@@ -109,5 +109,21 @@ $(ECO_FLOW)/8_final.gds.stamp: $(ECO_FLOW)/8_final.def FORCE
 
 $(ECO_FLOW)/8_final.gds: $(ECO_FLOW)/8_final.gds.stamp
 	$(ECO_GDS_RUN)
+
+# Equivalence of the ECO's final netlist with the patched RTL. It names no
+# prerequisite: the released flow's rules read FLOW_DIR, which it changes.
+eco-equivalence: FLOW_DIR    = $(ECO_FLOW)
+eco-equivalence: RTL_FILES   = $(ECO_RTL)
+eco-equivalence: EQ_NETLIST  = $(ECO_FLOW)/8_final.logic.v
+eco-equivalence: VT_FLAVOURS := $(TREE_VT_FLAVOURS)
+
+# The final netlist holds the trees' SLVT cells, and fill and tap cells
+# without a function, which the copy leaves out
+eco-equivalence:
+	test -s $(ECO_FLOW)/8_final.v -a -d $(FLOW_DIR)/1_synth.stages
+	$(call STRIP_FILL,$(ECO_FLOW)/8_final.v,$(EQ_NETLIST))
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(EQ_REF_RUN)
+	$(EQ_RUN)
 
 include eco/bench.mk

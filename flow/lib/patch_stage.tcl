@@ -135,6 +135,7 @@ foreach item $eco_hooks {
 # The two attribute outputs switch now, so each gets its own port buffer,
 # placed at the pin like the others; the tied driver goes with the sweep.
 set port_master [$db findMaster $eco_port_buffer]
+set condemned {}
 foreach item $eco_port_buffers {
   lassign $item port net_name old_driver
   set bterm [$block findBTerm $port]
@@ -142,8 +143,8 @@ foreach item $eco_port_buffers {
   touch $port_net
   if {$old_driver ne ""} {
     set term [find_pin [find_inst $old_driver] Y]
-    lappend cut [$term getNet]
     $term disconnect
+    lappend condemned [find_inst $old_driver]
   }
   set name "eco_output_[string map {[ _ ] {}} $port]"
   set buffer [odb::dbInst_create $block $port_master $name]
@@ -188,6 +189,18 @@ proc dead {inst} {
 
 set swept {}
 set queue $cut
+
+# The tied drivers that the new port buffers replace
+foreach inst $condemned {
+  foreach input [$inst getITerms] {
+    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+      lappend queue [$input getNet]
+      touch [$input getNet]
+    }
+  }
+  lappend swept [list [$inst getName] [[$inst getMaster] getName]]
+  odb::dbInst_destroy $inst
+}
 while {[llength $queue]} {
   set net   [lindex $queue 0]
   set queue [lrange $queue 1 end]
