@@ -149,10 +149,11 @@ specification, or are left to the ECO and its sign-off as the fix column
 says.
 
 Table 2 gives each failing case, its severity, the fix and the run that
-covers it. Runs named prot_* are those of the release 1.1 testbench, which
-all 17 runs on the patched sources pass (``make eco-bench``). An entry
-marked pending has not yet run on the ECO layout or the release 1.1 netlist,
-or, where it names a case of a run, that case is not yet in the run.
+covers it. Runs named prot_* are the tests of the release 1.1 testbench,
+which run one after another in its run prot (Voussoir-IAG Specification,
+section 2.8). All 12 runs on the patched sources pass (``make eco-bench``).
+An entry marked pending has not yet run on the ECO layout or the release 1.1
+netlist, or, where it names a case of a run, that case is not yet in the run.
 
 ====  ========================================  ========  ====================================  ==========================
 ID    Failing case                              Severity  Fix                                   Covered by
@@ -185,7 +186,7 @@ F2    A refused write answered with OKAY, as    Medium    A requirement on the i
       loses the event. Delivery once the                  refused for its attribute gets        Notes, section 5
       attribute is corrected holds only if                SLVERR or DECERR.
       refusals get SLVERR or DECERR.
-F3    Cases missing: (a) axi_awprot at every    Medium    (a) The model checks axi_awprot on    (a) all 17 runs, (b) AW
+F3    Cases missing: (a) axi_awprot at every    Medium    (a) The model checks axi_awprot on    (a) all 12 runs, (b) AW
       AW handshake, (b) W taken first and AW              every message. (b) The AW hold check  hold check in runs
       stalled with the next message waiting,              includes axi_awprot. (c, d) Runs      prot_rate, reset_core and
       (c) doorbell writes to targets 12 to 31             added. (e) Delivery within two wake   random, (c) run

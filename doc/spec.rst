@@ -410,15 +410,15 @@ sinks, and any cell that the change leaves without a load, as exceptions,
 each with its reason.
 
 Release 1.1 is verified on the patched sources with the runs of Section 11
-and five more. The reference model checks axi_awprot with axi_awaddr as one
-pair on every message in all 17 runs. The AW hold check covers axi_awprot,
-so a message whose W is taken while AW stalls with the next message waiting
-must keep its pair. The model's check of the axi_wdata fields stays as it is
+and the five tests of Table 4c. The reference model checks axi_awprot with
+axi_awaddr as one pair on every message of every run. The AW hold check
+covers axi_awprot, so a message whose W is taken while AW stalls with the
+next message waiting must keep its pair. The model's check of the axi_wdata fields stays as it is
 and must pass, which shows the data format unchanged. Table 4c gives the five
-runs.
+tests.
 
 ============  ================================================================
-Run           Checks
+Test          Checks
 ============  ================================================================
 prot_rate     All four attributes over the 12 targets at the port rate, each
               message with its target's pair. Pairs rewritten under traffic
@@ -438,6 +438,13 @@ prot_refused  SLVERR for a non-secure write to a secure doorbell and for an
               least twice, then delivered once with the corrected attribute,
               within the bound above.
 ============  ================================================================
+
+The sign-off allows at most 12 runs. The five tests therefore run in the
+order of Table 4c as one run (prot), on seeds 13 to 17 in turn. Before each
+test after the first, every target is powered, the bus partners return to
+their defaults and rst_core_n is applied for 16 core cycles, with every line
+lowered while it is held. The random run of Section 11 takes seeds 11 and 12
+as two rounds of one run in the same way, which gives 12 runs.
 
 The four-state reset simulation runs on the release 1.1 netlist with
 axi_awprot among the outputs that it watches, and the scan shift simulation

@@ -77,13 +77,8 @@
       "+test=collapse +seed=8",
       "+test=chatter +seed=9",
       "+test=one_group +seed=10",
-      "+test=random +seed=11",
-      "+test=random +seed=12",
-      "+test=prot_rate +seed=13",
-      "+test=prot_rewrite +seed=14",
-      "+test=prot_reset +seed=15",
-      "+test=prot_ignored +seed=16",
-      "+test=prot_refused +seed=17"
+      "+test=random +seed=11 +rounds=2",
+      "+test=prot +seed=13"
     ]
   },
   "spec": "doc/spec.rst",

@@ -499,10 +499,63 @@
    endtask
  
    task automatic send_groups(logic [7:0] mask);
-@@ -2035,6 +2036,501 @@
+@@ -263,6 +264,37 @@
+     link_idle();
    endtask
  
++  // A later part of a combined run starts as its own run would: targets
++  // powered and idle, bench partners at their defaults, and a core reset.
++  // The lines are lowered inside the reset, where no enabled line can take
++  // the falling edges as events.
++  task automatic fresh_start(int next_seed);
++    u_lines.traffic_stop();
++    u_lines.chatter_on = 1'b0;
++    u_lines.chatter_lines.delete();
++    u_lines.pool.delete();
++    for (int t = 0; t < NT; t++) begin
++      u_pmc.sleep_after[t] = 1'b0;
++      if (aon_tgt_off[t] !== 1'b0 || u_pmc.hold_wake[t])
++        power_up(t);
++    end
++    u_axi.set_stalls(0, 0);
++    u_axi.set_b(1, 4, 0);
++    u_axi.hold(1'b0, 1'b0, 1'b0);
++    u_cfg.gap_pct = 0;
++
++    core_reset_on();
++    u_lines.set_all('0);
++    for (int l = 0; l < N_LINE; l++)
++      u_lines.long_pulse[l] = 1'b0;
++    #(16.0 * core_ns);
++    core_reset_off();
++
++    seed = next_seed;
++    void'($urandom(seed));
++    $display("RESTART %t ns: core reset, next part with seed %0d", $realtime, seed);
++  endtask
++
    // ==========================================================================
+   // workload: sustained traffic with an always-ready port
+   // ==========================================================================
+@@ -2034,6 +2066,535 @@
+                          m.checked_msgs, u_axi.errors_sent));
+   endtask
+ 
++  // +rounds=N runs N rounds on seeds seed to seed+N-1
++  task automatic test_random_rounds();
++    int rounds;
++    int first_seed;
++    if (!$value$plusargs("rounds=%d", rounds))
++      rounds = 1;
++    first_seed = seed;
++    for (int round = 0; round < rounds; round++) begin
++      if (round > 0)
++        fresh_start(first_seed + round);
++      test_random();
++    end
++  endtask
++
++  // ==========================================================================
 +  // Protection attribute: helpers
 +  // ==========================================================================
 +
@@ -998,18 +1051,40 @@
 +  endtask
 +
 +  // ==========================================================================
++  // prot: the five protection tests in one run
++  // ==========================================================================
++
++  // Part k runs on seed+k, so +seed=13 repeats the seeds of the separate
++  // runs 13 to 17
++  task automatic test_prot();
++    int first_seed;
++    first_seed = seed;
++    test_prot_rate();
++    fresh_start(first_seed + 1);
++    test_prot_rewrite();
++    fresh_start(first_seed + 2);
++    test_prot_reset();
++    fresh_start(first_seed + 3);
++    test_prot_ignored();
++    fresh_start(first_seed + 4);
++    test_prot_refused();
++  endtask
++
+   // ==========================================================================
    // Run selection and end of run
    // ==========================================================================
- 
-@@ -2051,6 +2547,11 @@
+@@ -2050,7 +2611,13 @@
+       "collapse":   test_collapse();
        "chatter":    test_chatter();
        "one_group":  test_one_group();
-       "random":     test_random();
+-      "random":     test_random();
++      "random":     test_random_rounds();
 +      "prot_rate":    test_prot_rate();
 +      "prot_rewrite": test_prot_rewrite();
 +      "prot_reset":   test_prot_reset();
 +      "prot_ignored": test_prot_ignored();
 +      "prot_refused": test_prot_refused();
++      "prot":         test_prot();
        default:      fail($sformatf("unknown test %s", test_name));
      endcase
    endtask
