@@ -245,35 +245,58 @@ build/signoff_early/passed: $(FLOW_DIR)/early.stamp
 .PHONY: function signoff release bench unit model picture check-floorplan ci
 
 SIGNOFF_JOBS ?= 8
-WHOLE_JOBS   ?= 10
+WHOLE_JOBS   ?= 6
 
-# The whole sign-off of the final layout, which writes its main figures to
-# runs/signoff.csv, then the project's own checks on the same database. Its
-# port audit searches from every port twice, 1 to 2 s a search in the
-# sign-off's timer, so run it alone on the machine. The last line gives both
-# verdicts, and the target fails if either fails.
-FINAL_CHECKS = own-checks check-floorplan check-views
-SIGNOFF_LOG  = build/signoff_whole.log
-RELEASE_LOG  = build/signoff_release.log
+# The whole sign-off of both releases: each configuration on its own final
+# layout, which writes its main figures to runs/signoff.csv, then the
+# project's own checks on the same database. The two run side by side, so
+# each gets WHOLE_JOBS cores. Each port audit searches from every port
+# twice, 1 to 2 s a search in the sign-off's timer, so keep other work off
+# the machine. Each half ends with one line giving both verdicts, the two
+# lines are repeated last, and the target fails if any verdict fails.
+FINAL_CHECKS     = own-checks check-floorplan check-views check-handoff-sdc
+ECO_FINAL_CHECKS = own-checks eco-check-floorplan check-views check-handoff-sdc
+ECO_CHECK_VARS   = FINAL_DIR=$(ECO_FLOW) FINAL_STAGE=8_final FINAL_CHAINS=$(ECO_FLOW)/7_patch.scan_chains.txt \
+                   RESET_NETLIST=$(ECO_FLOW)/1_synth.v CHECK_DIR=build/eco_checks
 
-# $(call SIGNOFF_AND_CHECKS,options,log)
+# $(call SIGNOFF_AND_CHECKS,configuration,options,log,checks and their variables)
 define SIGNOFF_AND_CHECKS
-status=0; signoff run signoff/$(BLOCK).toml -j $(WHOLE_JOBS) $(1) 2>&1 | tee $(2) || status=$$?; \
-verdict=$$(grep '^SIGNOFF ' $(2) | tail -1 || true); \
-checks=0; $(MAKE) --no-print-directory -k $(FINAL_CHECKS) 2>&1 | tee $(2:.log=.own_checks.log) || checks=$$?; \
+status=0; signoff run $(1) -j $(WHOLE_JOBS) $(2) 2>&1 | tee $(3) || status=$$?; \
+verdict=$$(grep '^SIGNOFF ' $(3) | tail -1 || true); \
+checks=0; $(MAKE) --no-print-directory -k $(4) 2>&1 | tee $(3:.log=.own_checks.log) || checks=$$?; \
 own=PASS; [ $$checks -eq 0 ] || own=FAIL; \
-echo "make $@: sign-off: $${verdict:-no verdict}; own checks ($(FINAL_CHECKS)): $$own"; \
+echo "make $@: sign-off: $${verdict:-no verdict}; own checks: $$own" | tee $(3:.log=.verdict); \
 [ $$status -eq 0 ] && [ $$checks -eq 0 ] && case "$$verdict" in "SIGNOFF PASS"*) true;; *) false;; esac
 endef
 
-signoff: $(FLOW_DIR)/6_final.gds views
-	@$(call SIGNOFF_AND_CHECKS,--out build/signoff_whole --record,$(SIGNOFF_LOG))
+# $(call BOTH_RELEASES,first target,second target,first log,second log)
+define BOTH_RELEASES
+status=0; rm -f $(3:.log=.verdict) $(4:.log=.verdict); \
+$(MAKE) --no-print-directory -j2 -k $(1) $(2) || status=$$?; \
+cat $(3:.log=.verdict) $(4:.log=.verdict) 2>/dev/null || echo "make $@: a half gave no verdict"; \
+exit $$status
+endef
 
-# The release bars on the same layout: nothing may be open. Beside another
-# whole run, give each fewer cores (WHOLE_JOBS=5) so that the two together
-# do not oversubscribe the machine.
-release: $(FLOW_DIR)/6_final.gds views
-	@$(call SIGNOFF_AND_CHECKS,--out build/signoff_release --release,$(RELEASE_LOG))
+.PHONY: signoff-1.0 signoff-1.1 release-1.0 release-1.1
+
+signoff:
+	@$(call BOTH_RELEASES,signoff-1.0,signoff-1.1,build/signoff_whole.log,build/signoff_eco.log)
+
+signoff-1.0: $(FLOW_DIR)/6_final.gds views
+	@$(call SIGNOFF_AND_CHECKS,signoff/$(BLOCK).toml,--out build/signoff_whole --record,build/signoff_whole.log,$(FINAL_CHECKS))
+
+signoff-1.1: eco-layout eco-views
+	@$(call SIGNOFF_AND_CHECKS,signoff/$(BLOCK)_eco.toml,--out build/signoff_eco --record,build/signoff_eco.log,$(ECO_FINAL_CHECKS) $(ECO_CHECK_VARS))
+
+# The release bars on the same layouts: nothing may be open
+release:
+	@$(call BOTH_RELEASES,release-1.0,release-1.1,build/signoff_release.log,build/signoff_eco_release.log)
+
+release-1.0: $(FLOW_DIR)/6_final.gds views
+	@$(call SIGNOFF_AND_CHECKS,signoff/$(BLOCK).toml,--out build/signoff_release --release,build/signoff_release.log,$(FINAL_CHECKS))
+
+release-1.1: eco-layout eco-views
+	@$(call SIGNOFF_AND_CHECKS,signoff/$(BLOCK)_eco.toml,--out build/signoff_eco_release --release,build/signoff_eco_release.log,$(ECO_FINAL_CHECKS) $(ECO_CHECK_VARS))
 
 # Lock, design.json, the bench in every run, and the mutants
 function:

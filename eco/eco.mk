@@ -35,7 +35,7 @@ ECO_RTL       := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_LEFS       = $(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
                  $(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(MACROS)))
 
-.PHONY: eco-synth eco-layout eco-equivalence
+.PHONY: eco-synth eco-layout eco-equivalence eco-views eco-check-floorplan
 
 eco-layout: $(ECO_FLOW)/8_final.gds
 
@@ -47,10 +47,11 @@ eco-synth: $(ECO_SRC)/patched
 # Cones of the changed endpoints, as edits of the released netlist
 ECO_EDIT_RUN = $(PYTHON_EXE) scripts/eco_patch.py --old $(RELEASE_FLOW)/1_synth.v --new $(ECO_FLOW)/1_synth.v \
                  --layout $(RELEASE_FLOW)/6_final.v --lef $(ECO_LEFS) \
+                 --chains $(RELEASE_FLOW)/4_cts.scan_chains.txt \
                  --tcl $(ECO_FLOW)/7_edits.tcl --summary $(ECO_FLOW)/7_edits.json
 
 $(ECO_FLOW)/7_edits.stamp: eco-synth $(RELEASE_FLOW)/6_final.odb FORCE
-	@$(call update_stamp,$@,$(RELEASE_FLOW)/1_synth.v $(ECO_FLOW)/1_synth.v $(RELEASE_FLOW)/6_final.v scripts/eco_patch.py,$(ECO_EDIT_RUN))
+	@$(call update_stamp,$@,$(RELEASE_FLOW)/1_synth.v $(ECO_FLOW)/1_synth.v $(RELEASE_FLOW)/6_final.v $(RELEASE_FLOW)/4_cts.scan_chains.txt scripts/eco_patch.py,$(ECO_EDIT_RUN))
 
 $(ECO_FLOW)/7_edits.tcl: $(ECO_FLOW)/7_edits.stamp
 	$(ECO_EDIT_RUN) | tee $(ECO_FLOW)/7_edits.log
@@ -125,5 +126,30 @@ eco-equivalence:
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(EQ_REF_RUN)
 	$(EQ_RUN)
+
+# Hand-off views of the ECO layout, one session a corner
+ECO_VIEWS_RUN = VIEWS_SOURCE=8_final VIEW_CORNER=ss $(call PNR_TREE_RUN_IN,views_stage,views_ss,$(ECO_FLOW)) && \
+                VIEWS_SOURCE=8_final VIEW_CORNER=ff $(call PNR_TREE_RUN_IN,views_stage,views_ff,$(ECO_FLOW))
+
+ECO_VIEWS_INPUTS = $(ECO_FLOW)/8_final.odb $(FUNC_SDC) $(SHIFT_SDC) $(ECO_FLOW)/8_final.func.sdc \
+                   $(ECO_FLOW)/8_final.shift.sdc $(FLOW_LIB)/common.tcl $(FLOW_LIB)/views_stage.tcl $(BLOCK_DIR)/setup.tcl
+
+$(ECO_FLOW)/views.stamp: $(ECO_FLOW)/8_final.odb FORCE
+	@$(call update_stamp,$@,$(ECO_VIEWS_INPUTS),$(ECO_VIEWS_RUN))
+
+$(ECO_FLOW)/views/$(DESIGN_TOP)_ff.lib: $(ECO_FLOW)/views.stamp
+	$(ECO_VIEWS_RUN)
+
+eco-views: $(ECO_FLOW)/views/$(DESIGN_TOP)_ff.lib $(ECO_FLOW)/8_final.gds
+
+# Floorplan and scan targets on the ECO's layout before fill, with its
+# chain order. The new registers join the chains of their siblings, which
+# are only the routers' eight chains, so the lengths may spread by four
+# flops, not two (specification, section 2.8). Keep-out faults that the
+# released routed layout has in the same cells are inherited, not the ECO's.
+eco-check-floorplan:
+	python3 scripts/check_floorplan.py --def $(ECO_FLOW)/7_eco.def \
+	  --chains $(ECO_FLOW)/7_patch.scan_chains.txt --setup $(BLOCK_DIR)/setup.tcl --chain-spread 4 \
+	  --baseline $(RELEASE_FLOW)/5_eco.def
 
 include eco/bench.mk

@@ -307,7 +307,18 @@ class Checker:
             for name, zone in zones:
                 if overlap(box, zone):
                     faults.append("%s in the keep-out of %s" % (component["name"], name))
-        return faults, "%d cells clear of %d keep-outs" % (cells, len(zones))
+        summary = "%d cells clear of %d keep-outs" % (cells, len(zones))
+        if getattr(self.args, "baseline", None) and not getattr(self, "in_baseline", False):
+            # An ECO answers only for what it adds: faults that the layout it
+            # started from has in the same cells are inherited.
+            start = Checker.__new__(Checker)
+            start.args, start.sizes, start.classes, start.in_baseline = self.args, self.sizes, self.classes, True
+            start.layout = Def(self.args.baseline)
+            inherited = set(start.keepouts()[0])
+            kept = [fault for fault in faults if fault not in inherited]
+            summary += ", %d faults inherited from %s" % (len(faults) - len(kept), self.args.baseline)
+            faults = kept
+        return faults, summary
 
     # ------------------------------------------------------------------ pins
     def line_pins(self):
@@ -542,8 +553,9 @@ class Checker:
             if positions != list(range(len(positions))):
                 faults.append("chain %d positions are not 0..%d" % (number, len(positions) - 1))
             lengths.append(len(positions))
-        if lengths and max(lengths) - min(lengths) > CHAIN_SPREAD:
-            faults.append("lengths %d .. %d differ by more than %d" % (min(lengths), max(lengths), CHAIN_SPREAD))
+        spread = self.args.chain_spread
+        if lengths and max(lengths) - min(lengths) > spread:
+            faults.append("lengths %d .. %d differ by more than %d" % (min(lengths), max(lengths), spread))
         summary = "%d chains of %d .. %d flops" % (len(lengths), min(lengths, default=0), max(lengths, default=0))
         return faults, summary
 
@@ -720,6 +732,10 @@ def main():
     parser.add_argument("--chains", default="build/flow/scan_chains.txt")
     parser.add_argument("--setup", default="flow/iag/setup.tcl")
     parser.add_argument("--lef-dir", default=os.path.join(platform, "lef"))
+    parser.add_argument("--chain-spread", type=int, default=CHAIN_SPREAD,
+                        help="flops by which chain lengths may differ")
+    parser.add_argument("--baseline", metavar="DEF",
+                        help="layout an ECO started from, whose keep-out faults are inherited")
     parser.add_argument("--self-test", metavar="FOLDER", help="run the bad inputs in FOLDER")
     args = parser.parse_args()
     if args.self_test:

@@ -260,6 +260,7 @@ def main():
     parser.add_argument("--new", required=True, help="synthesized netlist of the changed RTL")
     parser.add_argument("--layout", required=True, help="final netlist of the released layout")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--chains", required=True, help="scan chain file of the released layout")
     parser.add_argument("--tcl", required=True, help="edit list for the layout stage")
     parser.add_argument("--summary", required=True)
     args = parser.parse_args()
@@ -383,23 +384,32 @@ def main():
                 net_map.setdefault(net, ("new", "eco11_" + net))
 
     # Clock of each new register: a register of the released design that
-    # shares its clock net in the new netlist, with the longest common name
+    # shares its clock net in the new netlist. The one in the shortest chain
+    # is taken, then the one with the longest common name, so the chains
+    # stay balanced.
+    chain_of, chain_length = {}, defaultdict(int)
+    for line in open(args.chains):
+        words = line.split()
+        if len(words) == 4 and not line.startswith("#"):
+            chain_of[words[2].replace("\\", "")] = words[0]
+            chain_length[words[0]] += 1
     siblings = {}
     for instance in new_registers:
         clock = new.pins[instance]["CLK"]
         candidates = [i for i, p in new.loads.get(clock, []) if i != "PORT" and i in layout.cells
-                      and SEQUENTIAL.match(layout.cells[i]) and not layout.cells[i].startswith("ICG")]
+                      and SEQUENTIAL.match(layout.cells[i]) and i in chain_of]
         if not candidates:
             raise SystemExit(f"no register of the layout shares the clock of {instance}")
 
-        def common(other):
+        def rank(other):
             length = 0
             for a, b in zip(instance, other):
                 if a != b:
                     break
                 length += 1
-            return (length, other)
-        siblings[instance] = max(candidates, key=common)
+            return (-chain_length.get(chain_of.get(other), 10 ** 9), length, other)
+        siblings[instance] = max(candidates, key=rank)
+        chain_length[chain_of[siblings[instance]]] += 1
 
     # Endpoint hook-up in the layout
     hooks = []
@@ -486,6 +496,7 @@ def main():
         "changed_endpoints": [list(k) for k in changed],
         "new_registers": new_registers,
         "siblings": siblings,
+        "chain_lengths": dict(sorted(chain_length.items(), key=lambda item: int(item[0]))),
         "cone_cells": len(cone_cells),
         "tie_cells": len(ties),
         "port_buffers": [p["port"] for p in port_buffers],

@@ -188,49 +188,49 @@ proc dead {inst} {
 }
 
 set swept {}
-set queue $cut
-
-# The tied drivers that the new port buffers replace
 foreach inst $condemned {
   foreach input [$inst getITerms] {
     if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-      lappend queue [$input getNet]
+      lappend cut [$input getNet]
       touch [$input getNet]
     }
   }
   lappend swept [list [$inst getName] [[$inst getMaster] getName]]
   odb::dbInst_destroy $inst
 }
-while {[llength $queue]} {
-  set net   [lindex $queue 0]
-  set queue [lrange $queue 1 end]
-  if {$net eq "NULL" || $net eq ""} {
-    continue
-  }
-  foreach term [$net getITerms] {
-    if {![$term isOutputSignal]} {
+
+proc sweep_from {queue} {
+  while {[llength $queue]} {
+    set net   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || $net eq ""} {
       continue
     }
-    set inst [$term getInst]
-    if {![dead $inst]} {
-      continue
-    }
-    foreach input [$inst getITerms] {
-      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-        lappend queue [$input getNet]
-        touch [$input getNet]
+    foreach term [$net getITerms] {
+      if {![$term isOutputSignal]} {
+        continue
       }
+      set inst [$term getInst]
+      if {![dead $inst]} {
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend queue [$input getNet]
+          touch [$input getNet]
+        }
+      }
+      lappend ::swept [list [$inst getName] [[$inst getMaster] getName]]
+      odb::dbInst_destroy $inst
+      break
     }
-    lappend swept [list [$inst getName] [[$inst getMaster] getName]]
-    odb::dbInst_destroy $inst
-    break
-  }
-  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-    dict unset touched [$net getName]
-    odb::dbNet_destroy $net
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      dict unset ::touched [$net getName]
+      odb::dbNet_destroy $net
+    }
   }
 }
-puts "ECO: [llength $swept] dead cells swept"
+sweep_from $cut
 
 # ============================================================================
 # Placement of the new cells
@@ -315,15 +315,49 @@ foreach inst $added {
 # ============================================================================
 
 # Each new register hangs on its sibling's leaf net and enters the chain
-# just ahead of it, so the chain stays within one clock domain.
-set chain_lines {}
+# just ahead of it, so the chain stays within one clock domain. Chain lines
+# are split, not read as lists: the names carry escaped brackets.
+set header {}
+set chain_order [dict create]
+set lockups {}
 set channel [open $::env(ECO_START_CHAINS)]
 foreach line [split [read $channel] \n] {
-  if {$line ne ""} {
-    lappend chain_lines $line
+  if {[regexp {^# lockup (\S+) chain (\d+) before position (\d+) (.*)$} $line -> latch chain before rest]} {
+    lappend lockups [list $latch $chain $before $rest]
+  } elseif {[string match {#*} $line]} {
+    lappend header $line
+  } elseif {$line ne ""} {
+    lassign [split $line " "] chain index name clock
+    dict lappend chain_order $chain [list $name $clock]
   }
 }
 close $channel
+
+# Each lockup latch is kept ahead of the flop it stood before
+set anchored {}
+foreach item $lockups {
+  lassign $item latch chain before rest
+  lappend anchored [list $latch $chain [lindex [dict get $chain_order $chain] $before 0] $rest]
+}
+
+proc chain_of {name} {
+  dict for {chain order} $::chain_order {
+    set index [lsearch -exact -index 0 $order $name]
+    if {$index >= 0} {
+      return [list $chain $index]
+    }
+  }
+  return {}
+}
+
+proc lockup_before {chain name} {
+  foreach item $::anchored {
+    if {[lindex $item 1] eq $chain && [lindex $item 2] eq $name} {
+      return 1
+    }
+  }
+  return 0
+}
 
 foreach item $flops {
   lassign $item flop sibling
@@ -341,51 +375,135 @@ foreach item $flops {
   $sibling_si connect $out
   touch $out
 
-  # chain file: the new register takes the sibling's position
-  set sibling_name [$sibling getName]
-  set found 0
-  set updated {}
-  foreach line $chain_lines {
-    if {[string match {#*} $line]} {
-      lappend updated $line
+  set place [chain_of [$sibling getName]]
+  if {$place eq ""} {
+    fail "sibling [$sibling getName] of [$flop getName] is in no chain"
+  }
+  lassign $place chain index
+  set clock [lindex [dict get $chain_order $chain] $index 1]
+  dict set chain_order $chain [linsert [dict get $chain_order $chain] $index [list [$flop getName] $clock]]
+  foreach anchor_index [lsearch -all -exact -index 2 $anchored [$sibling getName]] {
+    lset anchored $anchor_index 2 [$flop getName]
+  }
+}
+
+# A chain passes through a synchronizer's stages in order. The released
+# clock-tree stage's leaf order split one pair (u_aon_if.u_sync_post bit 8),
+# so a second stage found apart from its first is moved behind it.
+proc base_of {name} {
+  return [regsub {\$.*$} $name {}]
+}
+
+set moved_pairs 0
+dict for {chain order} $chain_order {
+  for {set i 0} {$i < [llength $order]} {incr i} {
+    set first [lindex $order $i 0]
+    if {![string match {*stage1_q*} [base_of $first]]} {
       continue
     }
-    # split, not list reading: the names carry escaped brackets
-    lassign [split $line " "] chain index name clock
-    if {$name eq $sibling_name} {
-      set found 1
-      set at_chain $chain
-      set at_index $index
-      lappend updated "$chain $index [$flop getName] $clock"
-      lappend updated "$chain [expr {$index + 1}] $name $clock"
-    } elseif {$found && $chain eq $at_chain && $index > $at_index} {
-      lappend updated "$chain [expr {$index + 1}] $name $clock"
-    } else {
-      lappend updated $line
+    set partner [string map {stage1_q stage2_q} [base_of $first]]
+    set j -1
+    for {set k 0} {$k < [llength $order]} {incr k} {
+      if {[base_of [lindex $order $k 0]] eq $partner} {
+        set j $k
+        break
+      }
     }
-  }
-  if {!$found} {
-    fail "sibling $sibling_name of [$flop getName] is in no chain"
-  }
-  set lockups {}
-  foreach line $updated {
-    if {[regexp {^# lockup (\S+) chain (\d+) before position (\d+) (.*)$} $line -> latch chain before rest]
-        && $chain eq $at_chain && $before > $at_index} {
-      set line "# lockup $latch chain $chain before position [expr {$before + 1}] $rest"
+    if {$j < 0 || $j == $i + 1} {
+      continue
     }
-    lappend lockups $line
+    if {$j == [llength $order] - 1 || $i == [llength $order] - 1} {
+      fail "synchronizer $first: its pair ends chain $chain, which the ECO does not restitch"
+    }
+    set second [lindex $order $j 0]
+    set after  [lindex $order [expr {$j + 1}] 0]
+    set next   [lindex $order [expr {$i + 1}] 0]
+    foreach name [list $second $after $next] {
+      if {[lockup_before $chain $name]} {
+        fail "synchronizer $first: a lockup latch stands at $name"
+      }
+    }
+
+    # close the gap where the second stage stood
+    set second_si [find_pin [find_inst $second] SI]
+    set after_si  [find_pin [find_inst $after] SI]
+    set old_out   [$after_si getNet]
+    set feed      [$second_si getNet]
+    $after_si disconnect
+    $after_si connect $feed
+    $second_si disconnect
+    touch $old_out
+    touch $feed
+    lappend restitched $old_out
+
+    # and put it behind its first stage
+    set next_si [find_pin [find_inst $next] SI]
+    set first_out [$next_si getNet]
+    $next_si disconnect
+    $second_si connect $first_out
+    set second_out [[find_pin [find_inst $second] QN] getNet]
+    $next_si connect $second_out
+    touch $first_out
+    touch $second_out
+
+    set entry [lindex $order $j]
+    set order [lreplace $order $j $j]
+    if {$j < $i} {
+      incr i -1
+    }
+    set order [linsert $order [expr {$i + 1}] $entry]
+    dict set chain_order $chain $order
+    incr moved_pairs
+    puts "ECO: $second moved behind $first in chain $chain"
   }
-  set chain_lines $lockups
 }
+
+# Buffers that padded the old hop out of a moved second stage
+if {[info exists restitched]} {
+  sweep_from $restitched
+}
+puts "ECO: [llength $swept] dead cells swept, $moved_pairs synchronizer pairs joined"
+
+set lines $header
+foreach chain [lsort -integer [dict keys $chain_order]] {
+  set index 0
+  foreach entry [dict get $chain_order $chain] {
+    lappend lines "$chain $index [lindex $entry 0] [lindex $entry 1]"
+    incr index
+  }
+}
+set lockup_lines {}
+foreach item $anchored {
+  lassign $item latch chain name rest
+  set before [lsearch -exact -index 0 [dict get $chain_order $chain] $name]
+  lappend lockup_lines "# lockup $latch chain $chain before position $before $rest"
+}
+set lines [linsert $lines 1 {*}$lockup_lines]
 set channel [open $flow_dir/7_patch.scan_chains.txt w]
-puts $channel [join $chain_lines \n]
+puts $channel [join $lines \n]
 close $channel
 
 # ============================================================================
 # Legal places
 # ============================================================================
 
-# Every cell of the released layout is held, so only new cells move
+# Every cell of the released layout is held, so only new cells move. The
+# memories' halos become hard blockages for the legalizer, which would
+# otherwise fill them, and go again once it is done.
+set halo_blockages {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set halo [$inst getHalo]
+  if {$halo eq "NULL" || $halo eq ""} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend halo_blockages [odb::dbBlockage_create $block \
+    [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+    [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+}
 set held {}
 foreach inst [$block getInsts] {
   if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -396,6 +514,9 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
+}
+foreach blockage $halo_blockages {
+  odb::dbBlockage_destroy $blockage
 }
 check_placement -verbose
 global_connect

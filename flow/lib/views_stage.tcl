@@ -31,7 +31,9 @@ foreach file [corner_libs [string toupper $corner]] {
 foreach macro $macro_names {
   read_liberty $lib_dir/$macro.lib
 }
-read_db $flow_dir/6_final.odb
+# Release 1.0's final stage by default, or the ECO's
+set final_stage [expr {[info exists ::env(VIEWS_SOURCE)] ? $::env(VIEWS_SOURCE) : "6_final"}]
+read_db $flow_dir/$final_stage.odb
 
 # ============================================================================
 # Constraints without the input drivers
@@ -77,7 +79,7 @@ if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$design_top.lef
   write_verilog $views_dir/$design_top.v
   foreach mode {func shift} {
-    file copy -force $flow_dir/6_final.$mode.sdc $views_dir/$design_top.$mode.sdc
+    file copy -force $flow_dir/$final_stage.$mode.sdc $views_dir/$design_top.$mode.sdc
   }
 }
 
