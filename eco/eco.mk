@@ -35,7 +35,7 @@ ECO_RTL       := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_LEFS       = $(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
                  $(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(MACROS)))
 
-.PHONY: eco-synth eco-layout eco-equivalence eco-views eco-check-floorplan
+.PHONY: eco-synth eco-layout eco-equivalence eco-views eco-check-floorplan eco-function
 
 eco-layout: $(ECO_FLOW)/8_final.gds
 
@@ -151,5 +151,10 @@ eco-check-floorplan:
 	python3 scripts/check_floorplan.py --def $(ECO_FLOW)/7_eco.def \
 	  --chains $(ECO_FLOW)/7_patch.scan_chains.txt --setup $(BLOCK_DIR)/setup.tcl --chain-spread 4 \
 	  --baseline $(RELEASE_FLOW)/5_eco.def
+
+# Lock, design and the bench of the release 1.1 configuration, as CI runs them
+eco-function: $(ECO_SRC)/patched
+	signoff run signoff/$(BLOCK)_eco.toml --only lock,design,bench \
+	  --out build/signoff_eco_function -j $(SIGNOFF_JOBS)
 
 include eco/bench.mk

@@ -35,11 +35,17 @@ skipped() {
 # ---------------------------------------------------------------------------
 # Steps
 # ---------------------------------------------------------------------------
-# Three independent groups run side by side: the sign-off's function checks,
-# the bench in the simulator, and the flow through placement with the steps
-# that read the placed layout.
+# The release 1.1 sources are patched once, ahead of the two steps that
+# read them
+make eco-src > "$logs/eco_src.log" 2>&1 || echo "eco-src failed: build/ci/eco_src.log"
+
+# Independent groups run side by side: the sign-off's function checks and
+# the bench in the simulator of each release, and the flow through placement
+# with the steps that read the placed layout.
 step "function (lock, design, bench, mutants)" function make function &
 step "bench in the simulator"                  bench    make bench &
+step "release 1.1 function (lock, design, bench)" eco_function make eco-function &
+step "release 1.1 bench in the simulator"      eco_bench make eco-unit eco-bench &
 step "documents parse"                         docs     sh -c 'for file in doc/spec.rst doc/integration.rst doc/interface.rst doc/design_review.rst README.rst runs/*.rst; do python3 -m docutils --halt=2 "$file" /dev/null || exit 1; done' &
 
 (
@@ -73,7 +79,7 @@ while IFS='|' read -r verdict seconds name log; do
   fi
 done < "$results"
 
-expected=7
+expected=9
 if [ $((passed + failed)) -ne "$expected" ]; then
   echo "ci: $((passed + failed)) steps reported, $expected expected"
   failed=$((failed + expected - passed - failed))
