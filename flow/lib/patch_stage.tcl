@@ -434,17 +434,15 @@ dict for {chain order} $chain_order {
     $second_si disconnect
     touch $old_out
     touch $feed
-    lappend restitched $old_out
 
-    # and put it behind its first stage
+    # and put it behind its first stage, its old scan output (with any
+    # hold buffer on it) now feeding the flop that followed the first stage
     set next_si [find_pin [find_inst $next] SI]
     set first_out [$next_si getNet]
     $next_si disconnect
     $second_si connect $first_out
-    set second_out [[find_pin [find_inst $second] QN] getNet]
-    $next_si connect $second_out
+    $next_si connect $old_out
     touch $first_out
-    touch $second_out
 
     set entry [lindex $order $j]
     set order [lreplace $order $j $j]
@@ -458,10 +456,6 @@ dict for {chain order} $chain_order {
   }
 }
 
-# Buffers that padded the old hop out of a moved second stage
-if {[info exists restitched]} {
-  sweep_from $restitched
-}
 puts "ECO: [llength $swept] dead cells swept, $moved_pairs synchronizer pairs joined"
 
 set lines $header
