@@ -503,3 +503,217 @@ a session of its own. A Verilog instance names every port::
 
 In functional operation scan_mode and scan_en are tied low (Section 8).
 
+
+=================
+14 Release 1.1
+=================
+
+Release 1.1 adds an AXI protection attribute to the doorbell register of
+each target. Software writes it with the doorbell address, in header bits
+[57:56] of WRITE_DOORBELL, and every message to that target carries it on
+axi_awprot[1:0] (Voussoir-IAG Interface, section 5.1). The attribute resets
+to 00, which gives the writes of release 1.0. The change is a functional ECO
+on the routed database of layout r10: every cell of release 1.0 keeps its
+place, and the pins, their order and the outline do not change. The figures
+of this section are from the release 1.1 ECO layout built by ``make
+eco-layout`` at commit f29aca7, unless they name another run.
+
+14.1 Pins
+---------
+
+Table 13 gives the pins whose behaviour changes. Every other pin behaves as
+in release 1.0.
+
+================  ===========================  ============================================
+Pin               Release 1.0                  Release 1.1
+================  ===========================  ============================================
+axi_awprot[1:0]   Constant 00                  Attribute of the message while axi_awvalid
+                                               is high, 00 while it is low and from reset.
+                                               Each bit has a new BUFx2 port buffer.
+axi_awprot[2]     Constant 0                   Constant 0
+axi_wdata[22:21]  Message data, 0 in practice  Constant 0, the port buffers fed from a tie
+                                               cell
+================  ===========================  ============================================
+
+axi_awprot[1:0] launch from clk_div2 registers through the axi_awvalid gate
+and are held to the AXI output budget of Table 4, as the other AXI outputs
+are. axi_wdata keeps the format of release 1.0 whatever the attribute.
+
+14.2 Registers and scan chains
+------------------------------
+
+Table 14 gives the registers that release 1.1 adds, 26 flops in all.
+
+=====================================  =====  ========================  =======  ===============================
+Register                               Flops  Clock                     Chains   Holds
+=====================================  =====  ========================  =======  ===============================
+u_cfg_link.db_prot_q[1:0]              2      clk_div2                  15       Attribute of the last
+                                                                                 WRITE_DOORBELL, beside
+                                                                                 db_addr_q
+g_router[r].u_router.doorbell_prot_q   24     clk_core, gated by the    4 to 11  Attribute of target r, loaded
+[1:0], r = 0 to 11                            router's clock gate                with doorbell_q
+=====================================  =====  ========================  =======  ===============================
+
+rst_core_n sets every attribute to 00, and rst_aon_n alone keeps them. The
+attribute crosses from clk_div2 to clk_core beside the doorbell address, as
+a single-cycle path with no timing exception.
+
+Each new flop is a scan flop (SDFHx1), inserted in its chain just ahead of a
+sibling register on the same clock leaf net, so no lockup latch is added and
+the chains keep their three. The ECO also joins the synchronizer pair of
+u_aon_if.u_sync_post bit 8 in chain 15, which the clock-tree order of
+release 1.0 had split, so stage2_q[8] now follows stage1_q[8]. The chains
+hold 1,383 to 1,387 flops each, and ``build/eco_flow/7_patch.scan_chains.txt``
+gives their order in the format of Section 8. The scan shift simulation
+passed a pattern through all 16 chains of the release 1.1 netlist with that
+order (own checks on the ECO layout, ``build/eco_checks``).
+
+14.3 Clocks and timing
+----------------------
+
+The 26 flops add 24 sinks to clk_core and 2 to clk_div2. Table 15 gives the
+insertion of release 1.1 in the own clock report on the ECO layout, with
+extracted parasitics, measured as Table 2 is.
+
+==========  ======  ================  ================  ================
+Clock       Sinks   SS mean (ps)      SS latest (ps)    FF mean (ps)
+==========  ======  ================  ================  ================
+clk_core    15,285  351.0             366.6             211.4
+clk_div2    661     355.7             363.7             198.5
+clk_div4    6,154   398.7             407.1             248.2
+==========  ======  ================  ================  ================
+
+The skew between synchronous clocks at crossing registers is at most
+63.6 ps at SS and 55.1 ps at FF in the same report.
+
+Table 16 gives the timing of release 1.1 beside release 1.0. The router's
+timer figures are from the timing report of each layout's final stage, with
+the flow's extraction. The sign-off figures of release 1.0 are from the
+whole sign-off run on r10 (Table 6), and those of release 1.1 will come
+from the whole sign-off run of its configuration.
+
+==================================  ========================  ========================
+Figure                              Release 1.0 (layout r10)  Release 1.1
+==================================  ========================  ========================
+Router's timer, func setup at SS,   +36.4 ps                  +35.8 ps
+clk_core
+Router's timer, shift hold at FF    +13.5 ps                  +13.5 ps
+Sign-off, func setup at SS          +44.2 ps                  (whole run pending)
+Sign-off, shift hold at FF          +10.6 ps                  (whole run pending)
+Port slack (Table 6)                Table 6                   (whole run pending)
+Power and IR drop (Table 9)         Table 9                   (whole run pending)
+==================================  ========================  ========================
+
+14.4 Hand-off views
+-------------------
+
+``make eco-layout`` places the change on the final database of release 1.0
+(``build/flow/6_final.odb``) in ``build/eco_flow/``. Its patch stage
+(``7_patch``) adds the cones of the changed endpoints with every released
+cell held and routes the changed nets. The released hold ECO stage
+(``7_eco``) and final stage (``8_final``) then pad, fill and check it, and
+``8_final.gds`` is the GDS. ``make eco-views`` writes the hand-off views of
+that layout into ``build/eco_flow/views/``, one session a corner, as ``make
+views`` does for release 1.0 into ``build/flow/views/``. The files have the
+names of Table 10. Table 17 gives what differs from the views of release
+1.0.
+
+==========  ================================================================
+View        Release 1.1 against release 1.0
+==========  ================================================================
+GDS         ``build/eco_flow/8_final.gds``. 203 cells added and 5 swept,
+            362 nets routed again.
+LEF         The same file, byte for byte
+Liberty     Clock-to-output arcs on axi_awprot[1:0], as on axi_awvalid. No
+            arcs on axi_wdata[22:21], which are constant.
+Netlist     The 26 flops and their cones, the two port buffers and the tie
+            cell, with the chains stitched in the order of
+            ``7_patch.scan_chains.txt``
+SPEF        Extracted from the ECO layout
+SDC         Standalone files written again on the ECO layout, with the
+            reference registers of Table 18
+==========  ================================================================
+
+The hand-off SDC of release 1.1 is the standalone one, as for release 1.0.
+The SoC reads ``iag_top.MODE.CORNER.standalone.sdc`` of the mode and corner
+that it times, and Section 11 applies to it in full. The constraints under
+``constraints/`` are the same for both releases, but the views stage picks
+each port delay's reference register again on the ECO layout, so the files
+of the two releases name other registers. Table 18 gives them. clk_aon
+counts from u_aon_if.u_sync_ack.stage1_q[7] in both.
+
+=======================  =====================================  =======================================
+Mode, corner, clock      Release 1.0 (run r10)                  Release 1.1
+=======================  =====================================  =======================================
+func, SS, clk_core       g_dispatch[4].u_dispatch.bitmap_q      g_bank[0].u_status_bank.update_req_q
+                         [170]                                  [24]
+func, FF, clk_core       u_scanner.acc_q[3936]                  g_dispatch[7].u_dispatch.bitmap_q[129]
+shift, SS, scan_clk      u_scanner.acc_q[1410]                  g_dispatch[6].u_dispatch.bitmap_q[30]
+shift, FF, scan_clk      g_dispatch[5].u_dispatch.s3_router_q   g_router[0].u_router.ent_line_q[10]
+                         [1]
+=======================  =====================================  =======================================
+
+Take the SDC, SPEF, netlist and Liberty of one release together. Read back
+on the ECO layout (``make check-handoff-sdc`` with ``FINAL_DIR`` and
+``FINAL_STAGE`` set to the ECO's files, report
+``build/eco_checks/handoff_sdc/eco_handoff_sdc.txt``), every path group and
+port group kept its worst setup and hold slack to within 0.001 ps in each
+of the four files, 72 figures against a tolerance of 0.5 ps.
+
+14.5 What integration does differently
+--------------------------------------
+
+Table 19 gives what a chip that takes release 1.1 must do beyond Sections 1
+to 13.
+
+====  ==================================================================
+Item  Change for release 1.1
+====  ==================================================================
+1     Connect axi_awprot[2:0] to the AWPROT of the interconnect port.
+      An AWPROT tied to 000 at the SoC top, which the constant pins of
+      release 1.0 allowed, must be connected.
+2     Time axi_awprot[1:0] as AXI outputs against clk_div2_out, with the
+      budget of Table 4. A case analysis or false path that the SoC's
+      constraints set on them for release 1.0 must be removed.
+3     Make every firewall and target on the path of the messages meet
+      rule 6 of Section 5, since a write refused for its attribute and
+      answered with OKAY loses the event.
+4     Make the scan patterns again from the release 1.1 netlist with the
+      chain order of ``build/eco_flow/7_patch.scan_chains.txt``.
+5     Have software write each target's attribute with its doorbell
+      address (Section 10). A rewrite of the address alone must repeat
+      the attribute.
+====  ==================================================================
+
+14.6 Checks of release 1.1
+--------------------------
+
+Table 20 gives the checks that have run on release 1.1. The own checks ran
+on the ECO layout into ``build/eco_checks``.
+
+================================  ==============================================  ===========================
+Check                             Result                                          Run
+================================  ==============================================  ===========================
+Equivalence                       Final netlist equivalent to the patched RTL     ``make eco-equivalence``
+Clock report                      Passed, both modes at SS and FF                 Own checks
+SLVT share                        0.04%                                           Own checks
+Reset from X                      7 control outputs known, axi_awprot among them  Own checks, release 1.1
+                                                                                  synthesis netlist
+Scan shift                        Passed, 16 chains                               Own checks
+Floorplan and scan targets        19 of 19, with 137 keep-out faults inherited    ``make eco-check-floorplan``
+                                  from layout r10's routed DEF
+Views, hand-off SDC               Passed, read-back 4 of 4                        Own checks
+Sign-off lock, design, bench      Passed, 17 bench items                          Partial sign-off runs
+Sign-off frozen layout            6 of 6                                          Partial sign-off run
+Sign-off structure                7 of 7                                          Partial sign-off run
+Whole sign-off                    (whole run pending)                             ``make signoff``
+================================  ==============================================  ===========================
+
+14.7 Release 1.0
+----------------
+
+Release 1.0 stays buildable from the frozen RTL, and its layout r10 is
+untouched by the ECO. A chip that does not take release 1.1 keeps the views
+of Section 11 from ``build/flow/views/`` with the figures of Sections 2 to
+12, and they stay valid for it. Both releases share the LEF, so the SoC
+floorplan is the same for either.
