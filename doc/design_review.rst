@@ -154,6 +154,8 @@ which run one after another in its run prot (Voussoir-IAG Specification,
 section 2.8). All 12 runs on the patched sources pass (``make eco-bench``).
 An entry marked pending has not yet run on the ECO layout or the release 1.1
 netlist, or, where it names a case of a run, that case is not yet in the run.
+The own checks and the partial sign-off runs named in the table ran on the
+release 1.1 ECO layout built at commit f29aca7.
 
 ====  ========================================  ========  ====================================  ==========================
 ID    Failing case                              Severity  Fix                                   Covered by
@@ -170,17 +172,17 @@ E3    axi_awprot[1:0] switch but have no port   Medium    The ECO buffers them, 
                                                           axi_awprot[2].                        (pending)
 E4    New flops stitched by location cross      Medium    Each new flop is a scan flop          scan shift through all 16
       clock domains without a lockup latch,               inserted in the chain just ahead of   chains on the ECO netlist
-      and the chain file goes stale.                      a sibling register on the same clock  (pending)
-                                                          leaf. The chain file is written
+      and the chain file goes stale.                      a sibling register on the same clock  (passed, own checks on the
+                                                          leaf. The chain file is written       ECO layout)
                                                           again.
 E5    The frozen-layout check fails its         Low       Exceptions, each with its reason, in  ECO sign-off, frozen check
-      placement and clock-tree comparisons on             the sign-off configuration of the     (pending)
-      the added sinks and the swept cells.                ECO.
+      placement and clock-tree comparisons on             the sign-off configuration of the     (6 of 6 in a partial run,
+      the added sinks and the swept cells.                ECO.                                  whole run pending)
 F1    axi_awprot[1:0] are unknown from reset    Medium    axi_awprot[1:0] are gated by          run prot_reset, reset from
       until the first message, because                    axi_awvalid, so they read 000         X on the release 1.1
       w_data_q has no reset, and after a reset            whenever it is low.                   netlist with axi_awprot
-      in mid-traffic they show the last                                                         watched (pending)
-      attribute. Release 1.0 gave 000 always.
+      in mid-traffic they show the last                                                         watched (passed, own
+      attribute. Release 1.0 gave 000 always.                                                   checks on the ECO layout)
 F2    A refused write answered with OKAY, as    Medium    A requirement on the interconnect,    run prot_refused (SLVERR),
       by a firewall that ignores the write,               as for a collapsed target: a write    Voussoir-IAG Integration
       loses the event. Delivery once the                  refused for its attribute gets        Notes, section 5
@@ -191,8 +193,8 @@ F3    Cases missing: (a) axi_awprot at every    Medium    (a) The model checks a
       stalled with the next message waiting,              includes axi_awprot. (c, d) Runs      prot_rate, reset_core and
       (c) doorbell writes to targets 12 to 31             added. (e) Delivery within two wake   random, (c) run
       with attribute 11, (d) rst_core_n in                handshakes of the target after the    prot_ignored, (d) run
-      mid-traffic clears the attributes and               error response of the last write      prot_reset (rst_aon_n case
-      rst_aon_n alone keeps them, (e) no bound            with the old attribute.               pending), (e) run
+      mid-traffic clears the attributes and               error response of the last write      prot_reset, with the
+      rst_aon_n alone keeps them, (e) no bound            with the old attribute.               rst_aon_n case, (e) run
       on delivery once the attribute is                                                         prot_refused
       corrected.
 F4    The 24 doorbell_prot_q flops are new      Medium    db_prot_q is named beside db_addr_q   ECO sign-off, timing
@@ -208,9 +210,9 @@ F5    The plan leaves open whether the ECO      Low       A new BUFx2 port buffe
                                                           of axi_wdata[22:21] are fed from a    patched RTL (pending), ECO
                                                           tie cell, and axi_awprot[2] keeps     sign-off, electrical check
                                                           its tie-fed buffer.                   (pending)
-F6    The switch-over rule is stated at FIFO    Low       Two rules at the port (Voussoir-IAG   run prot_rewrite
-      entry, which the ports do not show.                 Interface, section 5.1): per target   (per-target order check
-                                                          in AW order the pair changes at most  pending)
+F6    The switch-over rule is stated at FIFO    Low       Two rules at the port (Voussoir-IAG   run prot_rewrite, with the
+      entry, which the ports do not show.                 Interface, section 5.1): per target   per-target order check
+                                                          in AW order the pair changes at most
                                                           once for each WRITE_DOORBELL, and an
                                                           event whose line edge follows the
                                                           transfer carries the new pair.
