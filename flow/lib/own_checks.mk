@@ -293,6 +293,6 @@ own-checks-cases: $(KIT_CELLS)
 	  ! $(MAKE) --no-print-directory eco-bench ECO_BENCH_SRC=$(BAD)/eco_pair_order \
 	      ECO_BENCH_OUT=$(BAD)/eco_pair_order/bench ECO_BENCH_RUNS=+test=prot_rewrite,+seed=14 && \
 	  grep -q "^BENCH FAIL.*: an old pair after a new one" $(BAD)/eco_pair_order/bench/runs/*.log
-	$(PYTHON3) scripts/check_floorplan.py --def $(CASES)/floorplan_cell_in_keepout.def --chains $(FLOW_DIR)/scan_chains.txt \
-	  --setup $(BLOCK_DIR)/setup.tcl --baseline $(CASES)/eco_keepout_start.def | grep -q '^FAIL  keep-outs'
+	( $(PYTHON3) scripts/check_floorplan.py --def $(CASES)/floorplan_cell_in_keepout.def --chains $(FLOW_DIR)/scan_chains.txt \
+	  --setup $(BLOCK_DIR)/setup.tcl --baseline $(CASES)/eco_keepout_start.def || true ) | grep -q '^FAIL  keep-outs'
 	@echo "own-checks-cases: every check failed on its bad input"
