@@ -621,7 +621,7 @@ names of Table 10. Table 17 gives what differs from the views of release
 ==========  ================================================================
 View        Release 1.1 against release 1.0
 ==========  ================================================================
-GDS         ``build/eco_flow/8_final.gds``. 203 cells added and 5 swept,
+GDS         ``build/eco_flow/8_final.gds``. 203 cells added and 4 swept,
             362 nets routed again.
 LEF         The same file, byte for byte
 Liberty     Clock-to-output arcs on axi_awprot[1:0], as on axi_awvalid. No
