@@ -516,7 +516,7 @@ to 00, which gives the writes of release 1.0. The change is a functional ECO
 on the routed database of layout r10: every cell of release 1.0 keeps its
 place, and the pins, their order and the outline do not change. The figures
 of this section are from the release 1.1 ECO layout built by ``make
-eco-layout`` at commit f29aca7, unless they name another run.
+eco-layout`` at commit 801ff6a, unless they name another run.
 
 14.1 Pins
 ---------
@@ -578,13 +578,13 @@ extracted parasitics, measured as Table 2 is.
 ==========  ======  ================  ================  ================
 Clock       Sinks   SS mean (ps)      SS latest (ps)    FF mean (ps)
 ==========  ======  ================  ================  ================
-clk_core    15,285  351.0             366.6             211.4
-clk_div2    661     355.7             363.7             198.5
+clk_core    15,285  350.9             366.6             211.4
+clk_div2    661     355.6             363.6             198.5
 clk_div4    6,154   398.7             407.1             248.2
 ==========  ======  ================  ================  ================
 
 The skew between synchronous clocks at crossing registers is at most
-63.6 ps at SS and 55.1 ps at FF in the same report.
+63.6 ps at SS and 55.2 ps at FF in the same report.
 
 Table 16 gives the timing of release 1.1 beside release 1.0. The router's
 timer figures are from the timing report of each layout's final stage, with
