@@ -60,9 +60,19 @@ PNR_TREE_RUN_IN = VT_FLAVOURS='$(TREE_VT_FLAVOURS)' FLOW_DIR=$(3) \
                   $(LAYPNR) -exit -no_splash -threads $(THREADS) $(FLOW_LIB)/$(1).tcl \
                   2>&1 | tee $(3)/$(2).log
 
-# Hand-off views, one laypnr session a corner
+# Hand-off views, one laypnr session a corner, then one for the standalone
+# SDC of each mode and corner
 VIEWS_RUN = VIEW_CORNER=ss $(call PNR_TREE_RUN,views_stage,views_ss) && \
-            VIEW_CORNER=ff $(call PNR_TREE_RUN,views_stage,views_ff)
+            VIEW_CORNER=ff $(call PNR_TREE_RUN,views_stage,views_ff) && \
+            $(foreach corner,ss ff,$(foreach mode,func shift, \
+              VIEW_CORNER=$(corner) VIEW_MODE=$(mode) $(call PNR_TREE_RUN,views_sdc_stage,views_sdc_$(mode)_$(corner)) &&)) true
+
+# The same in another flow folder: $(call VIEWS_RUN_IN,final stage,folder)
+VIEWS_RUN_IN = $(foreach corner,ss ff, \
+                 VIEWS_SOURCE=$(1) VIEW_CORNER=$(corner) $(call PNR_TREE_RUN_IN,views_stage,views_$(corner),$(2)) &&) \
+               $(foreach corner,ss ff,$(foreach mode,func shift, \
+                 VIEWS_SOURCE=$(1) VIEW_CORNER=$(corner) VIEW_MODE=$(mode) \
+                 $(call PNR_TREE_RUN_IN,views_sdc_stage,views_sdc_$(mode)_$(corner),$(2)) &&)) true
 
 # ============================================================================
 # Equivalence (gatesyn ref, eqcheck)
