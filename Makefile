@@ -199,7 +199,7 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.gds.stamp
 
 # LEF abstract, Liberty at SS and FF, SPEF, netlist and SDC of both modes
 VIEWS_INPUTS = $(FLOW_DIR)/6_final.odb $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_DIR)/6_final.func.sdc $(FLOW_DIR)/6_final.shift.sdc \
-               $(FLOW_LIB)/common.tcl $(FLOW_LIB)/views_stage.tcl $(BLOCK_DIR)/setup.tcl
+               $(FLOW_LIB)/common.tcl $(FLOW_LIB)/views_stage.tcl $(FLOW_LIB)/views_sdc_stage.tcl $(BLOCK_DIR)/setup.tcl
 
 $(FLOW_DIR)/views.stamp: $(FLOW_DIR)/6_final.odb FORCE
 	@$(call update_stamp,$@,$(VIEWS_INPUTS),$(VIEWS_RUN))

@@ -396,9 +396,14 @@ The SoC reads the standalone SDC of the mode and corner that it times
 constraints under ``constraints/`` source a helper from the sign-off
 install, which sets each clocked port's delay from the register whose
 clock arrival is nearest the mean, chosen while the file is read. The
-views stage reads them once more after extraction, one session a corner,
-and the timer writes them back with that register named as the delay's
-``-reference_pin``. The file then sources nothing, names no file on this
+views stage reads them once more in a session of its own for each mode
+and corner, with the final database and the views' SPEF as a consumer
+reads them, and the timer writes them back with that register named as
+the delay's ``-reference_pin``. The pick is near a tie among many
+registers and follows the session's state: made in the views session
+with both modes loaded, it chose another clk_core register on the release
+1.1 layout than a plain session, and the hold figure of scan_out[4] moved
+by 15.5 ps, so each file now comes from a plain session. The file then sources nothing, names no file on this
 machine and names leaf pins only, as the sign-off reads the layout flat.
 Because the register is chosen from one corner's delays, each corner has
 a file of its own: in run r10 the clk_core ports count from

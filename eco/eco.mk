@@ -128,11 +128,11 @@ eco-equivalence:
 	$(EQ_RUN)
 
 # Hand-off views of the ECO layout, one session a corner
-ECO_VIEWS_RUN = VIEWS_SOURCE=8_final VIEW_CORNER=ss $(call PNR_TREE_RUN_IN,views_stage,views_ss,$(ECO_FLOW)) && \
-                VIEWS_SOURCE=8_final VIEW_CORNER=ff $(call PNR_TREE_RUN_IN,views_stage,views_ff,$(ECO_FLOW))
+ECO_VIEWS_RUN = $(call VIEWS_RUN_IN,8_final,$(ECO_FLOW))
 
 ECO_VIEWS_INPUTS = $(ECO_FLOW)/8_final.odb $(FUNC_SDC) $(SHIFT_SDC) $(ECO_FLOW)/8_final.func.sdc \
-                   $(ECO_FLOW)/8_final.shift.sdc $(FLOW_LIB)/common.tcl $(FLOW_LIB)/views_stage.tcl $(BLOCK_DIR)/setup.tcl
+                   $(ECO_FLOW)/8_final.shift.sdc $(FLOW_LIB)/common.tcl $(FLOW_LIB)/views_stage.tcl \
+                   $(FLOW_LIB)/views_sdc_stage.tcl $(BLOCK_DIR)/setup.tcl
 
 $(ECO_FLOW)/views.stamp: $(ECO_FLOW)/8_final.odb FORCE
 	@$(call update_stamp,$@,$(ECO_VIEWS_INPUTS),$(ECO_VIEWS_RUN))

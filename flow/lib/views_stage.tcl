@@ -83,48 +83,6 @@ if {$corner eq "ss"} {
   }
 }
 
-# ============================================================================
-# Standalone constraints of each mode
-# ============================================================================
-
-# The sign-off constraints source a helper from the sign-off install, which
-# picks the register nearest the mean clock arrival as the -reference_pin of
-# each clocked port's delay. They are read once more here, after the
-# extraction, and the timer writes them back with that register named, so
-# the file sources nothing. The register is chosen from this corner's
-# delays, so each session writes its own file.
-foreach mode {func shift} {
-  set_mode $mode
-  define_scene ${mode}_$corner -mode $mode \
-    -liberty [concat [corner_libs [string toupper $corner]] [lmap macro $macro_names { set macro $lib_dir/$macro.lib }]]
-}
-
-# A scene made after the extraction has no parasitics until the extraction
-# runs again. Without them the helper took the shift mode's register from
-# clock arrivals about 130 ps short.
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-
-foreach mode {func shift} {
-  set_mode $mode
-  read_strict_sdc $mode [set ${mode}_sdc]
-  set_propagated_clock [all_clocks]
-
-  set standalone $views_dir/$design_top.$mode.$corner.standalone.sdc
-  write_sdc -mode $mode -map_hpins -digits 6 $standalone
-  set channel [open $standalone]
-  set text [read $channel]
-  close $channel
-  foreach {pattern what} {
-    {(?n)^\s*source\M}                    "a sourced file"
-    {(?n)(^|[\s\{\["])/[A-Za-z]}           "an absolute path"
-    {(at_mean|mean_clock)_arrival}         "a call of the sign-off helper"
-  } {
-    if {[regexp -- $pattern $text]} {
-      fail "$standalone still holds $what"
-    }
-  }
-}
-
 foreach file [glob $views_dir/*] {
   if {[file size $file] == 0} {
     fail "view $file is empty"
