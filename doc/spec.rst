@@ -398,12 +398,14 @@ Bound on cells added                 316    Twice the count
 
 The bound is 0.24% of the 131,041 cells placed in run r10. The two tie-fed
 buffers that the new port buffers replace are removed and do not count
-against it. Synthesis of the release 1.1 sources (``make eco-src``, then the
-synthesis step on the files of ``eco/design.json``) gives 116,595 cells,
-22,174 of them flops, against 116,398 and 22,148 in the synthesis of run r10.
-That is 197 cells and 26 flops more, within the bound. Both are whole
-syntheses, which restructure logic away from the change, so the 197 cells
-show the scale of the change and not the ECO's own count. The new cells must
+against it. The count leaves out the two AND2 gates of the axi_awvalid gate
+on axi_awprot[1:0], which the doubling covers. Synthesis of the release 1.1
+sources (``make eco-synth``) gives 116,541 cells, 22,174 of them flops,
+against 116,398 and 22,148 in the synthesis of run r10. That is 143 cells
+and 26 flops more, within the bound. Both are whole syntheses, which
+restructure logic away from the change, so the 143 cells show the scale of
+the change and not the ECO's own count, which is 203 cells added on layout
+r11 (run record r11). The new cells must
 go into free sites, so that no cell of layout r10 moves. The sign-off's
 placement and clock-tree comparison with layout r10 lists the added clock
 sinks, and any cell that the change leaves without a load, as exceptions,
