@@ -478,6 +478,34 @@ puts $channel [join $lines \n]
 close $channel
 
 # ============================================================================
+# Design rules of the new nets
+# ============================================================================
+
+# The new cones bring long nets, such as a router's attribute flop driving
+# the FIFO's pick across the die, which the released flow's repair never
+# saw: in the first whole sign-off of release 1.1 one read 0.349 ns of slew
+# against 0.32 ns. The repair runs with every released net and cell held,
+# so that it buffers and sizes only the new logic.
+set guarded {}
+foreach net [$block getNets] {
+  if {![string match eco11_* [$net getName]] && ![$net isSpecial]} {
+    $net setDoNotTouch 1
+    lappend guarded $net
+  }
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]]} {
+    $inst setDoNotTouch 1
+    lappend guarded $inst
+  }
+}
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+foreach object $guarded {
+  $object setDoNotTouch 0
+}
+
+# ============================================================================
 # Legal places
 # ============================================================================
 
@@ -529,7 +557,13 @@ foreach name [dict keys $touched] {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO: [llength $added] cells added, [dict size $touched] nets routed again"
+set added_count 0
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]]} {
+    incr added_count
+  }
+}
+puts "ECO: $added_count cells added, [dict size $touched] nets routed again"
 global_route -end_incremental
 
 detailed_route \
@@ -557,8 +591,10 @@ write_stage 7_patch 1
 
 set channel [open $flow_dir/7_patch.cells.txt w]
 puts $channel "# cells added, then cells swept, by name and master"
-foreach inst $added {
-  puts $channel "added [$inst getName] [[$inst getMaster] getName]"
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]]} {
+    puts $channel "added [$inst getName] [[$inst getMaster] getName]"
+  }
 }
 foreach item $swept {
   puts $channel "swept [join $item]"
@@ -580,6 +616,10 @@ foreach mode {func shift} {
   report_worst_paths $channel $mode ${mode}_ff min hold
 }
 close $channel
+
+# Slew and capacitance over their limits, func mode at SS
+set_mode func
+report_check_types -max_slew -max_capacitance -violators > $flow_dir/7_patch.rules.rpt
 
 # Endpoints that the hold ECO pads, as after the released route stage
 set channel [open $flow_dir/7_patch.hold.txt w]
