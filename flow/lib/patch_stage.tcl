@@ -68,7 +68,7 @@ proc touch {net} {
 
 set start_cells [dict create]
 foreach inst [$block getInsts] {
-  dict set start_cells [$inst getName] [$inst getPlacementStatus]
+  dict set start_cells [$inst getName] [list [$inst getPlacementStatus] [$inst getLocation] [[$inst getMaster] getName]]
 }
 
 # ============================================================================
@@ -505,6 +505,23 @@ foreach object $guarded {
   $object setDoNotTouch 0
 }
 
+# The repair shifts a held neighbour to seat a buffer (seen once: OA22x2
+# _136212_, one site), so released cells go back to their places and the
+# legalizer moves the buffer instead.
+set restored 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_cells $name]} {
+    continue
+  }
+  set location [lindex [dict get $start_cells $name] 1]
+  if {[$inst getLocation] ne $location} {
+    $inst setLocation {*}$location
+    incr restored
+  }
+}
+puts "ECO: $restored released cells put back after the repair"
+
 # ============================================================================
 # Legal places
 # ============================================================================
@@ -526,9 +543,11 @@ foreach inst [$block getInsts] {
     [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
     [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
 }
+# Every released cell is held whatever its status, and none may have moved
+# or changed its master afterwards.
 set held {}
 foreach inst [$block getInsts] {
-  if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} {
     lappend held $inst
     $inst setPlacementStatus FIRM
   }
@@ -536,6 +555,20 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
+}
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_cells $name]} {
+    continue
+  }
+  lassign [dict get $start_cells $name] status location master
+  if {[$inst getLocation] ne $location || [[$inst getMaster] getName] ne $master} {
+    lappend changed $name
+  }
+}
+if {[llength $changed]} {
+  fail "[llength $changed] released cells moved or changed master, first: [lrange $changed 0 4]"
 }
 foreach blockage $halo_blockages {
   odb::dbBlockage_destroy $blockage
