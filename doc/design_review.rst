@@ -155,7 +155,7 @@ section 2.8). All 12 runs on the patched sources pass (``make eco-bench``).
 An entry marked pending has not yet run on the ECO layout or the release 1.1
 netlist, or, where it names a case of a run, that case is not yet in the run.
 The own checks and the partial sign-off runs named in the table ran on the
-release 1.1 ECO layout built at commit 801ff6a.
+release 1.1 ECO layout built at commit 6d0cc7e.
 
 ====  ========================================  ========  ====================================  ==========================
 ID    Failing case                              Severity  Fix                                   Covered by

@@ -521,7 +521,7 @@ to 00, which gives the writes of release 1.0. The change is a functional ECO
 on the routed database of layout r10: every cell of release 1.0 keeps its
 place, and the pins, their order and the outline do not change. The figures
 of this section are from the release 1.1 ECO layout built by ``make
-eco-layout`` at commit 801ff6a, unless they name another run.
+eco-layout`` at commit 6d0cc7e, unless they name another run.
 
 14.1 Pins
 ---------
@@ -583,13 +583,13 @@ extracted parasitics, measured as Table 2 is.
 ==========  ======  ================  ================  ================
 Clock       Sinks   SS mean (ps)      SS latest (ps)    FF mean (ps)
 ==========  ======  ================  ================  ================
-clk_core    15,285  350.9             366.6             211.4
-clk_div2    661     355.6             363.6             198.5
+clk_core    15,285  350.9             366.5             211.4
+clk_div2    661     355.6             363.5             198.5
 clk_div4    6,154   398.7             407.1             248.2
 ==========  ======  ================  ================  ================
 
 The skew between synchronous clocks at crossing registers is at most
-63.6 ps at SS and 55.2 ps at FF in the same report.
+63.6 ps at SS and 55.3 ps at FF in the same report.
 
 Table 16 gives the timing of release 1.1 beside release 1.0. The router's
 timer figures are from the timing report of each layout's final stage, with
@@ -600,7 +600,7 @@ from the whole sign-off run of its configuration.
 ==================================  ========================  ========================
 Figure                              Release 1.0 (layout r10)  Release 1.1
 ==================================  ========================  ========================
-Router's timer, func setup at SS,   +36.4 ps                  +35.8 ps
+Router's timer, func setup at SS,   +36.4 ps                  +34.9 ps
 clk_core
 Router's timer, shift hold at FF    +13.5 ps                  +13.5 ps
 Sign-off, func setup at SS          +44.2 ps                  (whole run pending)
@@ -626,13 +626,14 @@ names of Table 10. Table 17 gives what differs from the views of release
 ==========  ================================================================
 View        Release 1.1 against release 1.0
 ==========  ================================================================
-GDS         ``build/eco_flow/8_final.gds``. 203 cells added and 4 swept,
+GDS         ``build/eco_flow/8_final.gds``. 217 cells added and 4 swept,
             362 nets routed again.
 LEF         The same file, byte for byte
 Liberty     Clock-to-output arcs on axi_awprot[1:0], as on axi_awvalid. No
             arcs on axi_wdata[22:21], which are constant.
-Netlist     The 26 flops and their cones, the two port buffers and the tie
-            cell, with the chains stitched in the order of
+Netlist     The 26 flops and their cones, the two port buffers, the tie
+            cell and 14 buffers of the new nets' design-rule repair, with
+            the chains stitched in the order of
             ``7_patch.scan_chains.txt``
 SPEF        Extracted from the ECO layout
 SDC         Standalone files written again on the ECO layout, with the
@@ -650,11 +651,12 @@ counts from u_aon_if.u_sync_ack.stage1_q[7] in both.
 =======================  =====================================  =======================================
 Mode, corner, clock      Release 1.0 (run r10)                  Release 1.1
 =======================  =====================================  =======================================
-func, SS, clk_core       g_dispatch[4].u_dispatch.bitmap_q      g_bank[0].u_status_bank.update_req_q
-                         [170]                                  [24]
-func, FF, clk_core       u_scanner.acc_q[3936]                  g_dispatch[7].u_dispatch.bitmap_q[129]
-shift, SS, scan_clk      u_scanner.acc_q[1410]                  g_dispatch[6].u_dispatch.bitmap_q[30]
-shift, FF, scan_clk      g_dispatch[5].u_dispatch.s3_router_q   g_router[0].u_router.ent_line_q[10]
+func, SS, clk_core       g_dispatch[4].u_dispatch.bitmap_q      g_dispatch[1].u_dispatch.s2_line_q[6]
+                         [170]
+func, FF, clk_core       u_scanner.acc_q[3936]                  g_dispatch[7].u_dispatch.bitmap_q[85]
+shift, SS, scan_clk      u_scanner.acc_q[1410]                  g_router[11].u_router.ent_event_id_q
+                                                                [109]
+shift, FF, scan_clk      g_dispatch[5].u_dispatch.s3_router_q   u_scanner.acc_q[2361]
                          [1]
 =======================  =====================================  =======================================
 

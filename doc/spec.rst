@@ -404,7 +404,7 @@ sources (``make eco-synth``) gives 116,541 cells, 22,174 of them flops,
 against 116,398 and 22,148 in the synthesis of run r10. That is 143 cells
 and 26 flops more, within the bound. Both are whole syntheses, which
 restructure logic away from the change, so the 143 cells show the scale of
-the change and not the ECO's own count, which is 203 cells added on layout
+the change and not the ECO's own count, which is 217 cells added on layout
 r11 (run record r11). The new cells must
 go into free sites, so that no cell of layout r10 moves. The sign-off's
 placement and clock-tree comparison with layout r10 lists the added clock

@@ -12,7 +12,7 @@ the change is ``eco/rtl.patch`` and ``eco/tb.patch``, which ``make eco-src``
 applies to a copy in ``build/eco/src``. Layout r11 is that change made on
 r10's final database by ``make eco-layout``, with every cell of r10 held in
 place and the clock tree kept. The figures below come from the build of
-commit 801ff6a, whose ECO stages match those of the sign-off run's clone.
+commit 6d0cc7e, the commit of the whole sign-off run's clone.
 
 1 Stages
 ========
@@ -27,13 +27,21 @@ synthesis   The patched RTL with the released script      116,541 cells, 22,174 
 7_edits     ``scripts/eco_patch.py`` compares the two     32 changed endpoints, 174 cone cells,
             synthesized netlists and lists the new        1 tie cell, 25 nets of r10 reused
             cones of the changed endpoints
-7_patch     Cones in, dead drivers swept, new             203 cells added, 4 removed, 362 nets
-            registers scan-stitched, cells legalized      routed again, no router marker
-            with r10's cells held, changed nets routed
+7_patch     Cones in, dead drivers swept, new             217 cells added, 4 removed, 362 nets
+            registers scan-stitched, new nets repaired,   routed again, no router marker
+            cells legalized with r10's cells held,
+            changed nets routed
 7_eco       The released hold ECO stage                   0 endpoints under 8 ps, no buffer
 8_final     The released final stage: fill, checks,       0 router markers, 0 wiring faults
             netlist, DEF, GDS
 ==========  ============================================  ======================================
+
+The design rules of the new nets are repaired before the cells are
+legalized, with every released net and cell marked untouchable: 14 buffers
+and 2 new cells resized. The repair still shifted one released cell
+(OA22x2 ``_136212_``) by a site to seat a buffer; the stage puts released
+cells back after it, holds all of them while it legalizes, and fails if any
+has moved or changed its master.
 
 The changed endpoints are the 26 new registers (``u_cfg_link.db_prot_q``
 and ``g_router[r].u_router.doorbell_prot_q``), the FIFO data memory's
@@ -59,25 +67,26 @@ output and hold buffer for the next flop, so no cell is removed for it.
 
 Table 2 gives the frozen check's figures of a partial sign-off run on the
 ECO layout (``signoff run signoff/iag_eco.toml --only frozen,structure``,
-build of commit 801ff6a), against the specification's goals.
+build of commit 6d0cc7e), against the specification's goals.
 
 ==============  =====  ==============
 Figure          r11    Goal
 ==============  =====  ==============
-cells_added     203    at most 316
+cells_added     217    at most 316
 cells_removed   4      (listed)
 cells_resized   0
 cells_moved     0      0
-nets_rerouted   497
+nets_rerouted   498
 ==============  =====  ==============
 
 The cells added are 174 cone cells (55 inverters, 24 AO33, 16 AND2, 14
-OA332 and smaller groups), 26 scan flops, one tie cell and the two port
-buffers ``eco_output_axi_awprot_0`` and ``_1``. The cells removed are the
+OA332 and smaller groups), 26 scan flops, one tie cell, the two port
+buffers ``eco_output_axi_awprot_0`` and ``_1`` and the repair's 14
+buffers. The cells removed are the
 tie-fed buffers ``_211609_`` and ``_211610_`` that drove ``axi_awprot[1:0]``
 and the tie cells ``u_msg_fifo.u_ram_data.u_macro_14620`` and ``_14621``
-on the memory's bits 22:21. The router rerouted 497 nets where the stage
-released 362; it also moves neighbouring wires. The die holds 131,240
+on the memory's bits 22:21. The router rerouted 498 nets where the stage
+released 362; it also moves neighbouring wires. The die holds 131,254
 placed cells (r10: 131,041).
 
 3 Timing before and after
@@ -91,10 +100,10 @@ ps.
 ==============  ============  ============  ===========  ===========
 Group           Setup r10     Setup r11     Hold r10     Hold r11
 ==============  ============  ============  ===========  ===========
-clk_core        36.4          35.8          13.5         13.5
-clk_div2        411.7         411.0         15.0         14.9
-clk_div4        203.2         196.6         13.5         13.5
-clk_div2_out    672.3         649.8         41.0         40.8
+clk_core        36.4          34.9          13.5         13.5
+clk_div2        411.7         411.1         15.0         14.9
+clk_div4        203.2         196.7         13.5         13.5
+clk_div2_out    672.3         649.5         41.0         41.0
 scan_clk        868.9         868.6         13.5         13.5
 ==============  ============  ============  ===========  ===========
 
@@ -143,6 +152,20 @@ lists it as open.
   174.
 - Siblings picked by name put 24 new flops into one chain (1,408 flops);
   picking the shortest chain gave 1,383 to 1,387.
+- The first whole sign-off run of release 1.1 failed electrical: 5 pins
+  over the 0.32 ns slew limit at SS (0.349 ns at most), on the net from
+  router 0's new attribute flop, whose SDFHx1 drove the FIFO's pick across
+  the die and its neighbour's scan input. The released flow's repair had
+  never seen the new nets; the stage now repairs them. In the router's
+  timer on the views' SPEF the worst slew then leaves 63.4 ps. Two earlier
+  whole runs had been stopped: the kernel's out-of-memory killer ended one
+  beside the release 1.0 run and CI, and one was restarted to take the
+  views stage's fix below.
+- Written in the views session, the standalone SDC named another clk_core
+  reference register than a plain session picks, and the hand-off SDC
+  read-back failed on scan_out[4]'s hold by 15.5 ps; the views now write
+  each standalone file in a session of its own (integration notes,
+  section 11).
 - The legalizer placed 10 new cells in the halo of
   ``g_dispatch[6].u_dispatch.u_cfg_ram``; the stage now blocks the halos
   while it legalizes. The floorplan check, given r10's routed DEF as the
