@@ -200,14 +200,14 @@ F3    Cases missing: (a) axi_awprot at every    Medium    (a) The model checks a
 F4    The 24 doorbell_prot_q flops are new      Medium    db_prot_q is named beside db_addr_q   ECO sign-off, timing
       sinks on the routers' gated clocks,                 in the clk_div2 to clk_core           (pending), own clock
       capturing from db_prot_q on clk_div2,               crossing, timed single-cycle with no  report on the ECO layout
-      and axi_awprot[1:0] now launch from                 exception. The ECO's sign-off times   (pending)
+      and axi_awprot[1:0] now launch from                 exception. The ECO's sign-off times   (passed)
       w_data_q[22:21]. The plan names no                  both modes at every corner, and the
       crossing rule and no sign-off for them.             own clock report runs on the ECO
                                                           layout.
-F5    The plan leaves open whether the ECO      Low       A new BUFx2 port buffer on            ECO record's cell list
-      reuses the tie-fed port buffers of                  axi_awprot[1] and [0], whose tie-fed  (pending), equivalence of
-      axi_awprot[1:0] or adds new ones.                   buffers are swept. The port buffers   the ECO netlist with the
-                                                          of axi_wdata[22:21] are fed from a    patched RTL (pending), ECO
+F5    The plan leaves open whether the ECO      Low       A new BUFx2 port buffer on            run record r11 (cell
+      reuses the tie-fed port buffers of                  axi_awprot[1] and [0], whose tie-fed  list), equivalence of the
+      axi_awprot[1:0] or adds new ones.                   buffers are swept. The port buffers   ECO netlist with the
+                                                          of axi_wdata[22:21] are fed from a    patched RTL (passed), ECO
                                                           tie cell, and axi_awprot[2] keeps     sign-off, electrical check
                                                           its tie-fed buffer.                   (pending)
 F6    The switch-over rule is stated at FIFO    Low       Two rules at the port (Voussoir-IAG   run prot_rewrite, with the
