@@ -152,8 +152,8 @@ Table 2 gives each failing case, its severity, the fix and the run that
 covers it. Runs named prot_* are the tests of the release 1.1 testbench,
 which run one after another in its run prot (Voussoir-IAG Specification,
 section 2.8). All 12 runs on the patched sources pass (``make eco-bench``).
-An entry marked pending has not yet run on the ECO layout or the release 1.1
-netlist, or, where it names a case of a run, that case is not yet in the run.
+The ECO sign-off entries passed in the whole sign-off run w11 of the
+release 1.1 configuration (commit 6d0cc7e).
 The own checks and the partial sign-off runs named in the table ran on the
 release 1.1 ECO layout built at commit 6d0cc7e.
 
@@ -169,7 +169,7 @@ E2    The FIFO address word is full, and the    Medium    The attribute rides in
                                                           before axi_wdata.                     unchanged, passes)
 E3    axi_awprot[1:0] switch but have no port   Medium    The ECO buffers them, and the         ECO sign-off, electrical
       buffers.                                            constant-output allowance narrows to  and structure checks
-                                                          axi_awprot[2].                        (pending)
+                                                          axi_awprot[2].                        (passed)
 E4    New flops stitched by location cross      Medium    Each new flop is a scan flop          scan shift through all 16
       clock domains without a lockup latch,               inserted in the chain just ahead of   chains on the ECO netlist
       and the chain file goes stale.                      a sibling register on the same clock  (passed, own checks on the
@@ -177,7 +177,7 @@ E4    New flops stitched by location cross      Medium    Each new flop is a sca
                                                           again.
 E5    The frozen-layout check fails its         Low       Exceptions, each with its reason, in  ECO sign-off, frozen check
       placement and clock-tree comparisons on             the sign-off configuration of the     (6 of 6 in a partial run,
-      the added sinks and the swept cells.                ECO.                                  whole run pending)
+      the added sinks and the swept cells.                ECO.                                  passed in the whole run)
 F1    axi_awprot[1:0] are unknown from reset    Medium    axi_awprot[1:0] are gated by          run prot_reset, reset from
       until the first message, because                    axi_awvalid, so they read 000         X on the release 1.1
       w_data_q has no reset, and after a reset            whenever it is low.                   netlist with axi_awprot
@@ -198,7 +198,7 @@ F3    Cases missing: (a) axi_awprot at every    Medium    (a) The model checks a
       on delivery once the attribute is                                                         prot_refused
       corrected.
 F4    The 24 doorbell_prot_q flops are new      Medium    db_prot_q is named beside db_addr_q   ECO sign-off, timing
-      sinks on the routers' gated clocks,                 in the clk_div2 to clk_core           (pending), own clock
+      sinks on the routers' gated clocks,                 in the clk_div2 to clk_core           (passed), own clock
       capturing from db_prot_q on clk_div2,               crossing, timed single-cycle with no  report on the ECO layout
       and axi_awprot[1:0] now launch from                 exception. The ECO's sign-off times   (passed)
       w_data_q[22:21]. The plan names no                  both modes at every corner, and the
@@ -209,7 +209,7 @@ F5    The plan leaves open whether the ECO      Low       A new BUFx2 port buffe
       axi_awprot[1:0] or adds new ones.                   buffers are swept. The port buffers   ECO netlist with the
                                                           of axi_wdata[22:21] are fed from a    patched RTL (passed), ECO
                                                           tie cell, and axi_awprot[2] keeps     sign-off, electrical check
-                                                          its tie-fed buffer.                   (pending)
+                                                          its tie-fed buffer.                   (passed)
 F6    The switch-over rule is stated at FIFO    Low       Two rules at the port (Voussoir-IAG   run prot_rewrite, with the
       entry, which the ports do not show.                 Interface, section 5.1): per target   per-target order check
                                                           in AW order the pair changes at most

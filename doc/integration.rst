@@ -594,8 +594,8 @@ The skew between synchronous clocks at crossing registers is at most
 Table 16 gives the timing of release 1.1 beside release 1.0. The router's
 timer figures are from the timing report of each layout's final stage, with
 the flow's extraction. The sign-off figures of release 1.0 are from the
-whole sign-off run on r10 (Table 6), and those of release 1.1 will come
-from the whole sign-off run of its configuration.
+whole sign-off run on r10 (Table 6), and those of release 1.1 from the
+whole sign-off run of its configuration (run w11, commit 6d0cc7e).
 
 ==================================  ========================  ========================
 Figure                              Release 1.0 (layout r10)  Release 1.1
@@ -603,10 +603,10 @@ Figure                              Release 1.0 (layout r10)  Release 1.1
 Router's timer, func setup at SS,   +36.4 ps                  +34.9 ps
 clk_core
 Router's timer, shift hold at FF    +13.5 ps                  +13.5 ps
-Sign-off, func setup at SS          +44.2 ps                  (whole run pending)
-Sign-off, shift hold at FF          +10.6 ps                  (whole run pending)
-Port slack (Table 6)                Table 6                   (whole run pending)
-Power and IR drop (Table 9)         Table 9                   (whole run pending)
+Sign-off, func setup at SS          +44.2 ps                  +40.8 ps
+Sign-off, shift hold at FF          +10.6 ps                  +10.6 ps
+Port skew (sign-off)                285.1 ps                  285.3 ps
+Power, IR drop (sign-off)           97.2 mW, 0.89%            97.3 mW, 0.89%
 ==================================  ========================  ========================
 
 14.4 Hand-off views
@@ -713,7 +713,7 @@ Views, hand-off SDC               Passed, read-back 4 of 4                      
 Sign-off lock, design, bench      Passed, 17 bench items                          Partial sign-off runs
 Sign-off frozen layout            6 of 6                                          Partial sign-off run
 Sign-off structure                7 of 7                                          Partial sign-off run
-Whole sign-off                    (whole run pending)                             ``make signoff``
+Whole sign-off                    SIGNOFF PASS                                    ``make signoff-1.1``, w11
 ================================  ==============================================  ===========================
 
 14.7 Release 1.0

@@ -133,9 +133,55 @@ and OCV, are in section 5.
 5 Sign-off
 ==========
 
-The whole sign-off of the release 1.1 configuration (``make signoff-1.1``
-in a fresh clone) had not ended when this record was written; section 7
-lists it as open.
+``make signoff-1.1`` ran in a fresh clone of commit 6d0cc7e with an empty
+``build/``: it built r10, the ECO and the views, ran ``signoff run
+signoff/iag_eco.toml --out build/signoff_eco --record`` and then the own
+checks on r11, in 165 minutes in all. Its summary, the notes left out:
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  size         2 of 2 items passed, 38 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    7 of 7 items passed, 87 s
+    PASS  bench        17 of 17 items passed, 190 s
+    PASS  grid         7 of 7 items passed, 211 s
+    PASS  design       14 of 14 items passed, 280 s
+    PASS  placement    4 of 4 items passed, 295 s
+    PASS  crossings    9 of 9 items passed, 312 s
+    PASS  frozen       6 of 6 items passed, 370 s
+    PASS  coverage     3 of 3 items passed, 370 s
+    PASS  equiv        6 of 6 items passed, 514 s
+    PASS  rtl          6 of 6 items passed, 529 s
+    PASS  lvs          7 of 7 items passed, 1356 s
+    PASS  gatesim      24 of 24 items passed, 1363 s
+    PASS  drc          3 of 3 items passed, 1896 s
+    PASS  mutants      2 of 2 items passed, 2178 s
+    PASS  macros       15 of 15 items passed, 2395 s
+    PASS  electrical   13 of 13 items passed, 2518 s
+    PASS  parasitics   3 of 3 items passed, 2518 s
+    PASS  slack        48 of 48 items passed, 2521 s
+    PASS  corners      11 of 11 items passed, 2522 s
+    PASS  power        4 of 4 items passed, 2719 s
+    PASS  ir           2 of 2 items passed, 7200 s
+    PASS  exceptions   3 of 3 items passed, 8982 s
+    PASS  clocks       19 of 19 items passed, 8983 s
+    PASS  constrained  19 of 19 items passed, 8989 s
+    PASS  sdc          22 of 22 items passed, 8989 s
+    PASS  routing      5 of 5 items passed, 9460 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS iag-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures: setup +40.8 ps (r10: +44.2), hold +10.6 ps (r10: +10.6), power
+97.3 mW (r10: 97.2), IR drop 0.85% (VDD) and 0.89% (VSS) as on r10, 131,254
+placed cells, cells added 217, removed 4, moved 0, resized 0, nets
+rerouted 498. The own checks then passed, and the run's last line was
+"make signoff-1.1: sign-off: SIGNOFF PASS iag-eco: 29 passed; not
+applicable: antenna, rebuilt, levels, faults, record; own checks: PASS".
 
 6 What failed on the way
 ========================
@@ -180,10 +226,7 @@ lists it as open.
 7 Not checked or open
 =====================
 
-- The whole sign-off run of release 1.1 (timing with OCV at every corner,
-  electrical, power, IR drop, DRC, LVS, mutants and coverage of the patched
-  design) had not ended when this record was written.
-- Power and IR drop before and after are the sign-off's figures and wait for
-  that run.
+- Power before and after: 97.2 mW on r10, 97.3 mW on r11; IR drop 0.85%
+  and 0.89% on r10, 0.85% and 0.89% on r11 (sign-off, workload at TT).
 - Cells that the router moved only in their wiring are counted by the
   sign-off's ``nets_rerouted`` and not listed by name.

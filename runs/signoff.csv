@@ -17,3 +17,22 @@ iag,setup_slack_ns,0.044249
 iag,synth_cells,116382
 iag,timed_endpoints,91692
 iag,wire_length_um,1.27186e+06
+iag-eco,bench_axi_msgs_per_kcycle,1000
+iag-eco,bench_chatter_msgs_per_kcycle,537
+iag-eco,bench_edge_to_awvalid_cycles,28
+iag-eco,bench_one_group_msgs_per_kcycle,1000
+iag-eco,bench_prot_msgs_per_kcycle,1000
+iag-eco,cell_area_um2,18812.7
+iag-eco,core_area_um2,54734.6
+iag-eco,die_area_um2,56571.9
+iag-eco,excepted_endpoints,16488
+iag-eco,exceptions,17
+iag-eco,hold_slack_ns,0.010647
+iag-eco,max_delays_ns,23.1863
+iag-eco,multicycles,7
+iag-eco,period_ns,1.17647
+iag-eco,power_mw,97.2565
+iag-eco,setup_slack_ns,0.040761
+iag-eco,synth_cells,116525
+iag-eco,timed_endpoints,91800
+iag-eco,wire_length_um,1.28144e+06
