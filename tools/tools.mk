@@ -14,8 +14,10 @@ LIB_DIR  := $(PLATFORM_DIR)/lib/NLDM
 # ============================================================================
 
 # Slow-corner views of the chosen flavours, the first flavour first; the
-# macros' views come last because the first file sets the units.
-SYNTH_LIBS = $(foreach vt,$(VT_FLAVOURS),$(addprefix $(LIB_DIR)/asap7sc7p5t_, \
+# macros' views come last because the first file sets the units. Synthesis
+# takes the layout's flavours unless told otherwise.
+SYNTH_VT_FLAVOURS ?= $(VT_FLAVOURS)
+SYNTH_LIBS = $(foreach vt,$(SYNTH_VT_FLAVOURS),$(addprefix $(LIB_DIR)/asap7sc7p5t_, \
                SEQ_$(vt)_SS_nldm_220123.lib INVBUF_$(vt)_SS_nldm_220122.lib.gz \
                SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz \
                OA_$(vt)_SS_nldm_211120.lib.gz))
@@ -23,7 +25,7 @@ MACRO_LIBS = $(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(MACROS)))
 
 # DFFHQx4 has no scan twin, and flops stay in the first flavour
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* \
-                 $(foreach vt,$(wordlist 2,9,$(VT_FLAVOURS)),DFF*_ASAP7_75t_$(vt:VT=) DHL*_ASAP7_75t_$(vt:VT=) DLL*_ASAP7_75t_$(vt:VT=))
+                 $(foreach vt,$(wordlist 2,9,$(SYNTH_VT_FLAVOURS)),DFF*_ASAP7_75t_$(vt:VT=) DHL*_ASAP7_75t_$(vt:VT=) DLL*_ASAP7_75t_$(vt:VT=))
 
 # Synthesis reads a copy of the RTL, and the equivalence reference is built
 # from the same copy, so an RTL edit during a run cannot pair a netlist with
@@ -113,9 +115,11 @@ EARLY_RUN = $(SIGNOFF) run signoff/$(BLOCK).toml --early $(FLOW_DIR)/3_place.def
 # Simulation (poppy)
 # ============================================================================
 
-# One bench run; RUN is the run's plusargs with commas for spaces
+# One bench run; RUN is the run's plusargs with commas for spaces, at the
+# core period of the design file (as the sign-off's bench passes it)
+BENCH_PERIOD_NS ?= 1.17647
 BENCH_SIM_RUN = poppy sim -f build/bench/files.f --top iag_tb --seed 1 --threads 1 \
-                $$(echo RUN | tr , " ") +period_ns=1.17647
+                $$(echo RUN | tr , " ") +period_ns=$(BENCH_PERIOD_NS)
 
 # One unit bench: $(call UNIT_SIM_RUN,top,file,log)
 UNIT_SIM_RUN = poppy sim -f build/bench/files.f $(2) --top $(1) --seed 1 --threads 1 > $(3) 2>&1
