@@ -35,7 +35,11 @@ read_liberty {*}$macro_libs
 
 # Registers keep their names and their stored polarity, and constant or equal
 # registers stay, so that the layout can be proved register by register.
-set_design_rules -same_polarity
+# With SYNTH_POLARITY=either a register may store its complement, which
+# takes the inverter off its QN output.
+if {![info exists ::env(SYNTH_POLARITY)] || $::env(SYNTH_POLARITY) ne "either"} {
+  set_design_rules -same_polarity
+}
 set_register_policy keep
 set_keep_registers
 

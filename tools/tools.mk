@@ -32,12 +32,14 @@ SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* \
 # a reference of other text.
 SYNTH_RTL = $(addprefix $(FLOW_DIR)/1_synth.rtl/,$(RTL_FILES))
 
+# SYNTH_POLARITY=either lets a register hold its complement (absent: the
+# stored polarity stays as written, as in the releases)
 SYNTH_ENV = DESIGN_TOP='$(DESIGN_TOP)' RTL_FILES='$(SYNTH_RTL)' \
             SYNTH_LIBS='$(SYNTH_LIBS)' MACRO_LIBS='$(MACRO_LIBS)' \
             SYNTH_SDC='$(FUNC_SDC)' SDC_DIR=/opt/signoff \
             DONT_USE_CELLS='$(SYNTH_DONT_USE)' \
             SYNTH_NETLIST=$(FLOW_DIR)/1_synth.v SYNTH_COUNTS=$(FLOW_DIR)/1_synth.counts \
-            SYNTH_STAGES=$(FLOW_DIR)/1_synth.stages SYNTH_REPORTS=$(FLOW_DIR)
+            SYNTH_STAGES=$(FLOW_DIR)/1_synth.stages SYNTH_REPORTS=$(FLOW_DIR)$(if $(SYNTH_POLARITY), SYNTH_POLARITY=$(SYNTH_POLARITY))
 
 SYNTH_RUN = rm -rf $(FLOW_DIR)/1_synth.stages $(FLOW_DIR)/1_synth.rtl && \
             mkdir -p $(FLOW_DIR)/1_synth.stages $(FLOW_DIR)/1_synth.rtl && \
