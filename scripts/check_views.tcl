@@ -67,7 +67,8 @@ proc port_arrivals {port {less_latency 0}} {
 # The inputs on the forwarded clock, which clk_div2 registers capture. The
 # model times them against clk_core at the block's pin.
 set input_names {axi_awready axi_wready axi_bvalid axi_bid[*] axi_bresp[*] cfg_valid cfg_data[*]}
-set core_period 1176.47
+# The core period of the release or grade under check (VIEWS_PERIOD_PS)
+set core_period [expr {[info exists ::env(VIEWS_PERIOD_PS)] ? $::env(VIEWS_PERIOD_PS) : 1176.47}]
 
 # {setup hold} of an input in ps, from the capturing clk_core edge at the
 # block's pin: launched by clk_core at the pin with no delay, the setup figure

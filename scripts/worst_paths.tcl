@@ -22,6 +22,7 @@ set sdc_file      [need_env PATHS_SDC]
 set spef_file     [need_env PATHS_SPEF]
 set figures_file  [need_env PATHS_FIGURES]
 set signoff_paths [need_env PATHS_SIGNOFF_PATHS]
+set signoff_sdc   [need_env PATHS_SIGNOFF_SDC]
 set platform_dir  [need_env PLATFORM_DIR]
 set path_count    [expr {[info exists ::env(PATHS_COUNT)] ? $::env(PATHS_COUNT) : 5}]
 set lib_dir       $platform_dir/lib/NLDM
@@ -97,14 +98,51 @@ foreach macro $macro_names {
 
 read_db $database
 
-# Port budgets count from the tree's mean arrival once it is built
-set ::clock_tree_built 1
-read_sdc $sdc_file
+# ============================================================================
+# Constraints
+# ============================================================================
+
+# The port budgets count from a reference register that the SDC helper
+# picks in each session, and this timer need not pick the sign-off's. The
+# constraints that the sign-off wrote for this view name its register, so
+# they are read in place of the project's SDC whenever they exist.
+if {[file exists $signoff_sdc]} {
+  set constraints $signoff_sdc
+
+  # The sign-off wrote them in ns, while the libraries and reports are in ps
+  set_cmd_units -time ns -capacitance fF -resistance kohm
+  read_sdc $signoff_sdc
+  set_cmd_units -time ps -capacitance fF -resistance kohm
+
+  # Each clock's period read back in ps must be 1000 times the written one
+  set channel [open $signoff_sdc]
+  set written [regexp -all -inline {create_clock -name (\S+) -period ([0-9.]+)} [read $channel]]
+  close $channel
+  if {![llength $written]} {
+    puts "WORST_PATHS FAIL: no clock in $signoff_sdc"
+    exit 2
+  }
+  foreach {-> name period_ns} $written {
+    set period_ps [get_property [get_clocks $name] period]
+    puts [format "Clock %s period %.2f ps, written %s ns" $name $period_ps $period_ns]
+    if {abs($period_ps - 1000.0 * $period_ns) > 0.01} {
+      puts [format "WORST_PATHS FAIL: clock %s reads %.2f ps from %s, not %.2f" \
+              $name $period_ps $signoff_sdc [expr {1000.0 * $period_ns}]]
+      exit 2
+    }
+  }
+} else {
+  set constraints $sdc_file
+
+  # Port budgets count from the tree's mean arrival once it is built
+  set ::clock_tree_built 1
+  read_sdc $sdc_file
+}
 set_propagated_clock [all_clocks]
 
 read_spef $spef_file
 
-puts "Worst paths of $database, mode $mode, corner $upper, $check, parasitics $spef_file"
+puts "Worst paths of $database, mode $mode, corner $upper, $check, constraints $constraints, parasitics $spef_file"
 puts ""
 
 # ============================================================================

@@ -74,9 +74,10 @@ clock-pair-report: clock-report-func-ss clock-report-func-ff
 
 # $(call VIEWS_RUN_CHECK,corner,part,log)
 VIEWS_CHECK_DIR ?= $(FINAL_DIR)/views
+VIEWS_PERIOD_PS ?= 1176.47
 VIEWS_CHECK_RUN = mkdir -p $(CHECK_DIR)/views && status=0 && \
                   env VIEWS_DIR=$(VIEWS_CHECK_DIR) VIEWS_ODB=$(FINAL_DIR)/$(FINAL_STAGE).odb VIEWS_CORNER=$(1) \
-                  VIEWS_PART=$(2) VIEWS_OUT=$(CHECK_DIR)/views PLATFORM_DIR=$(PLATFORM_DIR) \
+                  VIEWS_PART=$(2) VIEWS_OUT=$(CHECK_DIR)/views VIEWS_PERIOD_PS=$(VIEWS_PERIOD_PS) PLATFORM_DIR=$(PLATFORM_DIR) \
                   timeout $(CHECK_TIME_LIMIT) $(STA_TOOL) scripts/check_views.tcl > $(3) 2>&1 || status=$$?; \
                   grep -v '^\[\(INFO\|WARNING\)' $(3) | sed -n '/^=====/,$$p'; \
                   grep -q '^VIEWS_CHECK \(PASS\|MODEL DONE\)' $(3) && [ $$status -eq 0 ]
@@ -203,7 +204,11 @@ scan-shift: $(KIT_CELLS)
 
 # Each view is one timer session on the sign-off's SPEF of its corner, and
 # takes a few GB. The worst path must end where the sign-off's own report
-# of that view has it, at the slack of the sign-off's figures.
+# of that view has it, at the slack of the sign-off's figures. The session
+# reads the constraints that the sign-off wrote for the view (effective.sdc,
+# in ns), so that both timers count the port budgets from the same reference
+# register. Where the sign-off folder lacks that file, the project's SDC is
+# read.
 WORST_PATHS_DIR        ?= build/worst_paths
 WORST_PATHS_ODB        ?= $(FLOW_DIR)/6_final.odb
 WORST_PATHS_SIGNOFF    ?= build/signoff_whole
@@ -226,6 +231,7 @@ WORST_PATHS_RUN   = mkdir -p $(dir $(4)) && status=0 && \
                     PATHS_SPEF=$(WORST_PATHS_SIGNOFF)/parasitics/$(call WORST_PATHS_CORNER,$(2)).spef \
                     PATHS_FIGURES=$(WORST_PATHS_FIGURES) \
                     PATHS_SIGNOFF_PATHS=$(WORST_PATHS_SIGNOFF)/timing/$(1)/$(call WORST_PATHS_CORNER,$(2))/$(call WORST_PATHS_CHECK,$(3)).rpt \
+                    PATHS_SIGNOFF_SDC=$(WORST_PATHS_SIGNOFF)/timing/$(1)/$(call WORST_PATHS_CORNER,$(2))/effective.sdc \
                     PATHS_TOLERANCE=$(WORST_PATHS_TOLERANCE) PLATFORM_DIR=$(PLATFORM_DIR) \
                     timeout $(WORST_PATHS_TIME_LIMIT) $(STA_TOOL) scripts/worst_paths.tcl > $(4) 2>&1 || status=$$?; \
                     grep '^Worst \|^WORST_PATHS' $(4); \
@@ -293,6 +299,9 @@ own-checks-cases: $(KIT_CELLS)
 	  ! $(MAKE) --no-print-directory eco-bench ECO_BENCH_SRC=$(BAD)/eco_pair_order \
 	      ECO_BENCH_OUT=$(BAD)/eco_pair_order/bench ECO_BENCH_RUNS=+test=prot_rewrite,+seed=14 && \
 	  grep -q "^BENCH FAIL.*: an old pair after a new one" $(BAD)/eco_pair_order/bench/runs/*.log
+	! $(MAKE) --no-print-directory worst-paths-shift-ff-min WORST_PATHS_DIR=$(BAD)/worst_paths \
+	    WORST_PATHS_FIGURES=$(CASES)/worst_paths/hold_shift_ff_moved.json && \
+	  grep -q '^WORST_PATHS FAIL: .*slack differs from the sign-off' $(BAD)/worst_paths/shift-ff-min.log
 	( $(PYTHON3) scripts/check_floorplan.py --def $(CASES)/floorplan_cell_in_keepout.def --chains $(FLOW_DIR)/scan_chains.txt \
 	  --setup $(BLOCK_DIR)/setup.tcl --baseline $(CASES)/eco_keepout_start.def || true ) | grep -q '^FAIL  keep-outs'
 	@echo "own-checks-cases: every check failed on its bad input"
