@@ -8,22 +8,26 @@ endif
 
 include tools/eco.mk
 
+# The design file that names the sources and runs; the 1 GHz grade runs the
+# same rules on its own (grade/grade.mk)
+ECO_DESIGN ?= eco/design.json
+
 .PHONY: eco-bench eco-unit
 
 ECO_BENCH_SRC    ?= $(ECO_SRC)
 ECO_BENCH_OUT    ?= $(ECO_DIR)/bench
-ECO_BENCH_RUNS   ?= $(shell python3 -c 'import json; [print(p.replace(" ", ",")) for p in json.load(open("eco/design.json"))["bench"]["plusargs"]]')
+ECO_BENCH_RUNS   ?= $(shell python3 -c 'import json; [print(p.replace(" ", ",")) for p in json.load(open("$(ECO_DESIGN)"))["bench"]["plusargs"]]')
 ECO_UNIT_BENCHES ?= $(sort $(wildcard tests/unit/*_tb.sv))
 
 # ============================================================================
 # File list
 # ============================================================================
 
-# eco/design.json names the patched copy in build/eco/src. A bad input is a
+# The design file names the patched copy in its source folder. A bad input is a
 # copy of it elsewhere (ECO_BENCH_SRC), run through the same list.
-$(ECO_BENCH_OUT)/files.f: eco/design.json $(ECO_SRC)/patched FORCE
+$(ECO_BENCH_OUT)/files.f: $(ECO_DESIGN) $(ECO_SRC)/patched FORCE
 	mkdir -p $(@D)
-	python3 -c 'import json, glob, sys; d = json.load(open("eco/design.json")); b = d["bench"]; \
+	python3 -c 'import json, glob, sys; d = json.load(open("$(ECO_DESIGN)")); b = d["bench"]; \
 	  old, new = sys.argv[1], sys.argv[2]; \
 	  move = lambda path: new + path[len(old):] if path.startswith(old + "/") else path; \
 	  print("\n".join(["-I " + move(i) for i in b["inc"]] + ["--timescale 1ns/1ps"] + [move(f) for f in d["files"]] + \

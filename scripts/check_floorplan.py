@@ -274,6 +274,9 @@ class Checker:
         area = 0.0
         unknown = set()
         for component in self.layout.components:
+            # Fill and decap cells of a finished layout take no logic area
+            if component["master"].startswith(("FILLER", "DECAP")):
+                continue
             if component["master"] not in self.sizes:
                 unknown.add(component["master"])
                 continue
