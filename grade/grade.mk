@@ -57,6 +57,28 @@ grade-function: grade-src
 	  --out build/signoff_grade_function -j $(SIGNOFF_JOBS)
 
 # ============================================================================
+# Port rate against the write-response latency
+# ============================================================================
+
+# The workload with the slave's response held at each latency of
+# B_LATENCIES (clk_div2 cycles from both halves of a write to its due
+# response), side by side; the table gives the rate that each run prints
+B_LATENCIES ?= 14 15 18
+
+.PHONY: grade-b-latency
+
+grade-b-latency: grade-src
+	$(MAKE) --no-print-directory $(GRADE_DIR)/bench/files.f $(GRADE_SRC_VARS)
+	mkdir -p $(GRADE_DIR)/b_latency
+	printf '%s\n' $(B_LATENCIES) | xargs -P 4 -I LATENCY sh -c \
+	  '$(call B_LATENCY_RUN,LATENCY) > $(GRADE_DIR)/b_latency/LATENCY.log 2>&1'
+	status=0; for latency in $(B_LATENCIES); do \
+	  log=$(GRADE_DIR)/b_latency/$$latency.log; \
+	  grep -q '^BENCH PASS' $$log || { echo "latency $$latency: no pass line"; status=1; }; \
+	  echo "latency $$latency: $$(grep '^WINDOW' $$log) $$(grep '^FIGURE axi_msgs_per_kcycle' $$log)"; \
+	done; exit $$status
+
+# ============================================================================
 # Failing path classes of a layout at the grade's period
 # ============================================================================
 

@@ -29,7 +29,13 @@ set delay        [expr {[info exists ::env(CLASS_DELAY)] ? $::env(CLASS_DELAY) :
 set lib_dir      $platform_dir/lib/NLDM
 set macro_names  {fakeregfile_64x64 fakeram_256x64 fakeram7_256x32}
 
-foreach file [list $database $sdc_file $spef_file] {
+# CLASS_SPEF names a SPEF file, or 'placement' for placement estimates or
+# 'extract' for extraction from the database's own routing
+set inputs [list $database $sdc_file]
+if {$spef_file ni {placement extract}} {
+  lappend inputs $spef_file
+}
+foreach file $inputs {
   if {![file exists $file]} {
     puts "CLASS_TABLE FAIL: $file is missing"
     exit 2
@@ -58,7 +64,13 @@ read_db $database
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-read_spef $spef_file
+if {$spef_file eq "placement"} {
+  estimate_parasitics -placement
+} elseif {$spef_file eq "extract"} {
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+  read_spef $spef_file
+}
 
 # ============================================================================
 # Classes
@@ -201,6 +213,35 @@ foreach item [lsort -real -index 1 $order] {
   }
   foreach entry [lrange [lsort -integer -decreasing -index 1 $ranked] 0 4] {
     puts $channel [format "   %6d  %s" [lindex $entry 1] [lindex $entry 0]]
+  }
+}
+
+# ============================================================================
+# Status read-modify-write
+# ============================================================================
+
+# From each status bank's macro read to its own write data and mask. The
+# memories have a typical view only, so the figures are estimates.
+if {$delay eq "max"} {
+  puts $channel ""
+  puts $channel "Status read-modify-write, macro read to macro write data and mask (ps, estimate: typical-only memory view)"
+  puts $channel [format "%-5s %9s  %s" bank slack "start / end"]
+  foreach bank {0 1 2 3} {
+    set macro "g_bank?${bank}?.u_status_bank.u_ram.u_macro"
+    set targets [get_pins -quiet [list $macro/wdata_in* $macro/wmask_in*]]
+    if {![llength [get_cells -quiet $macro]] || ![llength $targets]} {
+      puts "CLASS_TABLE FAIL: no macro or write pins for status bank $bank"
+      exit 1
+    }
+    set ends [find_timing_paths -from [get_cells $macro] -to $targets -path_delay max \
+                -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} {
+      puts "CLASS_TABLE FAIL: no path from the read to the write of status bank $bank"
+      exit 1
+    }
+    set end [lindex $ends 0]
+    puts $channel [format "%-5s %9.1f  %s / %s" $bank [expr {[$end slack] * 1e12}] \
+                     [get_full_name [get_property $end startpoint]] [get_full_name [$end pin]]]
   }
 }
 close $channel

@@ -8,3 +8,13 @@ source [file join [file dirname [file normalize [info script]]] .. iag clock.tcl
 # Repair behind the tree may choose SLVT on the paths that need it; the
 # share of SLVT cells is checked on the result (at most a quarter)
 unset_dont_use {*_ASAP7_75t_SL}
+
+# ============================================================================
+# Insertion padding
+# ============================================================================
+
+# The grade's placement gives clk_core a shorter tree than r10's: with no
+# buffer at its root, run r12c measured a mean of 302.6 ps at SS (target
+# 350 +- 10) and clk_div4 to clk_core crossing skew of -84.0 ps. Two
+# buffers at the clk_core root add about 40 ps to all of its sinks alike.
+set pad_buffers [dict create clk_core 2 clk_div2 1 clk_div4 0]
