@@ -17,6 +17,7 @@ MACROS       := $(call design,macros)
 RTL_FILES    ?= $(call design,files)
 FUNC_SDC     ?= constraints/$(BLOCK)_func.sdc
 SHIFT_SDC    ?= constraints/$(BLOCK)_shift.sdc
+EARLY_DIR    ?= build/signoff_early
 
 export THREADS FLOW_DIR BLOCK_DIR VT_FLAVOURS PLATFORM_DIR FUNC_SDC SHIFT_SDC
 
@@ -38,7 +39,7 @@ route:     $(FLOW_DIR)/5_route.odb
 eco:       $(FLOW_DIR)/5_eco.odb
 final:     $(FLOW_DIR)/6_final.gds
 equivalence: $(FLOW_DIR)/equivalence/passed
-early:     build/signoff_early/passed
+early:     $(EARLY_DIR)/passed
 
 $(FLOW_DIR):
 	mkdir -p $@
@@ -228,12 +229,13 @@ $(FLOW_DIR)/equivalence/passed: $(FLOW_DIR)/equivalence.stamp
 # Early sign-off
 # ============================================================================
 
-EARLY_INPUTS = signoff/$(BLOCK).toml signoff/$(BLOCK).limits.toml $(FLOW_DIR)/3_place.def $(FUNC_SDC) $(SHIFT_SDC)
+# Every configuration includes the one locked limits file
+EARLY_INPUTS = signoff/$(BLOCK).toml signoff/iag.limits.toml $(FLOW_DIR)/3_place.def $(FUNC_SDC) $(SHIFT_SDC)
 
 $(FLOW_DIR)/early.stamp: $(FLOW_DIR)/3_place.def FORCE
 	@$(call update_stamp,$@,$(EARLY_INPUTS),$(EARLY_RUN))
 
-build/signoff_early/passed: $(FLOW_DIR)/early.stamp
+$(EARLY_DIR)/passed: $(FLOW_DIR)/early.stamp
 	rm -f $@
 	$(EARLY_RUN)
 	touch $@
@@ -247,13 +249,15 @@ build/signoff_early/passed: $(FLOW_DIR)/early.stamp
 SIGNOFF_JOBS ?= 8
 WHOLE_JOBS   ?= 6
 
-# The whole sign-off of both releases: each configuration on its own final
-# layout, which writes its main figures to runs/signoff.csv, then the
-# project's own checks on the same database. The two run side by side, so
-# each gets WHOLE_JOBS cores. Each port audit searches from every port
-# twice, 1 to 2 s a search in the sign-off's timer, so keep other work off
-# the machine. Each half ends with one line giving both verdicts, the two
-# lines are repeated last, and the target fails if any verdict fails.
+# The whole sign-off of the three releases: each configuration on its own
+# final layout, which writes its main figures to runs/signoff.csv, then the
+# project's own checks on the same database. Two run side by side and the
+# third follows (SIGNOFF_PARALLEL), since three whole runs at once do not
+# fit in the machine's memory; each gets WHOLE_JOBS cores. Each port audit
+# searches from every port twice, 1 to 2 s a search in the sign-off's timer,
+# so keep other work off the machine. Each release ends with one line giving
+# both verdicts, the lines are repeated last, and the target fails if any
+# verdict fails.
 FINAL_CHECKS     = own-checks check-floorplan check-views check-handoff-sdc
 ECO_FINAL_CHECKS = own-checks eco-check-floorplan check-views check-handoff-sdc
 ECO_CHECK_VARS   = FINAL_DIR=$(ECO_FLOW) FINAL_STAGE=8_final FINAL_CHAINS=$(ECO_FLOW)/7_patch.scan_chains.txt \
@@ -269,18 +273,20 @@ echo "make $@: sign-off: $${verdict:-no verdict}; own checks: $$own" | tee $(3:.
 [ $$status -eq 0 ] && [ $$checks -eq 0 ] && case "$$verdict" in "SIGNOFF PASS"*) true;; *) false;; esac
 endef
 
-# $(call BOTH_RELEASES,first target,second target,first log,second log)
-define BOTH_RELEASES
-status=0; rm -f $(3:.log=.verdict) $(4:.log=.verdict); \
-$(MAKE) --no-print-directory -j2 -k $(1) $(2) || status=$$?; \
-cat $(3:.log=.verdict) $(4:.log=.verdict) 2>/dev/null || echo "make $@: a half gave no verdict"; \
+# $(call ALL_RELEASES,targets,logs): SIGNOFF_PARALLEL releases at a time
+SIGNOFF_PARALLEL ?= 2
+
+define ALL_RELEASES
+status=0; rm -f $(2:.log=.verdict); \
+$(MAKE) --no-print-directory -j$(SIGNOFF_PARALLEL) -k $(1) || status=$$?; \
+for verdict in $(2:.log=.verdict); do cat $$verdict 2>/dev/null || echo "make $@: no verdict in $$verdict"; done; \
 exit $$status
 endef
 
 .PHONY: signoff-1.0 signoff-1.1 release-1.0 release-1.1
 
 signoff:
-	@$(call BOTH_RELEASES,signoff-1.0,signoff-1.1,build/signoff_whole.log,build/signoff_eco.log)
+	@$(call ALL_RELEASES,signoff-1.0 signoff-1.1 signoff-1.2,build/signoff_whole.log build/signoff_eco.log build/signoff_grade.log)
 
 signoff-1.0: $(FLOW_DIR)/6_final.gds views
 	@$(call SIGNOFF_AND_CHECKS,signoff/$(BLOCK).toml,--out build/signoff_whole --record,build/signoff_whole.log,$(FINAL_CHECKS))
@@ -290,7 +296,7 @@ signoff-1.1: eco-layout eco-views
 
 # The release bars on the same layouts: nothing may be open
 release:
-	@$(call BOTH_RELEASES,release-1.0,release-1.1,build/signoff_release.log,build/signoff_eco_release.log)
+	@$(call ALL_RELEASES,release-1.0 release-1.1 release-1.2,build/signoff_release.log build/signoff_eco_release.log build/signoff_grade_release.log)
 
 release-1.0: $(FLOW_DIR)/6_final.gds views
 	@$(call SIGNOFF_AND_CHECKS,signoff/$(BLOCK).toml,--out build/signoff_release --release,build/signoff_release.log,$(FINAL_CHECKS))

@@ -42,7 +42,7 @@ grade-synth grade-floorplan grade-place grade-cts grade-route grade-eco grade-fi
 
 # Early sign-off of the grade's placed layout
 grade-early: grade-place
-	$(MAKE) --no-print-directory early $(GRADE_VARS)
+	$(MAKE) --no-print-directory early $(GRADE_VARS) EARLY_DIR=build/signoff_grade_early
 
 grade-check-floorplan: grade-place
 	$(MAKE) --no-print-directory check-floorplan $(GRADE_VARS)
@@ -124,8 +124,10 @@ GRADE_CHECK_VARS    = $(GRADE_VARS) CHECK_DIR=build/grade_checks VIEWS_PERIOD_PS
 
 .PHONY: signoff-1.2 release-1.2 check-floorplan-stages
 
-signoff-1.2: grade-final grade-views
+# Release 1.1's final layout is the start of the [frozen] comparison, so
+# it is built too
+signoff-1.2: grade-final grade-views eco-layout
 	@$(call SIGNOFF_AND_CHECKS,signoff/iag_1g.toml,--out $(GRADE_SIGNOFF) --record,build/signoff_grade.log,$(GRADE_FINAL_CHECKS) $(GRADE_CHECK_VARS) WORST_PATHS_SIGNOFF=$(GRADE_SIGNOFF))
 
-release-1.2: grade-final grade-views
+release-1.2: grade-final grade-views eco-layout
 	@$(call SIGNOFF_AND_CHECKS,signoff/iag_1g.toml,--out build/signoff_grade_release --release,build/signoff_grade_release.log,$(GRADE_FINAL_CHECKS) $(GRADE_CHECK_VARS) WORST_PATHS_SIGNOFF=build/signoff_grade_release)

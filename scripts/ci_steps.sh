@@ -35,9 +35,10 @@ skipped() {
 # ---------------------------------------------------------------------------
 # Steps
 # ---------------------------------------------------------------------------
-# The release 1.1 sources are patched once, ahead of the two steps that
+# The release 1.1 and 1.2 sources are patched once, ahead of the steps that
 # read them
 make eco-src > "$logs/eco_src.log" 2>&1 || echo "eco-src failed: build/ci/eco_src.log"
+make grade-src > "$logs/grade_src.log" 2>&1 || echo "grade-src failed: build/ci/grade_src.log"
 
 # Independent groups run side by side: the sign-off's function checks and
 # the bench in the simulator of each release, and the flow through placement
@@ -46,6 +47,8 @@ step "function (lock, design, bench, mutants)" function make function &
 step "bench in the simulator"                  bench    make bench &
 step "release 1.1 function (lock, design, bench)" eco_function make eco-function &
 step "release 1.1 bench in the simulator"      eco_bench make eco-unit eco-bench &
+step "release 1.2 function (lock, design, bench)" grade_function make grade-function &
+step "release 1.2 bench in the simulator"      grade_bench make grade-unit grade-bench &
 step "documents parse"                         docs     sh -c 'for file in doc/spec.rst doc/integration.rst doc/interface.rst doc/design_review.rst README.rst runs/*.rst; do python3 -m docutils --halt=2 "$file" /dev/null || exit 1; done' &
 
 (
@@ -59,6 +62,20 @@ step "documents parse"                         docs     sh -c 'for file in doc/s
     skipped "equivalence of the placed netlist" "flow through placement" equivalence
     skipped "early sign-off on the placed layout" "flow through placement" early
     skipped "floorplan and scan targets" "flow through placement" floorplan
+  fi
+) &
+
+(
+  step "release 1.2 flow through placement" grade_place make grade-place
+  if grep -q "^PASS|.*|grade_place$" "$results"; then
+    step "release 1.2 equivalence of the placed netlist" grade_equivalence make grade-equivalence &
+    step "release 1.2 early sign-off on the placed layout" grade_early make grade-early &
+    step "release 1.2 floorplan and scan targets" grade_floorplan make grade-check-floorplan &
+    wait
+  else
+    skipped "release 1.2 equivalence of the placed netlist" "release 1.2 flow through placement" grade_equivalence
+    skipped "release 1.2 early sign-off on the placed layout" "release 1.2 flow through placement" grade_early
+    skipped "release 1.2 floorplan and scan targets" "release 1.2 flow through placement" grade_floorplan
   fi
 ) &
 
@@ -79,7 +96,7 @@ while IFS='|' read -r verdict seconds name log; do
   fi
 done < "$results"
 
-expected=9
+expected=15
 if [ $((passed + failed)) -ne "$expected" ]; then
   echo "ci: $((passed + failed)) steps reported, $expected expected"
   failed=$((failed + expected - passed - failed))

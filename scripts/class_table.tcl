@@ -110,17 +110,15 @@ proc base_of {name} {
   return $name
 }
 
-proc object_name {pin} {
-  set instance [$pin instance]
-  if {$instance eq "NULL" || $instance eq ""} {
-    return [get_full_name $pin]
-  }
-  return [get_full_name $instance]
+proc is_port {pin} {
+  return [$pin is_top_level_port]
 }
 
-proc is_port {pin} {
-  set instance [$pin instance]
-  return [expr {$instance eq "NULL" || $instance eq ""}]
+proc object_name {pin} {
+  if {[is_port $pin]} {
+    return [get_full_name $pin]
+  }
+  return [get_full_name [$pin instance]]
 }
 
 proc classify {end start_pin end_pin start_clock end_clock} {
