@@ -111,7 +111,7 @@ comma := ,
 # ============================================================================
 
 EARLY_RUN = $(SIGNOFF) run signoff/$(BLOCK).toml --early $(FLOW_DIR)/3_place.def \
-            --out build/signoff_early -j $(THREADS) 2>&1 | tee $(FLOW_DIR)/early.log
+            --out $(EARLY_DIR) -j $(THREADS) 2>&1 | tee $(FLOW_DIR)/early.log
 
 # ============================================================================
 # Simulation (poppy)
