@@ -75,7 +75,7 @@ grade-b-latency: grade-src
 	status=0; for latency in $(B_LATENCIES); do \
 	  log=$(GRADE_DIR)/b_latency/$$latency.log; \
 	  grep -q '^BENCH PASS' $$log || { echo "latency $$latency: no pass line"; status=1; }; \
-	  echo "latency $$latency: $$(grep '^WINDOW' $$log) $$(grep '^FIGURE axi_msgs_per_kcycle' $$log)"; \
+	  echo "latency $$latency: $$(grep '^WINDOW' $$log) $$(grep '^FIGURE axi_msgs_per_kcycle' $$log); $$(grep '^AW to B' $$log)"; \
 	done; exit $$status
 
 # ============================================================================
@@ -102,7 +102,9 @@ grade-class-table:
 
 # The grade's memories stay where the floorplan put them, so the check runs
 # on the placed, routed and final layouts alike, each with its chain order
-check-floorplan-stages: $(FLOW_DIR)/6_final.odb
+# It names no prerequisite, so that it never rebuilds a layout; a missing
+# file fails it
+check-floorplan-stages:
 	status=0; \
 	for stage in 3_place:scan_chains.txt 5_route:4_cts.scan_chains.txt 6_final:4_cts.scan_chains.txt; do \
 	  echo "== $${stage%%:*}"; \
@@ -122,7 +124,12 @@ GRADE_FINAL_CHECKS  = own-checks check-floorplan-stages check-views check-handof
 GRADE_CHECK_VARS    = $(GRADE_VARS) CHECK_DIR=build/grade_checks VIEWS_PERIOD_PS=1000.0 RUN=$(GRADE_RUN) \
                       WORST_PATHS_ODB=$(GRADE_FLOW)/6_final.odb WORST_PATHS_DIR=build/grade_checks/worst_paths
 
-.PHONY: signoff-1.2 release-1.2 check-floorplan-stages
+.PHONY: signoff-1.2 release-1.2 check-floorplan-stages grade-own-checks
+
+# The grade's own checks on its final layout, on their own; the worst-path
+# comparison reads the sign-off folder GRADE_SIGNOFF
+grade-own-checks:
+	$(MAKE) --no-print-directory -k $(GRADE_FINAL_CHECKS) $(GRADE_CHECK_VARS) WORST_PATHS_SIGNOFF=$(GRADE_SIGNOFF)
 
 # Release 1.1's final layout is the start of the [frozen] comparison, so
 # it is built too

@@ -35,4 +35,30 @@ module iag_tb_blat;
     end
   end
 
+  // Distance from each AW handshake to the B handshake of its ID, in
+  // clk_div2 cycles, as the specification's port-rate bound counts it. The
+  // handshakes are sampled between edges, where every signal is settled.
+  longint cycle = 0;
+  longint aw_cycle [16];
+  longint aw_to_b_least = -1;
+  longint aw_to_b_most  = -1;
+
+  always @(negedge tb.u_axi.clk) begin
+    cycle++;
+    if (tb.u_axi.bvalid && tb.u_axi.bready) begin
+      longint distance;
+      distance = cycle - aw_cycle[tb.u_axi.bid];
+      if (aw_to_b_least < 0 || distance < aw_to_b_least)
+        aw_to_b_least = distance;
+      if (distance > aw_to_b_most)
+        aw_to_b_most = distance;
+    end
+    if (tb.u_axi.awvalid && tb.u_axi.awready)
+      aw_cycle[tb.u_axi.awid] = cycle;
+  end
+
+  final
+    $display("AW to B %0d to %0d clk_div2 cycles at a response latency of %0d",
+             aw_to_b_least, aw_to_b_most, latency);
+
 endmodule
