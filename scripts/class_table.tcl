@@ -61,14 +61,20 @@ foreach macro $macro_names {
 }
 
 read_db $database
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+
+# A placed database has no clock tree yet, so its clocks stay ideal and the
+# port budgets count from the clock edge
 if {$spef_file eq "placement"} {
+  read_sdc $sdc_file
   estimate_parasitics -placement
-} elseif {$spef_file eq "extract"} {
-  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 } else {
+  set ::clock_tree_built 1
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
+}
+if {$spef_file eq "extract"} {
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+} elseif {$spef_file ne "placement"} {
   read_spef $spef_file
 }
 
