@@ -88,7 +88,14 @@ EQ_DIR      = $(shell readlink -m $(FLOW_DIR))/equivalence
 EQ_JOB      = tools/eqcheck.job
 EQ_HOOKS    = tools/hooks/drop_ports.py
 EQ_NETLIST ?= $(FLOW_DIR)/3_place.v
-EQ_LIB_LIST = $(subst $(space),$(comma)$(space),$(strip $(foreach file,$(SYNTH_LIBS) $(MACRO_LIBS),'$(file)')))
+# The compared netlist may hold flavours that synthesis did not use, which
+# repair in the layout took (EQ_VT_FLAVOURS)
+EQ_VT_FLAVOURS ?= $(SYNTH_VT_FLAVOURS)
+EQ_LIBS      = $(foreach vt,$(EQ_VT_FLAVOURS),$(addprefix $(LIB_DIR)/asap7sc7p5t_, \
+                 SEQ_$(vt)_SS_nldm_220123.lib INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                 SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz \
+                 OA_$(vt)_SS_nldm_211120.lib.gz))
+EQ_LIB_LIST = $(subst $(space),$(comma)$(space),$(strip $(foreach file,$(EQ_LIBS) $(MACRO_LIBS),'$(file)')))
 
 EQ_REF_RUN = $(GATESYN) ref --top $(DESIGN_TOP) $(addprefix --lib ,$(SYNTH_LIBS) $(MACRO_LIBS)) \
              --remove-port scan_out --threads $(THREADS) \
