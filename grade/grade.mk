@@ -20,7 +20,7 @@ GRADE_RTL      := $(addprefix $(GRADE_SRC)/,$(RTL_FILES))
 GRADE_VARS = BLOCK=iag_1g BLOCK_DIR=flow/iag_1g FLOW_DIR=$(GRADE_FLOW) RTL_FILES='$(GRADE_RTL)' \
              FUNC_SDC=constraints/iag_1g_func.sdc SHIFT_SDC=constraints/iag_1g_shift.sdc \
              SYNTH_VT_FLAVOURS='LVT RVT' VT_FLAVOURS='LVT RVT SLVT' TREE_VT_FLAVOURS='LVT RVT SLVT' \
-             BENCH_PERIOD_NS=1.0
+             EQ_VT_FLAVOURS='LVT RVT SLVT' BENCH_PERIOD_NS=1.0
 
 GRADE_SRC_VARS = ECO_DIR=$(GRADE_DIR) ECO_PATCHES='$(GRADE_PATCHES)' ECO_DESIGN=grade/design.json \
                  ECO_BENCH_PERIOD_NS=1.0
