@@ -223,3 +223,74 @@ F7    The cost of the refused-attribute loop    Low       At most one refused wr
                                                           targets keep the port (Voussoir-IAG
                                                           Interface, section 6.4).
 ====  ========================================  ========  ====================================  ==========================
+
+==============================
+3 Release 1.2, the 1 GHz grade
+==============================
+
+The plan of the 1 GHz grade was reviewed before it was built, by one
+reviewer with the requirements, the whole plan, the locked limits and the
+released design's records. Its findings are S1 to S5 of Table 3, which are
+numbered within this section. Rows G1 to G8 are weaknesses that the grade's
+own runs found in the flow, the checks and the testbench it took from the
+releases. The
+runs are those of run record r12 and the whole sign-off run w12 of the
+grade's configuration (iag-1g).
+
+====  ========================================  ========  ====================================  ==========================
+ID    Failing case                              Severity  Fix                                   Covered by
+====  ========================================  ========  ====================================  ==========================
+S1    Every one-cycle clk_core path loses       High      Release 1.1's final layout timed      run r12a (class table,
+      176.5 ps at 1 GHz, so every class under             with the grade's constraints at SS    18 classes); the grade's
+      that slack on r10 fails, the link into              before any RTL change, every          final layout, every class
+      the dispatch stages by about 106 ps.                failing class listed with its worst   met (run r12e); whole
+                                                          slack, count and lever.               run w12, slack check
+S2    The read-modify-write's lever (bypass     High      Budget of 669.9 ps for select,        run r12f, each bank's
+      compare before the read) is in the                  merge and wires; SLVT and placement   read to write on the placed
+      design already; bank 1 goes to about                on the four banks' cones before any   and routed databases at SS
+      -93.7 ps.                                           skew.                                 (estimate on the memories'
+                                                                                                typical-only view)
+S3    The port rate needs B within 15 clk_div2  Medium    30.0 ns stated in the specification   runs of the workload with
+      cycles, which is 30.0 ns at 500 MHz, not            and the integration notes; the        B held at 15, 16 and 19
+      35.3 ns; the testbench answers in 2 to 6            workload run with the slave's         cycles after AW (make
+      cycles.                                             response held at fixed latencies.     grade-b-latency)
+S4    A second list of open items beside        Medium    One list, signoff/pending, with rows  sign-off lock check of
+      signoff/pending stops every run.                    keyed by configuration and check.     every configuration
+S5    The locked testbench runs at 1.17647 ns   Medium    The grade's design file gives         whole run w12, power
+      unless told, and the power check needs              clk_core 1.0 ns, which the sign-off   check (workload at the
+      the workload at the constraints' period.            passes to every bench run.            signed-off period)
+G1    The released stitch cuts the chains at    Medium    The grade's stitch closes each chain  floorplan and scan target
+      fixed places and never splits a                     at its share of the flops still       check on the placed, routed
+      synchronizer pair, so a pair at a cut               unplaced (1,385 or 1,386 flops).      and final layouts
+      made the chains 1,384 to 1,387 flops
+      long, against a spread of two.
+G2    The clock-leaf reorder pairs a            Medium    The grade's reorder pairs the stages  floorplan and scan target
+      synchronizer's stages by whole name, so             by register name without the suffix.  check on the routed and
+      a pair whose stages carry other cell                                                      final layouts
+      suffixes (stage1_q ..$_SDFF_PP0_,
+      stage2_q ..$_DFF_P_) could be split, as
+      in r10's chain 15.
+G3    The memories moved onto the M4 track      Medium    The grade's floorplan puts them on    floorplan check, no cell
+      grid in the route stage, after                      the grid before taps, grid and        in a keep-out on any layout
+      placement, and 137 cells of r10 ended in            placement; its route stage fails if
+      the moved keep-outs.                                it moves one.
+G4    The floorplan check counted fill and      Low       Fill and decap cells left out of the  floorplan check on the
+      decap cells as utilization, so it could             utilization.                          grade's final layout
+      not run on a finished layout.
+G5    make worst-paths failed on its shift FF   Medium    Each view reads the constraints that  make worst-paths on r10,
+      view: the two timers picked different               the sign-off wrote for it, so both    r11 and the grade; a
+      port reference registers.                           count from the same register.         moved figure fails it
+G6    The specification planned 50,000 cells,   Low       The size section states the planned   Voussoir-IAG
+      which no router count reached.                      size that trial synthesis supports.   Specification, section 8.1
+G7    At 1 GHz the repair behind the tree       High      The grade's flow holds the net        whole run w12a (failed),
+      removed the port buffers of seven                   between each switching port and its   whole run w12, electrical
+      interrupt lines to meet their 1,000 ps              buffer from the tree on, and stops    check
+      bound, so they met logic unbuffered.                if a port has lost its buffer.
+G8    The locked testbench checks the port      Medium    None in the block, which behaves as   signoff/pending, gate-level
+      qualifiers at each falling clk_core                 specified. The testbench is locked,   run reset_core from the
+      edge in the same time step as its own               so the run stays a listed miss with   third random start (fails);
+      reset can fall there. At 1 GHz the                  its cause (run record r12, section    the RTL run from the same
+      random wait before a core reset met                 5).                                   start fails alike
+      such an edge, and the check ran before
+      the reset reached cfg_ready and bready.
+====  ========================================  ========  ====================================  ==========================

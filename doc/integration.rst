@@ -724,3 +724,157 @@ untouched by the ECO. A chip that does not take release 1.1 keeps the views
 of Section 11 from ``build/flow/views/`` with the figures of Sections 2 to
 12, and they stay valid for it. Both releases share the LEF, so the SoC
 floorplan is the same for either.
+
+===============================
+15 Release 1.2, the 1 GHz grade
+===============================
+
+Release 1.2 is the 1 GHz speed grade of release 1.1 (Voussoir-IAG
+Specification, section 2.9). It has the function, registers and software
+view of release 1.1, takes clk_core at 1,000 MHz, and drops into the same
+place at the SoC top: its outline, pins and pin order are release 1.1's,
+and its LEF view is release 1.1's byte for byte. It is laid out afresh, so
+its GDS, netlist, SPEF, timing models and scan chain order are its own.
+The figures of this section are from the grade's layout built by ``make
+grade-final`` (run r12f), and from its whole sign-off run w12 where they
+name it.
+
+15.1 Clocks and port budgets
+----------------------------
+
+clk_core runs at 1,000 MHz, clk_div2 and the forwarded clk_div2_out at
+500 MHz and clk_div4 at 250 MHz. clk_aon and scan_clk are unchanged. The
+external delays of Table 4 stay as they are in picoseconds, so the budgets
+inside the block shrink with the clk_div2 period. Table 21 gives them after
+the setup uncertainty of clk_div2 (70.6 ps).
+
+==============  ============================================================
+Path            Budget inside the block at 500 MHz
+==============  ============================================================
+AXI inputs      2,000 - 940 - 70.6 = 989.4 ps from the pin to the first
+                register
+AXI outputs     2,000 - 1,173 - 70.6 = 756.4 ps from the clk_div2_out edge
+                at its pin to the data at the pin
+Link inputs     2,000 - 1,180 - 70.6 = 749.4 ps from the pin to the first
+                register
+Link outputs    2,000 - 1,293 - 70.6 = 636.4 ps from the clk_div2_out edge
+                at its pin to the data at the pin
+==============  ============================================================
+
+The bounds on the asynchronous inputs (irq_line and the resets into their
+synchronizers) and the func-mode scan port budgets follow the core period:
+1,000 ps and 400 ps. With 16 AXI IDs the port keeps one message per
+clk_div2 cycle only while each B response comes back within 15 clk_div2
+cycles of its AW handshake, which is 30.0 ns at 500 MHz (35.3 ns for
+releases 1.0 and 1.1). An interconnect that answers later lowers the rate
+to 16 messages in N + 1 cycles for a response after N cycles, for example
+941 per 1,000 cycles at 16 and 800 at 19 (Voussoir-IAG Specification,
+section 4.3).
+
+Table 21a gives the worst slack at the pins in the grade's whole sign-off
+run w12, in the func mode with these budgets, setup at SS and hold at FF
+(``scripts/port_slack.py`` on the run's timing files).
+
+==============  ================  ===============  ================================
+Interface       Setup at SS (ps)  Hold at FF (ps)  Worst pins (setup, hold)
+==============  ================  ===============  ================================
+AXI inputs      234.7             69.4             axi_bid[0], axi_wready
+AXI outputs     352.5             35.8             axi_wvalid, axi_awaddr[18]
+Link inputs     270.5             49.8             cfg_data[63], cfg_data[61]
+Link output     367.7             80.8             cfg_ready
+Wake inputs     468.6             32.1             aon_tgt_off[4], aon_wake_ack[11]
+Wake outputs    29,116.0          68.4             aon_wake_req[6], aon_wake_req[7]
+Scan inputs     138.2             13.4             scan_in[14], scan_in[4]
+Scan outputs    184.4             110.0            scan_out[8], scan_out[2]
+==============  ================  ===============  ================================
+
+15.2 Hand-off views
+-------------------
+
+``make grade-views`` writes the views of the grade's final layout into
+``build/grade_flow/views/`` with the names of Table 10, one session a
+corner, as for the releases. Table 22 gives what differs from release 1.1.
+
+==========  ================================================================
+View        Release 1.2 against release 1.1
+==========  ================================================================
+GDS         ``build/grade_flow/6_final.gds``, a new layout in the same
+            outline
+LEF         The same file, byte for byte
+Liberty     Timing models written with the grade's constraints, so their
+            arcs are timed for clk_core at 1,000 ps
+Netlist     The grade's netlist, with its own scan chain order
+            (``build/grade_flow/4_cts.scan_chains.txt``)
+SPEF        Extracted from the grade's layout
+SDC         Standalone files of the grade's constraints, with the reference
+            registers of Table 23
+==========  ================================================================
+
+Table 23 gives the register from which each standalone SDC counts the port
+budgets of its clock. As for the releases, the files of one release go
+together with that release's netlist, SPEF and Liberty.
+
+=======================  ===============================================
+Mode, corner, clock      Reference register of the port budgets
+=======================  ===============================================
+func, SS, clk_core       u_scanner.acc_q[1736]
+func, FF, clk_core       g_dispatch[7].u_dispatch.bitmap_q[81]
+shift, SS, scan_clk      g_dispatch[4].u_dispatch.bitmap_q[130]
+shift, FF, scan_clk      g_router[9].u_router.ent_line_q[15]
+=======================  ===============================================
+
+clk_aon counts from u_aon_if.grant_q[3] at SS and from
+u_aon_if.u_sync_post.stage2_q[11] at FF. Read back on the grade's layout
+(``make grade-own-checks``), every path group and port group of the four
+standalone files kept its worst setup and hold slack within 0.5 ps of the
+sign-off constraints, 72 figures (``runs/r12_handoff_sdc.txt``).
+
+15.3 What integration does differently
+--------------------------------------
+
+Table 24 gives what a chip that takes release 1.2 must do beyond what
+release 1.1 asks (Section 14.5).
+
+====  ==================================================================
+Item  Change for release 1.2
+====  ==================================================================
+1     Drive clk_core at 1,000 MHz with the setup uncertainty of Table
+      20 and time the AXI and link ports against clk_div2_out at
+      500 MHz with the external delays of Table 4.
+2     Make the interconnect answer every message write within 15
+      clk_div2 cycles of its AW handshake, 30.0 ns, where the full
+      message rate is needed.
+3     Read the grade's timing models and standalone SDC; those of
+      release 1.1 are timed for 850 MHz.
+4     Make the scan patterns from the grade's netlist with its chain
+      order.
+5     Budget at most 125 mW for the block at the workload at TT.
+====  ==================================================================
+
+15.4 Checks of release 1.2
+--------------------------
+
+Table 25 gives the checks that have run on release 1.2, on layout r12f
+unless the run says otherwise.
+
+================================  ==============================================  ===========================
+Check                             Result                                          Run
+================================  ==============================================  ===========================
+RTL                               Release 1.1's patched sources, byte for byte    ``make grade-src``
+Equivalence                       Placed netlist equivalent to the RTL            ``make grade-equivalence``,
+                                                                                  CI
+Clock report                      Passed, both modes at SS and FF                 Own checks
+SLVT share                        8.82%                                           Own checks
+Reset from X                      7 control outputs known                         Own checks, grade's
+                                                                                  synthesis netlist
+Scan shift                        Passed, 16 chains of 1,385 or 1,386 flops       Own checks
+Floorplan and scan targets        19 of 19 on the placed, routed and final        Own checks
+                                  layouts, no cell in a keep-out
+Views, hand-off SDC               Passed, read-back 4 of 4                        Own checks
+Bench, unit bench at 1 GHz        12 runs and the absorption bench pass (78       ``make grade-bench``,
+                                  core cycles)                                    ``make grade-unit``, CI
+Write-response latency            1,000 messages per 1,000 clk_div2 cycles at     ``make grade-b-latency``
+                                  15 cycles, 941 at 16, 800 at 19
+Whole sign-off                    Running at the time of writing; gatesim open    ``make signoff-1.2``, w12
+                                  on the listed item
+================================  ==============================================  ===========================

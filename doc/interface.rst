@@ -16,7 +16,10 @@ can be read back. N_TARGET, the number of targets, is 12 in this build.
 This document describes release 1.1. It differs from release 1.0 in one
 function: each target's doorbell register also holds an AXI protection
 attribute, which its messages carry on axi_awprot (section 5.1). Each place
-that release 1.0 does otherwise says so.
+that release 1.0 does otherwise says so. Release 1.2, the 1 GHz grade, has
+the ports, registers and packets of release 1.1 and takes clk_core at
+1,000 MHz; its write responses are due within 30.0 ns for the full message
+rate (Voussoir-IAG Integration Notes, section 15).
 
 =========
 1 Ports
@@ -35,8 +38,8 @@ Table 1 gives the clock, reset and test ports.
 ============  ===  =====  ==========  ======  ==================================
 Port          Dir  Width  Clock       Reset   Function
 ============  ===  =====  ==========  ======  ==================================
-clk_core      in   1                  n/a     Core clock, 850 MHz, from the SoC
-                                              PLL
+clk_core      in   1                  n/a     Core clock, 850 MHz (1,000 MHz in
+                                              release 1.2), from the SoC PLL
 rst_core_n    in   1      async       n/a     Reset of the clk_core, clk_div2 and
                                               clk_div4 domains, active low.
                                               ARESETn of the AXI port and link.

@@ -454,6 +454,65 @@ passes a pattern through all 16 chains of that netlist. The ECO's sign-off
 times both modes at every corner, and the own clock report (insertion, skew,
 crossing skew and clock slew) runs on the ECO layout.
 
+2.9 Release 1.2, the 1 GHz grade
+--------------------------------
+
+Release 1.2 is a faster speed grade of release 1.1 for a premium part of
+the same SoC. It has the function of release 1.1 with clk_core at
+1,000 MHz, and the outline, pins and pin order of release 1.1, so that it
+drops into the same place at the SoC top. It uses the same 16 memories and
+the same clock-tree targets and is laid out afresh from synthesis. Its RTL
+is release 1.1's sources unchanged (the frozen RTL with the release 1.1
+patch), and releases 1.0 and 1.1 keep their RTL, constraints, block files
+and layouts. Table 4d gives what differs.
+
+=================================  ========================  ========================
+Item                               Release 1.1               Release 1.2
+=================================  ========================  ========================
+clk_core, clk_div2, clk_div4       850, 425, 212.5 MHz       1,000, 500, 250 MHz
+Setup uncertainty (ps)             35.3, 70.6, 141.2         35.3, 70.6, 141.2
+Asynchronous bounds (one core      1,176.47 ps               1,000 ps
+period)
+Scan port budget in func (40% of   470.6 ps                  400 ps
+the core period)
+Write-response bound for the       35.3 ns                   30.0 ns
+port rate (15 clk_div2 cycles)
+Power at the workload, TT          at most 125 mW            at most 125 mW
+Constraints                        iag_func.sdc,             iag_1g_func.sdc,
+                                   iag_shift.sdc             iag_1g_shift.sdc
+Block files                        flow/iag                  flow/iag_1g
+=================================  ========================  ========================
+
+The setup uncertainties stay at the figures of Table 20, which are the
+specification's floor. 3.5% of the grade's periods (35.0, 70.0 and
+140.0 ps) lies below them. Hold uncertainty stays 8 ps. The port budgets
+are given in picoseconds and stay as they are: external delays of 1,173 ps
+on the AXI outputs and 940 ps on its inputs, and 1,293 ps on the link
+output and 1,180 ps on its inputs, all from the clk_div2_out edge. The wake
+ports keep 40% of clk_aon and the scan ports 40% of scan_clk in shift.
+clk_aon, scan_clk, the modes, the multicycle path and its phase enable are
+unchanged.
+
+What the rules count in cycles stays in cycles: one message per clk_div2
+cycle, line edge to axi_awvalid within 32 core cycles, an edge on every
+line absorbed within 80 core cycles and the status read-modify-write in
+one core cycle. No path that these rules count gains a cycle. At 1 GHz the
+read-modify-write leaves 669.9 ps for bypass select, merge and wiring
+(1,000 ps less 35.3 ps of uncertainty, 239.8 ps of derated read and 55 ps
+of write setup, as in Table 16).
+
+Timed with the grade's constraints at SS, release 1.1's layout fails in 18
+path classes, by up to 137.9 ps (run record r12, run r12a). The grade's own
+layout closes every class without an RTL change. Repair picks SLVT on the
+paths that need it, within the 25% share, and the memories are placed on
+the M4 track grid in the floorplan, so that no stage moves them later.
+Section 8.1 gives the grade's size.
+
+The grade is judged by release 1.1's testbench, run at the grade's period.
+The sign-off configuration of the grade (iag-1g) takes its design file,
+which gives clk_core 1.0 ns, so every bench run and the power workload run
+at 1 GHz.
+
 ==================
 3 Line-state rules
 ==================
@@ -740,7 +799,22 @@ rest. A line left armed at its active level needs no second read for its
 return. An ID freed by an OKAY response can be issued again in the same
 clk_div2 cycle. With 16 IDs and one write a clk_div2 cycle the port therefore
 keeps its full rate when each B response comes back within 15 clk_div2 cycles
-(35.3 ns) of its AW handshake.
+of its AW handshake, which is 35.3 ns at 850 MHz and 30.0 ns in the 1 GHz
+grade. Table 15a gives the rate of the workload run with the slave's
+response held at one latency (``make grade-b-latency``, grade's sources at
+1 GHz, run r12).
+
+========================  =======================  =====================
+B handshake after AW      At 1 GHz                 Messages per 1,000
+(clk_div2 cycles)                                  clk_div2 cycles
+========================  =======================  =====================
+15                        30.0 ns                  1,000
+16                        32.0 ns                  941
+19                        38.0 ns                  800
+========================  =======================  =====================
+
+Beyond the bound, each ID returns every N + 1 cycles for a response after N
+cycles, and the rate falls to 16 / (N + 1) messages per cycle.
 
 4.4 Status read-modify-write
 ----------------------------
@@ -1014,10 +1088,26 @@ Flip-flops                 18,300      24,680         21,764
 Standard-cell area (um2)   9,800       18,417         not recorded
 =========================  ==========  =============  =============
 
-Both router counts tried gave more than twice the planned cells, and the count
-grows with the routers, so N_TARGET was set to the lowest, 12. The block is
-still about 2.3 times the planned cell count in synthesis (116,398 cells for
-the frozen RTL in run r10) and 2.6 times once placed and repaired (131,041).
+Both router counts tried gave more than twice the first estimate of 50,000
+cells, and the count grows with the routers, so N_TARGET was set to the
+lowest, 12. No router count reached the estimate, so the planned size of the
+level is the one that trial synthesis at 12 routers supports: 117,000 cells
+in synthesis and 132,000 once placed and repaired, as Table 25a shows.
+
+========================  =================  ===========  =============
+Build                     Run                Synthesis    Final layout
+========================  =================  ===========  =============
+Release 1.0               r10                116,398      131,041
+Release 1.1 (ECO)         r11                116,541      131,254
+Release 1.2, 1 GHz grade  r12f               117,013      132,218
+Planned size                                 117,000      132,000
+========================  =================  ===========  =============
+
+The synthesis counts include the 16 memories, and the final counts are the
+placed cells without taps and fill. The grade's placed layout holds 128,339
+cells before the clock trees and the hold repair. The sign-off's size check holds the
+synthesized netlist, buffers and ties aside, to 1.5 times the 100,000
+cells of the locked limits, which is 150,000.
 Three items account for most of the excess. In run r01 about 21,000 cells were
 inverters on flip-flop outputs, because the kit's scan flops and their
 functional twins have only an inverted output and the registers keep the
