@@ -875,6 +875,6 @@ Bench, unit bench at 1 GHz        12 runs and the absorption bench pass (78     
                                   core cycles)                                    ``make grade-unit``, CI
 Write-response latency            1,000 messages per 1,000 clk_div2 cycles at     ``make grade-b-latency``
                                   15 cycles, 941 at 16, 800 at 19
-Whole sign-off                    Running at the time of writing; gatesim open    ``make signoff-1.2``, w12
-                                  on the listed item
+Whole sign-off                    SIGNOFF OPEN: 28 passed, gatesim open on the    ``make signoff-1.2``, w12
+                                  testbench race that ``signoff/pending`` lists
 ================================  ==============================================  ===========================

@@ -240,17 +240,81 @@ testbench is locked, so the item stands open in ``signoff/pending`` with
 this cause.
 
 Run w12 (``make signoff-1.2`` in a fresh clone of commit fbb4c9b with an
-empty ``build/``, started 06:28 on 2026-12-27) rebuilt r10, r11 and the
-grade's layout, each equal to the working build's DEF byte for byte, and
-ran the sign-off of ``signoff/iag_1g.toml``. By the time of this record it
-had passed 24 checks, among them electrical (13 of 13, every port
-buffered), slack (48 of 48: setup +51.9 ps at func SS, hold +9.2 ps at
-shift FF, the worst over SS, TT and FF in both modes), frozen, equiv, rtl,
-drc, lvs, mutants, coverage, power and ir; gatesim stood open on the
-listed item (reset_core from the first and third random starts on the
-final netlist, the third on the synthesized one). The port audit of its
-clocks, sdc, constrained and exceptions checks, the routing check and the
-own checks were still running.
+empty ``build/``, 06:28 to 09:33 on 2026-12-27) rebuilt r10, r11 and the
+grade's layout, each equal to the working build's DEF byte for byte, ran
+``signoff run signoff/iag_1g.toml --out build/signoff_grade --record`` and
+then the grade's own checks. Its summary, the notes left out:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 37 s
+    PASS  structure    7 of 7 items passed, 83 s
+    PASS  bench        17 of 17 items passed, 144 s
+    PASS  grid         7 of 7 items passed, 233 s
+    PASS  crossings    9 of 9 items passed, 246 s
+    PASS  placement    4 of 4 items passed, 269 s
+    PASS  design       14 of 14 items passed, 287 s
+    PASS  coverage     3 of 3 items passed, 332 s
+    PASS  frozen       3 of 3 items passed, 361 s
+    PASS  equiv        6 of 6 items passed, 401 s
+    PASS  rtl          6 of 6 items passed, 866 s
+    OPEN  gatesim      22 of 24 items passed, 1190 s
+    PASS  drc          3 of 3 items passed, 1614 s
+    PASS  lvs          7 of 7 items passed, 1803 s
+    PASS  mutants      2 of 2 items passed, 1813 s
+    PASS  macros       15 of 15 items passed, 2449 s
+    PASS  power        4 of 4 items passed, 2770 s
+    PASS  electrical   13 of 13 items passed, 2799 s
+    PASS  slack        48 of 48 items passed, 2802 s
+    PASS  corners      11 of 11 items passed, 2802 s
+    PASS  ir           2 of 2 items passed, 8008 s
+    PASS  clocks       19 of 19 items passed, 9834 s
+    PASS  sdc          22 of 22 items passed, 9835 s
+    PASS  routing      5 of 5 items passed, 10311 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF OPEN iag-1g (not signed off): 28 passed; open: gatesim; not applicable: antenna, rebuilt, levels, faults, record
+
+The list leaves out parasitics, constrained and exceptions, which passed,
+and the five not applicable. Table 7 gives its figures.
+
+==============================  ================================================
+Figure                          w12
+==============================  ================================================
+Setup, worst over corners       +51.9 ps (func SS, router 6's dq_wr_valid_q to
+                                router 4's ram_words_q[5])
+Hold, worst over corners        +9.2 ps (shift FF, aon_tgt_off[3] into its
+                                synchronizer)
+Period                          1.000 ns (goal at most 1.0)
+Power at the workload, TT       111.1 mW (goal at most 125)
+IR drop                         0.97% VDD, 1.02% VSS
+Mutants caught                  86.7% of all, 90% in control (the six
+                                survivors of the releases)
+Coverage                        99.4% of lines, 96.9% of branches
+Cells                           116,997 synthesized (sign-off's count),
+                                132,218 placed
+Frozen against release 1.1      pins, pin order and outline unchanged
+==============================  ================================================
+
+The own checks then passed: clock report at SS and FF in both modes, SLVT
+share 8.82%, reset from X, scan shift through 16 chains, the floorplan
+and scan targets on the placed, routed and final layouts, the views, the
+hand-off SDC read-back (4 of 4) and the worst paths against the sign-off's
+reports, with lines such as:
+
+::
+
+    Worst setup slack 50.97 ps (g_router[6].u_router.dq_wr_valid_q$_SDFFE_PP0P_/QN to
+      g_router[4].u_router.ram_words_q[5]$_SDFF_PP0_/D), sign-off 51.87 ps, difference -0.90 ps
+    Worst hold slack 9.61 ps (aon_tgt_off[3] to u_aon_if.u_sync_off.stage1_q[3]$_SDFF_PP0_/D),
+      sign-off 9.23 ps (hold_slack_shift_FF_ns), difference +0.37 ps
+    make signoff-1.2: sign-off: SIGNOFF OPEN iag-1g (not signed off): 28 passed; open: gatesim;
+      not applicable: antenna, rebuilt, levels, faults, record; own checks: PASS
+
+gatesim failed only where w12a's did, on reset_core from the third random
+start on the synthesized netlist and from the first and third on the final
+one, the testbench's race described above. The grade is therefore not
+signed off: its verdict is SIGNOFF OPEN with that one item listed.
 
 6 What failed on the way
 ========================
@@ -272,7 +336,17 @@ own checks were still running.
 =====================
 
 - Release 1.2's gate-level run of reset_core from random starts, a race
-  in the locked testbench (section 5), stands open in ``signoff/pending``.
+  in the locked testbench (section 5), stands open in ``signoff/pending``,
+  so release 1.2 ends SIGNOFF OPEN.
+- Releases 1.0 and 1.1 were not signed off again in whole runs this time.
+  Their configurations, constraints and block files are unchanged, w12's
+  clone rebuilt r10 and r11 equal to the released DEFs byte for byte, and
+  CI ran their lock, design and bench checks (passed). A whole run of
+  release 1.1 started beside w12a was ended by the kernel's out-of-memory
+  killer after its coverage check.
+- ``make signoff`` over the three releases was not run literally from one
+  clean checkout; each release's part ran from a clone of its own (w10c,
+  w11, w12).
 - The gated subtrees keep the tree builder's two or three levels.
 - Timing at 1 GHz of the grade's views rests on the memories'
   typical-only view with a 10% derate, as in the releases.
