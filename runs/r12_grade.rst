@@ -125,7 +125,7 @@ final DEF, taps and fill left out (r12b's of its tree-stage DEF).
 Synthesis at the grade's period gives 117,013 cells with the 16 memories
 (22,174 flops), against 116,541 for release 1.1 at 850 MHz; its estimate
 met 1,000 ps by 2 ps before any layout. The flop-output inverters stay:
-gatesyn stores a register's complement only under a register policy that
+synthesis stores a register's complement only under a register policy that
 may also merge or drop registers, which the sign-off's RTL check cannot
 follow, and run r12d showed that lifting the polarity rule alone changes
 nothing.
