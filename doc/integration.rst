@@ -223,7 +223,8 @@ wake pins. Each line is synchronized beside its pin.
 Priority is the line number, and line 0 is the highest, so the most urgent
 sources are wired to the lowest lines. A line must hold each level for longer
 than one clk_div4 period (4.71 ns) to be seen for certain. Every glitch that
-is sampled counts as a change. Unused lines are tied to a constant and left
+is sampled counts as two changes, its rise and its fall, which may be recorded
+together or apart. Unused lines are tied to a constant and left
 disabled.
 
 ===============

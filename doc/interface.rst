@@ -168,7 +168,10 @@ a transfer while the logic behind it is in reset.
 Ports                     During reset          After release
 ========================  ====================  ============================================
 cfg_ready                 0                     0 until the reset sweep of 256 core cycles
-                                                ends, then 1 whenever the link can take a
+                                                ends. It rises on the 261st clk_core
+                                                rising edge after rst_core_n rises, the
+                                                second clk_div2 edge after the sweep, and
+                                                is then 1 whenever the link can take a
                                                 word
 axi_awvalid, axi_wvalid   0                     0 until a message is ready. No message can
                                                 be sent before a line is enabled.
@@ -199,7 +202,9 @@ abandoned, and their B responses must not be returned after it. A link packet
 cut by the reset is dropped, and the partner begins again with a header.
 Events not yet sent are lost. The wake interface keeps running. For each
 router that was posting it completes the handshake with the power controller
-and lowers aon_wake_req.
+and lowers aon_wake_req. A post seen before the reset can still raise
+aon_wake_req within two clk_aon cycles after rst_core_n asserts. That
+handshake completes as usual.
 
 A rst_aon_n alone lowers every aon_wake_req at once and resets the wake state
 machines. The AXI port and the link are not affected, and parked lines are
@@ -408,8 +413,8 @@ cycle.
 
 An ID is in use from the cycle its write is presented until its OKAY or EXOKAY
 response, or after an error until its line has been handed back to the router.
-An ID freed by an OKAY or EXOKAY handshake can be presented again in the next
-cycle. At most 16 writes are outstanding, one for each ID, and with 16
+An ID whose OKAY or EXOKAY is taken at a clk_div2 edge can be presented by the
+write that starts at that edge. At most 16 writes are outstanding, one for each ID, and with 16
 outstanding no write is presented. The port therefore keeps its full rate when
 each B response comes back within 15 clk_div2 cycles of its AW handshake.
 
@@ -482,7 +487,10 @@ Phase  Side              Action
                          lines
 2      Power controller  Powers the target, lowers aon_tgt_off[r], and
                          raises aon_wake_ack[r]
-3      Block             Sends the parked lines, then lowers aon_wake_req[r]
+3      Block             Rechecks the parked lines, then lowers
+                         aon_wake_req[r]. Their messages can still be
+                         queued, and one refused after a new collapse is
+                         parked again (section 6.4).
 4      Power controller  Lowers aon_wake_ack[r]
 =====  ================  ===================================================
 
@@ -516,7 +524,9 @@ No.  Case                            Outcome
                                      line is dispatched again with the new word.
                                      A CLASSIFY already applied, or a message
                                      already in a router entry or the FIFO,
-                                     keeps the old event_id and target.
+                                     keeps the old event_id and target. Two
+                                     messages of one line in one router leave
+                                     in either order.
 2    Configuration write to a line   A recheck that has read the old word and is
      against its recheck             not yet queued becomes a RELEASE, which
                                      frees its router entry. A recheck already

@@ -796,8 +796,8 @@ AXI IDs                          16 in flight           16
 Each message costs one configuration read and one CLASSIFY, so traffic from a
 single group uses half of its configuration bank, and link writes fit in the
 rest. A line left armed at its active level needs no second read for its
-return. An ID freed by an OKAY response can be issued again in the same
-clk_div2 cycle. With 16 IDs and one write a clk_div2 cycle the port therefore
+return. An ID whose OKAY or EXOKAY is taken at a clk_div2 edge can be
+presented by the write that starts at that edge. With 16 IDs and one write a clk_div2 cycle the port therefore
 keeps its full rate when each B response comes back within 15 clk_div2 cycles
 of its AW handshake, which is 35.3 ns at 850 MHz and 30.0 ns in the 1 GHz
 grade. Table 15a gives the rate of the workload run with the slave's
@@ -1000,8 +1000,8 @@ Edge   Event
 3      First clk_div2 and clk_div4 rising edges
 5      clk_div2 synchronizer releases after two clk_div2 edges
 7      clk_div4 synchronizer releases after two clk_div4 edges
-258    Reset sweep ends after 256 cycles, and cfg_ready rises at
-       a clk_div2 edge after it
+258    Reset sweep ends after 256 cycles
+261    cfg_ready rises, the second clk_div2 edge after the sweep
 =====  ===========================================================
 
 The divided domains see two of their own edges with reset asserted before they
