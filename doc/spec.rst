@@ -797,10 +797,10 @@ Each message costs one configuration read and one CLASSIFY, so traffic from a
 single group uses half of its configuration bank, and link writes fit in the
 rest. A line left armed at its active level needs no second read for its
 return. An ID whose OKAY or EXOKAY is taken at a clk_div2 edge can be
-presented by the write that starts at that edge. With 16 IDs and one write a clk_div2 cycle the port therefore
-keeps its full rate when each B response comes back within 15 clk_div2 cycles
-of its AW handshake, which is 35.3 ns at 850 MHz and 30.0 ns in the 1 GHz
-grade. Table 15a gives the rate of the workload run with the slave's
+presented by the write that starts at that edge. With 16 IDs and one write a
+clk_div2 cycle the port therefore keeps its full rate when each B response
+comes back within 15 clk_div2 cycles of its AW handshake, which is 35.3 ns at
+850 MHz and 30.0 ns in the 1 GHz grade. Table 15a gives the rate of the workload run with the slave's
 response held at one latency (``make grade-b-latency``, grade's sources at
 1 GHz, run r12).
 
