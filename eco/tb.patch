@@ -19,10 +19,10 @@
 +  logic [2:0]   refuse_prot  = '0;
 +  int           refusals     = 0;
 +
-   task automatic set_stalls(int aw_pct, int w_pct);
-     aw_stall_pct = aw_pct;
-     w_stall_pct  = w_pct;
-@@ -55,6 +63,12 @@
+   // An ID set here is answered SLVERR at its response, whatever its write
+   // met at the AW handshake, as by a target that stops taking writes while
+   // the write is on its way
+@@ -60,6 +68,12 @@
      hold_b  = b;
    endtask
  
@@ -35,7 +35,7 @@
    // ==========================================================================
    // Write tracking
    // ==========================================================================
-@@ -124,6 +138,9 @@
+@@ -129,6 +143,9 @@
          item.resp = 2'b00;
          if (aw_to_off) begin
            item.resp = 2'b10;
@@ -1071,9 +1071,146 @@
 +  endtask
 +
    // ==========================================================================
-   // Run selection and end of run
+   // Error hand-back, doorbell reset and port rate: helpers
    // ==========================================================================
-@@ -2050,7 +2611,13 @@
+@@ -2191,11 +2752,96 @@
+   endtask
+ 
+   // ==========================================================================
++  // hand_back_attr: refused attribute of one target with a full FIFO
++  // ==========================================================================
++
++  // Every target is on. The slave refuses the attribute of target r while
++  // the port is held and its messages fill the FIFO and router r, so the
++  // first 16 writes taken are all refused. The wake of r is held until the
++  // lines of r + 1 are delivered, and the good attribute is written before
++  // it.
++  task automatic test_hand_back_attr();
++    int          r_lines[$];
++    int          s_lines[$];
++    int          r;
++    int          s;
++    int          refused;
++    int          wrong;
++    bit          done;
++    realtime     wake_at;
++    logic [1:0]  bad;
++    logic [1:0]  good;
++
++    r    = $urandom_range(NT - 2);
++    s    = r + 1;
++    bad  = 2'b10;
++    good = 2'b00;
++    bring_up();
++    u_axi.set_b(2, 6, 0);
++    for (int l = 1500; l < 1620; l++)
++      r_lines.push_back(l);
++    for (int l = 100; l < 200; l++)
++      s_lines.push_back(l);
++    send_doorbell(r, db_addr(r), bad);
++    program_range(1500, 120, r, 0, 1'b1);
++    program_range(100, 100, s, 0, 1'b1);
++    link_idle();
++
++    phase($sformatf("hand_back_attr: attribute of target %0d refused, FIFO full behind a held port", r));
++    u_axi.refuse(1'b1, db_addr(r), {1'b0, bad});
++    u_pmc.hold_wake[r] = 1'b1;
++    u_axi.hold(1'b1, 1'b1, 1'b0);
++    set_lines(r_lines, 1'b1);
++    cycles(250);
++    set_lines(s_lines, 1'b1);
++    cycles(250);
++    u_axi.hold(1'b0, 1'b0, 1'b0);
++
++    wait_delivered(s_lines, hand_back_limit, $sformatf("target %0d beside refused target %0d", s, r), done);
++    if (!done) begin
++      u_pmc.hold_wake[r] = 1'b0;
++      u_axi.refuse(1'b0, '0, '0);
++      drain(2.0);
++      return;
++    end
++    foreach (r_lines[i])
++      if (m.delivered[r_lines[i]] > 0)
++        fail($sformatf("line %0d of target %0d delivered with the refused attribute", r_lines[i], r));
++
++    send_doorbell(r, db_addr(r), good);
++    link_idle();
++    u_pmc.hold_wake[r] = 1'b0;
++    wait_target_pin(r, 1'b1, 1'b1, 5000.0, $sformatf("aon_wake_ack[%0d]", r));
++    wake_at = $realtime;
++    drain(20.0);
++    u_axi.refuse(1'b0, '0, '0);
++
++    expect_each(s_lines, 1, $sformatf("lines of target %0d", s));
++    expect_each(r_lines, 1, $sformatf("lines of refused target %0d", r));
++    expect_after_wake(r_lines, wake_at, $sformatf("target %0d", r), refused);
++    if (refused < 16)
++      fail($sformatf("only %0d writes of target %0d refused, so not every ID held a refused write", refused, r));
++    wrong = 0;
++    foreach (m.sent_log[i]) begin
++      if (m.sent_log[i].target == r && m.sent_log[i].at >= wake_at && m.sent_log[i].prot != {1'b0, good}) begin
++        wrong++;
++        if (wrong <= 6)
++          fail($sformatf("line %0d sent after the wake with prot %b, not the rewritten %b",
++                         m.sent_log[i].line, m.sent_log[i].prot, {1'b0, good}));
++      end
++    end
++
++    set_lines(r_lines, 1'b0);
++    set_lines(s_lines, 1'b0);
++    drain(5.0);
++  endtask
++
++  // ==========================================================================
+   // doorbell_reset: a doorbell write just before rst_core_n
+   // ==========================================================================
+ 
+-  // Target 3, address 0x0000_4000_1000
+-  localparam logic [63:0] RESET_DOORBELL = 64'h2003_0000_4000_1000;
++  // Target 3, address 0x0000_4000_1000, attribute 01
++  localparam logic [63:0] RESET_DOORBELL = 64'h2103_0000_4000_1000;
+ 
+   // rst_core_n falls 0.06 to 1.9 core cycles after the clk_div2 edge that
+   // takes the write, before the next edge could clear the link's strobe.
+@@ -2210,6 +2856,7 @@
+     foreach (offsets[k]) begin
+       realtime     edge_at;
+       logic [47:0] addr;
++      logic [2:0]  prot;
+       logic [63:0] data;
+       int          count;
+ 
+@@ -2236,11 +2883,13 @@
+       jitter_ns(10.0, 5.0);
+       u_lines.set(5, 1'b1);
+       addr = '1;
++      prot = '1;
+       data = '0;
+       for (count = 0; count < 400 && addr === '1; count++) begin
+         @(posedge clk_div2_out);
+         if (s_awvalid === 1'b1 && axi_awready === 1'b1) begin
+           addr = s_awaddr;
++          prot = s_awprot;
+           data = s_wdata;
+         end
+       end
+@@ -2248,11 +2897,11 @@
+       expect_count(5, 1, "line 5 after the reset");
+       if (addr === '1)
+         fail("line 5 sent no message within 400 clk_div2 cycles of its edge");
+-      else if (addr !== 48'd0 || data[10:0] !== 11'd5)
+-        fail($sformatf("line %0d sent to %h after rst_core_n %0.2f core cycles after the doorbell write, not to address 0",
+-                       data[10:0], addr, offsets[k]));
++      else if (addr !== 48'd0 || prot !== 3'b000 || data[10:0] !== 11'd5)
++        fail($sformatf("line %0d sent to %h with prot %b after rst_core_n %0.2f core cycles after the doorbell write, not to address 0 with prot 000",
++                       data[10:0], addr, prot, offsets[k]));
+       else
+-        note_check($sformatf("reset %0.2f core cycles after the doorbell write: line 5 sent to address 0",
++        note_check($sformatf("reset %0.2f core cycles after the doorbell write: line 5 sent to address 0 with prot 000",
+                              offsets[k]));
+       u_lines.set(5, 1'b0);
+       drain(3.0, 60);
+@@ -2473,8 +3122,15 @@
        "collapse":   test_collapse();
        "chatter":    test_chatter();
        "one_group":  test_one_group();
@@ -1085,6 +1222,8 @@
 +      "prot_ignored": test_prot_ignored();
 +      "prot_refused": test_prot_refused();
 +      "prot":         test_prot();
-       default:      fail($sformatf("unknown test %s", test_name));
-     endcase
-   endtask
+       "hand_back":          test_hand_back();
++      "hand_back_attr":     test_hand_back_attr();
+       "doorbell_reset":     test_doorbell_reset();
+       "rate_target":        rate_target(1'b0);
+       "rate_target_toggle": rate_target(1'b1);

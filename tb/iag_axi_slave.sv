@@ -38,6 +38,11 @@ module iag_axi_slave (
 
   int       errors_sent  = 0;
 
+  // An ID set here is answered SLVERR at its response, whatever its write
+  // met at the AW handshake, as by a target that stops taking writes while
+  // the write is on its way
+  bit       refuse_id [16];
+
   task automatic set_stalls(int aw_pct, int w_pct);
     aw_stall_pct = aw_pct;
     w_stall_pct  = w_pct;
@@ -159,6 +164,10 @@ module iag_axi_slave (
           next_bvalid = 1'b1;
           next_bid    = b_queue[b_current].id[3:0];
           next_bresp  = b_queue[b_current].resp;
+          if (refuse_id[b_queue[b_current].id] && next_bresp == 2'b00) begin
+            next_bresp = 2'b10;
+            errors_sent++;
+          end
         end
       end
 

@@ -2035,6 +2035,429 @@
   endtask
 
   // ==========================================================================
+  // Error hand-back, doorbell reset and port rate: helpers
+  // ==========================================================================
+
+  // A target that stops taking writes answers every later response with
+  // SLVERR, also for writes taken before it stopped
+  bit target_stopped [32];
+
+  always @(negedge clk_core)
+    if (m != null)
+      for (int i = 0; i < 16; i++)
+        u_axi.refuse_id[i] = m.flight[i].busy && m.flight[i].target >= 0 &&
+                             target_stopped[m.flight[i].target];
+
+  // Waits for aon_wake_ack[target] (ack) or aon_tgt_off[target] to reach want
+  task automatic wait_target_pin(int target, bit ack, logic want, real limit_ns, string what);
+    realtime start;
+    start = $realtime;
+    while ((ack ? aon_wake_ack[target] : aon_tgt_off[target]) !== want) begin
+      @(posedge clk_core);
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("%s: not seen within %0.0f ns", what, limit_ns));
+        return;
+      end
+    end
+  endtask
+
+  // Waits until every line of the list has been delivered, and fails after
+  // limit_cycles core cycles with the state of the port
+  task automatic wait_delivered(int lines[$], int limit_cycles, string what, output bit done);
+    realtime start;
+    int      missing;
+    start = $realtime;
+    done  = 1'b0;
+    while (!done) begin
+      cycles(8);
+      missing = 0;
+      foreach (lines[i])
+        if (m.delivered[lines[i]] == 0)
+          missing++;
+      done = (missing == 0);
+      if (!done && $realtime - start > real'(limit_cycles) * core_ns) begin
+        fail($sformatf("%s: %0d of %0d lines not delivered after %0d core cycles; no AW handshake for %0.0f core cycles, %0d writes without B, %0d refused so far: the port is stuck",
+                       what, missing, lines.size(), limit_cycles, ($realtime - last_aw_at) / core_ns,
+                       m.outstanding(), u_axi.errors_sent));
+        return;
+      end
+    end
+    note_check($sformatf("%s: %0d lines delivered within %0.0f core cycles", what, lines.size(),
+                         ($realtime - start) / core_ns));
+  endtask
+
+  // Every refused line of the list leaves again after the wake acknowledge
+  // that followed its refusals
+  task automatic expect_after_wake(int lines[$], realtime wake_at, string what, output int refused);
+    int bad;
+    bad     = 0;
+    refused = 0;
+    foreach (lines[i]) begin
+      realtime last;
+      if (m.refused[lines[i]] == 0)
+        continue;
+      refused += m.refused[lines[i]];
+      last = -1.0;
+      foreach (m.sent_log[j])
+        if (m.sent_log[j].line == lines[i])
+          last = m.sent_log[j].at;
+      if (last < wake_at) begin
+        bad++;
+        if (bad <= 6)
+          fail($sformatf("%s: line %0d, refused %0d times, last sent at %t ns, before the wake acknowledge at %t ns",
+                         what, lines[i], m.refused[lines[i]], last, wake_at));
+      end
+    end
+    if (bad == 0 && refused > 0)
+      note_check($sformatf("%s: %0d refused writes, every line sent again after the wake acknowledge",
+                           what, refused));
+  endtask
+
+  // ==========================================================================
+  // hand_back: refused writes of a collapsing target with a full FIFO
+  // ==========================================================================
+
+  // Lines 1500 to 1619 of target r fill the FIFO and router r while each B
+  // takes 60 clk_div2 cycles. Target r then collapses, so every ID comes to
+  // hold a refused write of r waiting for its hand-back, while lines 100 to
+  // 199 of target r + 1 wait behind them. The wake of r is held until the
+  // lines of r + 1 are delivered.
+  int hand_back_limit = 4000;
+
+  task automatic test_hand_back();
+    int      r_lines[$];
+    int      s_lines[$];
+    int      r;
+    int      s;
+    int      refused;
+    bit      done;
+    realtime wake_at;
+
+    r = $urandom_range(NT - 2);
+    s = r + 1;
+    bring_up();
+    u_axi.set_b(60, 60, 0);
+    for (int l = 1500; l < 1620; l++)
+      r_lines.push_back(l);
+    for (int l = 100; l < 200; l++)
+      s_lines.push_back(l);
+    program_range(1500, 120, r, 0, 1'b1);
+    program_range(100, 100, s, 0, 1'b1);
+    link_idle();
+
+    phase($sformatf("hand_back: target %0d collapses with the FIFO full of its messages, B after 60 cycles", r));
+    set_lines(r_lines, 1'b1);
+    cycles(250);
+    set_lines(s_lines, 1'b1);
+    cycles(60);
+    u_pmc.hold_wake[r] = 1'b1;
+    u_pmc.collapse(r);
+    wait_target_pin(r, 1'b0, 1'b1, 500.0, $sformatf("aon_tgt_off[%0d] after the collapse", r));
+    cycles($urandom_range(8, 2));
+    target_stopped[r] = 1'b1;
+
+    wait_delivered(s_lines, hand_back_limit, $sformatf("target %0d beside collapsed target %0d", s, r), done);
+    if (!done) begin
+      u_pmc.hold_wake[r] = 1'b0;
+      drain(2.0);
+      return;
+    end
+    foreach (r_lines[i])
+      if (m.refused[r_lines[i]] > 0 && m.delivered[r_lines[i]] > 0)
+        fail($sformatf("line %0d delivered and refused before the wake of target %0d", r_lines[i], r));
+    if (u_axi.errors_sent < 16) begin
+      fail($sformatf("only %0d writes of target %0d refused, so not every ID held a refused write",
+                     u_axi.errors_sent, r));
+      u_pmc.hold_wake[r] = 1'b0;
+      drain(5.0);
+      return;
+    end
+
+    u_axi.set_b(2, 6, 0);
+    u_pmc.hold_wake[r] = 1'b0;
+    wait_target_pin(r, 1'b0, 1'b0, 5000.0, $sformatf("power of target %0d", r));
+    target_stopped[r] = 1'b0;
+    wait_target_pin(r, 1'b1, 1'b1, 5000.0, $sformatf("aon_wake_ack[%0d]", r));
+    wake_at = $realtime;
+    drain(20.0);
+
+    expect_each(s_lines, 1, $sformatf("lines of target %0d", s));
+    expect_each(r_lines, 1, $sformatf("lines of collapsed target %0d", r));
+    expect_after_wake(r_lines, wake_at, $sformatf("target %0d", r), refused);
+
+    set_lines(r_lines, 1'b0);
+    set_lines(s_lines, 1'b0);
+    drain(5.0);
+  endtask
+
+  // ==========================================================================
+  // doorbell_reset: a doorbell write just before rst_core_n
+  // ==========================================================================
+
+  // Target 3, address 0x0000_4000_1000
+  localparam logic [63:0] RESET_DOORBELL = 64'h2003_0000_4000_1000;
+
+  // rst_core_n falls 0.06 to 1.9 core cycles after the clk_div2 edge that
+  // takes the write, before the next edge could clear the link's strobe.
+  task automatic test_doorbell_reset();
+    real offsets[$];
+
+    offsets = '{0.06, 0.3, 0.6, 0.9, 1.2, 1.45, 1.9};
+    offsets.push_back(0.06 + 1.84 * real'($urandom_range(1000)) / 1000.0);
+    bring_up();
+    u_axi.set_b(1, 6, 0);
+
+    foreach (offsets[k]) begin
+      realtime     edge_at;
+      logic [47:0] addr;
+      logic [63:0] data;
+      int          count;
+
+      phase($sformatf("doorbell_reset: rst_core_n %0.2f core cycles after the doorbell write", offsets[k]));
+      if (k % 2 == 1)
+        @(posedge clk_div2_out);
+      u_cfg.push(RESET_DOORBELL);
+      edge_at = -1.0;
+      for (count = 0; count < 200 && edge_at < 0.0; count++) begin
+        @(posedge clk_div2_out);
+        if (cfg_valid === 1'b1 && s_cfg_ready === 1'b1 && cfg_data === RESET_DOORBELL)
+          edge_at = $realtime;
+      end
+      if (edge_at < 0.0) begin
+        fail("doorbell write not taken within 200 clk_div2 cycles");
+        return;
+      end
+      #(offsets[k] * core_ns);
+      core_reset(16);
+
+      wait_cfg_ready();
+      send_line(5, 64'h0000_0503_0000_0005);
+      link_idle();
+      jitter_ns(10.0, 5.0);
+      u_lines.set(5, 1'b1);
+      addr = '1;
+      data = '0;
+      for (count = 0; count < 400 && addr === '1; count++) begin
+        @(posedge clk_div2_out);
+        if (s_awvalid === 1'b1 && axi_awready === 1'b1) begin
+          addr = s_awaddr;
+          data = s_wdata;
+        end
+      end
+      drain(5.0, 100);
+      expect_count(5, 1, "line 5 after the reset");
+      if (addr === '1)
+        fail("line 5 sent no message within 400 clk_div2 cycles of its edge");
+      else if (addr !== 48'd0 || data[10:0] !== 11'd5)
+        fail($sformatf("line %0d sent to %h after rst_core_n %0.2f core cycles after the doorbell write, not to address 0",
+                       data[10:0], addr, offsets[k]));
+      else
+        note_check($sformatf("reset %0.2f core cycles after the doorbell write: line 5 sent to address 0",
+                             offsets[k]));
+      u_lines.set(5, 1'b0);
+      drain(3.0, 60);
+    end
+  endtask
+
+  // ==========================================================================
+  // Port rate: windows of 1,000 clk_div2 cycles
+  // ==========================================================================
+
+  // Messages accepted by the end of each clk_div2 cycle of the measured span
+  int  span_counts [$];
+  bit  span_on = 1'b0;
+
+  always @(negedge clk_div2_out)
+    if (span_on)
+      span_counts.push_back(msgs_accepted);
+
+  // Lines of lines[$] with an event that must still be sent
+  function automatic int lines_waiting(int lines[$]);
+    int n;
+    n = 0;
+    foreach (lines[i]) begin
+      for (int j = 0; j < m.tokens[lines[i]].size(); j++) begin
+        if (m.tokens[lines[i]][j].must) begin
+          n++;
+          break;
+        end
+      end
+    end
+    return n;
+  endfunction
+
+  // Records span_cycles clk_div2 cycles, with the fewest lines waiting at
+  // any sample 100 cycles apart
+  task automatic record_span(int span_cycles, int lines[$], output int fewest);
+    int waiting;
+    span_counts.delete();
+    fewest  = N_LINE;
+    span_on = 1'b1;
+    while (span_counts.size() <= span_cycles) begin
+      repeat (100) @(negedge clk_div2_out);
+      waiting = lines_waiting(lines);
+      if (waiting < fewest)
+        fewest = waiting;
+    end
+    span_on = 1'b0;
+  endtask
+
+  // Worst window of 1,000 clk_div2 cycles over the recorded span
+  task automatic check_windows(string what, int fewest, int need_waiting);
+    int worst;
+    int worst_at;
+    int windows;
+    worst    = 1001;
+    worst_at = -1;
+    windows  = span_counts.size() - 1000;
+    for (int i = 0; i < windows; i++) begin
+      if (span_counts[i + 1000] - span_counts[i] < worst) begin
+        worst    = span_counts[i + 1000] - span_counts[i];
+        worst_at = i;
+      end
+    end
+    $display("WINDOWS %s: %0d windows of 1000 clk_div2 cycles, worst %0d messages at cycle %0d of the span, at least %0d lines waiting",
+             what, windows, worst, worst_at, fewest);
+    $display("FIGURE %s_worst_msgs_per_kcycle %0d", test_name, worst);
+    if (windows < 1000)
+      fail($sformatf("%s: only %0d windows recorded", what, windows));
+    else if (fewest <= need_waiting)
+      fail($sformatf("%s: only %0d lines waited at one sample, %0d needed, so the port was not the limit being measured",
+                     what, fewest, need_waiting));
+    else if (worst < 1000)
+      fail($sformatf("%s: %0d messages in the worst window of 1000 clk_div2 cycles (cycle %0d of the span), not the port rate",
+                     what, worst, worst_at));
+    else
+      note_check($sformatf("%s: every one of %0d windows of 1000 clk_div2 cycles held 1000 messages",
+                           what, windows));
+  endtask
+
+  // Each line falls once its message has been presented and rises again
+  // after a rest of rest_min to rest_max core cycles, longer than a clk_div4
+  // period
+  bit       recycle_on   = 1'b0;
+  int       recycle_seen = 0;
+  real      rest_min     = 6.0;
+  real      rest_max     = 600.0;
+  int       resting [$];
+  realtime  rise_at [$];
+
+  always @(negedge clk_div2_out) begin
+    if (recycle_on) begin
+      #(0.2);
+      while (recycle_seen < m.sent_log.size()) begin
+        int line;
+        line = m.sent_log[recycle_seen].line;
+        recycle_seen++;
+        if (u_lines.get(line)) begin
+          u_lines.set(line, 1'b0);
+          resting.push_back(line);
+          rise_at.push_back($realtime + u_lines.uniform(rest_min, rest_max) * core_ns);
+        end
+      end
+      for (int i = resting.size() - 1; i >= 0; i--) begin
+        if (rise_at[i] <= $realtime) begin
+          u_lines.set(resting[i], 1'b1);
+          resting.delete(i);
+          rise_at.delete(i);
+        end
+      end
+    end
+  end
+
+  // Three random lines of the pool change in each core cycle, each after
+  // holding its level longer than a clk_div4 period
+  bit       toggle_on = 1'b0;
+  int       toggle_pool [$];
+  realtime  toggled_at  [N_LINE];
+
+  always @(posedge clk_core) begin
+    if (toggle_on) begin
+      int picked;
+      #(0.3);
+      picked = 0;
+      for (int tries = 0; picked < 3 && tries < 32; tries++) begin
+        int line;
+        line = toggle_pool[$urandom_range(toggle_pool.size() - 1)];
+        if ($realtime - toggled_at[line] > 5.0 * core_ns) begin
+          u_lines.set(line, !u_lines.get(line));
+          toggled_at[line] = $realtime;
+          picked++;
+        end
+      end
+    end
+  end
+
+  // The first warm_cycles clk_div2 cycles after the lines rise are not
+  // measured. They hold the latency to the first message (up to 32 core
+  // cycles), the recording of every rise (80 core cycles at most) and the
+  // filling of the router, the FIFO and the IDs.
+  int warm_cycles = 500;
+  int span_cycles = 3000;
+
+  task automatic rate_run(int lines[$], bit recycle, bit toggle, int need_waiting, string what);
+    int fewest;
+
+    for (int l = 0; l < N_LINE; l++)
+      toggled_at[l] = $realtime;
+    toggle_pool = lines;
+    recycle_seen = m.sent_log.size();
+    set_lines(lines, 1'b1);
+    recycle_on = recycle;
+    toggle_on  = toggle;
+    repeat (warm_cycles) @(negedge clk_div2_out);
+    record_span(span_cycles, lines, fewest);
+    recycle_on = 1'b0;
+    toggle_on  = 1'b0;
+    #(1.0);
+    resting.delete();
+    rise_at.delete();
+    drain(30.0);
+    check_windows(what, fewest, need_waiting);
+    set_lines(lines, 1'b0);
+    drain(10.0);
+  endtask
+
+  // ==========================================================================
+  // rate_target, rate_target_toggle: every line for one target
+  // ==========================================================================
+
+  task automatic rate_target(bit toggle);
+    int lines[$];
+    int r;
+
+    r = $urandom_range(NT - 1);
+    bring_up();
+    u_axi.set_b(2, 6, 0);
+    program_range(0, N_LINE, r, 0, 1'b1);
+    link_idle();
+    for (int l = 0; l < N_LINE; l++)
+      lines.push_back(l);
+    phase($sformatf("%s: all 2048 lines for target %0d, %s", test_name, r,
+                    toggle ? "three random lines change each core cycle" : "each line falls after its message"));
+    rate_run(lines, !toggle, toggle, 1300, $sformatf("every line for target %0d", r));
+  endtask
+
+  // ==========================================================================
+  // rate_group: one group over every target, three lines changing a cycle
+  // ==========================================================================
+
+  task automatic test_rate_group();
+    int lines[$];
+    int group;
+
+    group = $urandom_range(N_GROUP - 1);
+    bring_up();
+    u_axi.set_b(2, 6, 0);
+    program_range(group * GROUP_LINES, GROUP_LINES, -1, 0, 1'b1);
+    link_idle();
+    for (int l = group * GROUP_LINES; l < (group + 1) * GROUP_LINES; l++)
+      lines.push_back(l);
+    phase($sformatf("rate_group: group %0d over every target, three random lines change each core cycle", group));
+    rate_run(lines, 1'b0, 1'b1, 0, $sformatf("group %0d alone", group));
+  endtask
+
+  // ==========================================================================
   // Run selection and end of run
   // ==========================================================================
 
@@ -2051,6 +2474,11 @@
       "chatter":    test_chatter();
       "one_group":  test_one_group();
       "random":     test_random();
+      "hand_back":          test_hand_back();
+      "doorbell_reset":     test_doorbell_reset();
+      "rate_target":        rate_target(1'b0);
+      "rate_target_toggle": rate_target(1'b1);
+      "rate_group":         test_rate_group();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
