@@ -386,3 +386,4 @@ include eco/eco.mk
 # ============================================================================
 
 include grade/grade.mk
+include grade/repairs.mk
