@@ -1210,7 +1210,7 @@
                               offsets[k]));
        u_lines.set(5, 1'b0);
        drain(3.0, 60);
-@@ -2473,8 +3122,15 @@
+@@ -2476,8 +3125,15 @@
        "collapse":   test_collapse();
        "chatter":    test_chatter();
        "one_group":  test_one_group();

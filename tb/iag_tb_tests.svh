@@ -2422,6 +2422,9 @@
   // rate_target, rate_target_toggle: every line for one target
   // ==========================================================================
 
+  // With toggles a sent line waits again only after one or two of them, so
+  // fewer lines wait as the rate rises. More than 1,000 waiting still keep
+  // the port the limit.
   task automatic rate_target(bit toggle);
     int lines[$];
     int r;
@@ -2435,7 +2438,7 @@
       lines.push_back(l);
     phase($sformatf("%s: all 2048 lines for target %0d, %s", test_name, r,
                     toggle ? "three random lines change each core cycle" : "each line falls after its message"));
-    rate_run(lines, !toggle, toggle, 1300, $sformatf("every line for target %0d", r));
+    rate_run(lines, !toggle, toggle, toggle ? 1000 : 1300, $sformatf("every line for target %0d", r));
   endtask
 
   // ==========================================================================
