@@ -43,7 +43,9 @@ endef
 # ============================================================================
 
 # Each job is one target count, one period and one run, REPAIR_JOBS at a
-# time, each with its wall time in the summary
+# time, each with its wall time in the summary. A run passes with a BENCH
+# PASS line and no BENCH FAIL line, since a Verilator build prints its own
+# lines after the bench's last.
 repair-tests:
 	@test -n '$(SRC)' -a -d '$(SRC)/rtl' -a -d '$(SRC)/tb' || { echo "repair-tests: SRC must name a folder with rtl/ and tb/"; exit 1; }
 	rm -rf $(REPAIR_OUT) && mkdir -p $(REPAIR_OUT)
@@ -57,12 +59,12 @@ repair-tests:
 	  'folder=$(REPAIR_OUT)/nt$$0; log=$$folder/p$$1.$$2.log; start=$$(date +%s%N); \
 	   timeout $(REPAIR_TIMEOUT) $(call REPAIR_SIM_RUN,$$folder,$$(echo $$2 | tr , " "),$$1) > $$log 2>&1; \
 	   tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); \
-	   echo "N_TARGET $$0, $$1 ns, $$2: $$(tail -1 $$log) ($$((tenths / 10)).$$((tenths % 10)) s)"' \
+	   echo "N_TARGET $$0, $$1 ns, $$2: $$(grep '^BENCH' $$log | tail -1) ($$((tenths / 10)).$$((tenths % 10)) s)"' \
 	  < $(REPAIR_OUT)/jobs.txt | tee $(REPAIR_OUT)/summary.txt
 	status=0; \
 	while read targets period run; do \
 	  log=$(REPAIR_OUT)/nt$$targets/p$$period.$$run.log; \
-	  if ! tail -1 $$log | grep -q '^BENCH PASS' || grep -q '^BENCH FAIL' $$log; then \
+	  if ! grep -q '^BENCH PASS' $$log || grep -q '^BENCH FAIL' $$log; then \
 	    echo "N_TARGET $$targets, $$period ns, $$run: failed, $$log"; status=1; fi; \
 	done < $(REPAIR_OUT)/jobs.txt; \
 	exit $$status
