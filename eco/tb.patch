@@ -35,7 +35,18 @@
    // ==========================================================================
    // Write tracking
    // ==========================================================================
-@@ -129,6 +143,9 @@
+@@ -91,6 +105,10 @@
+     err_pct      = 0;
+     drive_ns     = 0.25;
+     errors_sent  = 0;
++    refuse_on    = 1'b0;
++    refuse_addr  = '0;
++    refuse_prot  = '0;
++    refusals     = 0;
+     foreach (refuse_id[i])
+       refuse_id[i] = 1'b0;
+     aw_queue.delete();
+@@ -147,6 +165,9 @@
          item.resp = 2'b00;
          if (aw_to_off) begin
            item.resp = 2'b10;
@@ -387,7 +398,7 @@
          tok        = flight[id].token;
 --- tb/iag_tb.sv
 +++ tb/iag_tb.sv
-@@ -138,6 +138,7 @@
+@@ -146,6 +146,7 @@
    logic               s_awvalid;
    logic [3:0]         s_awid;
    logic [ADDR_W-1:0]  s_awaddr;
@@ -395,7 +406,7 @@
    logic [31:0]        s_aw_fixed;
    logic               s_wvalid;
    logic [63:0]        s_wdata;
-@@ -150,8 +151,9 @@
+@@ -158,8 +159,9 @@
      s_awvalid   = axi_awvalid;
      s_awid      = axi_awid;
      s_awaddr    = axi_awaddr;
@@ -406,7 +417,7 @@
      s_wvalid    = axi_wvalid;
      s_wdata     = axi_wdata;
      s_w_fixed   = {axi_wstrb, axi_wlast};
-@@ -180,6 +182,8 @@
+@@ -188,6 +190,8 @@
      .rst_n     (rst_core_n),
      .awvalid   (s_awvalid),
      .awid      (s_awid),
@@ -415,7 +426,7 @@
      .wvalid    (s_wvalid),
      .bready    (s_bready),
      .aw_to_off (aw_to_off),
-@@ -292,7 +296,7 @@
+@@ -300,7 +304,7 @@
              pkt_left = int'(cfg_data[23:16]) + 1;
            end
            4'h2: begin
@@ -424,7 +435,7 @@
              if (int'(cfg_data[52:48]) < NT)
                doorbell[cfg_data[52:48]] = cfg_data[47:0];
            end
-@@ -310,6 +314,7 @@
+@@ -318,6 +322,7 @@
    typedef struct {
      logic [3:0]   id;
      logic [47:0]  addr;
@@ -432,7 +443,7 @@
      realtime      at;
    } aw_seen_t;
  
-@@ -322,7 +327,7 @@
+@@ -330,7 +335,7 @@
    realtime       last_aw_at    = 0.0;
    logic          aw_wait       = 1'b0;
    logic          w_wait        = 1'b0;
@@ -441,7 +452,7 @@
    logic [63:0]   w_held;
    aw_seen_t      aw_item;
  
-@@ -336,22 +341,23 @@
+@@ -344,22 +349,23 @@
      end else begin
  
        // payload holds while valid waits for ready
@@ -471,7 +482,7 @@
          aw_item.at   = $realtime;
          aw_seen.push_back(aw_item);
          last_aw_at = $realtime;
-@@ -374,10 +380,10 @@
+@@ -382,10 +388,10 @@
          msgs_accepted++;
          line_msgs[data[10:0]]++;
          if (trace)
@@ -485,6 +496,14 @@
        end
        if (axi_bvalid && s_bready) begin
          b_seen++;
+@@ -633,6 +639,7 @@
+     s_awvalid   = 'x;
+     s_awid      = 'x;
+     s_awaddr    = 'x;
++    s_awprot    = 'x;
+     s_aw_fixed  = 'x;
+     s_wvalid    = 'x;
+     s_wdata     = 'x;
 --- tb/iag_tb_tests.svh
 +++ tb/iag_tb_tests.svh
 @@ -57,8 +57,9 @@
@@ -1210,7 +1229,15 @@
                               offsets[k]));
        u_lines.set(5, 1'b0);
        drain(3.0, 60);
-@@ -2476,8 +3125,15 @@
+@@ -2468,6 +3117,7 @@
+   function automatic void add_part(string name);
+     if (name == "repairs") begin
+       part_names.push_back("hand_back");
++      part_names.push_back("hand_back_attr");
+       part_names.push_back("doorbell_reset");
+       part_names.push_back("rate_target");
+       part_names.push_back("rate_target_toggle");
+@@ -2516,8 +3166,15 @@
        "collapse":   test_collapse();
        "chatter":    test_chatter();
        "one_group":  test_one_group();

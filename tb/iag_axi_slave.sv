@@ -76,7 +76,25 @@ module iag_axi_slave (
   int      b_current;
   longint  cycle;
 
-  initial begin
+  initial
+    restart();
+
+  // Also the start of each part of a combined run
+  task automatic restart();
+    aw_stall_pct = 0;
+    w_stall_pct  = 0;
+    hold_aw      = 1'b0;
+    hold_w       = 1'b0;
+    hold_b       = 1'b0;
+    b_min        = 1;
+    b_max        = 4;
+    err_pct      = 0;
+    drive_ns     = 0.25;
+    errors_sent  = 0;
+    foreach (refuse_id[i])
+      refuse_id[i] = 1'b0;
+    aw_queue.delete();
+    b_queue.delete();
     awready   = 1'b0;
     wready    = 1'b0;
     bvalid    = 1'b0;
@@ -85,7 +103,7 @@ module iag_axi_slave (
     w_count   = 0;
     cycle     = 0;
     b_current = -1;
-  end
+  endtask
 
   // AXI asks the slave to drop BVALID while ARESETn is low. The divided
   // clock stops in reset, so the state is cleared here and not at an edge.

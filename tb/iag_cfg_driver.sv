@@ -17,10 +17,18 @@ module iag_cfg_driver (
   logic [63:0]   words [$];
   int            accepted = 0;
 
-  initial begin
+  initial
+    restart();
+
+  // Also the start of each part of a combined run
+  task automatic restart();
+    gap_pct  = 0;
+    drive_ns = 0.25;
+    accepted = 0;
+    words.delete();
     valid = 1'b0;
     data  = '0;
-  end
+  endtask
 
   task automatic push(logic [63:0] word);
     words.push_back(word);

@@ -50,6 +50,8 @@ module iag_line_driver #(
   int       pulses_sent = 0;
   int       line_pulses [LINES];
 
+  real      credit        = 0.0;
+
   initial begin
     for (int l = 0; l < LINES; l++) begin
       long_pulse[l] = 1'b0;
@@ -72,8 +74,6 @@ module iag_line_driver #(
 
   initial begin
     real step;
-    real credit;
-    credit = 0.0;
     forever begin
       if (!traffic_on && high_lines.size() == 0)
         wait (traffic_on || high_lines.size() != 0);
@@ -136,5 +136,37 @@ module iag_line_driver #(
       end
     end
   end
+
+  // ==========================================================================
+  // Restart
+  // ==========================================================================
+
+  // Every line low and every setting and count at its start value, for the
+  // next part of a combined run
+  task automatic restart();
+    traffic_on = 1'b0;
+    chatter_on = 1'b0;
+    pool.delete();
+    high_lines.delete();
+    chatter_lines.delete();
+    level_q = '0;
+    for (int l = 0; l < LINES; l++) begin
+      long_pulse[l]  = 1'b0;
+      in_pulse[l]    = 1'b0;
+      rest_until[l]  = 0.0;
+      fall_at[l]     = 0.0;
+      line_pulses[l] = 0;
+    end
+    pulses_per_ns   = 0.5;
+    width_min_ns    = 10.0;
+    width_max_ns    = 30.0;
+    long_min_ns     = 150.0;
+    long_max_ns     = 300.0;
+    rest_ns         = 10.0;
+    pulses_sent     = 0;
+    credit          = 0.0;
+    chatter_ns      = 4.7;
+    chatter_toggles = 0;
+  endtask
 
 endmodule

@@ -31,7 +31,14 @@ module iag_pmc_model #(
   int          countdown  [N];
   int          wakes      [N];
 
-  initial begin
+  initial
+    restart();
+
+  // Also the start of each part of a combined run
+  task automatic restart();
+    ack_min  = 1;
+    ack_max  = 3;
+    drive_ns = 3.0;
     wake_ack = '0;
     tgt_off  = '0;
     for (int t = 0; t < N; t++) begin
@@ -43,7 +50,7 @@ module iag_pmc_model #(
       countdown[t]    = 0;
       wakes[t]        = 0;
     end
-  end
+  endtask
 
   // A target is collapsed only between handshakes
   task automatic collapse(int target);

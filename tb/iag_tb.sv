@@ -26,25 +26,33 @@ module iag_tb;
   logic     rst_aon_n  = 1'b1;
   bit       clocks_on  = 1'b0;
 
+  // Between the parts of a combined run the clocks stop, and each starts
+  // again from its own phase when clocks_on rises
   initial begin
     realtime edge_at;
-    wait (clocks_on);
-    edge_at = $realtime;
     forever begin
-      edge_at += core_ns / 2.0;
-      #(edge_at - $realtime);
-      clk_core = !clk_core;
+      wait (clocks_on);
+      edge_at = $realtime;
+      while (clocks_on) begin
+        edge_at += core_ns / 2.0;
+        #(edge_at - $realtime);
+        if (clocks_on)
+          clk_core = !clk_core;
+      end
     end
   end
 
   initial begin
     realtime edge_at;
-    wait (clocks_on);
-    edge_at = $realtime + aon_phase_ns;
     forever begin
-      edge_at += aon_ns / 2.0;
-      #(edge_at - $realtime);
-      clk_aon = !clk_aon;
+      wait (clocks_on);
+      edge_at = $realtime + aon_phase_ns;
+      while (clocks_on) begin
+        edge_at += aon_ns / 2.0;
+        #(edge_at - $realtime);
+        if (clocks_on)
+          clk_aon = !clk_aon;
+      end
     end
   end
 
@@ -520,36 +528,121 @@ module iag_tb;
   endtask
 
   // ==========================================================================
+  // Parts of a run
+  // ==========================================================================
+
+  // +test=A:B:C runs A, B and C in turn, each from power-on as far as the
+  // bench can bring it back, and passes only if every part passes
+  string    part_names   [$];
+  string    parts_failed [$];
+  int       parts_run    = 0;
+  realtime  part_origin  = 0.0;
+
+  function automatic void split_parts(string spec);
+    int first;
+    first = 0;
+    for (int i = 0; i <= spec.len(); i++) begin
+      if (i == spec.len() || spec[i] == ":") begin
+        add_part(spec.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+  endfunction
+
+  // ==========================================================================
   // Watchdog
   // ==========================================================================
 
-  real watchdog_us = 80.0;
+  // Each part of a combined run moves the limit to its own start. The loop
+  // stops half a picosecond short, since the limit need not fall on the
+  // time grid.
+  real     watchdog_us = 80.0;
+  realtime watchdog_at;
 
   initial begin
     wait (clocks_on);
-    #(watchdog_us * 1000.0);
+    while (watchdog_at - $realtime > 0.0005)
+      #(watchdog_at - $realtime);
     $display("BENCH FAIL %t ns: watchdog after %0.1f us in test %s", $realtime, watchdog_us, test_name);
-    $display("BENCH FAIL");
-    $finish;
+    if (part_names.size() > 1) begin
+      parts_failed.push_back(test_name);
+      parts_run++;
+      finish_parts();
+    end else begin
+      $display("BENCH FAIL");
+      $finish;
+    end
   end
 
   // ==========================================================================
-  // Tests
+  // Restart and verdict
   // ==========================================================================
 
-  `include "iag_tb_tests.svh"
+  // Both resets asserted and the clocks stopped until every pending delay of
+  // the bench has run out (half an aon period at most), then every partner,
+  // monitor and counter is set back to its start state with both resets
+  // released. Block state that no reset clears is left as the last part had
+  // it, where power-on gives random values.
+  task automatic restart_bench();
+    watchdog_at = $realtime + watchdog_us * 1000.0;
+    checks_on  = 1'b0;
+    m          = null;
+    rst_core_n = 1'b0;
+    rst_aon_n  = 1'b0;
+    clocks_on  = 1'b0;
+    u_lines.restart();
+    restart_tests();
+    #(4.0 * aon_ns);
 
-  initial begin
-    real period;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    trace = $test$plusargs("trace");
-    void'($value$plusargs("trace_line=%d", trace_line));
-    $timeformat(-9, 3, "", 0);
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    if ($value$plusargs("period_ns=%f", period))
-      core_ns = period;
+    clk_core = 1'b0;
+    clk_aon  = 1'b0;
+    u_axi.restart();
+    u_cfg.restart();
+    u_pmc.restart();
+    rst_core_n = 1'b1;
+    rst_aon_n  = 1'b1;
+    #(aon_ns);
+
+    part_origin = $realtime;
+    core_rel_at = part_origin;
+    aon_rel_at  = part_origin;
+    aon_rst_at  = part_origin;
+    last_aw_at  = part_origin;
+    tb_errors   = 0;
+    checks_done = 0;
+    lines_seen  = '0;
+    pkt_left    = 0;
+    pkt_line    = 0;
+    cfg_words   = 0;
+    aw_seen.delete();
+    w_seen.delete();
+    w_at.delete();
+    msgs_accepted      = 0;
+    b_seen             = 0;
+    aw_wait            = 1'b0;
+    w_wait             = 1'b0;
+    aw_held            = 'x;
+    w_held             = 'x;
+    req_prev           = '0;
+    ack_prev           = '0;
+    off_prev           = '0;
+    ack_seen           = '0;
+    core_edges         = 0;
+    core_edges_at_div2 = 0;
+    s_cfg_ready = 'x;
+    s_awvalid   = 'x;
+    s_awid      = 'x;
+    s_awaddr    = 'x;
+    s_aw_fixed  = 'x;
+    s_wvalid    = 'x;
+    s_wdata     = 'x;
+    s_w_fixed   = 'x;
+    s_bready    = 'x;
+    s_wake_req  = 'x;
+  endtask
+
+  // The start of every part, from the reseed to the end of both resets
+  task automatic start_part();
     void'($urandom(seed));
     aon_phase_ns = real'($urandom_range(50000)) / 1000.0;
     for (int t = 0; t < 32; t++)
@@ -564,9 +657,10 @@ module iag_tb;
     // Both resets from the start state, at their minimum lengths. They fall
     // after time 0 so that the asynchronous clears see an edge.
     #0.02;
-    rst_core_n = 1'b0;
-    rst_aon_n  = 1'b0;
-    clocks_on  = 1'b1;
+    rst_core_n  = 1'b0;
+    rst_aon_n   = 1'b0;
+    watchdog_at = $realtime + watchdog_us * 1000.0;
+    clocks_on   = 1'b1;
     #0.08;
     checks_on  = 1'b1;
     fork
@@ -574,10 +668,73 @@ module iag_tb;
       aon_reset(4);
     join
     note_check("both resets at minimum length from the start state");
+  endtask
 
-    run_test();
+  // Verdict of a combined run, naming every part that failed or never ran
+  task automatic finish_parts();
+    string failed;
+    string skipped;
+    failed  = "";
+    skipped = "";
+    foreach (parts_failed[i])
+      failed = {failed, (i > 0) ? ", " : "", parts_failed[i]};
+    for (int k = parts_run; k < part_names.size(); k++)
+      skipped = {skipped, (k > parts_run) ? ", " : "", part_names[k]};
+    $display("PARTS %0d of %0d passed", parts_run - parts_failed.size(), part_names.size());
+    if (parts_failed.size() == 0 && skipped == "") begin
+      $display("BENCH PASS");
+    end else begin
+      if (parts_failed.size() > 0)
+        $display("BENCH FAIL %s %s failed", (parts_failed.size() > 1) ? "parts" : "part", failed);
+      if (skipped != "")
+        $display("BENCH FAIL not run: %s", skipped);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
 
-    finish_run();
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  `include "iag_tb_tests.svh"
+
+  initial begin
+    real   period;
+    string spec;
+    if (!$value$plusargs("test=%s", spec))
+      spec = "workload";
+    trace = $test$plusargs("trace");
+    void'($value$plusargs("trace_line=%d", trace_line));
+    $timeformat(-9, 3, "", 0);
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if ($value$plusargs("period_ns=%f", period))
+      core_ns = period;
+    split_parts(spec);
+
+    // $finish ends a Verilator run only after the current time step, so
+    // nothing may follow it here
+    if (part_names.size() == 1) begin
+      test_name = part_names[0];
+      start_part();
+      run_test();
+      finish_run();
+    end else begin
+      foreach (part_names[k]) begin
+        if (k > 0) begin
+          $display("RESTART %t ns: both resets, bench at its start state, part %0d of %0d next",
+                   $realtime, k + 1, part_names.size());
+          restart_bench();
+        end
+        test_name = part_names[k];
+        start_part();
+        run_test();
+        finish_part();
+        parts_run++;
+      end
+      finish_parts();
+    end
   end
 
 endmodule

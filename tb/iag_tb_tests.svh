@@ -2464,6 +2464,46 @@
   // Run selection and end of run
   // ==========================================================================
 
+  // "repairs" stands for every repair test of this testbench
+  function automatic void add_part(string name);
+    if (name == "repairs") begin
+      part_names.push_back("hand_back");
+      part_names.push_back("doorbell_reset");
+      part_names.push_back("rate_target");
+      part_names.push_back("rate_target_toggle");
+      part_names.push_back("rate_group");
+    end else begin
+      part_names.push_back(name);
+    end
+  endfunction
+
+  // Start values of the state that the tests keep between calls
+  task automatic restart_tests();
+    div2_cycles     = 0;
+    phase_name      = "";
+    phase_at        = 0.0;
+    flood_limit     = 150;
+    fill_limit_ns   = 1000.0;
+    hand_back_limit = 4000;
+    fillers.delete();
+    foreach (target_stopped[t])
+      target_stopped[t] = 1'b0;
+    span_counts.delete();
+    span_on      = 1'b0;
+    recycle_on   = 1'b0;
+    recycle_seen = 0;
+    rest_min     = 6.0;
+    rest_max     = 600.0;
+    resting.delete();
+    rise_at.delete();
+    toggle_on    = 1'b0;
+    toggle_pool.delete();
+    foreach (toggled_at[l])
+      toggled_at[l] = 0.0;
+    warm_cycles  = 500;
+    span_cycles  = 3000;
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload":   test_workload();
@@ -2486,11 +2526,25 @@
     endcase
   endtask
 
-  task automatic finish_run();
+  task automatic report_part();
     $display("SUMMARY test %s: %0d messages checked, %0d B responses, %0d link words, %0d checks noted",
              test_name, m.checked_msgs, b_seen, cfg_words, checks_done);
     if (checks_done == 0)
       fail("no check was made");
+  endtask
+
+  task automatic finish_part();
+    report_part();
+    if (total_errors() == 0) begin
+      $display("PART %s: pass", test_name);
+    end else begin
+      $display("PART %s: %0d errors", test_name, total_errors());
+      parts_failed.push_back(test_name);
+    end
+  endtask
+
+  task automatic finish_run();
+    report_part();
     if (total_errors() == 0) begin
       $display("BENCH PASS");
     end else begin
