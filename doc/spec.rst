@@ -1409,6 +1409,20 @@ unit bench absorb          Samplers, scanner and status banks. An edge on
 =========================  ==================================================
 
 Every run and the unit bench pass, and Section 4.5 gives their figures.
+
+Several tests can share one run, given as ``+test=A:B:C``, and ``repairs``
+stands for every repair test of the testbench (hand_back, hand_back_attr
+where the testbench drives axi_awprot, doorbell_reset, rate_target,
+rate_target_toggle and rate_group). Each test after the first starts as its
+own run would. Both resets are asserted with the clocks stopped, the
+reference model is made anew, the bus partners, line drivers, power
+controller and counters return to their start values, and the seed of the
+run is set again. The later tests then draw the random choices of their own
+runs in the project's simulator, but not in a Verilator build, where they
+take the same steps and checks with other choices. The first test runs from power-on and logs exactly what
+it logs alone. The run prints BENCH PASS only if every test passes, and
+otherwise names each test that failed.
+
 Beside the runs, RTL assertions cover the scanner wait of 66 cycles, the bank
 arbitration (no more than 68 scanner wins in a row over a waiting stage and
 no more than 136 in any aligned block of 272 cycles), the rules D1 to D4, the
