@@ -26,22 +26,44 @@ MSG_b      := 2 1 2 2 0
 MSG_LIVE_a := yes
 MSG_LIVE_b := no
 
+# Hand-back model sizes: lines, lines on target 0, IDs, FIFO entries, wake.
+# Runs a and b hold the cycle at 2 IDs and 2 FIFO entries with one line a
+# target. Run b never wakes target 0, so target 1 must keep the port alone.
+# Run c has two lines on target 0 for the order within a router and the
+# sweep, and is too large for the liveness pass.
+HB_a      := 2 1 2 2 1
+HB_b      := 2 1 2 2 0
+HB_c      := 3 2 1 1 1
+HB_LIVE_a := yes
+HB_LIVE_b := yes
+HB_LIVE_c := no
+
 MSG_RUNS  := messages_a messages_b
 PIPE_RUNS := status_pipe
-RUNS      := $(MSG_RUNS) $(PIPE_RUNS)
+HB_RUNS   := handback_a handback_b handback_c
+RUNS      := $(MSG_RUNS) $(PIPE_RUNS) $(HB_RUNS)
 
 MSG_SEEDS  := 1 2 3 4 5
 PIPE_SEEDS := 1 2 3 4
+HB_SEEDS   := 1 2 3 4 5 6
+ALL_SEEDS  := $(MSG_SEEDS) $(PIPE_SEEDS) $(HB_SEEDS)
 
-.PHONY: model model-seed clean-model
+# Any request may take the last free entry. Outside CI and the model target.
+OLD_RUNS  := old_handback_a old_handback_c
+
+.PHONY: model model-seed model-old-handback clean-model
 .SECONDARY:
 
 model: $(addprefix $(BUILD)/,$(addsuffix .pass,$(RUNS)))
 	@echo "model: $(words $(RUNS)) passed, 0 failed"
 
 model-seed: $(foreach s,$(MSG_SEEDS),$(BUILD)/seed_messages_$(s).fail) \
-            $(foreach s,$(PIPE_SEEDS),$(BUILD)/seed_status_pipe_$(s).fail)
-	@echo "model-seed: $(words $(MSG_SEEDS) $(PIPE_SEEDS)) broken rules caught, 0 missed"
+            $(foreach s,$(PIPE_SEEDS),$(BUILD)/seed_status_pipe_$(s).fail) \
+            $(foreach s,$(HB_SEEDS),$(BUILD)/seed_handback_$(s).fail)
+	@echo "model-seed: $(words $(ALL_SEEDS)) broken rules caught, 0 missed"
+
+model-old-handback: $(addprefix $(BUILD)/,$(addsuffix .deadlock,$(OLD_RUNS)))
+	@echo "model-old-handback: $(words $(OLD_RUNS)) deadlocks found, 0 missed"
 
 clean-model:
 	rm -rf $(BUILD)
@@ -66,6 +88,31 @@ $(BUILD)/messages_%.m: $(MODEL_DIR)/iag_messages.m | $(BUILD)
 
 $(BUILD)/status_pipe.m: $(MODEL_DIR)/iag_status_pipe.m | $(BUILD)
 	cp $< $@
+
+define hb_sized
+sed -e 's/^  NLINE      : [0-9]*;/  NLINE      : $(word 1,$(2));/' \
+    -e 's/^  NLINE0     : [0-9]*;/  NLINE0     : $(word 2,$(2));/' \
+    -e 's/^  NID        : [0-9]*;/  NID        : $(word 3,$(2));/' \
+    -e 's/^  NFIFO      : [0-9]*;/  NFIFO      : $(word 4,$(2));/' \
+    -e 's/^  WAKE       : [0-9]*;/  WAKE       : $(word 5,$(2));/' \
+    -e 's/^  RESERVE    : [0-9]*;/  RESERVE    : $(4);/' \
+    -e 's/^  SEED       : [0-9]*;/  SEED       : $(5);/' \
+    $(if $(filter no,$(3)),-e '/^liveness "block drains"/d') \
+    $(MODEL_DIR)/iag_handback.m > $(1)
+grep -q '^  RESERVE    : $(4);' $(1)
+grep -q '^  SEED       : $(5);' $(1)
+grep -q '^  NFIFO      : $(word 4,$(2));' $(1)
+endef
+
+$(BUILD)/handback_%.m: $(MODEL_DIR)/iag_handback.m | $(BUILD)
+	$(call hb_sized,$@,$(HB_$*),$(HB_LIVE_$*),1,0)
+
+$(BUILD)/old_handback_%.m: $(MODEL_DIR)/iag_handback.m | $(BUILD)
+	$(call hb_sized,$@,$(HB_$*),no,0,0)
+
+# Hand-back seeds run at the size of run c, where every check can fail.
+$(BUILD)/seed_handback_%.m: $(MODEL_DIR)/iag_handback.m | $(BUILD)
+	$(call hb_sized,$@,$(HB_c),no,1,$*)
 
 # Seeds break one rule each, at the size of run b.
 $(BUILD)/seed_messages_%.m: $(MODEL_DIR)/iag_messages.m | $(BUILD)
@@ -111,4 +158,18 @@ $(BUILD)/%.fail: $(BUILD)/%.bin
 	@timeout $(TIMEOUT) $< > $(BUILD)/$*.log 2>&1; rc=$$?; \
 	if [ $$rc -eq 124 ] || [ $$rc -eq 0 ]; then echo "$*: broken rule NOT caught (exit $$rc)"; exit 1; fi; \
 	echo "$*: caught, $$(grep -A2 'error trace for' $(BUILD)/$*.log | sed -n 3p | sed 's/^[[:space:]]*//')"
+	@touch $@
+
+# A run under the old hand-back rule must stop on a deadlock, and on
+# nothing else.
+$(BUILD)/%.deadlock: $(BUILD)/%.bin
+	@rm -f $@
+	@start=$$(date +%s); \
+	timeout $(TIMEOUT) $< > $(BUILD)/$*.log 2>&1; rc=$$?; \
+	end=$$(date +%s); \
+	found=$$(grep -A2 'error trace for' $(BUILD)/$*.log | sed -n 3p | sed 's/^[[:space:]]*//'); \
+	echo "$*: exit $$rc after $$((end - start)) s, $$(grep -m1 -o '[0-9]* states, [0-9]* rules fired' $(BUILD)/$*.log | tail -1), $${found:-no error}"; \
+	if [ $$rc -eq 124 ]; then echo "$*: FAILED, run past $(TIMEOUT) s"; exit 1; fi; \
+	if [ $$rc -eq 0 ] || [ "$$found" != "deadlock" ]; then \
+	  echo "$*: FAILED, no deadlock reported (log in $(BUILD)/$*.log)"; exit 1; fi
 	@touch $@
