@@ -6,11 +6,11 @@
 12 Protocol model
 ==================
 
-The line-state protocol is checked with two explicit-state models before its
-RTL is trusted. Explicit-state search limits them to the smallest size at
-which requests collide. Both are compiled into a model checker and run with
-``make -C model model``. Each run has a limit of 300 s, and a run that reaches
-it fails.
+The line-state protocol is checked with three explicit-state models before
+its RTL is trusted. Explicit-state search limits them to the smallest size at
+which requests collide. All three are compiled into a model checker and run
+with ``make -C model model``. Each run has a limit of 300 s, and a run that
+reaches it fails.
 
 12.1 Message model
 ------------------
@@ -130,17 +130,22 @@ is claimed for the full size.
 ------------
 
 Table 39 gives the results of ``make -C model model`` with 4 threads. No run
-found an error with the rules of Section 12.4 in place.
+found an error with the rules of Section 12.4 and the hand-back rule of
+Section 12.8 in place.
 
 ================ ============ ============ ============= ========
 Run              States       Rules fired  Time          Result
 ================ ============ ============ ============= ========
-messages_a       5,306,086    25,325,368   183 s         pass
-messages_b       24,003,346   123,827,375  161 s         pass
+messages_a       5,306,086    25,325,368   155 s         pass
+messages_b       24,003,346   123,827,375  144 s         pass
 status_pipe      179,526      1,100,952    1 s           pass
+handback_a       1,036,936    6,967,096    33 s          pass
+handback_b       305,520      1,992,880    12 s          pass
+handback_c       6,479,036    38,880,995   76 s          pass
 ================ ============ ============ ============= ========
 
-In run a, 29 s go to the state search and the rest to the liveness pass.
+In messages_a, 31 s go to the state search and the rest to the liveness
+pass. In handback_a the search takes 11 s and in handback_b 3 s.
 
 12.4 Rules decided by the models
 --------------------------------
@@ -218,8 +223,9 @@ each case (Section 12.6).
 Every check was seen to fail on a broken rule. ``make -C model model-seed``
 builds each model with one rule broken through its SEED constant and fails
 unless every seeded run stops on an error. The message seeds run at the size
-of run b without the liveness pass. Table 40 gives the seeds and the check
-that caught each one.
+of run b without the liveness pass, and the hand-back seeds at the size of
+hand-back run c without it. Table 40 gives the seeds and the check that
+caught each one.
 
 ===== =============== =================================================== =====================================
 Seed  Model           Broken rule                                         Caught by
@@ -235,6 +241,13 @@ Seed  Model           Broken rule                                         Caught
 2     status_pipe     RECORD sets the dispatch bit while P is already 1   second dispatch bit
 3     status_pipe     Scanner keeps priority past the limit               channel request starved
 4     status_pipe     Pick in a capture cycle drops that capture          no change lost
+1     handback        Hand-back frees the ID without filling the hold     refused write held once
+                      register
+2     handback        Parked CLASSIFY sets A without pushing the line     parked line
+3     handback        Edge sets P without the dispatch bit                pending line
+4     handback        Sweep ends before its lines are rechecked           parked line
+5     handback        PARK of a line whose target is on answers EVENT     deadlock
+6     handback        Hand-back goes to the router of the other target    entries
 ===== =============== =================================================== =====================================
 
 The liveness property and the deadlock check were seen to fail once each by
@@ -242,7 +255,9 @@ hand. Seed 2 at the size of run a, with the parked-ownership invariant
 removed, stops on a deadlock (the parked line can never leave), and with the
 deadlock check off it fails the liveness property after 283 s. Removing the
 rule that lets the empty block idle makes the first quiescent state a
-deadlock.
+deadlock. In the hand-back model, RESERVE = 0 stops on a deadlock (Section
+12.8). With the deadlock check off, RESERVE = 0 fails the liveness property
+at the size of run a after 105 s and at the size of run b after 34 s.
 
 In the RTL each of the rules D1 to D4 has an assertion, and each assertion
 was seen to fire on a copy of its unit with the rule removed.
@@ -304,3 +319,139 @@ The models leave out the following.
   chatter, one_group and burst, and the unit bench absorb).
 * The liveness property in run b, whose 24 million states are too many for
   the liveness pass within the time limit.
+* The hand-back rule in the message model. It has one table entry a
+  router, so a grant there may take the entry that a re-park needs, as with
+  RESERVE = 0 in Section 12.8. With its budget of two toggles and one
+  configuration write, at most three messages are in flight at once, and the
+  wait cycle needs four at its size (hold register, write, entry and FIFO
+  entry). With four toggles and no rst_aon_n pulse it stops on that deadlock
+  after 3.0 million states. The hand-back model checks the rule instead.
+* In the hand-back model, the status queue, the router's request register
+  and the timing of the wake handshake. A status operation is applied in
+  the step after its entry is taken, in any order against other entries.
+  The AXI unit's one hand-back port is merged with the hold register, which
+  is exact while only target 0 refuses writes.
+* Level lines, counts, configuration writes and event_id in the hand-back
+  model. A PARK answered NOEVENT stands for a line disabled or moved while
+  its write was outstanding, and a moved line is not followed to its new
+  target. The message model covers these.
+* The liveness property in hand-back run c, and more than one ID or FIFO
+  entry with two lines on one target.
+
+12.8 Hand-back model
+--------------------
+
+An AXI ID whose write ended in SLVERR or DECERR stays in use until its line
+has entered the hold register of its router (rp_valid and rp_ready). The
+router moves the line from there into a free table entry for its PARK. An
+entry with a built message (E_READY) is freed only by the message FIFO, the
+FIFO only by the AXI unit, and the AXI unit only by a free ID. The hand-back
+model checks that this chain never closes into a wait cycle.
+
+The model holds the lines, the dispatch grant, the routers (table entries,
+hold register, deferred region with overflow flag, drain and sweep), the
+status bank, the message FIFO, the AXI IDs with their responses and
+hand-back, the wake interface and the power controller. Each step of a unit
+is one atomic rule. A response can return at any time after its write, which
+covers every B latency. A write to target 0 is answered with SLVERR while
+the target is collapsed, and may be answered with SLVERR at any time while
+it is on, which stands for a refused attribute. Target 1 always answers
+OKAY, and its messages must keep the port.
+
+Table 42 gives the sizes of the three runs against the design.
+
+========================== ========== ========== ========== ============
+Item                       Run a      Run b      Run c      Design
+========================== ========== ========== ========== ============
+Targets                    2          2          2          12
+Lines on target 0          1          1          2          up to 2,048
+Lines on target 1          1          1          1          up to 2,048
+Router table entries       2          2          2          4
+Hold register              1          1          1          1
+Deferred region            1 line     1 line     1 line     64 lines
+Message FIFO               2          2          1          64
+AXI IDs                    2          2          1          16
+Wake of target 0           on request never      on request on request
+Liveness pass              yes        yes        no         \-
+========================== ========== ========== ========== ============
+
+The wait cycle needs a message in the hold register, in every ID and in every
+entry of router 0, and a full FIFO. That is 1 + 2 + 2 + 2 = 7 messages in runs
+a and b, and 1 + 1 + 2 + 1 = 5 in run c. Run c is the smallest size at which
+the cycle can close while a router keeps an entry for the hand-back, because
+the rule needs two entries. An edge on a pending line only adds to a count
+that is already non-zero, so the model records an edge only on a line with
+P = 0 and needs no budget of edges. A line can therefore have messages in
+several places at once. Run c adds a second line on target 0 for the order
+within a router and for the sweep.
+
+**Hand-back rule.** A router keeps its last free table entry for the
+hand-back. A dispatch grant, a drain recheck (of the region head or of the
+tail) and a sweep recheck take an entry only while at least two are free.
+Only the re-park from the hold register may take the last one. Its PARK
+answers PARKED, and the entry pushes the line into the deferred region, or
+NOEVENT, and the entry is freed. PARK never answers EVENT. A push never waits
+for the port, because a full region sets the overflow flag instead. With N
+entries, at most N - 1 are held by grants and rechecks, so a waiting hold
+register finds either a free entry or an entry that holds a re-park and is
+freed without the port. The constant RESERVE selects the rule, 1 for this
+rule and 0 for a router that lets every request take the last free entry.
+
+Table 43 gives the properties.
+
+================================= ============================================
+Property                          Check
+================================= ============================================
+Refused write held once           The refused writes not yet answered by
+                                  their PARK equal the IDs waiting for the
+                                  hand-back, the full hold registers and the
+                                  entries with a PARK in flight.
+Pending line                      A line with P = 1 and A = 0 has its
+                                  dispatch bit set or a CLASSIFY in flight.
+Parked line                       A line with A = 1 is in the region of its
+                                  router, parked in place under the overflow
+                                  flag, in the sweep's mask or in a RECHECK.
+Entries                           Every entry holds a line of its own
+                                  router's target.
+Order                             Built into the rules. The FIFO is taken
+                                  in order, a router gives its lowest ready
+                                  line first, and the rank between routers
+                                  is left open.
+Deadlock                          No state without a successor. Line edges
+                                  are always possible in the empty block.
+Liveness (run a)                  From every state the empty block can be
+                                  reached.
+Liveness (run b)                  From every state a state can be reached in
+                                  which the FIFO, every ID and every hold
+                                  register are empty, every entry is free and
+                                  no line of target 1 is pending, while the
+                                  lines of target 0 may stay parked.
+================================= ============================================
+
+``make -C model model-old-handback`` runs the model with RESERVE = 0 at the
+sizes of runs a and c, without the liveness pass, and passes only if each run
+stops on a deadlock. It is not part of ``make -C model model``. Table 44 gives
+its results.
+
+================ ============ ============ ======== ===============
+Run              States       Rules fired  Time     Result
+================ ============ ============ ======== ===============
+old_handback_a   1,104,964    6,764,752    11 s     deadlock
+old_handback_c   3,622,732    17,874,531   37 s     deadlock
+================ ============ ============ ======== ===============
+
+The counts at the stop vary slightly from run to run with 4 threads. In the
+trace of old_handback_a (42 steps), line 0 of target 0 and line 1 of target 1
+rise several times. Router 1 fills both its entries with built messages of
+line 1, and router 0's messages take the FIFO and both IDs. The interconnect
+refuses two writes of target 0 while the target is still on. The first
+refused line enters router 0's hold register and frees its ID, which takes
+the next FIFO head, while router 0 fills both its entries again with built
+messages. That write is refused too, and target 0 then collapses. In the
+last state both IDs wait for the hand-back, the hold register waits for a
+free entry of router 0, both of its entries wait for the FIFO, the FIFO holds
+two messages of target 0 that wait for an ID, and router 1's messages wait
+behind them. Both lines are pending with no entry free, and no rule is
+enabled. The trace of old_handback_c (33 steps) ends in the same wait with
+one ID and one FIFO entry, and with messages of both lines of target 0 in
+router 0's entries.
