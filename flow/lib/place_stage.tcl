@@ -34,6 +34,11 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
 # by case analysis in both modes.
 buffer_ports -inputs -outputs
 
+# A block may hold the nets between its ports and their new buffers
+if {[file exists $::block_dir/port_nets.tcl]} {
+  source_block port_nets.tcl
+}
+
 estimate_parasitics -placement
 
 # scan_en and scan_mode are held by case analysis, so repair skips their
