@@ -71,7 +71,7 @@
       "+test=latency +seed=2",
       "+test=burst +seed=3",
       "+test=order +seed=4",
-      "+test=config +seed=5",
+      "+test=config:repairs +seed=5",
       "+test=reset_core +seed=6",
       "+test=reset_aon +seed=7",
       "+test=collapse +seed=8",

@@ -3,12 +3,12 @@
 # ============================================================================
 
 # The grade's sources are release 1.1's (the frozen RTL and testbench with
-# the release 1.1 patches) with the grade's own RTL patch on top. They are
-# patched into build/grade/src by the release 1.1 rules, so rtl/, tb/ and
-# both releases' layouts stay as they are.
+# the release 1.1 patches) with the grade's own RTL and testbench patches on
+# top. They are patched into build/grade/src by the release 1.1 rules, so
+# rtl/, tb/ and both releases' layouts stay as they are.
 GRADE_DIR      ?= build/grade
 GRADE_SRC      := $(GRADE_DIR)/src
-GRADE_PATCHES  := eco/rtl.patch eco/tb.patch $(wildcard grade/rtl.patch)
+GRADE_PATCHES  := eco/rtl.patch eco/tb.patch $(wildcard grade/rtl.patch grade/tb.patch)
 GRADE_FLOW     ?= build/grade_flow
 GRADE_RTL      := $(addprefix $(GRADE_SRC)/,$(RTL_FILES))
 
