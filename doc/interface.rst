@@ -567,20 +567,25 @@ No.  Case                            Outcome
      one configuration bank          recheck, park or sweep, then the dispatch
                                      read. A read waiting behind a write of the
                                      same line gets the new word.
-12   Router grants when several      The lowest line numbers are granted, up to
-     groups ask in one cycle         the free entries. Refused stages retry the
-                                     same line, and the lowest refused line
-                                     becomes the router's rank.
+12   Router grants when several      The lowest line is granted, one a cycle,
+     groups ask in one cycle         while two entries are free, since the last
+                                     is kept for a hand-back. Refused stages
+                                     retry the same line, and the lowest
+                                     refused line becomes the router's rank.
 13   Several routers ready at the    The lowest rank is taken first. Between
      FIFO                            equal ranks the order is free.
 14   FIFO full                       Routers keep their ready entries and refuse
-                                     grants when their tables are full. Dispatch
+                                     grants when only the kept entry is free.
+                                     Hand-backs still take it. Dispatch
                                      stages retry and lines keep their dispatch
                                      bits. No event is lost, and held messages
                                      enter the FIFO by router rank.
 15   B error                         A line still configured for the write's
                                      target is parked again and sent after that
                                      target's next wake handshake (section 6.4).
+                                     Its ID is freed once the router has taken
+                                     the line, which never waits for the port,
+                                     and other targets keep the port.
 16   Doorbell write against a        Messages entering the FIFO in or before the
      message of that target          core cycle of the write use the old address
                                      and attribute, later ones the new pair. No

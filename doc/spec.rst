@@ -74,7 +74,7 @@ iag_status_bank    clk_core    4         One-cycle read-modify-write of
                                          one status word
 iag_dispatch       clk_core    8         Dispatch bitmap, configuration
                                          bank of one group
-iag_router         clk_core    N_TARGET  Four-entry table, message build,
+iag_router         clk_core    N_TARGET  Eight-entry table, message build,
                                          parking, wake
 iag_defer_queue    clk_core    1         Deferred regions of all routers
 iag_msg_fifo       clk_core,   1         64-entry message FIFO
@@ -182,26 +182,30 @@ CLASSIFY, which carries the router's park flag. Without one the stage sets
 the dispatch bit again. The same line is then retried, which keeps line
 order. The rules for lines in flight are given in Section 3.7.
 
-All status operations of a group pass through one in-order queue of depth 4,
-and all operations on one line go to the same bank. The operations on one line
-are therefore applied in the order they were issued. Every access to the
-configuration bank becomes a slot that reaches the queue three cycles later,
-and a slot is admitted only while the queue has room for every slot in
-flight, so the queue never overflows.
+All status operations of a group enter one queue of four slots, and each bank
+takes the oldest operation in it that is meant for that bank. All operations
+on one line go to the same bank, so the operations on one line are applied
+in the order they were issued, and an operation that waits at a busy bank
+holds up none for another bank. Every access to the configuration bank
+becomes a slot that reaches the queue three cycles later, and a slot is
+admitted only while the queue has room for every slot in flight, so the
+queue never overflows.
 
 2.5 Messages
 ------------
 
-Each router has a table of four entries. In each cycle it grants the requests
-of the lowest line numbers, at most as many as it has free entries, and
-reserves an entry for each grant with its line and event_id. The CLASSIFY
-result fills the entry. EVENT makes it ready with its count, NOEVENT frees it
-and PARKED sends the line to the deferred region (Section 2.6).
+Each router has a table of eight entries. In each cycle it grants the request
+of the lowest line number, one at most, and reserves an entry for the grant
+with its line and event_id. The CLASSIFY result fills the entry. EVENT makes
+it ready with its count, NOEVENT frees it and PARKED sends the line to the
+deferred region (Section 2.6). The last free entry is kept for a line handed
+back after a write error (Section 2.6), so a grant, a drain recheck and a
+sweep recheck take an entry only while two are free.
 
 A router presents its lowest-line ready entry to the FIFO with a rank. The
 rank is the lower of that line and the lowest line the router refused a grant
-in the last cycles. The FIFO pops the message of the router with the lowest
-rank and stores the doorbell address and attribute of the target, the target,
+in the last cycles. The FIFO pops one message a core cycle, that of the
+router with the lowest rank and stores the doorbell address and attribute of the target, the target,
 the line and the message data. A router with a refused high-priority line
 therefore wins over routers holding only lower-priority lines, and its entries
 drain so that the refused line can be granted.
@@ -261,7 +265,11 @@ A message can reach the interconnect after its target has collapsed. The
 interconnect then answers with SLVERR or DECERR (Voussoir-IAG Integration
 Notes, section 5). The AXI unit passes the line and target of the ID to the
 router, which reserves an entry and sends a PARK through the line's dispatch
-stage. The stage reads the configuration word, as for a recheck. A line still
+stage. The ID stays in use until the router has taken the line. A PARK
+answers PARKED or NOEVENT and never builds a message, so its entry frees
+through the deferred region or at once, and never waits for the FIFO or the
+port. With the last free entry kept for it, a hand-back therefore never
+waits for a resource that only the port can free. The stage reads the configuration word, as for a recheck. A line still
 configured for that target is parked and queued, and it is rechecked and
 sent again after the next wake handshake. A line moved to another target
 since its message was built goes back to dispatch and is sent to its new
@@ -462,9 +470,10 @@ the same SoC. It has the function of release 1.1 with clk_core at
 1,000 MHz, and the outline, pins and pin order of release 1.1, so that it
 drops into the same place at the SoC top. It uses the same 16 memories and
 the same clock-tree targets and is laid out afresh from synthesis. Its RTL
-is release 1.1's sources unchanged (the frozen RTL with the release 1.1
-patch), and releases 1.0 and 1.1 keep their RTL, constraints, block files
-and layouts. Table 4d gives what differs.
+is release 1.1's sources with the grade's RTL patch, which mends three
+defects that releases 1.0 and 1.1 carry (Table 4e). Releases 1.0 and 1.1
+keep their RTL, constraints, block files and layouts. Table 4d gives what
+differs in timing.
 
 =================================  ========================  ========================
 Item                               Release 1.1               Release 1.2
@@ -508,10 +517,46 @@ paths that need it, within the 25% share, and the memories are placed on
 the M4 track grid in the floorplan, so that no stage moves them later.
 Section 8.1 gives the grade's size.
 
-The grade is judged by release 1.1's testbench, run at the grade's period.
-The sign-off configuration of the grade (iag-1g) takes its design file,
-which gives clk_core 1.0 ns, so every bench run and the power workload run
-at 1 GHz.
+Table 4e gives the rules that the grade's RTL patch changes. Each defect is
+seen at the ports of releases 1.0 and 1.1 at 850 MHz and at 1 GHz, and at 12
+and 24 targets, and each has a test of the testbench that fails on their
+sources and passes on the grade's (Section 11).
+
+=============================  ============================  ============================
+Rule                           Releases 1.0 and 1.1          Release 1.2
+=============================  ============================  ============================
+Hand-back after a write error  Takes any free router entry.  The last free entry is kept
+                               With every entry holding a    for it (Section 2.5), so it
+                               message and every ID a        never waits for the port.
+                               refused write, the port
+                               stops for good.
+Router table                   4 entries, grants up to the   8 entries, one grant a
+                               free entries                  cycle, last entry kept
+Message FIFO write             Every other core cycle        Every core cycle
+Status queue of a group        One in-order queue of 4       4 slots, each bank takes
+                                                             its oldest
+Port rate from one target      987 to 997 (each line         1,000
+(messages per 1,000 clk_div2   falling after its message),
+cycles)                        530 to 605 (three lines
+                               toggling each core cycle)
+Port rate from one group,      966 to 996                    1,000
+three lines toggling
+db_valid and rp_valid across   Not gated. A doorbell taken   Gated by the clk_div2
+rst_core_n                     less than two core cycles     synchronizer output
+                               before rst_core_n is loaded   (Section 6.2)
+                               after it, and an unknown one
+                               at power-up.
+=============================  ============================  ============================
+
+The grade is judged by release 1.1's testbench with the grade's testbench
+patch, run at the grade's period. The patch fills router 11 with
+N_ENTRY - 1 lines in one phase of the order run, since the last entry is
+kept. The sign-off configuration of the grade (iag-1g) takes its design
+file, which gives clk_core 1.0 ns, so every bench run and the power workload
+run at 1 GHz. Its config run also carries the repair tests
+(``+test=config:repairs``), so the design file keeps the sign-off's 12
+runs. The config run measures no figure of Table 17 and is not the power
+workload.
 
 ==================
 3 Line-state rules
@@ -790,8 +835,23 @@ AXI AW and W                     1 a clk_div2 cycle     1 a clk_div2 cycle
 Message FIFO write               0.5 a core cycle       1 a core cycle
 Status banks (CLASSIFY)          0.5 a core cycle       4 a core cycle
 Configuration bank, one group    0.5 a core cycle       1 a core cycle
+Router table, one target         0.5 a core cycle       7 entries over their
+                                                        time in the table
+Status queue, one group          0.5 a core cycle       4 slots, each bank
+                                                        served apart
 AXI IDs                          16 in flight           16
 ===============================  =====================  ===================
+
+A router's entry is held from its grant through the CLASSIFY to the FIFO
+write, about 8 core cycles while the banks are free and about 15 when every
+line changes and the CLASSIFYs wait behind the scanner's RECORDs. The 7
+entries that grants may take therefore carry the port rate from one target,
+where 4 entries carried it with no margin. The FIFO takes a message in every
+core cycle, twice the port rate, so it refills after the banks have held a
+router's CLASSIFYs. A group's queue slot waits only for its own bank, so the
+stage keeps picking while one bank records. The rate tests of Section 11
+measure 1,000 messages in every window of 1,000 clk_div2 cycles from one
+target and from one group, at 12 and 24 targets and at both periods.
 
 Each message costs one configuration read and one CLASSIFY, so traffic from a
 single group uses half of its configuration bank, and link writes fit in the
@@ -800,8 +860,8 @@ return. An ID whose OKAY or EXOKAY is taken at a clk_div2 edge can be
 presented by the write that starts at that edge. With 16 IDs and one write a
 clk_div2 cycle the port therefore keeps its full rate when each B response
 comes back within 15 clk_div2 cycles of its AW handshake, which is 35.3 ns at
-850 MHz and 30.0 ns in the 1 GHz grade. Table 15a gives the rate of the workload run with the slave's
-response held at one latency (``make grade-b-latency``, grade's sources at
+850 MHz and 30.0 ns in the 1 GHz grade. Table 15a gives the rate of the
+workload run with the slave's response held at one latency (``make grade-b-latency``, grade's sources at
 1 GHz, run r12).
 
 ========================  =======================  =====================
@@ -986,8 +1046,12 @@ synchronizer, and the logic behind it resets synchronously, because the ASAP7
 scan flops have no asynchronous reset. The port qualifiers cfg_ready,
 axi_awvalid, axi_wvalid, axi_bready and aon_wake_req are gated by the
 synchronizer output of their domain, so they fall as soon as the reset asserts
-and no port accepts a transfer while the logic behind it is in reset.
-rst_core_n is also the ARESETn of the AXI port and of the configuration link.
+and no port accepts a transfer while the logic behind it is in reset. The two
+clk_div2 strobes into the clk_core domain, the doorbell write (db_valid) and
+the hand-back request (rp_valid), are gated by the clk_div2 synchronizer
+output in the same way. clk_div2 stops during rst_core_n, so their registers
+keep their last value (or power up unknown) until the first clk_div2 edge,
+which is the routers' first load edge (Table 22). rst_core_n is also the ARESETn of the AXI port and of the configuration link.
 
 The dividers are held at 0 while the core synchronizer holds. clk_div2,
 clk_div4 and clk_div2_out therefore stop low during rst_core_n. Table 22 gives
