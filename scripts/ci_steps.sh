@@ -49,6 +49,7 @@ step "release 1.1 function (lock, design, bench)" eco_function make eco-function
 step "release 1.1 bench in the simulator"      eco_bench make eco-unit eco-bench &
 step "release 1.2 function (lock, design, bench)" grade_function make grade-function &
 step "release 1.2 bench in the simulator"      grade_bench make grade-unit grade-bench &
+step "release 1.2 repair tests, 12 and 24 targets, both periods" grade_repairs make repair-tests SRC=build/grade/src &
 step "documents parse"                         docs     sh -c 'for file in doc/spec.rst doc/integration.rst doc/interface.rst doc/design_review.rst README.rst runs/*.rst; do python3 -m docutils --halt=2 "$file" /dev/null || exit 1; done' &
 
 (
