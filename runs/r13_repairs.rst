@@ -1,0 +1,151 @@
+.. ===========================================================================
+.. r13_repairs.rst    Release 1.2 repairs and their layout
+.. ===========================================================================
+
+#######################################
+r13 Release 1.2: the repairs
+#######################################
+
+Three defects of the released RTL were seen at the ports. The port stops
+for good when every AXI ID holds a refused write whose line waits for a
+full router, a doorbell written just before rst_core_n survives the reset,
+and the port rate falls below one message per clk_div2 cycle from one
+target or from one group. Release 1.2 carries the repairs in its RTL
+patch (``grade/rtl.patch``) and is laid out again in the same outline
+(run r13). Releases 1.0 and 1.1 keep their layouts and carry the defects
+(Voussoir-IAG Specification, section 2.9, Table 4e).
+
+1 Tests before the repairs
+==========================
+
+Each defect has a test of the testbench, written from the specification
+and the defect's input (``make repair-tests SRC=folder`` runs them at 12 and
+24 targets and at 1.17647 and 1.0 ns). On release 1.1's sources every run
+failed, in the simulator and in a Verilator build. Table 1 gives the worst
+window of 1,000 clk_div2 cycles of the rate tests, or the failing line.
+
+=====================  =====================================================
+Test                   Release 1.1's sources, 12 targets
+=====================  =====================================================
+hand_back              "target 10 beside collapsed target 9: 100 of 100
+                       lines not delivered after 4000 core cycles; no AW
+                       handshake for 3929 core cycles ... the port is stuck"
+hand_back_attr         the same wait with every target on and the
+                       attribute of target r refused
+doorbell_reset         "line 5 sent to 000040001000 with prot 001 after
+                       rst_core_n 0.06 core cycles after the doorbell
+                       write, not to address 0 with prot 000"
+rate_target            993 to 996
+rate_target_toggle     526 to 554
+rate_group             894 to 976
+=====================  =====================================================
+
+The five tests that apply to release 1.0 (hand_back_attr needs the
+attribute) failed on its sources too. The existing 12 runs still passed on
+both releases' sources with the new testbench, and their logs on the
+grade's sources were unchanged.
+
+2 Causes and repairs
+====================
+
+The hand-back waited for a free router entry, and router r's entries held
+built messages that leave only into the FIFO, which drained only through
+the AXI unit, whose IDs all held refused writes. A router now keeps its
+last free entry for the hand-back, and only the hand-back takes it. A PARK
+answers PARKED or NOEVENT, never a message, so that entry frees without the
+FIFO. The hand-back model (Voussoir-IAG Specification, section 12.8)
+passes with that rule, and stops on the deadlock with the old one.
+
+db_valid and rp_valid are clk_div2 registers read in clk_core. clk_div2
+stops during rst_core_n, so they kept their value until the first clk_div2
+edge, which is the routers' first load edge. Both are now gated by the
+clk_div2 reset synchronizer output, as the port qualifiers are. A
+four-state probe of every flop of the synthesized netlist counted 600
+unknown doorbell flops before the gate and none after it.
+
+The rate from one target was bounded by the router table. An entry is held
+from its grant to its FIFO write, about 8 core cycles, and 15 when every
+line changes and the CLASSIFYs wait behind the scanner at their bank, so
+four entries carried 0.5 messages a core cycle at best. The rate from one
+group was bounded by its in-order status queue, whose head waited at a
+recording bank while operations for other banks waited behind it.
+
+The first round of repairs kept an entry, went to eight entries and gave
+each dispatch stage one in-order lane a bank. It met the one-group rate
+and the hand-back, but rate_target_toggle reached 949 (worst window 935)
+and synthesis gave 165,304 cells, above the size check's 150,000. Its
+occupancy per message was 7.8 core cycles waiting, 6.0 ready and 3.1
+free. The review of the planned repairs had found the same shortfall
+(design review, R1) and a kept entry that two grants of one cycle could
+both take (R2). Table 2 gives the second round.
+
+=================================  =========================  ======================
+Change                             Reason                     Effect
+=================================  =========================  ======================
+FIFO pops in every core cycle,     A pop slot a router        FIFO refills after a
+from a second rank prepared for    missed was lost for good   bank stall; never
+the router just popped             at one pop every other     empty in the toggle
+                                   cycle                      test
+One grant a router and cycle, to   The 8 x 8 event_id         Router -84.0 ps in
+the second-lowest free entry (the  crossbar, and R2           synthesis (base
+third while an own take may                                   -109.7)
+happen)
+Four shared queue slots, each      The lanes' area            Dispatch -56.0 ps
+bank taking its oldest                                        (base -139.4)
+=================================  =========================  ======================
+
+Six entries gave worst windows of 851 to 880 in the toggle test, and seven
+passed with the FIFO down to 6 of 64 entries, so eight stay. Each new
+assertion (a_pop_rank, a_pop_group, a_grant_lowest, a_lane_head,
+a_park_reserve and the queue's count, slot and age checks) was seen to
+fire on a mutant of its rule.
+
+3 Results on the RTL
+====================
+
+On the grade's sources every repair test passes at 12 and 24 targets and at
+850 MHz and 1 GHz, the rate tests with 1,000 messages in each of their
+2,100 windows (``make repair-tests SRC=build/grade/src``, 24 of 24). The 12
+runs of the design file pass, the config run with the repair tests after
+it, and the unit bench absorb passes at 78 cycles. Latency stays at 28
+cycles. The chatter run's share of the other lines moved from 488 to 478
+messages per 1,000 clk_div2 cycles. The write-response runs give the same
+figures as in run r12 (1,000 at 15 cycles, 941 at 16, 800 at 19).
+
+Table 3 gives the size.
+
+=============================  ============  ============
+Figure                         r12f          r13
+=============================  ============  ============
+Synthesized cells              117,013       138,442
+Flip-flops                     22,174        25,921
+Final cells (taps, fill out)   132,218       157,944
+SLVT share                     8.82%         8.19%
+=============================  ============  ============
+
+4 Layout
+========
+
+Trial t13a laid out the first round's RTL (165,304 cells) with the grade's
+flow. Its clock stage stopped: placement's setup repair had split the loads
+of cfg_data[21] and cfg_data[35] between a new buffer and the port, so the
+two ports had no buffer of their own. The nets between the ports and their
+buffers are now held from buffer_ports on (``flow/iag_1g/port_nets.tcl``).
+Trial t13b, the same RTL with the nets held, reached GDS at +36.4 ps setup
+and +11.9 ps hold, so the outline holds even that size.
+
+Run r13 is the grade's flow on the repaired RTL at eight threads, from
+synthesis to GDS in about 10 minutes. Table 4 gives its figures in the
+router's timer.
+
+==============  ==================  ==================  ==================
+Stage           clk_core setup ps   Hold ps (func, FF)  Note
+==============  ==================  ==================  ==================
+Placement       +5.8                -7.8                ideal clocks
+Clock trees     +12.7               +12.7
+Final           +31.1               +13.6               extracted
+==============  ==================  ==================  ==================
+
+The shift mode's final figures are +608.0 ps setup and +11.2 ps hold on
+scan_clk. The router reports no marker, no wiring fault and no antenna
+violation.
