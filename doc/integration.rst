@@ -731,8 +731,9 @@ floorplan is the same for either.
 ===============================
 
 Release 1.2 is the 1 GHz speed grade of release 1.1 (Voussoir-IAG
-Specification, section 2.9). It has the function, registers and software
-view of release 1.1, takes clk_core at 1,000 MHz, and drops into the same
+Specification, section 2.9). It has the registers and software view of
+release 1.1 and its function with three defects repaired (Section 15.5),
+takes clk_core at 1,000 MHz, and drops into the same
 place at the SoC top: its outline, pins and pin order are release 1.1's,
 and its LEF view is release 1.1's byte for byte. It is laid out afresh, so
 its GDS, netlist, SPEF, timing models and scan chain order are its own.
@@ -879,3 +880,31 @@ Write-response latency            1,000 messages per 1,000 clk_div2 cycles at   
 Whole sign-off                    SIGNOFF OPEN: 28 passed, gatesim open on the    ``make signoff-1.2``, w12
                                   testbench race that ``signoff/pending`` lists
 ================================  ==============================================  ===========================
+
+15.5 Defects of releases 1.0 and 1.1
+------------------------------------
+
+Releases 1.0 and 1.1 carry three defects that release 1.2 repairs in its
+RTL (Voussoir-IAG Specification, section 2.9, Table 4e). Table 25a gives
+each with what a chip that keeps release 1.0 or 1.1 can do about it.
+
+===================================  =========================================
+Defect in releases 1.0 and 1.1       What a chip that keeps them can do
+===================================  =========================================
+The port stops for good when every   Nothing in the interconnect avoids it for
+ID holds a write refused with        certain, since a collapse or a refused
+SLVERR or DECERR and the line's      attribute can meet a full FIFO. A
+router holds only built messages.    rst_core_n clears it, and the events not
+Other targets are blocked too.       yet sent are lost.
+A WRITE_DOORBELL transferred less    Software writes every doorbell again
+than two clk_core cycles before      after cfg_ready rises, before it enables
+rst_core_n is loaded after the       a line.
+reset, and an unknown one can be
+loaded at power-up.
+The rate falls below one message     Spread the busy lines over several
+per clk_div2 cycle when the lines    targets and groups. The rate from all
+of one target, or one group's lines  lines over all targets is 1,000.
+toggling, carry the load (987 to
+997 and 530 to 605 from one target,
+966 to 996 from one group).
+===================================  =========================================

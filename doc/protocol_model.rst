@@ -366,7 +366,7 @@ Item                       Run a      Run b      Run c      Design
 Targets                    2          2          2          12
 Lines on target 0          1          1          2          up to 2,048
 Lines on target 1          1          1          1          up to 2,048
-Router table entries       2          2          2          4
+Router table entries       2          2          2          8 [#]_
 Hold register              1          1          1          1
 Deferred region            1 line     1 line     1 line     64 lines
 Message FIFO               2          2          1          64
@@ -374,6 +374,9 @@ AXI IDs                    2          2          1          16
 Wake of target 0           on request never      on request on request
 Liveness pass              yes        yes        no         \-
 ========================== ========== ========== ========== ============
+
+.. [#] Release 1.2. Releases 1.0 and 1.1 have 4 entries and take the hand-back
+   into any free entry, the rule that the model's RESERVE = 0 gives.
 
 The wait cycle needs a message in the hold register, in every ID and in every
 entry of router 0, and a full FIFO. That is 1 + 2 + 2 + 2 = 7 messages in runs

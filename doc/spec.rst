@@ -512,7 +512,8 @@ of write setup, as in Table 16).
 
 Timed with the grade's constraints at SS, release 1.1's layout fails in 18
 path classes, by up to 137.9 ps (run record r12, run r12a). The grade's own
-layout closes every class without an RTL change. Repair picks SLVT on the
+layout closed every class on release 1.1's RTL (run r12f), and closes them
+with the repairs too (run r13, run record r13). Repair picks SLVT on the
 paths that need it, within the 25% share, and the memories are placed on
 the M4 track grid in the floorplan, so that no stage moves them later.
 Section 8.1 gives the grade's size.
@@ -862,7 +863,7 @@ clk_div2 cycle the port therefore keeps its full rate when each B response
 comes back within 15 clk_div2 cycles of its AW handshake, which is 35.3 ns at
 850 MHz and 30.0 ns in the 1 GHz grade. Table 15a gives the rate of the
 workload run with the slave's response held at one latency (``make grade-b-latency``, grade's sources at
-1 GHz, run r12).
+1 GHz, runs r12 and r13, which give the same figures).
 
 ========================  =======================  =====================
 B handshake after AW      At 1 GHz                 Messages per 1,000
@@ -1156,7 +1157,9 @@ Both router counts tried gave more than twice the first estimate of 50,000
 cells, and the count grows with the routers, so N_TARGET was set to the
 lowest, 12. No router count reached the estimate, so the planned size of the
 level is the one that trial synthesis at 12 routers supports: 117,000 cells
-in synthesis and 132,000 once placed and repaired, as Table 25a shows.
+in synthesis and 132,000 once placed and repaired for releases 1.0 to 1.1,
+and 138,000 and 158,000 for release 1.2 with its repairs, as Table 25a
+shows.
 
 ========================  =================  ===========  =============
 Build                     Run                Synthesis    Final layout
@@ -1164,21 +1167,24 @@ Build                     Run                Synthesis    Final layout
 Release 1.0               r10                116,398      131,041
 Release 1.1 (ECO)         r11                116,541      131,254
 Release 1.2, 1 GHz grade  r12f               117,013      132,218
-Planned size                                 117,000      132,000
+Release 1.2, repairs      r13                138,442      157,944
+Planned size, 1.0 to 1.1                     117,000      132,000
+Planned size, 1.2                            138,000      158,000
 ========================  =================  ===========  =============
 
 The synthesis counts include the 16 memories, and the final counts are the
-placed cells without taps and fill. The grade's placed layout holds 128,339
-cells before the clock trees and the hold repair. The sign-off's size check holds the
-synthesized netlist, buffers and ties aside, to 1.5 times the 100,000
+placed cells without taps and fill. The repairs add 3,747 flip-flops and
+about 21,000 cells, most of them in the routers' eight entries. The
+sign-off's size check holds the synthesized netlist, buffers and ties aside, to 1.5 times the 100,000
 cells of the locked limits, which is 150,000.
 Three items account for most of the excess. In run r01 about 21,000 cells were
 inverters on flip-flop outputs, because the kit's scan flops and their
 functional twins have only an inverted output and the registers keep the
 polarity of the RTL. The scanner's 2,048 two-bit change counts with their
 adders and pick logic are nearly three times their estimate. Each router keeps
-a line, a count and a 32-bit event_id in each of its four entries, which makes
-a router more than four times its estimate.
+a line, a count and a 32-bit event_id in each of its entries (four in
+releases 1.0 and 1.1, eight in release 1.2), which makes a router more than
+four times its estimate.
 
 Table 26 gives the unit trials of run r01, in which each unit is synthesized
 alone at 16 routers. Their sum differs from the full synthesis, which
@@ -1467,6 +1473,23 @@ chatter                    Four lines toggling at every sample in bank 0,
 one_group                  One group alone at the port rate.
 random, seeds 11 and 12    Mixed modes and targets, port stalls, B errors,
                            collapses and rewrites.
+hand_back                  Lines of target r and of target r + 1, B 60
+                           clk_div2 cycles after AW, target r collapsing
+                           with the FIFO full of its messages. Target
+                           r + 1 must be sent within 4,000 core cycles, and
+                           every refused line after r's wake.
+hand_back_attr             The same with every target on and the attribute
+                           of target r refused behind a held port.
+doorbell_reset             A doorbell taken 0.06 to 1.9 core cycles before
+                           rst_core_n. A line of that target sends to
+                           address 0 with attribute 00 after the reset.
+rate_target                All lines for one target, each falling after its
+                           message. 1,000 messages in every window of 1,000
+                           clk_div2 cycles.
+rate_target_toggle         The same with three lines toggling each core
+                           cycle.
+rate_group                 One group's lines over all targets, three
+                           toggling each core cycle. 1,000 in every window.
 unit bench absorb          Samplers, scanner and status banks. An edge on
                            all lines at eight sampling phases, timed from
                            the pins to the last status write (80 at most).
