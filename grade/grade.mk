@@ -27,7 +27,7 @@ GRADE_SRC_VARS = ECO_DIR=$(GRADE_DIR) ECO_PATCHES='$(GRADE_PATCHES)' ECO_DESIGN=
 
 include tools/grade.mk
 
-.PHONY: grade-src grade-synth grade-floorplan grade-place grade-cts grade-route grade-eco grade-final \
+.PHONY: grade-picture grade-src grade-synth grade-floorplan grade-place grade-cts grade-route grade-eco grade-final \
         grade-views grade-equivalence grade-early grade-check-floorplan grade-bench grade-unit \
         grade-function grade-class-table
 
@@ -39,6 +39,12 @@ grade-src:
 # (constraints/iag_1g_*.sdc)
 grade-synth grade-floorplan grade-place grade-cts grade-route grade-eco grade-final grade-views grade-equivalence: grade-src
 	$(MAKE) --no-print-directory $(@:grade-%=%) $(GRADE_VARS)
+
+# Picture of the grade's routed layout. The released picture rules are not
+# used here, since they would rebuild the folder with the released files.
+grade-picture: grade-route
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(GRADE_FLOW)/5_route.def STAGE=5_route PICTURE_DIR=$(GRADE_FLOW) \
+	  openroad -exit flow/lib/picture.tcl > $(GRADE_FLOW)/5_route.picture.log 2>&1
 
 # Early sign-off of the grade's placed layout
 grade-early: grade-place
