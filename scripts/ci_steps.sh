@@ -97,7 +97,7 @@ while IFS='|' read -r verdict seconds name log; do
   fi
 done < "$results"
 
-expected=15
+expected=16
 if [ $((passed + failed)) -ne "$expected" ]; then
   echo "ci: $((passed + failed)) steps reported, $expected expected"
   failed=$((failed + expected - passed - failed))
