@@ -286,11 +286,11 @@ G7    At 1 GHz the repair behind the tree       High      The grade's flow holds
       removed the port buffers of seven                   between each switching port and its   whole run w12, electrical
       interrupt lines to meet their 1,000 ps              buffer from the tree on, and stops    check
       bound, so they met logic unbuffered.                if a port has lost its buffer.
-G8    The testbench checks the port             Medium    None in the block, which behaves as   signoff/pending, gate-level
-      qualifiers at each falling clk_core                 specified. The run stays a listed     run reset_core from the
-      edge in the same time step as its own               miss with its cause (run record r12,  third random start (fails);
-      reset can fall there. At 1 GHz the                  section 5).                           the RTL run from the same
-      random wait before a core reset met                                                       start fails alike
+G8    The testbench checks the port             Medium    None in the block, which behaves as   gate-level run reset_core
+      qualifiers at each falling clk_core                 specified (run record r12, section    from the third random start
+      edge in the same time step as its own               5). On the repaired grade every run   on r12f (failed); on r13
+      reset can fall there. At 1 GHz the                  passes, for a reason not traced, and  every start passes (whole
+      random wait before a core reset met                 the race stays in the testbench.      run w13)
       such an edge, and the check ran before
       the reset reached cfg_ready and bready.
 ====  ========================================  ========  ====================================  ==========================
@@ -307,37 +307,37 @@ one group. The planned repairs (a kept router entry for the hand-back, eight
 entries, a queue of eight in each dispatch stage and the doorbell strobe
 gated with its reset) were reviewed before the RTL was changed, by one
 reviewer with the requirements, the plan, the specification and the
-defects, and no RTL. Its findings are R1 to R6 of Table 4. The fixes are
-those of the grade's RTL patch (Voussoir-IAG Specification, section 2.9,
-Table 4e).
+defects, and no RTL. Its findings are P1 to P6 of Table 4, which are
+numbered within this section. The fixes are those of the grade's RTL patch
+(Voussoir-IAG Specification, section 2.9, Table 4e).
 
 ====  ========================================  ========  ====================================  ==========================
 ID    Failing case                              Severity  Fix                                   Covered by
 ====  ========================================  ========  ====================================  ==========================
-R1    With one entry kept, seven entries at     High      The FIFO takes a message every core   rate_target_toggle at 12
+P1    With one entry kept, seven entries at     High      The FIFO takes a message every core   rate_target_toggle at 12
       about 15 core cycles each carry 0.46                cycle, so it refills after the banks  and 24 targets, 850 MHz
       messages a core cycle from one target               have held a router's CLASSIFYs, and   and 1 GHz: 1,000 in every
       with every line toggling, below the port            eight entries stay. The dispatch      window; a mutant without
       rate.                                               queue keeps four slots, served by     the FIFO's prepared pop
                                                           each bank apart, in place of a        answer fires a_pop_rank
                                                           deeper in-order queue.
-R2    The kept entry was checked per taker, so  High      One grant a router and cycle, to the  hand_back and
+P2    The kept entry was checked per taker, so  High      One grant a router and cycle, to the  hand_back and
       two grants in one cycle could both see              second-lowest free entry (the third   hand_back_attr; assertion
       two free entries and take the last.                 while an own take may happen), so     a_park_reserve, which a
                                                           grants and own takes together never   mutant granting the lowest
                                                           take the kept entry.                  free entry fires
-R3    The message model, with one entry a       Medium    A hand-back model with two entries,   make -C model model (runs
+P3    The message model, with one entry a       Medium    A hand-back model with two entries,   make -C model model (runs
       router and a budget of three messages in            two IDs and a FIFO of two, in which   a to c pass);
       flight, cannot hold the four-message                only the hand-back takes the last     model-old-handback stops
       wait cycle, so it cannot confirm the                entry (Voussoir-IAG Specification,    on the deadlock with any
       repair.                                             section 12.8).                        free entry taken
-R4    Gating db_valid "as cfg_ready is" could   Low       The gate is the clk_div2 reset        doorbell_reset at eight
+P4    Gating db_valid "as cfg_ready is" could   Low       The gate is the clk_div2 reset        doorbell_reset at eight
       be read as gating it with cfg_ready,                synchronizer output (Voussoir-IAG     offsets; the four-state
       which would hang the link.                          Specification, section 6.2).          reset check
-R5    The specification and interface still     Low       Both rewritten with the RTL patch     none (documents)
+P5    The specification and interface still     Low       Both rewritten with the RTL patch     none (documents)
       stated four entries, grants up to the               (specification sections 2.4 to 2.6,
       free entries and one in-order queue.                2.9 and 4.3, interface Table 15).
-R6    The plan gave no size for the fixed       Low       The size section states the grade's   Voussoir-IAG
+P6    The plan gave no size for the fixed       Low       The size section states the grade's   Voussoir-IAG
       outline.                                            synthesized and placed counts.        Specification, section 8.1
 ====  ========================================  ========  ====================================  ==========================
 

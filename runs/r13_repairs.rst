@@ -76,8 +76,8 @@ and the hand-back, but rate_target_toggle reached 949 (worst window 935)
 and synthesis gave 165,304 cells, above the size check's 150,000. Its
 occupancy per message was 7.8 core cycles waiting, 6.0 ready and 3.1
 free. The review of the planned repairs had found the same shortfall
-(design review, R1) and a kept entry that two grants of one cycle could
-both take (R2). Table 2 gives the second round.
+(design review, P1) and a kept entry that two grants of one cycle could
+both take (P2). Table 2 gives the second round.
 
 =================================  =========================  ======================
 Change                             Reason                     Effect
@@ -87,7 +87,7 @@ from a second rank prepared for    missed was lost for good   bank stall; never
 the router just popped             at one pop every other     empty in the toggle
                                    cycle                      test
 One grant a router and cycle, to   The 8 x 8 event_id         Router -84.0 ps in
-the second-lowest free entry (the  crossbar, and R2           synthesis (base
+the second-lowest free entry (the  crossbar, and P2           synthesis (base
 third while an own take may                                   -109.7)
 happen)
 Four shared queue slots, each      The lanes' area            Dispatch -56.0 ps
