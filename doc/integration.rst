@@ -738,7 +738,7 @@ place at the SoC top: its outline, pins and pin order are release 1.1's,
 and its LEF view is release 1.1's byte for byte. It is laid out afresh, so
 its GDS, netlist, SPEF, timing models and scan chain order are its own.
 The figures of this section are from the grade's layout built by ``make
-grade-final`` (run r12f), and from its whole sign-off run w12 where they
+grade-final`` (run r13), and from its whole sign-off run w14 where they
 name it.
 
 15.1 Clocks and port budgets
@@ -774,20 +774,20 @@ to 16 messages in N + 1 cycles for a response after N cycles, for example
 section 4.3).
 
 Table 21a gives the worst slack at the pins in the grade's whole sign-off
-run w12, in the func mode with these budgets, setup at SS and hold at FF
-(``scripts/port_slack.py`` on the run's timing files).
+run w14 on layout r13, in the func mode with these budgets, setup at SS
+and hold at FF (``scripts/port_slack.py`` on the run's timing files).
 
 ==============  ================  ===============  ================================
 Interface       Setup at SS (ps)  Hold at FF (ps)  Worst pins (setup, hold)
 ==============  ================  ===============  ================================
-AXI inputs      234.7             69.4             axi_bid[0], axi_wready
-AXI outputs     352.5             35.8             axi_wvalid, axi_awaddr[18]
-Link inputs     270.5             49.8             cfg_data[63], cfg_data[61]
-Link output     367.7             80.8             cfg_ready
-Wake inputs     468.6             32.1             aon_tgt_off[4], aon_wake_ack[11]
-Wake outputs    29,116.0          68.4             aon_wake_req[6], aon_wake_req[7]
-Scan inputs     138.2             13.4             scan_in[14], scan_in[4]
-Scan outputs    184.4             110.0            scan_out[8], scan_out[2]
+AXI inputs      219.6             70.1             axi_bid[0], axi_awready
+AXI outputs     391.9             58.8             axi_awprot[0], axi_awid[2]
+Link inputs     250.1             38.1             cfg_data[63], cfg_data[54]
+Link output     258.1             95.4             cfg_ready
+Wake inputs     359.4             24.5             aon_tgt_off[4], aon_wake_ack[3]
+Wake outputs    29,009.0          73.6             aon_wake_req[11], aon_wake_req[7]
+Scan inputs     117.3             25.2             scan_in[13], scan_in[5]
+Scan outputs    169.6             65.0             scan_out[7], scan_out[4]
 ==============  ================  ===============  ================================
 
 15.2 Hand-off views
@@ -819,17 +819,19 @@ together with that release's netlist, SPEF and Liberty.
 =======================  ===============================================
 Mode, corner, clock      Reference register of the port budgets
 =======================  ===============================================
-func, SS, clk_core       u_scanner.acc_q[1736]
-func, FF, clk_core       g_dispatch[7].u_dispatch.bitmap_q[81]
-shift, SS, scan_clk      g_dispatch[4].u_dispatch.bitmap_q[130]
-shift, FF, scan_clk      g_router[9].u_router.ent_line_q[15]
+func, SS, clk_core       g_router[3].u_router.ent_line_q[19]
+func, FF, clk_core       g_dispatch[4].u_dispatch.s2_level_q
+shift, SS, scan_clk      u_scanner.acc_q[821]
+shift, FF, scan_clk      g_sampler[7].u_sampler.level_q[146]
 =======================  ===============================================
 
-clk_aon counts from u_aon_if.grant_q[3] at SS and from
-u_aon_if.u_sync_post.stage2_q[11] at FF. Read back on the grade's layout
-(``make grade-own-checks``), every path group and port group of the four
-standalone files kept its worst setup and hold slack within 0.5 ps of the
-sign-off constraints, 72 figures (``runs/r12_handoff_sdc.txt``).
+clk_aon counts from u_aon_if.release_q[5] at SS and from
+u_aon_if.grant_q[4] at FF (run r13's views). Read back on the grade's
+layout before the repairs, r12f (``make grade-own-checks``), every path
+group and port group of the four standalone files kept its worst setup and
+hold slack within 0.5 ps of the sign-off constraints, 72 figures
+(``runs/r12_handoff_sdc.txt``); on r13 the read-back runs with w14's own
+checks.
 
 15.3 What integration does differently
 --------------------------------------
@@ -856,29 +858,33 @@ Item  Change for release 1.2
 15.4 Checks of release 1.2
 --------------------------
 
-Table 25 gives the checks that have run on release 1.2, on layout r12f
+Table 25 gives the checks that have run on release 1.2, on layout r13
 unless the run says otherwise.
 
 ================================  ==============================================  ===========================
 Check                             Result                                          Run
 ================================  ==============================================  ===========================
-RTL                               Release 1.1's patched sources, byte for byte    ``make grade-src``
+RTL                               Release 1.1's patched sources with the grade's  ``make grade-src``
+                                  RTL patch, byte for byte
 Equivalence                       Placed netlist equivalent to the RTL            ``make grade-equivalence``,
                                                                                   CI
-Clock report                      Passed, both modes at SS and FF                 Own checks
-SLVT share                        8.82%                                           Own checks
+Clock report                      Missed: clk_core mean insertion 361.4 ps at     Own checks
+                                  SS against 350 +- 10; the rest passed
+SLVT share                        8.19%                                           Own checks
+Starting utilization              Missed: 52.65% against 46% +- 1                 Own checks
 Reset from X                      7 control outputs known                         Own checks, grade's
                                                                                   synthesis netlist
-Scan shift                        Passed, 16 chains of 1,385 or 1,386 flops       Own checks
+Scan shift                        Passed, 16 chains of 1,619 to 1,621 flops       Own checks
 Floorplan and scan targets        19 of 19 on the placed, routed and final        Own checks
                                   layouts, no cell in a keep-out
-Views, hand-off SDC               Passed, read-back 4 of 4                        Own checks
 Bench, unit bench at 1 GHz        12 runs and the absorption bench pass (78       ``make grade-bench``,
                                   core cycles)                                    ``make grade-unit``, CI
+Repair tests                      Six tests pass at 12 and 24 targets, 850 and    ``make repair-tests``, CI
+                                  1,000 MHz
 Write-response latency            1,000 messages per 1,000 clk_div2 cycles at     ``make grade-b-latency``
                                   15 cycles, 941 at 16, 800 at 19
-Whole sign-off                    SIGNOFF OPEN: 28 passed, gatesim open on the    ``make signoff-1.2``, w12
-                                  testbench race that ``signoff/pending`` lists
+Whole sign-off                    Run w14: 21 checks passed when this table was   ``make signoff-1.2``, w14
+                                  written, the port audit still running
 ================================  ==============================================  ===========================
 
 15.5 Defects of releases 1.0 and 1.1

@@ -1532,4 +1532,15 @@ write preference and the phase of the bank credit refill change only the
 order or the cycle of memory writes and bank accesses, which Sections 2.4
 and 2.6 leave open.
 
+Release 1.2's RTL gives the mutant draw other sites. In its whole sign-off
+run w14, mutants 4, 9 and 10 of the main draw and 99 of the control draw
+are the survivors above. Mutant 108 of the control draw shifts the phase of
+the bank credit refill by one cycle after reset, which no rule states.
+Two survive that do break a stated rule, and no test catches them yet.
+Mutant 23 keeps a router's refused rank after its hold time, so a router
+whose only ready line is low in priority can still win the FIFO over a
+higher-priority line of another router (Section 2.5). Mutant 100 stops
+router 3 from registering a refusal, so its refused line does not lower
+its rank.
+
 .. include:: protocol_model.rst

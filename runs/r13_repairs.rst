@@ -149,3 +149,121 @@ Final           +31.1               +13.6               extracted
 The shift mode's final figures are +608.0 ps setup and +11.2 ps hold on
 scan_clk. The router reports no marker, no wiring fault and no antenna
 violation.
+
+5 Sign-off
+==========
+
+Three earlier runs judged r13. Whole run w13 (a fresh clone of commit
+9a9c678) was cut by a restart of the machine after 22 checks had passed;
+its gatesim had failed only because the pending list still named the
+testbench race of run record r12, and the sign-off fails a pending row
+under which nothing fails. Whole run w13b, beside it, was killed for memory
+after equiv. Run g13, gatesim alone with the pending list empty, passed 24
+of 24.
+
+Whole run w14 is ``make signoff-1.2`` in a fresh clone of commit 4562a55
+with an empty ``build/``, started at 00:40 on 2026-12-28 with CI beside it
+for its first 89 minutes. The flow rebuilt r13 byte for byte (final DEF
+sha256 9c0896f9a87d7827...) and the sign-off command started at 01:15.
+Table 5 gives the checks that had ended when this record was written, in
+the order of the run's log.
+
+=============  ======  ========  =====================================
+Check          Items   Time (s)  Result
+=============  ======  ========  =====================================
+lock           2       0         PASS
+size           2       118       PASS
+structure      7       260       PASS
+design         14      357       PASS
+bench          17      404       PASS
+placement      4       580       PASS
+crossings      9       898       PASS
+frozen         3       1,190     PASS
+coverage       3       1,191     PASS
+equiv          6       1,396     PASS
+rtl            6       2,218     PASS
+gatesim        24      3,667     PASS
+drc            3       4,986     PASS
+mutants        2       5,462     PASS
+parasitics     3       5,657     PASS
+electrical     13      5,657     PASS
+slack          48      5,666     PASS
+corners        11      5,670     PASS
+lvs            7       5,773     PASS
+power          4       6,867     PASS
+grid           7       6,969     PASS
+=============  ======  ========  =====================================
+
+Excerpt of the run's log::
+
+    PASS  gatesim      24 of 24 items passed, 3667 s
+    PASS  slack        48 of 48 items passed, 5666 s
+    PASS  grid         7 of 7 items passed, 6969 s
+            note: the power of fakeregfile_64x64, fakeram_256x64,
+            fakeram7_256x32 is only what Liberty and power.macro_mw state,
+            if anything, so power and IR drop are estimates
+
+The mutant draw of the repaired RTL caught 26 of 30 main mutants (one
+more is equivalent) and 17 of 20 control mutants, from the run's
+``mutants/mutants.csv``. Survivors 4, 9 and 10 of the main draw and 99 of
+the control draw are those of the releases. 108 shifts the phase of the
+bank credit refill. 23 and 100 break the rank rule of the specification's
+section 2.5, and no test catches them yet (specification, section on
+verification).
+
+The port audit of both modes (checks clocks, sdc, constrained and
+exceptions) started at 02:52 (shift) and 03:11 (func) and had not ended at
+05:25, with macros, ir and goals still to report. The audits of the
+r10 sign-off took 112 minutes.
+
+6 Own checks of r13
+===================
+
+The clock report, the cell share and the floorplan checks of ``make
+grade-own-checks`` ran on r13 in w14's clone while the sign-off ran, into
+a folder of their own. Two targets are missed:
+
+=============================  ==================  =====================
+Figure                         r13                 Target
+=============================  ==================  =====================
+clk_core insertion at SS       mean 361.4 ps       350 +- 10 (FAIL)
+                               (349.0 to 377.3)
+Starting utilization           52.65%              46% +- 1 (FAIL)
+clk_div2, clk_div4 latest      348.3, 384.3 ps     at most 420
+Skew in a domain               28.3 ps at most     at most 80
+Crossing skew                  46.0 ps at most     at most 80
+                               (clk_div2 to
+                               clk_core at FF)
+SLVT share                     8.19%               at most 25%
+Reset from X                   7 control outputs   none unknown
+                               known
+Scan shift                     16 chains of 1,619  passes
+                               to 1,621 flops
+Floorplan and scan targets     19 of 19 on the     19 items
+                               placed, routed and
+                               final layouts
+=============================  ==================  =====================
+
+The grade pads the clk_core root with two BUFx4 buffers, which r12f needed
+to reach 350.0 ps. The repaired RTL's tree is longer, so the same two pads
+give 361.4 ps. The starting utilization is measured on the floorplan from
+the synthesized area. The repairs add 21,429 cells inside release 1.1's
+outline, which release 1.2 keeps, so the share rose from the 46% of r12f
+to 52.65%. Only a larger outline would bring it back, and that would
+change the pins and LEF that the grade shares with release 1.1.
+
+7 Trial t14a: one pad buffer
+============================
+
+Trial t14a is commit 7f6256e with one pad buffer at the clk_core root in
+place of two, laid out from synthesis in a scratch clone. Its final
+clk_core mean at SS is 337.7 ps (324.8 to 354.6), also outside 340 to
+360. Each BUFx4 pad adds 23.7
+ps at SS, more than the 20 ps window, and the flow's estimate at the pad
+step reads about 10 ps above the final mean (347.5 against 337.7, and
+371.7 against 361.4). The lever for the next layout is a pad of finer
+step, such as one BUFx4 and a smaller cell, chosen on the estimate with
+that offset. t14a's other figures: setup +58.6 ps, hold +12.9 ps (func)
+and +8.7 ps (shift), crossing skew 51.9 ps at most, clk_div2 and clk_div4
+latest sinks 345.1 and 381.8 ps, SLVT 8.6%. It is not laid out as a
+release and has no sign-off run.

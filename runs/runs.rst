@@ -36,6 +36,7 @@ r12e  1.2 grade, 984031e    final      +35.6     0          +13.3      0        
 t13a  1.2 trial [6]         cts        +23.1     0          -6.3       n/a       n/a    165,304 cells, stopped at the port buffers  r13_repairs.rst
 t13b  1.2 trial [6]         final      +36.4     0          +11.9      0         0      191,902 cells placed, die 260.3 x 217.4 um  r13_repairs.rst
 r13   1.2 repairs, 9a9c678  final      +31.1     0          +13.6      0         0      157,944 cells placed, die 260.3 x 217.4 um  r13_repairs.rst
+t14a  1.2 trial [7]         final      +58.6     0          +12.9      0         0      157,516 cells placed, die 260.3 x 217.4 um  r13_repairs.rst
 ====  ====================  =========  ========  =========  =========  ========  =====  ==========================================  =======================
 
 [1] Synthesis estimate with wires by fan-out, before any repair.
@@ -56,6 +57,10 @@ reorder.
 [6] The first round of the repairs, in a scratch copy of the grade's
 sources, before commit 2587cfb; t13a stopped in the clock stage, and its
 slack and hold are those of placement.
+
+[7] Commit 7f6256e with one pad buffer at the clk_core root in place of
+two (``pad_buffers`` in the grade's ``clock.tcl``), in a scratch clone, to
+measure the lever on the clock insertion; not a release.
 
 From r05 on, the slack is that of the routed layout with the flow's
 parasitics and propagated clocks. The grade's runs r12b to r12e, t13a,
@@ -95,6 +100,16 @@ w12    r12f, fresh  ``make signoff-1.2``, clone  SIGNOFF OPEN, 28 passed,       
        clone        of fbb4c9b, built from an    gatesim open on the listed      2026-12-27
                     empty ``build/``             testbench race; own checks
                                                  PASS
+w13    r13, fresh   ``make signoff-1.2``, clone  Cut by a machine restart: 22    21:51-00:30   r13_repairs
+       clone        of 9a9c678, built from an    checks passed, gatesim failed   2026-12-27
+                    empty ``build/``             only on the stale pending row
+w13b   r13, fresh   ``make signoff-1.2``, clone  Killed for memory after equiv,  2026-12-27    r13_repairs
+       clone        of 5bb67c4                   with w13 beside it
+g13    r13          ``signoff run --only         gatesim PASS, 24 of 24, with    2026-12-27    r13_repairs
+                    gatesim``, own --out         the pending list empty
+w14    r13, fresh   ``make signoff-1.2``, clone  See run record r13, section 5   00:40-        r13_repairs
+       clone        of 4562a55, built from an                                    2026-12-28
+                    empty ``build/``
 =====  ===========  ===========================  ==============================  ============  ======================
 
 [4] The first ``make signoff`` that runs the own checks after the sign-off
