@@ -1536,11 +1536,16 @@ Release 1.2's RTL gives the mutant draw other sites. In its whole sign-off
 run w14, mutants 4, 9 and 10 of the main draw and 99 of the control draw
 are the survivors above. Mutant 108 of the control draw shifts the phase of
 the bank credit refill by one cycle after reset, which no rule states.
-Two survive that do break a stated rule, and no test catches them yet.
-Mutant 23 keeps a router's refused rank after its hold time, so a router
-whose only ready line is low in priority can still win the FIFO over a
-higher-priority line of another router (Section 2.5). Mutant 100 stops
-router 3 from registering a refusal, so its refused line does not lower
-its rank.
+Two break a stated rule (Section 2.5). Mutant 100 stops router 3 from
+registering a refusal, so its refused line does not lower its rank; it
+survived because the order run's refusal phases, written for four entries,
+no longer fill a router of eight. The order run now ends with two phases
+for routers of N_ENTRY entries: seven routers full with N_ENTRY - 1 high
+lines refuse a low line each while four others hold ready middle lines, and
+then the same routers hold high lines with no refusal, which must leave
+after every middle line. The first catches mutant 100 (run m14). The
+second fails when router 10 keeps its refused rank, but mutant 23, a
+refused rank kept after its hold time in router 10, still survives it, for
+a reason not traced; it stays a listed survivor.
 
 .. include:: protocol_model.rst

@@ -208,8 +208,25 @@ more is equivalent) and 17 of 20 control mutants, from the run's
 ``mutants/mutants.csv``. Survivors 4, 9 and 10 of the main draw and 99 of
 the control draw are those of the releases. 108 shifts the phase of the
 bank credit refill. 23 and 100 break the rank rule of the specification's
-section 2.5, and no test catches them yet (specification, section on
-verification).
+section 2.5. 100 survived because the order run's refusal phases, written
+for four entries, no longer fill a router of eight: a trace of router 3
+showed its low line granted at once, and the phase's high lines, in the
+fillers' group 7, waited in that group's dispatch stage behind the fillers
+until the port was released.
+
+Two phases at the end of the order run now set routers full with N_ENTRY -
+1 lines in group 6 (``grade/tb.patch``). Run m14, ``signoff run
+signoff/iag_1g.toml --only bench,mutants`` in a scratch clone of commit
+65b8ddd with the new patch, passed bench (17 of 17) and mutants, and caught
+mutant 100 in the order run ("line 788 left 76.0 core cycles after higher
+line 1400"): 26 of 30 main and 18 of 20 control mutants caught. Mutant 23
+still survives. The second phase fails in the project's simulator when
+router 10 keeps its refused rank from the phase's start (a hand copy, "7
+high lines of routers refused before left ahead of router 8's middle
+lines"), so the sign-off's mutant 23 is narrower than that copy; why it
+escapes was not traced. A hand copy that keeps the rank for the whole run
+stops the port in the order run's earlier phase of two routers made ready
+in one cycle.
 
 The port audit of both modes (checks clocks, sdc, constrained and
 exceptions) started at 02:52 (shift) and 03:11 (func) and had not ended at

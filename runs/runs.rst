@@ -110,6 +110,10 @@ g13    r13          ``signoff run --only         gatesim PASS, 24 of 24, with   
 w14    r13, fresh   ``make signoff-1.2``, clone  See run record r13, section 5   00:40-        r13_repairs
        clone        of 4562a55, built from an                                    2026-12-28
                     empty ``build/``
+m14    RTL and      ``signoff run --only         bench 17 of 17 and mutants      05:54-06:16   r13_repairs
+       bench only   bench,mutants``, clone of    PASS; mutant 100 caught by      2026-12-28
+                    65b8ddd with the new         the order run
+                    ``grade/tb.patch``
 =====  ===========  ===========================  ==============================  ============  ======================
 
 [4] The first ``make signoff`` that runs the own checks after the sign-off
