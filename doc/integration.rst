@@ -883,8 +883,9 @@ Repair tests                      Six tests pass at 12 and 24 targets, 850 and  
                                   1,000 MHz
 Write-response latency            1,000 messages per 1,000 clk_div2 cycles at     ``make grade-b-latency``
                                   15 cycles, 941 at 16, 800 at 19
-Whole sign-off                    Run w14: 21 checks passed when this table was   ``make signoff-1.2``, w14
-                                  written, the port audit still running
+Whole sign-off                    SIGNOFF FAIL: 25 passed; clocks, sdc,           ``make signoff-1.2``, w14
+                                  constrained and exceptions not judged, the
+                                  func port audit past its 240 minutes
 ================================  ==============================================  ===========================
 
 15.5 Defects of releases 1.0 and 1.1

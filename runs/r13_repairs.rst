@@ -229,9 +229,21 @@ stops the port in the order run's earlier phase of two routers made ready
 in one cycle.
 
 The port audit of both modes (checks clocks, sdc, constrained and
-exceptions) started at 02:52 (shift) and 03:11 (func) and had not ended at
-05:25, with macros, ir and goals still to report. The audits of the
-r10 sign-off took 112 minutes.
+exceptions) started at 02:52 (shift) and 03:11 (func). Macros, ir,
+routing and goals then passed, but the func audit "had not finished after
+240 minutes", the sign-off's patience, with about 1,640 of its port
+searches written, at 17 to 25 a minute. The audits of the r10 sign-off
+took 112 minutes. The run's last line::
+
+    SIGNOFF FAIL iag-1g (not signed off): 25 passed; failed: clocks, sdc,
+    constrained, exceptions; not applicable: antenna, rebuilt, levels,
+    faults, record
+
+Its figures (``report.json``, and the iag-1g rows of
+``runs/signoff.csv``): setup +46.0 ps (func SS), hold +8.5 ps (shift FF),
+115.6 mW at the workload at TT, IR drop 1.03% (7.2 mV), 99.5% of lines and
+97.3% of branches covered, mutants 86.7% and 85%, 157,944 placed cells.
+Why the audit is about twice as slow on r13 as on r10 was not traced.
 
 6 Own checks of r13
 ===================
