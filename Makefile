@@ -77,9 +77,18 @@ $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.stamp
 # Floorplan
 # ============================================================================
 
+# A level's block scripts source the base block's script of the same name,
+# and some scripts source others, so every one of them counts among a
+# stage's inputs.
+BASE_BLOCK_DIR = flow/iag
+block_files = $(addprefix $(BLOCK_DIR)/,$(1)) \
+              $(if $(filter $(BASE_BLOCK_DIR),$(BLOCK_DIR)),,$(wildcard $(addprefix $(BASE_BLOCK_DIR)/,$(1))))
+sourced_files = $(sort $(wildcard $(addprefix $(BLOCK_DIR)/,$(1)) $(addprefix $(BASE_BLOCK_DIR)/,$(1))))
+
 FLOORPLAN_INPUTS = $(FLOW_DIR)/1_synth.v $(FUNC_SDC) \
                    $(FLOW_LIB)/common.tcl $(FLOW_LIB)/floorplan_stage.tcl \
-                   $(addprefix $(BLOCK_DIR)/,setup.tcl floorplan.tcl scan_swap.tcl pdn.tcl)
+                   $(call block_files,setup.tcl floorplan.tcl scan_swap.tcl pdn.tcl) \
+                   $(call sourced_files,pins.tcl macros.tcl memory_grid.tcl)
 
 $(FLOW_DIR)/2_floorplan.stamp: $(FLOW_DIR)/1_synth.v FORCE
 	@$(call update_stamp,$@,$(FLOORPLAN_INPUTS),$(call PNR_RUN,floorplan_stage,2_floorplan))
@@ -93,7 +102,7 @@ $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.stamp
 
 PLACE_INPUTS = $(FLOW_DIR)/2_floorplan.odb $(FUNC_SDC) $(SHIFT_SDC) \
                $(FLOW_LIB)/common.tcl $(FLOW_LIB)/place_stage.tcl $(FLOW_LIB)/report_timing.tcl \
-               $(addprefix $(BLOCK_DIR)/,setup.tcl scan_stitch.tcl)
+               $(call block_files,setup.tcl scan_stitch.tcl) $(call sourced_files,port_nets.tcl)
 
 $(FLOW_DIR)/3_place.stamp: $(FLOW_DIR)/2_floorplan.odb FORCE
 	@$(call update_stamp,$@,$(PLACE_INPUTS),$(call PNR_RUN,place_stage,3_place))
@@ -114,7 +123,7 @@ TREE_VT_FLAVOURS ?= $(VT_FLAVOURS) SLVT
 
 CTS_INPUTS = $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/scan_chains.txt $(FUNC_SDC) $(SHIFT_SDC) \
              $(FLOW_LIB)/common.tcl $(FLOW_LIB)/cts_stage.tcl $(FLOW_LIB)/report_timing.tcl \
-             $(addprefix $(BLOCK_DIR)/,setup.tcl clock.tcl scan_order.tcl)
+             $(call block_files,setup.tcl clock.tcl scan_order.tcl) $(call sourced_files,port_nets.tcl)
 
 $(FLOW_DIR)/4_cts.stamp: $(FLOW_DIR)/3_place.odb FORCE
 	@$(call update_stamp,$@,$(CTS_INPUTS),$(call PNR_TREE_RUN,cts_stage,4_cts))
@@ -131,7 +140,7 @@ $(FLOW_DIR)/4_cts.scan_chains.txt: $(FLOW_DIR)/4_cts.odb ;
 
 ROUTE_INPUTS = $(FLOW_DIR)/4_cts.odb $(FUNC_SDC) $(SHIFT_SDC) \
                $(FLOW_LIB)/common.tcl $(FLOW_LIB)/route_stage.tcl $(FLOW_LIB)/report_timing.tcl \
-               $(addprefix $(BLOCK_DIR)/,setup.tcl clock.tcl route.tcl)
+               $(call block_files,setup.tcl clock.tcl route.tcl) $(call sourced_files,port_nets.tcl)
 
 $(FLOW_DIR)/5_route.stamp: $(FLOW_DIR)/4_cts.odb FORCE
 	@$(call update_stamp,$@,$(ROUTE_INPUTS),$(call PNR_TREE_RUN,route_stage,5_route))
@@ -148,7 +157,7 @@ $(FLOW_DIR)/5_route.def: $(FLOW_DIR)/5_route.odb ;
 
 ECO_INPUTS = $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.hold.txt $(FUNC_SDC) $(SHIFT_SDC) \
              $(FLOW_LIB)/common.tcl $(FLOW_LIB)/eco_stage.tcl $(FLOW_LIB)/report_timing.tcl \
-             $(addprefix $(BLOCK_DIR)/,setup.tcl clock.tcl route.tcl)
+             $(call block_files,setup.tcl clock.tcl route.tcl) $(call sourced_files,port_nets.tcl)
 
 $(FLOW_DIR)/5_route.hold.txt: $(FLOW_DIR)/5_route.odb ;
 
@@ -164,7 +173,7 @@ $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_eco.stamp
 
 FINAL_INPUTS = $(FLOW_DIR)/5_eco.odb $(FUNC_SDC) $(SHIFT_SDC) \
                $(FLOW_LIB)/common.tcl $(FLOW_LIB)/final_stage.tcl $(FLOW_LIB)/report_timing.tcl \
-               $(addprefix $(BLOCK_DIR)/,setup.tcl clock.tcl)
+               $(call block_files,setup.tcl clock.tcl) $(call sourced_files,port_nets.tcl)
 
 $(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/5_eco.odb FORCE
 	@$(call update_stamp,$@,$(FINAL_INPUTS),$(call PNR_TREE_RUN,final_stage,6_final))
@@ -200,7 +209,7 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.gds.stamp
 
 # LEF abstract, Liberty at SS and FF, SPEF, netlist and SDC of both modes
 VIEWS_INPUTS = $(FLOW_DIR)/6_final.odb $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_DIR)/6_final.func.sdc $(FLOW_DIR)/6_final.shift.sdc \
-               $(FLOW_LIB)/common.tcl $(FLOW_LIB)/views_stage.tcl $(FLOW_LIB)/views_sdc_stage.tcl $(BLOCK_DIR)/setup.tcl
+               $(FLOW_LIB)/common.tcl $(FLOW_LIB)/views_stage.tcl $(FLOW_LIB)/views_sdc_stage.tcl $(call block_files,setup.tcl)
 
 $(FLOW_DIR)/views.stamp: $(FLOW_DIR)/6_final.odb FORCE
 	@$(call update_stamp,$@,$(VIEWS_INPUTS),$(VIEWS_RUN))

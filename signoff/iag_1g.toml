@@ -7,9 +7,13 @@ name    = "iag-1g"
 design  = "grade/design.json"
 # The grade's design file gives clk_core 1.0 ns, the grade's period, which
 # every bench run receives and the power check reads the workload at.
-# Timing at about 130,000 placed cells takes long in the sign-off's timer;
-# every tool time-out is four times the default, as in the releases.
-patience = 4
+# Timing at about 160,000 placed cells takes long in the sign-off's timer.
+# Its port audit searches from every input twice; on layout r13 a search
+# took 2.7 s alone on the machine (run record r13, section 5), about 200
+# minutes for the func mode, against 1.6 s on release 1.1's layout, and
+# whole run w14 stopped at the 240 minutes of patience 4. Every tool
+# time-out is six times the default.
+patience = 6
 
 [files]
 synth = "build/grade_flow/1_synth.v"

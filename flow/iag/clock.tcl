@@ -119,13 +119,23 @@ set pad_buffers        [dict create clk_core 0 clk_div2 1 clk_div4 0]
 set pad_buffer         BUFx4_ASAP7_75t_L
 
 # The dividers stay on the clk_core mux output, so that padding clk_core
-# leaves the divided trees alone.
+# leaves the divided trees alone. A level may give a clock its own list of
+# pad masters in pad_masters, first the one that drives the tree; the
+# others take pad_buffers of pad_buffer.
 proc pad_clock_root {clock} {
   set block  [ord::get_db_block]
   set mux    [$block findInst [dict get $::clock_roots $clock]]
-  set master [[ord::get_db] findMaster $::pad_buffer]
+  if {[info exists ::pad_masters] && [dict exists $::pad_masters $clock]} {
+    set names [dict get $::pad_masters $clock]
+  } else {
+    set names [lrepeat [dict get $::pad_buffers $clock] $::pad_buffer]
+  }
   lassign [flop_latencies func_ss $clock] count least before
-  for {set added 0} {$added < [dict get $::pad_buffers $clock]} {incr added} {
+  for {set added 0} {$added < [llength $names]} {incr added} {
+    set master [[ord::get_db] findMaster [lindex $names $added]]
+    if {$master eq "NULL" || $master eq ""} {
+      error "pad master [lindex $names $added] of $clock is not in the library"
+    }
     set root_net [[$mux findITerm Y] getNet]
     set name     [format "clk_pad_%s_%d" $clock $added]
     set buffer   [odb::dbInst_create $block $master $name]
