@@ -1,37 +1,57 @@
 # ============================================================================
-# port_search_time.tcl    Time of one path search from a port
+# port_search_time.tcl    Time of one path search from or to each of some ports
 # ============================================================================
 
-# Run by OpenROAD at one thread with PROBE_ODB (a database that OpenROAD
-# reads, such as the sign-off's layout/final.odb), PROBE_SPEF and PROBE_SDC
-# set, from the project's root. It times the first full timing update and a
-# min_max path search from each of a few ports, as the sign-off's port audit
-# makes one for every port.
+# Reads a routed database as the timer sees it at SS, with or without its
+# extracted parasitics, applies a mode's SDC with propagated clocks, and
+# times one min-max path search per port (-from an input, -to an output), as
+# a port audit makes it. It judges nothing: it prints milliseconds.
+#
+#   PORT_ODB=final.odb PORT_SDC=constraints/iag_1g_func.sdc [PORT_SPEF=SS.spef] \
+#   PORT_LIST="irq_line[0] cfg_valid axi_awvalid" \
+#   openroad -no_splash -no_init -threads 1 -exit scripts/port_search_time.tcl
+#
+# A .def database is read with the kit's technology, cell and memory LEFs.
 
-set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
-foreach vt {LVT RVT SLVT} {
-  foreach file [list asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
-                  asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
-                  asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz] {
-    read_liberty $lib_dir/$file
+set platform /opt/orfs/flow/platforms/asap7
+foreach file [concat [glob $platform/lib/NLDM/asap7sc7p5t_*_{RVT,LVT,SLVT}_SS_nldm_*.lib*] \
+                     [glob $platform/lib/NLDM/fake*.lib]] {
+  read_liberty $file
+}
+set odb $::env(PORT_ODB)
+if {[string match *.def $odb]} {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach flavour {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef }
+  foreach macro {fakeregfile_64x64 fakeram_256x64 fakeram7_256x32} { read_lef $platform/lef/$macro.lef }
+  read_def $odb
+} else {
+  read_db $odb
+}
+if {[info exists ::env(PORT_SPEF)] && $::env(PORT_SPEF) ne ""} {
+  read_spef $::env(PORT_SPEF)
+}
+set ::env(SIGNOFF_MODE)   func
+set ::env(SIGNOFF_CORNER) SS
+set ::env(SIGNOFF_ROLE)   slow
+source $::env(PORT_SDC)
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} {
+    set_propagated_clock $clock
   }
 }
-foreach macro {fakeregfile_64x64 fakeram_256x64 fakeram7_256x32} {
-  read_liberty $lib_dir/$macro.lib
-}
-read_db $::env(PROBE_ODB)
-read_spef $::env(PROBE_SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(PROBE_SDC)
-set_propagated_clock [all_clocks]
-
-# Full timing first, then one search a port
 set start [clock milliseconds]
-sta::worst_slack_cmd max
-puts "full timing: [expr {[clock milliseconds] - $start}] ms"
-
-foreach port {irq_line[5] irq_line[900] irq_line[1700] axi_awready cfg_data[3] scan_in[4] aon_wake_ack[2] rst_core_n} {
+report_wns
+puts "first search [expr {[clock milliseconds] - $start}] ms"
+if {![llength $::env(PORT_LIST)]} {
+  error "PORT_LIST names no port"
+}
+foreach name $::env(PORT_LIST) {
+  set port [get_ports $name]
+  if {$port eq ""} {
+    error "no port $name"
+  }
+  set option [expr {[sta::pin_direction [sta::get_port_pin $port]] eq "output" ? "-to" : "-from"}]
   set start [clock milliseconds]
-  set ends [llength [sta::find_timing_paths -path_delay min_max -from [get_ports $port]]]
-  puts "port $port: $ends ends, [expr {[clock milliseconds] - $start}] ms"
+  set found [llength [find_timing_paths -path_delay min_max $option $port]]
+  puts [format "%-22s %-5s %3d paths %7d ms" $name $option $found [expr {[clock milliseconds] - $start}]]
 }
