@@ -738,8 +738,7 @@ place at the SoC top: its outline, pins and pin order are release 1.1's,
 and its LEF view is release 1.1's byte for byte. It is laid out afresh, so
 its GDS, netlist, SPEF, timing models and scan chain order are its own.
 The figures of this section are from the grade's layout built by ``make
-grade-final`` (run r13), and from its whole sign-off run w14 where they
-name it.
+grade-final`` (run r14), and from whole sign-off runs where they name one.
 
 15.1 Clocks and port budgets
 ----------------------------
@@ -774,8 +773,10 @@ to 16 messages in N + 1 cycles for a response after N cycles, for example
 section 4.3).
 
 Table 21a gives the worst slack at the pins in the grade's whole sign-off
-run w14 on layout r13, in the func mode with these budgets, setup at SS
-and hold at FF (``scripts/port_slack.py`` on the run's timing files).
+run w14 on layout r13, the layout before r14, in the func mode with these
+budgets, setup at SS and hold at FF (``scripts/port_slack.py`` on the
+run's timing files). r14 differs from r13 only in one clock pad buffer
+(run record r14).
 
 ==============  ================  ===============  ================================
 Interface       Setup at SS (ps)  Hold at FF (ps)  Worst pins (setup, hold)
@@ -819,19 +820,19 @@ together with that release's netlist, SPEF and Liberty.
 =======================  ===============================================
 Mode, corner, clock      Reference register of the port budgets
 =======================  ===============================================
-func, SS, clk_core       g_router[3].u_router.ent_line_q[19]
-func, FF, clk_core       g_dispatch[4].u_dispatch.s2_level_q
-shift, SS, scan_clk      u_scanner.acc_q[821]
-shift, FF, scan_clk      g_sampler[7].u_sampler.level_q[146]
+func, SS, clk_core       g_router[1].u_router.ent_event_id_q[109]
+func, FF, clk_core       u_scanner.acc_q[347]
+shift, SS, scan_clk      g_router[10].u_router.head_count_q[1]
+shift, FF, scan_clk      g_dispatch[5].u_dispatch.slot_q[26]
 =======================  ===============================================
 
-clk_aon counts from u_aon_if.release_q[5] at SS and from
-u_aon_if.grant_q[4] at FF (run r13's views). Read back on the grade's
+clk_aon counts from u_aon_if.u_sync_ack.stage2_q[5] at SS and from
+u_aon_if.req_q[11] at FF (run r14's views). Read back on the grade's
 layout before the repairs, r12f (``make grade-own-checks``), every path
 group and port group of the four standalone files kept its worst setup and
 hold slack within 0.5 ps of the sign-off constraints, 72 figures
-(``runs/r12_handoff_sdc.txt``); on r13 the read-back runs with w14's own
-checks.
+(``runs/r12_handoff_sdc.txt``); on r14 the read-back runs with the own
+checks that follow whole run w15.
 
 15.3 What integration does differently
 --------------------------------------
@@ -858,7 +859,7 @@ Item  Change for release 1.2
 15.4 Checks of release 1.2
 --------------------------
 
-Table 25 gives the checks that have run on release 1.2, on layout r13
+Table 25 gives the checks that have run on release 1.2, on layout r14
 unless the run says otherwise.
 
 ================================  ==============================================  ===========================
@@ -868,24 +869,26 @@ RTL                               Release 1.1's patched sources with the grade's
                                   RTL patch, byte for byte
 Equivalence                       Placed netlist equivalent to the RTL            ``make grade-equivalence``,
                                                                                   CI
-Clock report                      Missed: clk_core mean insertion 361.4 ps at     Own checks
-                                  SS against 350 +- 10; the rest passed
-SLVT share                        8.19%                                           Own checks
+Clock report                      Passed: clk_core mean insertion 354.0 ps at     Own checks
+                                  SS (350 +- 10), crossing skew 40.6 ps at most
+SLVT share                        9.04%                                           Own checks
 Starting utilization              Missed: 52.65% against 46% +- 1                 Own checks
 Reset from X                      7 control outputs known                         Own checks, grade's
                                                                                   synthesis netlist
 Scan shift                        Passed, 16 chains of 1,619 to 1,621 flops       Own checks
 Floorplan and scan targets        19 of 19 on the placed, routed and final        Own checks
                                   layouts, no cell in a keep-out
+Views check                       Passed at SS and FF                             Own checks
 Bench, unit bench at 1 GHz        12 runs and the absorption bench pass (78       ``make grade-bench``,
                                   core cycles)                                    ``make grade-unit``, CI
 Repair tests                      Six tests pass at 12 and 24 targets, 850 and    ``make repair-tests``, CI
                                   1,000 MHz
 Write-response latency            1,000 messages per 1,000 clk_div2 cycles at     ``make grade-b-latency``
                                   15 cycles, 941 at 16, 800 at 19
-Whole sign-off                    SIGNOFF FAIL: 25 passed; clocks, sdc,           ``make signoff-1.2``, w14
+Whole sign-off                    On r13: SIGNOFF FAIL, 25 passed; clocks, sdc,   ``make signoff-1.2``, w14
                                   constrained and exceptions not judged, the
-                                  func port audit past its 240 minutes
+                                  func port audit past its 240 minutes.
+                                  On r14: running                                 ``make signoff-1.2``, w15
 ================================  ==============================================  ===========================
 
 15.5 Defects of releases 1.0 and 1.1

@@ -9,7 +9,7 @@ design  = "grade/design.json"
 # every bench run receives and the power check reads the workload at.
 # Timing at about 160,000 placed cells takes long in the sign-off's timer.
 # Its port audit searches from every input twice; on layout r13 a search
-# took 2.7 s alone on the machine (run record r13, section 5), about 200
+# took 2.7 s measured apart from the sign-off (run record r14, section 5), about 200
 # minutes for the func mode, against 1.6 s on release 1.1's layout, and
 # whole run w14 stopped at the 240 minutes of patience 4. Every tool
 # time-out is six times the default.
