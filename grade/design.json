@@ -78,7 +78,8 @@
       "+test=chatter +seed=9",
       "+test=one_group +seed=10",
       "+test=random +seed=11 +rounds=2",
-      "+test=prot +seed=13"
+      "+test=prot +seed=13",
+      "+test=recheck_ids +seed=14"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,5 +1,5 @@
 # ============================================================================
-# repairs.mk    Error hand-back, doorbell reset and port rate tests
+# repairs.mk    Error hand-back, doorbell reset, port rate and recheck event_id tests
 # ============================================================================
 
 include tools/repairs.mk
@@ -10,7 +10,7 @@ include tools/repairs.mk
 # the runs of REPAIR_ATTR_RUNS are left out where SRC's testbench does not
 # drive axi_awprot, and the summary says so.
 REPAIR_RUNS      ?= +test=hand_back,+seed=21 +test=doorbell_reset,+seed=23 +test=rate_target,+seed=24 \
-                    +test=rate_target_toggle,+seed=25 +test=rate_group,+seed=26
+                    +test=rate_target_toggle,+seed=25 +test=rate_group,+seed=26 +test=recheck_ids,+seed=27
 REPAIR_ATTR_RUNS ?= +test=hand_back_attr,+seed=22
 REPAIR_TARGETS   ?= 12 24
 REPAIR_PERIODS   ?= 1.17647 1.0

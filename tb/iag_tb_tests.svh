@@ -2461,6 +2461,155 @@
   endtask
 
   // ==========================================================================
+  // recheck_ids: event_ids of lines rechecked after a wake
+  // ==========================================================================
+
+  // Thirty-two lines of target 2, four in each group, each with an event_id
+  // of its own, are parked while the target is off, in an order that changes
+  // the group from each line to the next. After the wake the router drains
+  // its region in that order and rechecks each line through its group's
+  // dispatch stage, while 48 disabled lines over every group keep changing,
+  // so that the status banks are busy, a stage's answer may wait, and the
+  // answers of two stages may reach the router in one core cycle. Every
+  // message must carry its own line's event_id.
+  bit recheck_toggle_on;
+
+  task automatic recheck_toggles(int lines[$]);
+    realtime changed_at[$];
+    int      next;
+    foreach (lines[i])
+      changed_at.push_back(-1000.0);
+    next = 0;
+    while (recheck_toggle_on) begin
+      int count;
+      count = 4;
+      // a level lasts longer than one clk_div4 period before it changes
+      for (int k = 0; k < count; k++) begin
+        if ($realtime - changed_at[next] > 6.0 * core_ns) begin
+          u_lines.set(lines[next], !u_lines.get(lines[next]));
+          changed_at[next] = $realtime;
+        end
+        next = (next + 1) % lines.size();
+      end
+      @(posedge clk_core);
+      jitter_ns(0.1, 0.4 * core_ns);
+    end
+  endtask
+
+  // One park, wake and drain of 32 lines of target 2, with fresh lines and
+  // event_ids, beside the changing disabled lines
+  task automatic recheck_round(int round, int quiet_lines[$]);
+    int          lines[$];
+    int          level_lines[$];
+    int          edge_lines[$];
+    logic [31:0] ids[int];
+    logic [31:0] used[logic [31:0]];
+    int          checked;
+    int          wrong;
+    bit          done;
+
+    // four lines of target 2 in each group, every other one level mode,
+    // with event_ids that differ from each other
+    for (int g = 0; g < N_GROUP; g++) begin
+      for (int k = 0; k < 4; k++) begin
+        int          line;
+        bit          level;
+        logic [31:0] id;
+        line  = g * GROUP_LINES + 16 + 64 * k + $urandom_range(47);
+        level = ((g + k + round) % 2) == 1;
+        do
+          id = $urandom;
+        while (used.exists(id));
+        used[id]  = 1'b1;
+        ids[line] = id;
+        lines.push_back(line);
+        if (level)
+          level_lines.push_back(line);
+        else
+          edge_lines.push_back(line);
+        send_line(line, encode_cfg(id, 2, 1'b1, level, 1'b1, 21'($urandom)));
+      end
+    end
+    link_idle();
+
+    phase($sformatf("recheck_ids: round %0d, 32 lines of target 2 in every group rechecked after a wake, disabled lines changing",
+                    round));
+    u_pmc.hold_wake[2] = 1'b1;
+    u_pmc.collapse(2);
+    wait_target_pin(2, 1'b0, 1'b1, 500.0, "aon_tgt_off[2] after the collapse");
+    cycles($urandom_range(8, 2));
+    recheck_toggle_on = 1'b1;
+    fork
+      recheck_toggles(quiet_lines);
+    join_none
+    // The lines rise one group after another, so that they are parked, and
+    // later drained, with the group changing from each line to the next
+    for (int i = 0; i < lines.size(); i++) begin
+      u_lines.set(lines[(i % N_GROUP) * 4 + i / N_GROUP], 1'b1);
+      cycles($urandom_range(32, 24));
+    end
+    jitter_ns(20.0, 2.0);
+    set_lines(edge_lines, 1'b0);
+    cycles(2000 - 28 * lines.size());
+    if (aon_wake_req[2] !== 1'b1)
+      fail("aon_wake_req[2] not raised for the 32 parked lines");
+    foreach (lines[i])
+      if (m.delivered[lines[i]] != 0)
+        fail($sformatf("line %0d of target 2 sent before the wake", lines[i]));
+    u_pmc.hold_wake[2] = 1'b0;
+    wait_target_pin(2, 1'b1, 1'b1, 5000.0, "aon_wake_ack[2]");
+    wait_delivered(lines, 4000, "lines of target 2 after the wake", done);
+    recheck_toggle_on = 1'b0;
+    cycles(2);
+    set_lines(quiet_lines, 1'b0);
+    set_lines(level_lines, 1'b0);
+    drain(20.0);
+    expect_each(lines, 1, "lines of target 2 drained after the wake");
+
+    // each message against its own line's event_id
+    checked = 0;
+    wrong   = 0;
+    foreach (m.sent_log[i]) begin
+      int line;
+      line = m.sent_log[i].line;
+      if (!ids.exists(line))
+        continue;
+      checked++;
+      if (m.sent_log[i].event_id !== ids[line]) begin
+        wrong++;
+        if (wrong <= 6)
+          fail($sformatf("line %0d sent event_id %h, its own is %h", line, m.sent_log[i].event_id,
+                         ids[line]));
+      end
+    end
+    if (wrong > 6)
+      fail($sformatf("%0d messages of target 2 with another line's event_id", wrong));
+    if (checked != lines.size())
+      fail($sformatf("%0d messages of the 32 lines checked, expected 32", checked));
+    else if (wrong == 0)
+      note_check("32 messages after the wake, each with its own line's event_id");
+  endtask
+
+  localparam int RECHECK_ROUNDS = 6;
+
+  task automatic test_recheck_ids();
+    int quiet_lines[$];
+
+    bring_up();
+    u_axi.set_b(2, 6, 0);
+    // six disabled lines in each group
+    for (int g = 0; g < N_GROUP; g++)
+      for (int k = 0; k < 6; k++) begin
+        int line;
+        line = g * GROUP_LINES + 2 + 2 * k;
+        quiet_lines.push_back(line);
+        send_line(line, word_for($urandom_range(NT - 1), 1'b0, 1'b1, 1'b1));
+      end
+    for (int round = 0; round < RECHECK_ROUNDS; round++)
+      recheck_round(round, quiet_lines);
+  endtask
+
+  // ==========================================================================
   // Run selection and end of run
   // ==========================================================================
 
@@ -2498,6 +2647,7 @@
     rise_at.delete();
     toggle_on    = 1'b0;
     toggle_pool.delete();
+    recheck_toggle_on = 1'b0;
     foreach (toggled_at[l])
       toggled_at[l] = 0.0;
     warm_cycles  = 500;
@@ -2522,6 +2672,7 @@
       "rate_target":        rate_target(1'b0);
       "rate_target_toggle": rate_target(1'b1);
       "rate_group":         test_rate_group();
+      "recheck_ids":        test_recheck_ids();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
