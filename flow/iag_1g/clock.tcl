@@ -13,19 +13,12 @@ unset_dont_use {*_ASAP7_75t_SL}
 # Insertion padding
 # ============================================================================
 
-# The grade's placement gives clk_core a shorter tree than r10's: with no
-# buffer at its root, run r12c measured a mean of 302.6 ps at SS (target
-# 350 +- 10) and clk_div4 to clk_core crossing skew of -84.0 ps. Two
-# buffers at the clk_core root add about 40 ps to all of its sinks alike.
-set pad_buffers [dict create clk_core 2 clk_div2 1 clk_div4 0]
-
-# The repaired RTL's tree is longer: with two BUFx4 pads, r13 measured a
-# mean of 361.4 ps, and one pad (trial t14a) 337.7 ps, each BUFx4 being
-# worth about 24 ps. The pad ahead of the one that drives the tree drives
-# only that pad's input, where an SLVT BUFx2 is about 11 ps faster than the
-# BUFx4 (the timer on r13's extracted SS parasitics: late arrival at the
-# tree root 120.0 ps with BUFx4, 108.8 ps with BUFx2 SLVT).
-set pad_masters [dict create clk_core {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_SL}]
+# clk_core has no pad at its root, as in release 1.1, and clk_div2 keeps
+# its one. With a BUFx4 pad driving the clk_core tree and an SLVT BUFx2
+# ahead of it, run r15a measured a mean of 381.7 ps at SS (target 350 +-
+# 10), where the stage's estimate read 389.5 ps with the pads and 354.7 ps
+# without them.
+set pad_buffers [dict create clk_core 0 clk_div2 1 clk_div4 0]
 
 # ============================================================================
 # Port buffers
