@@ -125,7 +125,7 @@ check-floorplan-stages:
 # ============================================================================
 
 GRADE_SIGNOFF      ?= build/signoff_grade
-GRADE_RUN          ?= r15
+GRADE_RUN          ?= r16
 GRADE_FINAL_CHECKS  = own-checks check-floorplan-stages check-views check-handoff-sdc worst-paths clock-pair-report
 GRADE_CHECK_VARS    = $(GRADE_VARS) CHECK_DIR=build/grade_checks VIEWS_PERIOD_PS=1000.0 RUN=$(GRADE_RUN) \
                       WORST_PATHS_ODB=$(GRADE_FLOW)/6_final.odb WORST_PATHS_DIR=build/grade_checks/worst_paths

@@ -13,12 +13,14 @@ unset_dont_use {*_ASAP7_75t_SL}
 # Insertion padding
 # ============================================================================
 
-# clk_core has no pad at its root, as in release 1.1, and clk_div2 keeps
-# its one. With a BUFx4 pad driving the clk_core tree and an SLVT BUFx2
-# ahead of it, run r15a measured a mean of 381.7 ps at SS (target 350 +-
-# 10), where the stage's estimate read 389.5 ps with the pads and 354.7 ps
-# without them.
-set pad_buffers [dict create clk_core 0 clk_div2 1 clk_div4 0]
+# One BUFx4 pad at the clk_core root, and release 1.1's one at clk_div2.
+# With r14's two pads (a BUFx4 driving the tree and an SLVT BUFx2 ahead of
+# it) run r16a measured a clk_core mean of 366.6 ps at SS (target 350 +-
+# 10) on the RTL whose stages yield rechecks of one router to each other,
+# where r14 had measured 354.0 ps; the SLVT BUFx2 adds about 13 ps (the
+# timer on r13's extracted SS parasitics). With no pad, run r12c measured
+# 302.6 ps on a shorter tree.
+set pad_buffers [dict create clk_core 1 clk_div2 1 clk_div4 0]
 
 # ============================================================================
 # Port buffers
