@@ -78,8 +78,7 @@
       "+test=chatter +seed=9",
       "+test=one_group +seed=10",
       "+test=random +seed=11 +rounds=2",
-      "+test=prot +seed=13",
-      "+test=recheck_ids +seed=14"
+      "+test=prot +seed=13"
     ]
   },
   "spec": "doc/spec.rst",

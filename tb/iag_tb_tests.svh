@@ -2621,6 +2621,7 @@
       part_names.push_back("rate_target");
       part_names.push_back("rate_target_toggle");
       part_names.push_back("rate_group");
+      part_names.push_back("recheck_ids");
     end else begin
       part_names.push_back(name);
     end
