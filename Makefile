@@ -171,15 +171,45 @@ $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_eco.stamp
 # Final layout and GDS
 # ============================================================================
 
-FINAL_INPUTS = $(FLOW_DIR)/5_eco.odb $(FUNC_SDC) $(SHIFT_SDC) \
+# A level may add a second hold ECO (FINAL_FROM names its result): its list
+# comes from a session of its own on the hold ECO's database, which times
+# both modes with extracted parasitics (hold_list_stage.tcl), and the
+# final stage reads its result. The releases keep FINAL_FROM at 5_eco.
+FINAL_FROM ?= 5_eco
+
+ifneq ($(FINAL_FROM),5_eco)
+HOLD_LIST_INPUTS = $(FLOW_DIR)/5_eco.odb $(FUNC_SDC) $(SHIFT_SDC) \
+                   $(FLOW_LIB)/common.tcl $(FLOW_LIB)/hold_list_stage.tcl $(FLOW_LIB)/report_timing.tcl \
+                   $(call block_files,setup.tcl clock.tcl route.tcl) $(call sourced_files,port_nets.tcl)
+
+$(FLOW_DIR)/5_eco.hold.stamp: $(FLOW_DIR)/5_eco.odb FORCE
+	@$(call update_stamp,$@,$(HOLD_LIST_INPUTS),$(call PNR_TREE_RUN,hold_list_stage,5_eco.hold))
+
+$(FLOW_DIR)/5_eco.hold.txt: $(FLOW_DIR)/5_eco.hold.stamp
+	$(call PNR_TREE_RUN,hold_list_stage,5_eco.hold)
+
+SECOND_ECO_RUN    = ECO_SOURCE=5_eco ECO_RESULT=$(FINAL_FROM) $(call PNR_TREE_RUN,eco_stage,$(FINAL_FROM))
+SECOND_ECO_INPUTS = $(FLOW_DIR)/5_eco.odb $(FLOW_DIR)/5_eco.hold.txt $(FUNC_SDC) $(SHIFT_SDC) \
+                    $(FLOW_LIB)/common.tcl $(FLOW_LIB)/eco_stage.tcl $(FLOW_LIB)/report_timing.tcl \
+                    $(call block_files,setup.tcl clock.tcl route.tcl) $(call sourced_files,port_nets.tcl)
+
+$(FLOW_DIR)/$(FINAL_FROM).stamp: $(FLOW_DIR)/5_eco.hold.txt FORCE
+	@$(call update_stamp,$@,$(SECOND_ECO_INPUTS),$(SECOND_ECO_RUN))
+
+$(FLOW_DIR)/$(FINAL_FROM).odb: $(FLOW_DIR)/$(FINAL_FROM).stamp
+	$(SECOND_ECO_RUN)
+endif
+
+FINAL_RUN    = $(if $(filter-out 5_eco,$(FINAL_FROM)),FINAL_SOURCE=$(FINAL_FROM) )$(call PNR_TREE_RUN,final_stage,6_final)
+FINAL_INPUTS = $(FLOW_DIR)/$(FINAL_FROM).odb $(FUNC_SDC) $(SHIFT_SDC) \
                $(FLOW_LIB)/common.tcl $(FLOW_LIB)/final_stage.tcl $(FLOW_LIB)/report_timing.tcl \
                $(call block_files,setup.tcl clock.tcl) $(call sourced_files,port_nets.tcl)
 
-$(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/5_eco.odb FORCE
-	@$(call update_stamp,$@,$(FINAL_INPUTS),$(call PNR_TREE_RUN,final_stage,6_final))
+$(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/$(FINAL_FROM).odb FORCE
+	@$(call update_stamp,$@,$(FINAL_INPUTS),$(FINAL_RUN))
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.stamp
-	$(call PNR_TREE_RUN,final_stage,6_final)
+	$(FINAL_RUN)
 
 $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v: $(FLOW_DIR)/6_final.odb ;
 

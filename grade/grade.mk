@@ -16,11 +16,14 @@ GRADE_RTL      := $(addprefix $(GRADE_SRC)/,$(RTL_FILES))
 # SLVT as well, so that timing repair can choose it on the cones that need
 # it (the SLVT share is checked on the result).
 # The block's folder and constraints are named, since the parent make
-# exports the released ones.
+# exports the released ones. The grade's route stage times no shift-mode
+# register (README, known weaknesses), so a second hold ECO (5_hold) pads
+# the endpoints that a session of its own finds under the hold target on
+# the first one's database.
 GRADE_VARS = BLOCK=iag_1g BLOCK_DIR=flow/iag_1g FLOW_DIR=$(GRADE_FLOW) RTL_FILES='$(GRADE_RTL)' \
              FUNC_SDC=constraints/iag_1g_func.sdc SHIFT_SDC=constraints/iag_1g_shift.sdc \
              SYNTH_VT_FLAVOURS='LVT RVT' VT_FLAVOURS='LVT RVT SLVT' TREE_VT_FLAVOURS='LVT RVT SLVT' \
-             EQ_VT_FLAVOURS='LVT RVT SLVT' BENCH_PERIOD_NS=1.0
+             EQ_VT_FLAVOURS='LVT RVT SLVT' BENCH_PERIOD_NS=1.0 FINAL_FROM=5_hold
 
 GRADE_SRC_VARS = ECO_DIR=$(GRADE_DIR) ECO_PATCHES='$(GRADE_PATCHES)' ECO_DESIGN=grade/design.json \
                  ECO_BENCH_PERIOD_NS=1.0
@@ -125,7 +128,7 @@ check-floorplan-stages:
 # ============================================================================
 
 GRADE_SIGNOFF      ?= build/signoff_grade
-GRADE_RUN          ?= r16
+GRADE_RUN          ?= r17
 GRADE_FINAL_CHECKS  = own-checks check-floorplan-stages check-views check-handoff-sdc worst-paths clock-pair-report
 GRADE_CHECK_VARS    = $(GRADE_VARS) CHECK_DIR=build/grade_checks VIEWS_PERIOD_PS=1000.0 RUN=$(GRADE_RUN) \
                       WORST_PATHS_ODB=$(GRADE_FLOW)/6_final.odb WORST_PATHS_DIR=build/grade_checks/worst_paths
