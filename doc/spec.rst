@@ -513,8 +513,8 @@ of write setup, as in Table 16).
 Timed with the grade's constraints at SS, release 1.1's layout fails in 18
 path classes, by up to 137.9 ps (run record r12, run r12a). The grade's own
 layout closed every class on release 1.1's RTL (run r12f), and closes them
-with the repairs too (run r13, run record r13). Repair picks SLVT on the
-paths that need it, within the 25% share, and the memories are placed on
+with the repairs too (runs r13, r14 and r17, run records r13, r14 and
+r15). Repair picks SLVT on the paths that need it, within the 25% share, and the memories are placed on
 the M4 track grid in the floorplan, so that no stage moves them later.
 Section 8.1 gives the grade's size.
 
@@ -547,7 +547,18 @@ rst_core_n                     less than two core cycles     synchronizer output
                                before rst_core_n is loaded   (Section 6.2)
                                after it, and an unknown one
                                at power-up.
+Recheck answers to a router    An event_id path for each     One event_id path. A stage
+                               stage and entry; a stage      that holds a RECHECK of the
+                               that answers is refused a     same router as a lower
+                               grant in that cycle           stage waits, so a router
+                                                             takes one answer a cycle
+                                                             (Section 3.4)
 =============================  ============================  ============================
+
+The last row is no defect of releases 1.0 and 1.1: it keeps release 1.2's
+single event_id path correct, and the recheck_ids test (Section 11) fails
+on release 1.2's RTL without it, where two answers in one cycle gave both
+entries the OR of both event_ids.
 
 The grade is judged by release 1.1's testbench with the grade's testbench
 patch, run at the grade's period. The patch fills router 11 with
@@ -636,6 +647,10 @@ A router issues a RECHECK for a parked line after its target woke, through the
 line's dispatch stage, which reads the configuration word. The RECHECK
 carries the word's enable, mode and polarity, and whether its target is the
 router's own. Table 8 gives the outcome. The first row that applies is used.
+The stage answers with the word's event_id, which the router entry of the
+line takes for its message. In release 1.2 a stage that holds a RECHECK of
+the same router as a lower stage waits, so that a router receives at most
+one answer a cycle.
 
 =============================  ==========  ================================
 Condition                      Result      Status after
@@ -1168,6 +1183,8 @@ Release 1.0               r10                116,398      131,041
 Release 1.1 (ECO)         r11                116,541      131,254
 Release 1.2, 1 GHz grade  r12f               117,013      132,218
 Release 1.2, repairs      r13                138,442      157,944
+Release 1.2, repairs      r14                138,442      157,864
+Release 1.2, repairs      r17                135,135      R17CELLS
 Planned size, 1.0 to 1.1                     117,000      132,000
 Planned size, 1.2                            138,000      158,000
 ========================  =================  ===========  =============
@@ -1490,6 +1507,13 @@ rate_target_toggle         The same with three lines toggling each core
                            cycle.
 rate_group                 One group's lines over all targets, three
                            toggling each core cycle. 1,000 in every window.
+recheck_ids                Six rounds of 32 lines of target 2, four in each
+                           group, parked while the target is off and
+                           drained after its wake, with the group changing
+                           from each drained line to the next, while 48
+                           disabled lines change four a core cycle. Each
+                           message carries its own line's event_id
+                           (release 1.2).
 unit bench absorb          Samplers, scanner and status banks. An edge on
                            all lines at eight sampling phases, timed from
                            the pins to the last status write (80 at most).
@@ -1500,7 +1524,7 @@ Every run and the unit bench pass, and Section 4.5 gives their figures.
 Several tests can share one run, given as ``+test=A:B:C``, and ``repairs``
 stands for every repair test of the testbench (hand_back, hand_back_attr
 where the testbench drives axi_awprot, doorbell_reset, rate_target,
-rate_target_toggle and rate_group). Each test after the first starts as its
+rate_target_toggle, rate_group and recheck_ids). Each test after the first starts as its
 own run would. Both resets are asserted with the clocks stopped, the
 reference model is made anew, the bus partners, line drivers, power
 controller and counters return to their start values, and the seed of the

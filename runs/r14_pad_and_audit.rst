@@ -155,5 +155,12 @@ the audit and the checks that read it are unchanged.
 ``make signoff-1.2 WHOLE_JOBS=10`` on commit d0f8891's layout in the
 working build (release 1.0, release 1.1's ECO and r14 up to date, as
 sections 2 and 4 give), started at 10:00 on 2026-12-28, with CI's fresh
-clone beside it for its first minutes. Its result follows in the runs
-table and in the README once it has ended.
+clone beside it for its first minutes. It reached no verdict: the session
+that ran it ended at about 12:25, during the port audit. By then 23 checks
+had passed (lock, size, structure, design, bench 17 of 17, coverage,
+frozen, equiv, rtl, gatesim 24 of 24, placement, drc, crossings, mutants,
+grid, lvs, macros, power, ir, electrical, parasitics, slack and corners),
+and the audits of both modes had started at 11:59. The func audit wrote
+its constraints at 12:10 and then 423 searches by 12:25, about 28 a
+minute, so its some 4,400 searches would have needed about 155 minutes. Layout r14 was then set aside for release 1.2's recheck-answer
+mend (run record r15).
