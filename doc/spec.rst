@@ -1184,7 +1184,7 @@ Release 1.1 (ECO)         r11                116,541      131,254
 Release 1.2, 1 GHz grade  r12f               117,013      132,218
 Release 1.2, repairs      r13                138,442      157,944
 Release 1.2, repairs      r14                138,442      157,864
-Release 1.2, repairs      r17                135,135      R17CELLS
+Release 1.2, repairs      r17                135,135      157,774
 Planned size, 1.0 to 1.1                     117,000      132,000
 Planned size, 1.2                            138,000      158,000
 ========================  =================  ===========  =============
