@@ -1191,7 +1191,9 @@ Planned size, 1.2                            138,000      158,000
 
 The synthesis counts include the 16 memories, and the final counts are the
 placed cells without taps and fill. The repairs add 3,747 flip-flops and
-about 21,000 cells, most of them in the routers' eight entries. The
+18,122 synthesized cells in r17 (21,429 in r13, whose RTL lacked only the
+stages' yield and gave 3,307 more cells, for a reason not traced), most of
+them in the routers' eight entries. The
 sign-off's size check holds the synthesized netlist, buffers and ties aside, to 1.5 times the 100,000
 cells of the locked limits, which is 150,000.
 Three items account for most of the excess. In run r01 about 21,000 cells were
