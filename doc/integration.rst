@@ -738,7 +738,7 @@ place at the SoC top: its outline, pins and pin order are release 1.1's,
 and its LEF view is release 1.1's byte for byte. It is laid out afresh, so
 its GDS, netlist, SPEF, timing models and scan chain order are its own.
 The figures of this section are from the grade's layout built by ``make
-grade-final`` (run r14), and from whole sign-off runs where they name one.
+grade-final`` (run r17), and from sign-off runs where they name one.
 
 15.1 Clocks and port budgets
 ----------------------------
@@ -773,22 +773,20 @@ to 16 messages in N + 1 cycles for a response after N cycles, for example
 section 4.3).
 
 Table 21a gives the worst slack at the pins in the grade's whole sign-off
-run w14 on layout r13, the layout before r14, in the func mode with these
-budgets, setup at SS and hold at FF (``scripts/port_slack.py`` on the
-run's timing files). r14 differs from r13 only in one clock pad buffer
-(run record r14).
+run w18 on layout r17, in the func mode with these budgets, setup at SS
+and hold at FF (``scripts/port_slack.py`` on the run's timing files).
 
 ==============  ================  ===============  ================================
 Interface       Setup at SS (ps)  Hold at FF (ps)  Worst pins (setup, hold)
 ==============  ================  ===============  ================================
-AXI inputs      219.6             70.1             axi_bid[0], axi_awready
-AXI outputs     391.9             58.8             axi_awprot[0], axi_awid[2]
-Link inputs     250.1             38.1             cfg_data[63], cfg_data[54]
-Link output     258.1             95.4             cfg_ready
-Wake inputs     359.4             24.5             aon_tgt_off[4], aon_wake_ack[3]
-Wake outputs    29,009.0          73.6             aon_wake_req[11], aon_wake_req[7]
-Scan inputs     117.3             25.2             scan_in[13], scan_in[5]
-Scan outputs    169.6             65.0             scan_out[7], scan_out[4]
+AXI inputs      262.0             48.8             axi_bid[2], axi_wready
+AXI outputs     386.7             40.9             axi_awprot[0], axi_awid[2]
+Link inputs     255.7             39.3             cfg_valid, cfg_data[59]
+Link output     327.7             54.0             cfg_ready
+Wake inputs     419.5             21.7             aon_tgt_off[3], aon_wake_ack[9]
+Wake outputs    29,092.1          65.5             aon_wake_req[0], aon_wake_req[8]
+Scan inputs     121.8             25.1             scan_in[13], scan_in[7]
+Scan outputs    173.7             100.6            scan_out[1], scan_out[11]
 ==============  ================  ===============  ================================
 
 15.2 Hand-off views
@@ -820,19 +818,18 @@ together with that release's netlist, SPEF and Liberty.
 =======================  ===============================================
 Mode, corner, clock      Reference register of the port budgets
 =======================  ===============================================
-func, SS, clk_core       g_router[1].u_router.ent_event_id_q[109]
-func, FF, clk_core       u_scanner.acc_q[347]
-shift, SS, scan_clk      g_router[10].u_router.head_count_q[1]
-shift, FF, scan_clk      g_dispatch[5].u_dispatch.slot_q[26]
+func, SS, clk_core       g_router[1].u_router.ent_event_id_q[18]
+func, FF, clk_core       g_dispatch[0].u_dispatch.bitmap_q[1]
+shift, SS, scan_clk      g_router[11].u_router.ent_event_id_q[137]
+shift, FF, scan_clk      g_router[9].u_router.ent_event_id_q[43]
 =======================  ===============================================
 
-clk_aon counts from u_aon_if.u_sync_ack.stage2_q[5] at SS and from
-u_aon_if.req_q[11] at FF (run r14's views). Read back on the grade's
-layout before the repairs, r12f (``make grade-own-checks``), every path
-group and port group of the four standalone files kept its worst setup and
-hold slack within 0.5 ps of the sign-off constraints, 72 figures
-(``runs/r12_handoff_sdc.txt``); on r14 the read-back runs with the own
-checks that follow whole run w15.
+clk_aon counts from u_aon_if.u_sync_post.stage2_q[9] at SS and from
+u_aon_if.release_q[0] at FF (run r17's views). Read back on r17 (``make
+grade-own-checks``), every path group and port group of the four
+standalone files kept its worst setup and hold slack within 0.5 ps of the
+sign-off constraints, 72 figures (run record r15, section 5), as on r12f
+(``runs/r12_handoff_sdc.txt``).
 
 15.3 What integration does differently
 --------------------------------------
@@ -859,7 +856,7 @@ Item  Change for release 1.2
 15.4 Checks of release 1.2
 --------------------------
 
-Table 25 gives the checks that have run on release 1.2, on layout r14
+Table 25 gives the checks that have run on release 1.2, on layout r17
 unless the run says otherwise.
 
 ================================  ==============================================  ===========================
@@ -869,10 +866,10 @@ RTL                               Release 1.1's patched sources with the grade's
                                   RTL patch, byte for byte
 Equivalence                       Placed netlist equivalent to the RTL            ``make grade-equivalence``,
                                                                                   CI
-Clock report                      Passed: clk_core mean insertion 354.0 ps at     Own checks
-                                  SS (350 +- 10), crossing skew 40.6 ps at most
-SLVT share                        9.04%                                           Own checks
-Starting utilization              Missed: 52.65% against 46% +- 1                 Own checks
+Clock report                      Passed: clk_core mean insertion 353.3 ps at     Own checks
+                                  SS (350 +- 10), crossing skew 38.3 ps at most
+SLVT share                        11.55%                                          Own checks
+Starting utilization              Missed: 52.45% against 46% +- 1                 Own checks
 Reset from X                      7 control outputs known                         Own checks, grade's
                                                                                   synthesis netlist
 Scan shift                        Passed, 16 chains of 1,619 to 1,621 flops       Own checks
@@ -881,14 +878,13 @@ Floorplan and scan targets        19 of 19 on the placed, routed and final      
 Views check                       Passed at SS and FF                             Own checks
 Bench, unit bench at 1 GHz        12 runs and the absorption bench pass (78       ``make grade-bench``,
                                   core cycles)                                    ``make grade-unit``, CI
-Repair tests                      Six tests pass at 12 and 24 targets, 850 and    ``make repair-tests``, CI
-                                  1,000 MHz
+Repair tests                      Seven tests pass at 12 and 24 targets, 850      ``make repair-tests``, CI
+                                  and 1,000 MHz
 Write-response latency            1,000 messages per 1,000 clk_div2 cycles at     ``make grade-b-latency``
                                   15 cycles, 941 at 16, 800 at 19
-Whole sign-off                    On r13: SIGNOFF FAIL, 25 passed; clocks, sdc,   ``make signoff-1.2``, w14
-                                  constrained and exceptions not judged, the
-                                  func port audit past its 240 minutes.
-                                  On r14: running                                 ``make signoff-1.2``, w15
+Whole sign-off                    No verdict: 23 checks had passed when the       ``make signoff-1.2``, w18
+                                  session ended during the port audit.
+                                  Running again                                   ``make signoff-1.2``, w19
 ================================  ==============================================  ===========================
 
 15.5 Defects of releases 1.0 and 1.1

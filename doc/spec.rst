@@ -1574,4 +1574,14 @@ second fails when router 10 keeps its refused rank, but mutant 23, a
 refused rank kept after its hold time in router 10, still survives it, for
 a reason not traced; it stays a listed survivor.
 
+On release 1.2 with the stages' yield (whole runs w18 and w19 on r17, which
+drew the same mutants) the draw catches 26 of 30 main mutants, a 31st being
+equivalent, and 18 of 20 control mutants. The survivors are 4, 9, 10 and 23
+of the main draw, as above, and two of the control draw: 101, the deferred
+queue's start preference, which is 99 of w14's draw, and 91, which makes
+dispatch stage 7 wait behind a lower stage's held recheck of the same
+router with a PARK or a sweep as well as with a RECHECK. That only delays
+the stage's slot; no rule states that a PARK or a sweep never waits, so it
+breaks no rule that a run could check, and it stays a listed survivor.
+
 .. include:: protocol_model.rst

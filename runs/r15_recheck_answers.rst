@@ -221,7 +221,47 @@ views' parasitics and the sign-off constraints. The starting utilization
 is measured on the floorplan from the synthesized area and stays missed
 for the reason of README note [9]; ``signoff/pending`` lists it.
 
-6 Whole runs w16 to w18
+6 Whole runs w16 to w19
 =======================
 
-To follow.
+Each whole run is ``make signoff-1.2 WHOLE_JOBS=12`` in the working
+build, which rebuilt nothing, so that the sign-off read the layout named
+below. Whole run w16 on r15 failed its size check at its start and was
+stopped (section 3). Whole run w17 on r16 failed its design check ("13
+runs (at most 12)", section 2) and was stopped.
+
+Whole run w18 on r17 started at 20:26 on 2026-12-28 and gave no verdict:
+the session ended at about 22:40, during the port audit of the func mode,
+which the checks clocks, sdc, constrained and exceptions share, and which
+took about 155 minutes on r13 and r14. By then 23 checks had passed and
+two were not applicable (rebuilt, antenna):
+
+===========  ==============  ==============================================
+Check        Result          Figures and notes from the run's log and files
+===========  ==============  ==============================================
+size         PASS, 2 of 2    113 s into the run
+bench        PASS, 17 of 17  the runs took 66 s in all
+design       PASS, 14 of 14
+coverage     PASS, 3 of 3
+equiv, rtl   PASS, 6 and 6   compared with scan_en = 0, scan_mode = 0
+gatesim      PASS, 24 of 24
+mutants      PASS, 2 of 2    survivors 4, 9, 10 and 23 of the main draw,
+                             91 and 101 of the control draw (specification,
+                             section on verification)
+drc, lvs     PASS, 3 and 7
+power, ir    PASS, 4 and 2   IR drop 0.97% on VDD, 1.03% on VSS (7.19 mV)
+slack        PASS, 48 of 48  worst setup +51.1 ps (func, SS, a
+                             configuration memory's address input), worst
+                             hold +3.3 ps (shift, FF,
+                             ``g_dispatch[6]`` configuration memory
+                             ``wd_in[30]``)
+corners      PASS, 11 of 11
+===========  ==============  ==============================================
+
+The other passing checks were lock, structure, placement, crossings,
+frozen, grid, macros, electrical and parasitics. The run's folder was
+emptied by the next run, so these figures are those of the log and of the
+files read before it; the coverage figures were not read.
+
+Whole run w19 on r17, the same command, started at 03:10 on 2026-12-29
+with little else on the machine. Its result follows.

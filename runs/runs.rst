@@ -159,8 +159,11 @@ b18    RTL and      ``signoff run --only         design PASS, bench PASS 17 of  
 b18o   RTL and      ``signoff run --only         bench FAIL, 16 of 17:           2026-12-28    r15_recheck_answers
        bench only   bench``, RTL before the      config:repairs fails in
                     mends                        recheck_ids
-w18    r17          ``make signoff-1.2           Running                         20:26-        r15_recheck_answers
-                    WHOLE_JOBS=12`` in the                                       2026-12-28
+w18    r17          ``make signoff-1.2           No verdict: 23 checks had       20:26-22:40   r15_recheck_answers
+                    WHOLE_JOBS=12`` in the       passed when the session ended   2026-12-28
+                    working build                during the port audit
+w19    r17          ``make signoff-1.2           Running                         03:10-        r15_recheck_answers
+                    WHOLE_JOBS=12`` in the                                       2026-12-29
                     working build
 =====  ===========  ===========================  ==============================  ============  ======================
 
