@@ -773,8 +773,9 @@ to 16 messages in N + 1 cycles for a response after N cycles, for example
 section 4.3).
 
 Table 21a gives the worst slack at the pins in the grade's whole sign-off
-run w18 on layout r17, in the func mode with these budgets, setup at SS
-and hold at FF (``scripts/port_slack.py`` on the run's timing files).
+runs w18 and w19 on layout r17, which gave the same figures, in the func
+mode with these budgets, setup at SS and hold at FF
+(``scripts/port_slack.py`` on the runs' timing files).
 
 ==============  ================  ===============  ================================
 Interface       Setup at SS (ps)  Hold at FF (ps)  Worst pins (setup, hold)
@@ -884,7 +885,7 @@ Write-response latency            1,000 messages per 1,000 clk_div2 cycles at   
                                   15 cycles, 941 at 16, 800 at 19
 Whole sign-off                    No verdict: 23 checks had passed when the       ``make signoff-1.2``, w18
                                   session ended during the port audit.
-                                  Running again                                   ``make signoff-1.2``, w19
+                                  SIGNOFF PASS, 29 passed (about seven hours)     ``make signoff-1.2``, w19
 ================================  ==============================================  ===========================
 
 15.5 Defects of releases 1.0 and 1.1

@@ -233,8 +233,8 @@ runs (at most 12)", section 2) and was stopped.
 Whole run w18 on r17 started at 20:26 on 2026-12-28 and gave no verdict:
 the session ended at about 22:40, during the port audit of the func mode,
 which the checks clocks, sdc, constrained and exceptions share, and which
-took about 155 minutes on r13 and r14. By then 23 checks had passed and
-two were not applicable (rebuilt, antenna):
+had not finished within 240 minutes in w14 on r13. By then 23 checks had
+passed and two were not applicable (rebuilt, antenna):
 
 ===========  ==============  ==============================================
 Check        Result          Figures and notes from the run's log and files
@@ -264,4 +264,51 @@ emptied by the next run, so these figures are those of the log and of the
 files read before it; the coverage figures were not read.
 
 Whole run w19 on r17, the same command, started at 03:10 on 2026-12-29
-with little else on the machine. Its result follows.
+with little else on the machine and ended in SIGNOFF PASS at 10:04
+(24,842 s): "SIGNOFF PASS iag-1g: 29 passed; not applicable: antenna,
+rebuilt, levels, faults, record". It wrote release 1.2's figures to
+``runs/signoff.csv``. Its figures (``report.json`` of the run):
+
+====================  ==================================================
+Figure                w19 on r17
+====================  ==================================================
+Worst setup, hold     +51.1 ps (func, SS, ``g_dispatch[5]`` configuration
+                      memory ``addr_in[0]``), +3.3 ps (shift, FF,
+                      ``g_dispatch[6]`` configuration memory ``wd_in[30]``)
+Power                 116.1 mW at the workload at TT (goal 125)
+IR drop               1.03% (7.19 mV)
+DRC, routing          0 judged markers, 0 router violations
+Mutants               86.7% of the main draw, 90.0% of the control draw
+Coverage              99.5% of lines, 97.3% of branches
+====================  ==================================================
+
+The checks reported in this order, at these times into the run: lock,
+size (88 s), structure, bench (17 of 17, 312 s), placement, design,
+coverage, frozen, equiv, rtl, gatesim (24 of 24, 2,066 s), crossings,
+drc, mutants, lvs, grid, electrical, parasitics, slack (48 of 48, 5,781
+s), corners, power (6,284 s), macros (18,575 s), ir (19,073 s), the four
+checks that share the port audits (exceptions, clocks, constrained, sdc,
+23,785 to 23,787 s), routing (24,842 s) and goals. The mutant draw was
+w18's; ``scripts/port_slack.py`` on the run's timing files gave Table 21a
+of the integration notes unchanged.
+
+The port audits started after slack, at 04:46 (shift) and 04:55 (func),
+each a single-threaded timer session writing one line a port, first for
+the 261 ports other than the interrupt lines and then for every port.
+Counted at the audit file's writes, the func audit passed about 16 ports
+a minute (82 ports in five minutes between 07:42 and 07:47) and the shift
+audit about 17; the shift audit ended at 08:20 and the func audit at
+about 09:47, so a whole run of release 1.2 on r17 takes about seven hours.
+
+The own checks that follow in the same make target failed on two items,
+and passed on every other (clock report, SLVT share, reset from X, scan
+shift, floorplan and scan targets on three stages, views, hand-off SDC
+read-back, clock-pair report):
+
+- cell share: the starting utilization, 52.45% against 46% +- 1, missed
+  as listed (README, note [9]; ``signoff/pending``).
+- worst paths, shift mode, FF, hold: the own timer's worst endpoint is
+  ``axi_awid[2]`` at +3.57 ps, the sign-off's is the ``g_dispatch[6]``
+  configuration memory at +3.28 ps; the slacks agree within 0.29 ps, but
+  the check asks for the same endpoint, so it fails. The cause was not
+  traced; it stays a listed miss.

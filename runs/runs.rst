@@ -162,9 +162,10 @@ b18o   RTL and      ``signoff run --only         bench FAIL, 16 of 17:          
 w18    r17          ``make signoff-1.2           No verdict: 23 checks had       20:26-22:40   r15_recheck_answers
                     WHOLE_JOBS=12`` in the       passed when the session ended   2026-12-28
                     working build                during the port audit
-w19    r17          ``make signoff-1.2           Running                         03:10-        r15_recheck_answers
-                    WHOLE_JOBS=12`` in the                                       2026-12-29
-                    working build
+w19    r17          ``make signoff-1.2           SIGNOFF PASS, 29 passed; own    03:10-10:10   r15_recheck_answers
+                    WHOLE_JOBS=12`` in the       checks FAIL on the starting     2026-12-29
+                    working build                utilization and the shift FF
+                                                 worst-path endpoint
 =====  ===========  ===========================  ==============================  ============  ======================
 
 [4] The first ``make signoff`` that runs the own checks after the sign-off

@@ -25,15 +25,20 @@ iag-1g,bench_prot_msgs_per_kcycle,1000
 iag-1g,bench_rate_group_worst_msgs_per_kcycle,1000
 iag-1g,bench_rate_target_toggle_worst_msgs_per_kcycle,1000
 iag-1g,bench_rate_target_worst_msgs_per_kcycle,1000
-iag-1g,cell_area_um2,22267.9
+iag-1g,cell_area_um2,22346.9
 iag-1g,core_area_um2,54734.6
 iag-1g,die_area_um2,56571.9
-iag-1g,hold_slack_ns,0.008463
+iag-1g,excepted_endpoints,16488
+iag-1g,exceptions,17
+iag-1g,hold_slack_ns,0.003282
+iag-1g,max_delays_ns,22.8333
+iag-1g,multicycles,7
 iag-1g,period_ns,1
-iag-1g,power_mw,115.553
-iag-1g,setup_slack_ns,0.045952
-iag-1g,synth_cells,138426
-iag-1g,wire_length_um,1.50636e+06
+iag-1g,power_mw,116.073
+iag-1g,setup_slack_ns,0.051132
+iag-1g,synth_cells,135119
+iag-1g,timed_endpoints,106788
+iag-1g,wire_length_um,1.53302e+06
 iag-eco,bench_axi_msgs_per_kcycle,1000
 iag-eco,bench_chatter_msgs_per_kcycle,537
 iag-eco,bench_edge_to_awvalid_cycles,28

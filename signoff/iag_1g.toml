@@ -11,8 +11,10 @@ design  = "grade/design.json"
 # Its port audit searches from every input twice; on layout r13 a search
 # took 2.7 s measured apart from the sign-off (run record r14, section 5), about 200
 # minutes for the func mode, against 1.6 s on release 1.1's layout, and
-# whole run w14 stopped at the 240 minutes of patience 4. Every tool
-# time-out is six times the default.
+# whole run w14 stopped at the 240 minutes of patience 4. On layout r17
+# the func audit passed about 16 ports a minute, about five hours in all
+# (whole run w19, run record r15, section 6). Every tool time-out is six
+# times the default.
 patience = 6
 
 [files]
