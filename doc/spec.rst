@@ -930,11 +930,21 @@ Rate from one group alone            1,000           1,000     one_group
 Pin edge to axi_awvalid, worst       28 core cycles  32        latency
 All-lines edge, pins to last         78 core cycles  80        unit bench
 status write                                                   absorb
+Probe edge to its message taken at   80 core cycles  150       burst
+the port, every stage waiting at
+its bank
 Port rate with 16 chattering lines   1,000           1,000     chatter
 on the four banks
 Share of the other lines in that     about 500 to    none      chatter
 rate                                 540
 ===================================  ==============  ========  ================
+
+The probe figure is the worst of the four banks: 79 core cycles in the
+project's simulator (``make bench``) and 80 as the sign-off runs the bench
+(run b20), at 850 MHz, and 79 in release 1.2's bench at 1 GHz (``make
+grade-bench``). Stages wait at the bank from before the
+probes' edge until after their records, so the figure rests on the scanner's
+grant of Table 4.
 
 In the workload and one_group runs the port is always ready and each B
 response is due 2 to 6 clk_div2 cycles after its write is taken. In the chatter run the
@@ -1457,7 +1467,11 @@ burst                      All 2,048 lines rise together and fall 20 to 24
                            while their words wait. One message for each
                            line. Disabled lines of all eight groups flood
                            each bank in turn, and one enabled probe of each
-                           group must leave within 150 core cycles.
+                           group must leave within 150 core cycles. Then,
+                           150 core cycles into a second flood of each
+                           bank, with every stage waiting there, the probes
+                           rise again and must leave within 150 core cycles
+                           of their edge (Table 4).
 order                      One target from eight groups against a stalled
                            port, line order, a late higher-priority line,
                            refused ranks, a glitch between dispatch and

@@ -478,6 +478,72 @@
     #(700.0 * core_ns);
   endtask
 
+  // A probe edge while every stage waits at the bank. The flood of a bank's
+  // disabled lines keeps the eight stages waiting there for about 448 core
+  // cycles. late_probe_cycles after the flood's edge, when the scanner has
+  // recorded the flood words, one armed probe line of each group rises in
+  // the same bank. By Table 4 the scanner takes the bank after the first two
+  // cycles of its burst while it holds credit and has won fewer than 68
+  // cycles in a row over a waiting stage, and a run of wins ends with any
+  // cycle that it does not win. A scanner with its credit spent still gets
+  // one cycle in four. So the probes' eight records wait neither for the end
+  // of the flood nor for the scanner's earlier runs of wins: 12 cycles to the
+  // capture, 2 early cycles and 8 records at one in four are 46 cycles; the
+  // probe's stage then serves at most four queued flood operations at one in
+  // eight cycles (32) and its own line, and the port, always ready here,
+  // takes the message about 14 cycles after the record. late_probe_limit
+  // rounds the sum (about 100) up to 150. The flood drains over about 450
+  // cycles, so a probe held until then leaves about 300 cycles after its
+  // edge. The time is the port's taking of the message.
+  int late_probe_cycles = 150;
+  int late_probe_limit  = 150;
+
+  task automatic late_probe_bank(int bank);
+    int      probes[$];
+    int      flood[$];
+    int      worst_line;
+    realtime edge_at;
+    realtime worst;
+
+    phase($sformatf("burst: probes rise in bank %0d while every stage waits there", bank));
+    for (int g = 0; g < N_GROUP; g++) begin
+      probes.push_back(g * GROUP_LINES + bank * 8);
+      for (int w = 1; w < 8; w++)
+        for (int j = 0; j < 8; j++)
+          flood.push_back(g * GROUP_LINES + w * 32 + bank * 8 + j);
+    end
+    set_lines(flood, 1'b1);
+    #(real'(late_probe_cycles) * core_ns);
+    edge_at = $realtime;
+    set_lines(probes, 1'b1);
+    drain(10.0, 100);
+    expect_each(probes, 1, $sformatf("probes that rise while stages wait at bank %0d", bank));
+
+    worst      = 0.0;
+    worst_line = -1;
+    foreach (probes[g]) begin
+      if (m.first_msg_at[probes[g]] - edge_at > worst) begin
+        worst      = m.first_msg_at[probes[g]] - edge_at;
+        worst_line = probes[g];
+      end
+    end
+    $display("LATE PROBE bank %0d: worst probe %0d after %0.1f core cycles", bank, worst_line,
+             worst / core_ns);
+    if (worst > real'(late_probe_limit) * core_ns)
+      fail($sformatf("probes while stages wait at bank %0d: probe line %0d left %0.1f core cycles after its edge, more than %0d",
+                     bank, worst_line, worst / core_ns, late_probe_limit));
+    else
+      note_check($sformatf("probes while stages wait at bank %0d: every probe left within %0d core cycles",
+                           bank, late_probe_limit));
+
+    // The probes fall armed and send nothing; the flood's fall is classified
+    // again and ends before the next bank's flood.
+    set_lines(flood, 1'b0);
+    set_lines(probes, 1'b0);
+    drain(10.0, 100);
+    #(700.0 * core_ns);
+  endtask
+
   // ==========================================================================
   // burst: every line pulses at once, then three changes while words wait
   // ==========================================================================
@@ -491,6 +557,8 @@
     bring_up();
     u_axi.set_b(1, 8, 0);
     flood_banks();
+    for (int bank = 0; bank < N_BANK; bank++)
+      late_probe_bank(bank);
 
     phase("burst: all 2048 lines rise together and fall 20 to 24 ns later");
     program_range(0, N_LINE, -1, 0, 1'b1);
