@@ -166,6 +166,17 @@ w19    r17          ``make signoff-1.2           SIGNOFF PASS, 29 passed; own   
                     WHOLE_JOBS=12`` in the       checks FAIL on the starting     2026-12-29
                     working build                utilization and the shift FF
                                                  worst-path endpoint
+b20o   RTL and      ``signoff run --only         bench FAIL, 16 of 17: burst's   21:45-21:47   b20_bench_excerpt
+       bench only   design,bench``, scratch      late probes leave 373 core      2026-12-29
+                    copy whose status bank       cycles after their edge
+                    keeps its run of wins        (limit 150)
+b20    RTL and      ``signoff run --only         bench PASS, 17 of 17; late      21:45-21:47   b20_bench_excerpt
+       bench only   lock,design,bench``          probes 80 core cycles at worst  2026-12-29
+m20    RTL and      ``signoff run --only         mutants PASS: 26 of 30 main,    21:52-22:02   b20_bench_excerpt
+       bench only   lock,design,bench,mutants``  18 of 20 control; survivors 4,  2026-12-29
+                                                 9, 10, 28, 99 and 109
+g20    RTL and      ``make grade-function``      bench PASS, 17 of 17            22:00-22:03   b20_bench_excerpt
+       bench only   (release 1.2 sources)                                        2026-12-29
 =====  ===========  ===========================  ==============================  ============  ======================
 
 [4] The first ``make signoff`` that runs the own checks after the sign-off
